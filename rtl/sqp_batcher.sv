@@ -1,0 +1,217 @@
+// Doorbell batcher: counts work requests per queue pair and rings for every eight or on
+// an idle timeout. Capsules are counted when their last beat has been taken at the output,
+// so aborted capsules never reach a doorbell. A queue pair is held back while sixteen of
+// its capsules are released but not yet announced, one full batch waiting and one more open.
+module sqp_batcher
+  import sqp_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+
+  input  logic              release_valid,
+  input  logic [QP_W-1:0]   release_qp,
+  input  logic              accept_valid,
+  input  logic              accept_last,
+  input  logic [QP_W-1:0]   accept_dest,
+  input  logic [1:0]        accept_user,
+  input  logic [15:0]       idle_timeout,
+
+  output logic [NUM_QP-1:0] stall,
+
+  output logic              db_valid,
+  input  logic              db_ready,
+  output logic [5:0]        db_qp,
+  output logic [3:0]        db_count
+);
+
+  logic gated_clk;
+  logic work_q;
+
+  // Event registers on the free-running clock
+  logic            release_q;
+  logic [QP_W-1:0] release_qp_q;
+  logic            done_q;
+  logic            abort_q;
+  logic [QP_W-1:0] done_qp_q;
+  logic            taken_q;
+  logic [QP_W-1:0] taken_qp_q;
+  logic [3:0]      taken_count_q;
+
+  // Per queue pair
+  logic [4:0]      unannounced_q [NUM_QP];
+  logic [4:0]      in_flight_q [NUM_QP];
+  logic [4:0]      accepted_q [NUM_QP];
+  logic [1:0]      age_q [NUM_QP];
+  logic [15:0]     tick_count_q;
+
+  // Doorbell port
+  logic            out_valid_q;
+  logic [5:0]      out_qp_q;
+  logic [3:0]      out_count_q;
+  logic            skid_valid_q;
+  logic [5:0]      skid_qp_q;
+  logic [3:0]      skid_count_q;
+
+  logic [NUM_QP-1:0] eligible;
+  logic [NUM_QP-1:0] counting;
+  logic              eligible_any;
+  logic [QP_W-1:0]   ring_qp;
+  logic [3:0]        ring_count;
+  logic              ring;
+  logic              tick;
+  logic              busy;
+  logic              busy_state;
+  logic [NUM_QP-1:0] open_qp;
+
+  sqp_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (work_q),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_q <= 1'b0;
+      done_q <= 1'b0;
+      abort_q <= 1'b0;
+      taken_q <= 1'b0;
+    end else begin
+      release_q <= release_valid;
+      done_q <= accept_valid & accept_last & (accept_user == USER_CAPSULE);
+      abort_q <= accept_valid & accept_last & (accept_user == USER_ABORT);
+      taken_q <= out_valid_q & db_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_valid) begin
+      release_qp_q <= release_qp;
+    end
+    if (accept_valid) begin
+      done_qp_q <= accept_dest;
+    end
+    if (out_valid_q & db_ready) begin
+      taken_qp_q <= out_qp_q;
+      taken_count_q <= out_count_q;
+    end
+  end
+
+  // Hold a queue pair at sixteen, counting a release still in its event register
+  for (genvar q = 0; q < NUM_QP; q++) begin : g_stall
+    assign stall[q] = (unannounced_q[q] >= 5'd16) |
+                      ((unannounced_q[q] == 5'd15) & release_q & (int'(release_qp_q) == q));
+    assign counting[q] = accepted_q[q] != 5'd0;
+    assign eligible[q] = (accepted_q[q] >= 5'd8) |
+                         (counting[q] & (in_flight_q[q] == 5'd0) & (age_q[q] == 2'd2));
+  end
+
+  assign eligible_any = |eligible;
+
+  always_comb begin
+    ring_qp = '0;
+    for (int q = NUM_QP - 1; q >= 0; q--) begin
+      if (eligible[q]) begin
+        ring_qp = QP_W'(q);
+      end
+    end
+  end
+
+  assign ring_count = (accepted_q[ring_qp] >= 5'd8) ? 4'd8 : accepted_q[ring_qp][3:0];
+  assign ring = eligible_any & ~skid_valid_q;
+
+  // Idle tick every idle_timeout cycles while any count is open
+  assign tick = tick_count_q >= idle_timeout - 16'd1;
+  assign busy = |counting;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      tick_count_q <= '0;
+    end else if (tick | ~busy) begin
+      tick_count_q <= '0;
+    end else begin
+      tick_count_q <= tick_count_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        unannounced_q[q] <= '0;
+        in_flight_q[q] <= '0;
+        accepted_q[q] <= '0;
+        age_q[q] <= '0;
+      end
+    end else begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        unannounced_q[q] <= unannounced_q[q] +
+                            5'(release_q && int'(release_qp_q) == q) -
+                            5'(abort_q && int'(done_qp_q) == q) -
+                            ((taken_q && int'(taken_qp_q) == q) ? {1'b0, taken_count_q} : 5'd0);
+        in_flight_q[q] <= in_flight_q[q] +
+                          5'(release_q && int'(release_qp_q) == q) -
+                          5'((done_q || abort_q) && int'(done_qp_q) == q);
+        accepted_q[q] <= accepted_q[q] +
+                         5'(done_q && int'(done_qp_q) == q) -
+                         ((ring && ring_qp == QP_W'(q)) ? {1'b0, ring_count} : 5'd0);
+        if ((release_q && int'(release_qp_q) == q) || ((done_q || abort_q) && int'(done_qp_q) == q)) begin
+          age_q[q] <= 2'd0;
+        end else if (tick && age_q[q] != 2'd2) begin
+          age_q[q] <= age_q[q] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Doorbell port, ready acts on the output register and its skid
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (~out_valid_q | db_ready) begin
+        out_valid_q <= skid_valid_q | ring;
+        skid_valid_q <= 1'b0;
+      end else if (ring) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~out_valid_q | db_ready) begin
+      if (skid_valid_q) begin
+        out_qp_q <= skid_qp_q;
+        out_count_q <= skid_count_q;
+      end else if (ring) begin
+        out_qp_q <= ring_qp;
+        out_count_q <= ring_count;
+      end
+    end
+    if (ring) begin
+      skid_qp_q <= ring_qp;
+      skid_count_q <= ring_count;
+    end
+  end
+
+  assign db_valid = out_valid_q;
+  assign db_qp = out_qp_q;
+  assign db_count = out_count_q;
+
+  // Root clock: an event in flight or any queue pair with capsules counted or outstanding
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      work_q <= 1'b1;
+    end else begin
+      work_q <= release_valid | accept_valid | release_q | done_q | abort_q | taken_q | busy_state;
+    end
+  end
+
+  for (genvar q = 0; q < NUM_QP; q++) begin : g_open
+    assign open_qp[q] = unannounced_q[q] != 5'd0;
+  end
+
+  assign busy_state = |open_qp;
+
+endmodule
