@@ -1,0 +1,23 @@
+# Quinault-SQP build and checks
+
+SIGNOFF_CONFIG := signoff/quinault_sqp.toml
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+
+.PHONY: ci function early cases model
+
+# Landing checks (the README's test command)
+ci: function ci-flow early
+
+# Bench and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed and stitched database
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch.odb --out $(SIGNOFF_OUT)/early
+
+# Directed cases from the reference model
+cases:
+	python3 tests/cases/gen_cases.py
