@@ -371,10 +371,11 @@ Inline writes alternating with keyed reads on one queue pair
    A 512-byte write and a keyed read with its descriptor in the entry make
    ten beats and ten items. The read is ready in cycle 4 but waits behind the
    write, so each holds a slot about *L* + 14 cycles (the read enters a slot
-   some nine cycles after its write once slots are short). Slots give
-   2(*L* + 14) <= 10\ *S*, so *L* <= 2.5\ *N* + 6 = 86. Tags allow
-   *L* <= 5\ *N* - 16 = 144. At *L* = 86 we need 2/10 x 100 = 20 slots and
-   2/10 x 102 = 20.4 tags.
+   some nine cycles after its write once slots are short). A freed slot is
+   allocated again one cycle later at the earliest, so each use of a slot
+   lasts *L* + 15 cycles. Slots give 2(*L* + 15) <= 10\ *S*, so
+   *L* <= 2.5\ *N* + 5 = 85. Tags allow *L* <= 5\ *N* - 16 = 144. At
+   *L* = 85 we need 2/10 x 100 = 20 slots and 2/10 x 101 = 20.2 tags.
 
 Keyed reads with host lists are limited by the ring port rather than by the
 host latency. Each element is written by the copy engine, read and written
@@ -430,9 +431,9 @@ cycles, five beats in 64, whatever *L* is.
      - 56%
    * - Inline and keyed reads alternating
      - slots
-     - *L* <= 2.5\ *N* + 6
-     - 86
-     - 66
+     - *L* <= 2.5\ *N* + 5
+     - 85
+     - 65
      - 70%
    * - Keyed read, 16-element list
      - ring port

@@ -356,7 +356,7 @@ module quinault_sqp_tb;
     rate_case("write_1k", 112, 100.0, 200, 3);
     rate_case("write_4k", 58, 100.0, 64, 4);
     rate_case("host_list", 75, 100.0, 380, 5);
-    rate_case("alternate", 86, 100.0, 720, 6);
+    rate_case("alternate", 85, 100.0, 720, 6);
     finish_run();
   endtask
 
