@@ -312,13 +312,14 @@ module quinault_sqp_tb;
     env.latency_max = latency;
     for (int i = 0; i < commands_needed; i++) begin
       int qp;
-      qp = i % 4;
+      qp = (kind == 7) ? 0 : i % 4;
       case (kind)
         0: void'(env.send_command(env.write_entry(env.buffer(512, 256, 64'h40), 512), qp, env.no_fail()));
         1: void'(env.send_command(env.write_entry(env.buffer(512, 256, 64'h10), 512), qp, env.no_fail()));
         2: void'(env.send_command(env.write_entry(env.buffer(256, 64, 0), 256), qp, env.no_fail()));
         3: void'(env.send_command(env.write_entry(env.buffer(1024, 64, 0), 1024), qp, env.no_fail()));
         4: void'(env.send_command(env.write_entry(env.buffer(4096, 64, 0), 4096), qp, env.no_fail()));
+        7: void'(env.send_command(env.write_entry(env.buffer(512, 64, 0), 512), qp, env.no_fail()));
         5: begin
           longint unsigned addr[$];
           longint unsigned len[$];
@@ -357,6 +358,8 @@ module quinault_sqp_tb;
     rate_case("write_4k", 58, 100.0, 64, 4);
     rate_case("host_list", 75, 100.0, 380, 5);
     rate_case("alternate", 85, 100.0, 720, 6);
+    // one queue pair alone, so that every eighth capsule rings its doorbell in the stream
+    rate_case("one_qp", 128, 100.0, 380, 7);
     finish_run();
   endtask
 
