@@ -4,8 +4,9 @@ SIGNOFF_CONFIG := signoff/quinault_sqp.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include model/murphi/model.mk
 
-.PHONY: ci function early cases model
+.PHONY: ci function early cases
 
 # Landing checks (the README's test command)
 ci: function ci-flow early
