@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work.
 Concrete cases were worked through it step by step and its budgets were
 recomputed, and only faults that could be shown with a failing case were
 kept. The plan was fixed for each of them (R1 to R8), and a second review of
-the fixed plan added four more cases (S1 to S4).
+the fixed plan added four more cases (S1 to S4). A third review, of the plan
+as changed by S1 to S4, added eight more (S5 to S12).
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +128,9 @@ the fixed plan added four more cases (S1 to S4).
      - The exception applies only once the command holds all ``NUM_TAGS``
        tags. Until then it waits without the output, and the other holders
        finish and free their tags.
-     - ``errors`` and ``random`` (4 KiB writes of unaligned elements)
+     - ``errors`` (a 33-request write that starts early, once good and
+       twice with a late completion error). The commands of ``random`` are
+       too short to reach the exception.
    * - S3
      - high
      - With ``cap_tready`` registered at the port, the block sees the sink's
@@ -152,8 +155,116 @@ the fixed plan added four more cases (S1 to S4).
        after the eighth capsule's last beat has been accepted. That batch is
        kept as pending and a new count starts at once. The queue pair stops
        only if the new count also reaches eight before the pending doorbell
-       has been taken.
+       has been taken (changed by S5).
      - ``doorbell`` and ``workload``
+   * - S5
+     - high
+     - Queue pair 4 has seven capsules counted. Its eighth, a 35-request
+       inline write released under the exception, closes the batch when it
+       is released. A late ``cpl_err`` then aborts it, and the doorbell
+       (4, 8) announces a work request that the transport has discarded.
+       The same happens when the aborted capsule is the sixteenth while the
+       first doorbell waits, or part of an idle doorbell.
+     - A capsule is counted when its last beat is accepted, so an aborted
+       capsule is never counted. A queue pair is held while sixteen of its
+       capsules are released but not yet announced, which is one full batch
+       waiting and one more open. An aborted capsule leaves that number when
+       its abort beat is accepted.
+     - ``errors`` (aborted early-start capsules) and ``doorbell`` (exactly
+       16 capsules with ``db_ready`` low). Every run checks each doorbell
+       against the accepted capsules and the sums at its end. No run places
+       the abort at the eighth or sixteenth capsule of a queue pair.
+   * - S6
+     - high
+     - A 35-request write heads queue pair 0 as the allocator's command with
+       31 tags, while keyed reads on other queue pairs bring a host-list read
+       every 100 cycles at *L* = 128. Each freed tag goes to a waiting list
+       read, which keeps it for about 140 cycles. The write never holds all
+       32 tags and never starts, and inline commands of every queue pair
+       wait behind it for the allocator.
+     - Data requests take a freed tag ahead of list requests. A list read
+       gets a tag only in a cycle in which the allocator issues no request.
+     - ``errors`` (33-request early start, alone). No run sends list reads
+       against the exception command, and the pipeline model checks
+       deadlock but not a bounded wait, so the starvation itself is not
+       tested.
+   * - S7
+     - medium
+     - The transport keeps seven send-queue entries for queue pair 2 and frees
+       one only after a doorbell has announced it. C1 to C7 are accepted, and
+       C8, counted at its release, closes the batch. ``cap_tready`` stays low
+       with C8's header at the output, so the batch never rings, and the idle
+       doorbell does not apply to a full batch. Both sides then wait for
+       good.
+     - Counting at last-beat acceptance (S5) leaves C8 out of the count, and
+       the idle doorbell announces the seven accepted capsules while C8 is
+       still waiting. The RTL as built rings the idle doorbell only when no
+       capsule of the queue pair is in flight, so the case stays open there.
+     - None yet. ``doorbell`` checks the idle doorbell only with
+       ``cap_tready`` held at 1.
+   * - S8
+     - low
+     - An early-start capsule whose first element starts at 0x1_0000_0010
+       leaves 48 bytes of a partial beat in the packer, and a completion
+       error then aborts it. The plan did not say whether the abort beat
+       carries those bytes, whether they leave as a beat of their own (two
+       beats from one item, beyond the credits), or whether the report that
+       follows straddles two beats.
+     - The abort beat has ``cap_tkeep`` and ``cap_tdata`` 0. The packer's
+       partial beat is discarded and the fill level restarts at 0 in the
+       packer and in the release engine, so the report is one whole beat.
+     - ``errors`` (the aborted 33-request writes reach the abort with 31 bytes
+       in the packer)
+   * - S9
+     - low
+     - Queue pair 5 is held by its doorbell with ``db_ready`` low. One more
+       command on it, a 35-request inline write, becomes the allocator's
+       command and collects every tag that others free. It cannot be released
+       while its queue pair is held, so no inline command of any queue pair
+       gets a tag, and the slots fill until ``cmd_tready`` falls for all.
+     - None. The stall lasts only while the held queue pair's command is the
+       allocator's current one and ends when the doorbell is taken. The
+       interface document states it.
+     - Not tested. ``doorbell`` holds ``db_ready`` low with keyed reads
+       only.
+   * - S10
+     - low
+     - ``db_ready`` is low with (20, 8) on offer. Queue pair 10's batch
+       completes and moves into the doorbell skid entry, and then queue pair
+       3's batch completes. The block sends (20, 8), (10, 8) and (3, 8),
+       against the stated rule that the lowest queue pair goes first.
+     - The order of doorbells across queue pairs is free, and the doorbells of
+       one queue pair keep their order. The skid entry stays.
+     - ``doorbell`` (waiting doorbells of three queue pairs), ``random``
+       seeds 1 and 2 (``db_ready`` at random), and the sums of every run
+   * - S11
+     - low
+     - The ECO tightens the read-request budget to 500 ps and the completion
+       budget to 550 ps, but the plan applied them to the outputs and the
+       inputs only. ``rdreq_ready``, which ends at leaf clock-gate enables
+       that the ECO may not move, kept 400 ps, ``cpl_ready`` kept 450 ps, and
+       the ECO sign-off would not report either.
+     - The ECO revision's own constraints set its port budgets, and the ready
+       signals of both interfaces take the tightened budgets there
+       (``rdreq_ready`` 500 ps of input delay, ``cpl_ready`` 550 ps of output
+       delay). The path from the ``rdreq_ready`` pin keeps about 350 ps.
+     - ECO sign-off, worst slack on both tightened budgets. Open until the
+       ECO revision is built.
+   * - S12
+     - low
+     - The pipeline model left out the batcher's hold of the release engine,
+       the abort with the discard of a started command's tags, and the
+       competition of list reads and the allocator for a freed tag. S6, S7
+       and S9 run through these parts, and S6 is a starvation that a deadlock
+       check cannot show.
+     - In part. The model now has the per-queue-pair count with a pending
+       full batch, a free ``db_ready`` and the hold, the abort item with the
+       discard of the remaining tags, and list reads that take a tag only
+       in a cycle in which the allocator takes none. It still counts a
+       capsule at release (the early-start capsule at its last row), not at
+       last-beat acceptance as built, no run has the doorbell and completion
+       errors together, and it has no bounded-wait property.
+     - Murphi pipeline model, its doorbell, inline and list runs
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

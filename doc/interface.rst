@@ -200,16 +200,19 @@ to 128. The contents of the context and region memories are not
 cleared, and the threshold of a queue pair and the fields of a region are
 undefined until they are written. After a reset no tag is outstanding, so
 every completion from before the reset is accepted and dropped. The host read
-engine must be reset together with this block, so that no old completion can
-land in a tag that has been issued again.
+engine must be reset with this block, and after a reset it must take no
+request until its own reset has dropped all its old reads. Old beats that it
+sends before that are dropped, because a tag becomes outstanding only at its
+``rdreq`` handshake. If the engine took a new request first, an old beat with
+the same tag would land in the new read.
 
 .. admonition:: Chosen behaviour
 
    In the cycles between the fall of ``rst_n`` and the internal reset the
    ports still work, and whatever they transfer then is lost with the rest of
    the state. A capsule that is cut off by a reset ends without
-   ``cap_tlast``, and counted work requests whose doorbell had not been taken
-   are never announced. The transport must therefore be reset together with
+   ``cap_tlast``, and work requests whose doorbell had not been taken are
+   never announced. The transport must therefore be reset together with
    this block, or discard an unfinished capsule as it does after an abort.
 
 Command beat
@@ -455,8 +458,11 @@ Normally a command's error is known before its capsule starts. The one
 exception is a large inline write that starts early (see Order and
 resources). When such a capsule has started and a completion of the command
 then carries ``cpl_err``, the capsule ends with an abort beat and the error
-report follows in the queue pair's order. The beats before the abort are as
-for a good capsule, and the transport discards the whole capsule.
+report follows in the queue pair's order. The beats before the abort are the
+complete beats of the capsule, as for a good capsule. Bytes that have not yet
+filled a beat are discarded, so the abort beat carries none of them and the
+report that follows is one whole beat. The transport discards the whole
+capsule.
 
 .. list-table:: Abort beat (one beat)
    :header-rows: 1
@@ -488,8 +494,10 @@ read only their host list, never their data.
 
 The requests of one command are issued in element and address order.
 Commands are served one at a time in acceptance order, and each gets all its
-tags before the next gets any. Host-list reads may be issued ahead of the
-data reads of earlier commands.
+tags before the next gets any. Host-list reads are issued in acceptance order
+and may go ahead of the data reads of earlier commands, but a list read takes
+a tag only in a cycle in which no data request is issued. When a freed tag
+could serve either, the data request gets it.
 
 Completion beat *k* of a request (*a*, *l*) carries the host bytes from
 floor(*a*/64) 64 + 64 *k* on, 64 of them. A request has
@@ -499,17 +507,19 @@ tags may interleave freely. A beat with ``cpl_err`` = 1 ends its tag and no
 further beat of that tag may follow.
 
 A tag is never issued again while it is outstanding, which is from its
-``rdreq`` handshake to the beat with ``cpl_last`` or ``cpl_err``.
-``rdreq_tag`` is always below ``NUM_TAGS``. Which free tag is used is not
-specified.
+``rdreq`` handshake to the beat with ``cpl_last`` or ``cpl_err``. A beat for a
+tag that is on offer at ``rdreq_*`` but not yet taken is therefore stale and
+is dropped. ``rdreq_tag`` is always below ``NUM_TAGS``. Which free tag is used
+is not specified.
 
 .. admonition:: Chosen behaviour
 
    The first beat of a completion must come no earlier than the cycle after
    its request's ``rdreq`` handshake, which makes *L* at least 1. A host
    that sends more beats than a request covers, or ends it early, breaks the
-   contract. The block then drops the extra beats, to keep other tags' data
-   intact, and the capsule of that command carries undefined bytes.
+   contract. The extra beats never reach another tag's rows, so other tags'
+   data stays intact, and the capsule of that command carries undefined
+   bytes.
 
 Example
 ~~~~~~~
@@ -714,31 +724,38 @@ Doorbell
 
 A work request is a capsule (``cap_tuser`` = 0) that ends without an abort.
 Error reports, responses and aborted capsules are not counted. Each queue pair
-counts its work requests. When the count reaches 8, a doorbell (queue pair, 8)
-rings after the last beat of the eighth capsule has been accepted, and a new
-count starts at once. If the new count also reaches 8 before the first
-doorbell has been taken, the queue pair releases no further capsule until it
-is taken. No doorbell counts a capsule whose last beat has not been accepted.
+counts a work request when the last beat of its capsule is accepted, so no
+doorbell announces a capsule whose last beat has not been accepted, and an
+aborted capsule never enters a count. When the count of a queue pair reaches
+8, the doorbell (queue pair, 8) rings and the count drops by 8.
 
-A queue pair whose count is 1 to 7 rings (queue pair, count) when it has
-released no capsule for between *T* and 2\ *T* cycles and all its counted
-capsules have left. When several doorbells are waiting, the lowest queue pair
-goes first, and the doorbells of one queue pair go in the order they were
-counted. Once traffic has stopped for 2\ *T* + 16 cycles, the ``db_count``
-values of a queue pair add up to its work requests.
+A queue pair whose count is 1 to 7 rings (queue pair, count) once it has
+released no capsule and had no last beat (or abort beat) accepted for
+between *T* and 2\ *T* cycles. It does so even while a later capsule of the queue pair has
+been released and is still waiting at the output, so a transport that takes
+capsule beats only after their doorbell cannot lock up with the block.
+
+A capsule is released when the block commits to sending it, a few cycles
+before its first beat is offered, and every released capsule is sent. A queue
+pair releases no further capsule while sixteen of its capsules are released
+but not yet announced by a doorbell that has been taken. That is one full
+doorbell waiting and a second batch complete or under way, so ``db_count``
+never exceeds 8. When ``db_ready`` is held low from a point at which all its
+capsules have been announced, a queue pair sends exactly sixteen capsules and
+then stops. An aborted capsule leaves the sixteen when its abort
+beat is accepted, and error reports are never held.
+
+The order of doorbells across queue pairs is free. The doorbells of one queue
+pair leave in the order in which their counts were taken. Once traffic has
+stopped for 2\ *T* + 16 cycles, the ``db_count`` values of a queue pair add up
+to its work requests.
 
 A testbench may check these bounds on the idle doorbell. It comes no earlier
-than *T* - 8 cycles after the first beat of the queue pair's last capsule,
-in a run where ``cap_tready`` is held at 1. It comes no later than
-2\ *T* + 16 cycles after the last beat of that capsule, when ``db_ready`` is 1,
-the queue pair is otherwise idle and no other doorbell is waiting. Each
-doorbell that leaves ahead of it can add one cycle.
-
-.. admonition:: Chosen behaviour
-
-   The lower bound is counted from the first beat of the last capsule, not
-   from its last beat, because the idle timer starts when a capsule is
-   released and a capsule longer than nine beats can end well after that.
+than *T* cycles after the last beat of the queue pair's last capsule has been
+accepted. It comes no later than 2\ *T* + 16 cycles after that beat, when
+``db_ready`` is 1, no other capsule of the queue pair is under way and no
+other doorbell is waiting. Each doorbell that leaves ahead of it can add one
+cycle.
 
 Order and resources
 -------------------
@@ -758,14 +775,16 @@ wherever two requests can meet on one address or resource.
        after the last reorder row of its data has been read, or, for a failed
        command, after its completion has ended. A failed command's tags are
        freed without a read, each once its own completion has ended, and its
-       report may leave before that.
+       report may leave before that. When a tag is freed while a data request
+       and a host-list read both wait for one, the data request gets it.
    * - Reorder-buffer rows
      - Every completion beat of an outstanding tag is taken in the cycle it
        arrives and lands in that tag's rows. Completions of different tags
        never meet. A tag's rows are read only after its last beat has
        been written.
    * - Stale completions
-     - A completion whose tag is not outstanding is accepted and dropped.
+     - A completion whose tag is not outstanding is accepted and dropped. This
+       includes a tag that is on offer at ``rdreq_*`` and not yet taken.
    * - Tags across commands
      - A capsule takes the output only when all its data has arrived, with
        one exception. The command that the allocator is serving may start
@@ -787,9 +806,13 @@ wherever two requests can meet on one address or resource.
        command accepted before the packet sees the old values and each later
        one the new values.
    * - Doorbell back-pressure
-     - A queue pair held by its doorbell stops releasing capsules, and other
-       queue pairs are not stalled by it. The hold applies to capsules only,
-       so an error report at the head of the held queue pair still leaves.
+     - A queue pair held by its doorbell stops releasing capsules. Other queue
+       pairs are not stalled by it, except in the cases of the note below.
+       The hold applies to capsules only, so an error report at the head of
+       the held queue pair still leaves.
+   * - Doorbells across queue pairs
+     - The order is free. The doorbells of one queue pair keep the order of
+       their counts.
    * - Output across queue pairs
      - The order is free, but capsules never interleave, and a configuration
        response keeps its place in the command order of the whole stream.
@@ -801,6 +824,14 @@ wherever two requests can meet on one address or resource.
    keeps sending to that queue pair, ``cmd_tready`` and tag allocation wait
    for everyone once the slots or tags run out. Other queue pairs are
    independent only while that has not happened.
+
+   One command can be enough. A command on a held queue pair that needs more
+   read requests than there are tags (a 4 KiB write of 16 unaligned
+   elements, for instance) stays the allocator's command while it collects
+   every tag that is freed, and it cannot be released. While it is the
+   allocator's command, no inline command of any queue pair gets a tag, the
+   slots fill and ``cmd_tready`` falls for all. The stall ends when the
+   doorbell is taken.
 
 Latency and rate
 ----------------

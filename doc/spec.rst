@@ -33,8 +33,8 @@ releases the head of a queue pair once it is ready. One release engine streams
 one command at a time: the header from its slot, then the reorder rows of its
 tags (or its keyed descriptors from the ring). The byte packer rotates and
 merges those rows into 64-byte beats, which leave on the east edge through a
-small output FIFO. The batcher counts work requests per queue pair and rings
-the doorbell, also on the east edge. Configuration packets wait at ingress
+small output FIFO. The batcher counts the capsules of each queue pair as their
+last beats are accepted and rings the doorbell, also on the east edge. Configuration packets wait at ingress
 until the block is idle, and their responses take the same output path.
 
 ::
@@ -88,10 +88,12 @@ beats each.
        that timing closure may add on the credit return.
    * - Ring entries
      - 256
-     - Sixteen full host lists of 16 descriptors. Inline lists of two
-       elements hold about 32 entries at full rate, and keyed lists, which
-       the ring port limits to one element every four cycles, fewer than 60
-       at *L* = 128.
+     - Sixteen areas of 16 descriptors, one for each host list in flight.
+       A host-list write at full rate keeps its area from the list read to
+       the hand-over of its elements, about *L* + 15 cycles, so 16 areas
+       carry one list every nine cycles up to *L* = 128. Keyed lists, which
+       the region match limits to one element in about eight cycles, need
+       fewer.
 
 Units
 -----
@@ -123,20 +125,21 @@ synchroniser are instantiated only inside their wrappers.
        directly) and builds the response beat
    * - ``sqp_slots``
      - Twenty 512-bit entry registers, each behind a clock gate, the
-       free list and the per-slot metadata. The unit that decides a command's
-       outcome rewrites SGL1 and byte 1 in place, and the header is the
-       slot as it stands.
+       free list, the per-slot metadata and a generation bit per slot. The
+       unit that decides a command's outcome rewrites SGL1 and byte 1 in
+       place, and the header is the slot as it stands.
    * - ``sqp_region``
      - Region row register, four 64-bit range compares, lowest index and key.
        One request a cycle, the walker before ingress.
    * - ``sqp_sgl``
-     - List fetcher, copy engine (reorder rows through a 512-bit staging
-       register into the ring) and walker (elements to fetch, or region match
-       and keyed descriptors back into the ring)
+     - List fetcher with the ring areas, copy engine (reorder rows through a
+       512-bit staging register into the ring) and walker (elements to fetch,
+       or region match and keyed descriptors back into the ring)
    * - ``sqp_fetch``
-     - Splitter, tag allocator (one tag a cycle, one command at a time), tag
-       table with the link to each command's next data tag, and the
-       ``rdreq`` output register with its skid entry
+     - Data and list splitters, tag allocator (one tag a cycle, one command
+       at a time, data requests ahead of list requests), tag table with the
+       owner, discard flag and the link to each command's next data tag, and
+       the ``rdreq`` output register with its skid entry
    * - ``sqp_cpl``
      - Completion input register, per-tag beat counters and outstanding bits,
        the reorder write in the next cycle, and the done and error bits
@@ -153,8 +156,9 @@ synchroniser are instantiated only inside their wrappers.
      - Output FIFO whose head is the ``cap_*`` register. ``cap_tready`` acts
        on the head in the same cycle.
    * - ``sqp_batcher``
-     - Per-queue-pair counts, pending batches, idle ageing, the ``db_*``
-       register with its skid entry, and the hold of a queue pair's release
+     - Per-queue-pair counts of capsules in flight, accepted and unannounced,
+       idle ageing, the ``db_*`` register with its skid entry, and the hold of
+       a queue pair's release
 
 Ingress pipeline
 ~~~~~~~~~~~~~~~~
@@ -195,22 +199,77 @@ specification's limit. Any stage added on this path breaks it.
    * - 8
      - Capsule handshake
 
-An inline command continues from cycle 4 in the walker. We plan its first
-request to be split and given a tag in cycle 6, with its ``rdreq``
-handshake in cycle 7 at the earliest. A host list read is issued by the list
-fetcher at the same point. The throughput figures below rest on this timing.
+An inline command continues from cycle 4 in the walker. When the walk queue
+is empty it goes to the fetch engine in that cycle, and the fetch engine has
+no input register, so the first request is split and given a tag in cycle 5,
+with its ``rdreq`` handshake in cycle 6 at the earliest. A host-list command
+goes to the list fetcher in the same way. The throughput derivations below
+were made for the first tag one cycle later, in cycle 6.
+
+Read tags and host lists
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker takes inline and host-list commands in acceptance order, skips
+failed ones, and hands their elements to the fetch engine. The fetch engine serves one command at a time and issues
+its requests in element and address order, one tag a cycle. Host-list reads
+come from the list fetcher, also in acceptance order. When a tag is free, a
+data request of the command being served takes it first, and a list read
+takes one only in a cycle in which no data request is issued. Otherwise a
+steady stream of list reads could keep one tag away from the exception
+command, which would then never hold all ``NUM_TAGS`` tags. A request goes
+into the ``rdreq`` register, or into its skid entry when the register is
+occupied and not taken, and the allocator issues only while the skid entry is
+empty.
+
+A tag is outstanding for completions from its ``rdreq`` handshake to the beat
+with ``cpl_last`` or ``cpl_err``. A beat for a tag that has been allocated but
+not yet taken by the host must be dropped as stale. This matters after a
+reset, when the host read engine can still send old beats until its own reset
+has dropped its reads (section Reset). The RTL does not follow this yet.
+``sqp_cpl`` sets a tag's outstanding bit at allocation, so an old beat that
+arrives while the tag waits at ``rdreq_*`` lands in the new read. This is
+counterexample M3 of the models and stays open.
+
+A host-list read reserves one of 16 ring areas of 16 descriptors, and
+descriptor *j* of the list goes to ring entry 16\ *a* + *j* of area *a*. The
+read waits while no area is free. The copy engine moves the list from its
+reorder rows into the area, one descriptor a cycle, and checks and sums the
+elements on the way. The list tag is freed after its last descriptor has been
+written. A list that fits in one row is copied straight from its completion
+beat as that beat is written, because at full rate the release engine leaves
+only the header cycle of each capsule free on the reorder read port. The
+walker frees the area when it hands an inline list to the fetch engine, when
+a keyed list has a single element, or when the list fails. The release engine
+frees it after the last descriptor of a keyed list. Areas are freed out of
+order, because capsules of different queue pairs leave out of order, which a
+circular ring could only do with a second queue. The price is at most 16 host
+lists in flight.
+
+The walker reads the elements of an inline list up to two ahead of the fetch
+engine. For a keyed list it requests a region match for each element, gets
+the result three cycles later and writes the keyed descriptor back in place,
+about eight cycles for each element.
 
 Release engine
 ~~~~~~~~~~~~~~
 
 The candidates for release are the slots that are valid, ready and at the head
 of their queue pair, and, for capsules, not held by the batcher. A
-round-robin arbiter picks one of the 20 candidate bits. A slot is ready when
-its command has no data, is keyed, or has a known error (a failed inline
-command also needs its allocation stopped), or when it is inline with every
-tag allocated and none outstanding. The one exception is the command that the
+round-robin arbiter picks one of the 20 candidate bits, starting with the
+lowest index above the slot picked last. A slot is ready when its command has
+no data, is keyed, or has a known error (a failed inline command also needs
+its allocation stopped), or when it is inline with every tag allocated and
+none outstanding. The slot keeps a count of its outstanding data tags,
+updated at the edge of each tag's last reorder write. A beat that is still in
+the completion register is not counted, because that would put the tag-owner
+lookup into the release decision. The one exception is the command that the
 allocator is serving, which is also ready once it heads its queue pair and
 holds all ``NUM_TAGS`` tags.
+
+The batcher's hold is registered per slot. The batcher gives next cycle's
+count of each queue pair, and the engine adds the release that it makes in
+the same cycle, so that no queue pair ever has more than sixteen capsules
+released and not yet announced.
 
 In a cycle in which the engine is idle, which includes the cycle after a
 command's last item, it picks a candidate and issues its header item (or its
@@ -225,14 +284,29 @@ byte. The tag is freed at the issue of its last row, and the next tag is
 ``link[t]``. A keyed command with a host list issues ring reads instead, one
 16-byte descriptor each.
 
+Because the slot is freed at release, a new command can be written into it at
+the end of the next cycle, while the old command's tags are still being
+streamed or are still outstanding. Every slot therefore has a generation bit
+that toggles at each allocation, and every tag records its owner slot and
+generation. Without it the new command would count the old one's tags as its
+own, both for "all data arrived" and for "holds every tag".
+
+The exception command can reach the last row of a tag before the allocator
+has given it the next one, so the link of that tag is not yet written. When
+a command has bytes after the current tag, the engine issues the tag's last
+row only once ``link[t]`` is valid. Only the exception command ever waits
+here. The tag is freed only at that row, so the allocator always writes the
+link into a tag that its command still holds, never into one that was freed
+in the same cycle and may be the new tag itself.
+
 The decision takes one cycle, and rows of one queue pair stream back to back.
 The loop is the current tag, its ``done`` bit, the credit check, and the next
 reorder address to the macros' ``raddr_in`` pins, while the next tag comes
 from the link table in parallel.
 
-Every item carries its kind (header, row, descriptor, error, response, abort
-or bubble), queue pair, ``cap_tuser``, first byte, byte count and a last flag.
-The engine tracks the packer's fill level. When the last row of a command
+Every item carries its kind (header, row, descriptor, error, response, abort,
+report after an abort, or bubble), queue pair, ``cap_tuser``, first byte, byte
+count and a last flag. The engine tracks the packer's fill level. When the last row of a command
 would complete a beat and leave a remainder, it issues one bubble after it, so
 that no item ever produces two beats. It issues a beat-producing item only
 while fewer than six beats are issued and not yet taken at ``cap_*``.
@@ -244,9 +318,76 @@ happen in *c* + 2, and the beat can be taken in *c* + 3.
 
 An error can meet a capsule that has started only for the exception command.
 When the engine reaches a tag of that command whose error bit is set, it
-issues the abort item and then the error report item. The command's remaining
-tags are marked for discard and freed as their completions end. The allocator
-stops serving a failed command as soon as its error is known.
+issues the abort item and then a report item. The abort item drops the
+packer's partial beat and produces exactly one beat, with ``cap_tkeep`` and
+``cap_tdata`` 0. The fill level restarts at 0 in the engine and in the packer,
+so the report is one whole beat. The packer builds that report from the
+opcode and CID that it kept from the capsule's header, because the slot has
+been freed.
+
+A completion error on a data tag marks the command failed and stops the
+allocator for it in the following cycle. The command's remaining tags are
+marked for discard only later, when its error report is issued at release
+(or, for a started capsule, when the abort item is issued). The engine then
+sends the slot and generation to the fetch engine, which marks every data tag
+of that command for discard. A discarded tag is freed when its completion
+ends, and one that has already ended is freed at once. Marking at the error
+alone would miss a tag that the allocator hands out in the same cycle, and
+that tag would never be freed. A failed host list is reported as soon as one
+of its list tags ends with ``cpl_err``, and its other list tag is freed through
+the discard flag in the same way.
+
+Doorbell batcher
+~~~~~~~~~~~~~~~~
+
+The batcher sees three events, each through a register of its own: the
+release of a capsule (its header item), the acceptance of the last beat of a
+capsule or abort beat at ``cap_*``, and the handshake of a doorbell. For each
+queue pair it keeps three counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Count
+     - Meaning
+   * - In flight
+     - Capsules released whose last beat or abort beat has not been accepted
+   * - Accepted
+     - Capsules whose last beat has been accepted and that no doorbell has
+       announced yet. Aborted capsules never enter it.
+   * - Unannounced
+     - Capsules released, less those aborted and those announced by a
+       doorbell that has been taken
+
+A queue pair whose accepted count reaches 8 rings (queue pair, 8). The
+doorbell subtracts its count from the running count rather than clearing it,
+because a capsule of the same queue pair can be counted in that cycle. A queue
+pair is held while its unannounced count stands at 16, which is one full
+doorbell waiting and a second batch released. For 512-byte writes on one
+queue pair, the eighth capsule's last beat is accepted in cycle *a*, the
+count reaches 8 at the end of *a* + 1, and the doorbell is offered in *a* + 3.
+The next batch needs about 72 more cycles, so one queue pair at full rate is
+never held while ``db_ready`` is 1.
+
+A tick counter gives one tick every *T* cycles, *T* being the idle timeout,
+while any accepted count is open. Each queue pair has a two-bit age, which is cleared when the queue pair
+releases a capsule or has a last beat or abort beat accepted, and which each
+tick advances up to 2. A queue pair with
+an accepted count of 1 to 7 and age 2 rings (queue pair, count). With
+``db_ready`` at 1 and no other doorbell waiting, the doorbell is offered
+between *T* + 4 and 2\ *T* + 3 cycles after the last such event.
+
+As built, the idle doorbell also waits until no capsule of the queue pair is
+in flight. The interface document lets it announce the accepted capsules
+while a later capsule still waits at the output, so that a transport that
+takes capsule beats only after their doorbell cannot lock up with the block.
+That term of the RTL departs from the interface and stays open.
+
+When several queue pairs can ring, the lowest goes first. The ``db_*``
+register has a skid entry, so a doorbell that was picked earlier can leave
+ahead of a lower queue pair, and the order across queue pairs is free. The
+doorbells of one queue pair keep their order.
 
 Tag turnaround
 ~~~~~~~~~~~~~~
@@ -288,8 +429,9 @@ allocation. For the second tag of a full-rate capsule, allocated in cycle
      -
 
 That is 16 cycles besides the host latency, which matches the architecture's
-144 cycles. There is no cycle to spare. The ready condition may count a beat
-that is still in the completion register to win one cycle back.
+144 cycles. There is no cycle to spare. Counting a beat that is still in the
+completion register would win one cycle back, but the RTL does not do it
+(section Release engine).
 
 The first tag of the capsule is allocated one cycle earlier and freed four
 rows earlier, but that does not help. Once tags are short, a freed tag is
@@ -367,6 +509,12 @@ Host scatter lists
    two limits act together. Counted cycle by cycle, the rate at *L* = 128 is
    about 56%, below either bound alone.
 
+   The testbench measures 97.96% at *L* = 75 and 98.2% at 74, and full rate
+   only at 65. Counted with the cycle before a freed slot is taken again, the
+   slot bound is 2\ *L* + 30 <= 9\ *S*, which still gives 75, and it does not
+   explain the loss at 74. The cause is not yet found. The stated latency
+   stays 75, and the run is a listed miss.
+
 Inline writes alternating with keyed reads on one queue pair
    A 512-byte write and a keyed read with its descriptor in the entry make
    ten beats and ten items. The read is ready in cycle 4 but waits behind the
@@ -374,14 +522,16 @@ Inline writes alternating with keyed reads on one queue pair
    some nine cycles after its write once slots are short). A freed slot is
    allocated again one cycle later at the earliest, so each use of a slot
    lasts *L* + 15 cycles. Slots give 2(*L* + 15) <= 10\ *S*, so
-   *L* <= 2.5\ *N* + 5 = 85. Tags allow *L* <= 5\ *N* - 16 = 144. At
+   *L* <= 2.5\ *N* + 5 = 85. The testbench measures 99.0% at *L* = 86, as this
+   count predicts. Tags allow *L* <= 5\ *N* - 16 = 144. At
    *L* = 85 we need 2/10 x 100 = 20 slots and 2/10 x 101 = 20.2 tags.
 
-Keyed reads with host lists are limited by the ring port rather than by the
-host latency. Each element is written by the copy engine, read and written
-back by the walker, and read by the release engine, four accesses of the one
-port. A read with a 16-element list therefore leaves at most once every 64
-cycles, five beats in 64, whatever *L* is.
+Keyed reads with host lists are limited by the region match rather than by
+the host latency. The walker needs about eight cycles for each element
+(section Read tags and host lists), so a read with a 16-element list leaves
+about once every 130 cycles, five beats in 130, whatever *L* is. The ring port
+alone, with four accesses for each element (copy, walker read and write back,
+release), would allow one every 64 cycles. No run measures this case.
 
 .. list-table:: Host latency held, and rate at *L* = 128
    :header-rows: 1
@@ -436,16 +586,16 @@ cycles, five beats in 64, whatever *L* is.
      - 65
      - 70%
    * - Keyed read, 16-element list
-     - ring port
-     - not reached, 5 beats in 64 cycles
+     - region match
+     - not reached, 5 beats in about 130 cycles
      - any
      - any
-     - 8%
+     - about 4%
 
 The rates are shares of one output beat per cycle. For the host list at
 *N* = 24 the two limits meet, and the cycle count gives 55 rather than the
 slot bound of 57. The testbench checks each case at the latency in the
-*N* = 32 column. If trial synthesis takes ``NUM_TAGS`` below 32, these
+*N* = 32 column, and the host-list case misses it (97.96%). If trial synthesis takes ``NUM_TAGS`` below 32, these
 latencies are restated from the formulas, and the 128-cycle workload stays in
 as a listed miss.
 
@@ -466,20 +616,22 @@ Memories
      - 128 rows of 512 bits, macro *m* holds bits [64\ *m* + 63:64\ *m*]
      - Reorder buffer, beat *k* of tag *t* in row 4\ *t* + *k*
      - Write port from the completion intake only. Read port for the release
-       engine, or the copy engine in a cycle it leaves free.
+       engine first, then the copy engine.
    * - ``fakeram_256x64``
      - 2
-     - Side by side, 256 entries of 128 bits, one descriptor each, circular
+     - Side by side, 256 entries of 128 bits, one descriptor each, in 16
+       areas of 16
      - Descriptor ring
-     - Single port. The release engine goes first, then the walker, then the
-       copy engine, whose staging register can wait.
+     - Single port. The release engine goes first, then the copy engine,
+       then the walker.
    * - ``fakeram7_128x64``
      - 1
      - Word 2\ *q* threshold, word 2\ *q* + 1 error status of queue pair *q*
      - Queue-pair contexts
-     - Single port. Ingress reads word 2\ *q* in cycle 1. The ordering unit
-       writes word 2\ *q* + 1 when it issues a report, and ingress holds its
-       FIFO head for that cycle. Configuration runs only when both are idle.
+     - Single port. Ingress reads word 2\ *q* in cycle 1. The packer writes
+       word 2\ *q* + 1 one cycle after it has built a report, with priority,
+       and ingress takes no entry in that cycle. Configuration runs only when
+       both are idle.
    * - ``fakeram7_64x256``
      - 2
      - Row *q* for queue pair *q*, macro 0 regions 0 and 1, macro 1 regions 2
@@ -491,9 +643,9 @@ Memories
 
 .. admonition:: Chosen behaviour
 
-   The writer of the error status word and the order of the ring's four users
-   are set here, because the single-port context macro and ring each have
-   more than one user.
+   The writer of the error status word and the order of the ring's three
+   users are set here, because the single-port context macro and ring each
+   have more than one user.
 
 A reorder row is never read and written in one cycle. A tag's rows are read
 only when its ``done`` bit is set, and that bit is set at the edge of its last
@@ -562,6 +714,14 @@ macro contents are not cleared, because each of them is covered by a valid
 bit that is. The port behaviour during and after reset is specified in
 the Quinault-SQP interface document (section Reset).
 
+A reset clears every outstanding bit, so the block drops all completions from
+before it. The host read engine must be reset with the block, and after a
+reset it must take no request until its own reset has dropped its old reads.
+If it took a request first, an old beat with the same tag would land in the
+new read (counterexample M2 of the models). Old beats that it sends before
+then are stale and are dropped, provided that a tag becomes outstanding only
+at its handshake (section Read tags and host lists).
+
 The minimum assertion is 8 cycles of ``rst_n``, made up as follows.
 
 .. list-table::
@@ -582,7 +742,7 @@ The minimum assertion is 8 cycles of ``rst_n``, made up as follows.
        pipeline, FIFO and port handshake is cleared in that cycle, because
        all of them are held by valid bits and pointers with a reset.
    * - 4
-     - Margin, so that the gating and the reset distribution to about 22,000
+     - Margin, so that the gating and the reset distribution to about 26,000
        flops can change in timing closure without a change of the interface
 
 After the internal reset falls, ``cmd_tready`` and ``cpl_ready`` rise from
@@ -596,8 +756,9 @@ Scan and test
 The RTL declares ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_out`` tied to 0. After floorplan the team's
 odb script swaps the flops for ``SDFHx*`` cells, and after global placement
-it stitches them by location into 16 chains. With about 22,000 flops a chain
-holds about 1,400, which at 100 MHz shifts in 14 µs.
+it stitches them by location into 16 chains. The first synthesis has 26,348
+flops, so a chain holds about 1,650, which at 100 MHz shifts in about
+16.5 µs.
 
 Yosys ties the ``SE`` pin of the gates it inserts low. In scan shift such a
 gate would pass only the shift pulses in which its enable happens to be 1,
@@ -754,12 +915,12 @@ they enable.
    * - Completion
      - ``cpl_*``
      - 450 ps
-     - 550 ps on inputs
+     - 550 ps
      - 550, then 450 ps
    * - Host read request
      - ``rdreq_*``
      - 400 ps
-     - 500 ps on outputs
+     - 500 ps
      - 600, then 500 ps
    * - Capsule output
      - ``cap_*``
@@ -778,14 +939,21 @@ they enable.
      - 5.0 ns
 
 External drivers are ``BUFx2_ASAP7_75t_L`` and loads 5 fF. Uncertainty comes
-off the figures in the last column.
+off the figures in the last column. The ECO budgets apply to every port of the
+two interfaces, the ready signals included (``rdreq_ready`` as an input,
+``cpl_ready`` as an output).
 
 ECO revision
 ------------
 
 The top revision moves the host DMA arbiter west. The read-request bus then
-moves to the lower third of the west edge, the completion inputs tighten to
-550 ps and the read-request outputs to 500 ps. The ECO is a script on the
+moves to the lower third of the west edge, and the completion and
+read-request budgets tighten to 550 and 500 ps. The ECO revision's port
+budgets are set by its own constraints, where ``rdreq_ready`` takes 500 ps
+of input delay and ``cpl_ready`` 550 ps of output delay. ``rdreq_ready`` ends
+at leaf clock-gate enables that the ECO may not move, and its path from the
+west-edge pin to the south-west registers keeps about 350 ps at 500 ps. These
+figures stay open until the ECO revision is built. The ECO is a script on the
 routed base database. It moves those pins and repairs only their nets and
 cones, while the RTL, macros, other pins and clock buffers and gates stay as
 they are, and at most 3% of standard cells are added, resized or moved. Its
@@ -798,7 +966,10 @@ Verification plan
 A Python reference model gives the capsules, responses, reports and doorbells
 for a command stream. The self-checking testbench is written from the
 interface document independently of the RTL, keeps a scoreboard of its own,
-and has a watchdog in each run. Its runs are these.
+and has a watchdog in each run. At the end of every run it drains the
+doorbells and checks that the ``db_count`` values of each queue pair add up to
+its accepted capsules, and it checks each doorbell against the capsules
+accepted so far. Its runs are these.
 
 .. list-table::
    :header-rows: 1
@@ -815,44 +986,316 @@ and has a watchdog in each run. Its runs are these.
        without contention. Gives ``entry_capsule_latency`` (at most 8).
    * - ``rates``
      - Each case of section Throughput at its stated latency, against its
-       stated rate
+       stated rate less 0.5 points (``offset_40``, ``offset_10``,
+       ``write_256``, ``write_1k``, ``write_4k``, ``host_list``,
+       ``alternate``, on four queue pairs), and ``one_qp``, 512-byte writes
+       on one queue pair at *L* = 128, so that every eighth capsule rings its
+       doorbell in the stream
    * - ``random``, seeds 1 and 2
-     - Mixed traffic on several queue pairs, with back-pressure on every
+     - Mixed traffic on several queue pairs (inline writes, inline and keyed
+       host lists, keyed commands, commands without data, entry errors,
+       completion errors, configuration reads), with back-pressure on every
        ready (``db_ready`` too) and out-of-order completions
    * - ``errors``
-     - Every error code, failed pieces delayed past the report, more than
-       ``NUM_TAGS`` failed commands, and an abort of an early-started capsule
+     - Every error code in table order, element checks, completion errors on
+       list and data reads with the failed command's other pieces held past
+       its report, a 33-request write that starts early (once good, then with
+       a late completion error, which aborts it at a fill of 31 bytes), and
+       40 1 KiB writes whose second tag fails
    * - ``config``
      - Configuration between two commands of one queue pair with the earlier
-       one slow (region rewrite, disable, threshold change), and refused
-       operations
+       one slow (region rewrite, disable, threshold change), error status,
+       refused operations, and configuration of other queue pairs while one
+       is slow
    * - ``doorbell``
-     - Batches of eight, idle timeouts at several values of *T*, and
-       ``db_ready`` held low across 40 capsules of one queue pair
+     - ``db_ready`` held low across 40 capsules of one queue pair and five of
+       another (exactly 16 and 5 must leave), ``db_ready`` at random with
+       inline capsules, idle-timeout bounds at several values of *T* with
+       ``cap_tready`` at 1, and waiting doorbells of three queue pairs
    * - ``r2``
-     - A host-list command followed by entry-descriptor commands on one queue
-       pair, with shuffled completions
+     - A host-list command followed by 16 entry-descriptor commands on one
+       queue pair, with shuffled completions, in four rounds (one with a
+       second queue pair of a keyed list and 16 1 KiB writes)
    * - ``reset``
-     - Resets of 8 cycles in mid-traffic, and an entry in the first
-       cycle after each
+     - Resets of 8 and 20 cycles in mid-traffic, a command in the first
+       cycle after each, and stale completions once the traffic after each
+       has drained
    * - ``idle``
      - Queue pairs configured, no commands, for idle power
    * - ``vectors``
      - Fixed cases with all beats given, among them the examples of the
        interface document
 
-The ordering protocol is model-checked in Murphi at the smallest size at which
-requests collide, two tags and two queue pairs, in two models. The message
-model covers read requests and completions between the block and the host read
-engine, including failed and stale completions across a reset, and treats a
-message that a state does not expect as an error. The pipeline model follows
-the allocator, the release engine, the queue-pair lists, the early-start
-exception, ring room and tag reuse cycle by cycle, with only the stalls and
-bypasses stated here. Both check that a tag has one owner, that a capsule
-carries its own data, the order within a queue pair, and freedom from
-deadlock. ``make model`` runs them outside CI, and each counterexample becomes
-a testbench case.
-
 The signoff command checks the testbench on the RTL and the netlists,
 coverage (90% of lines and branches from RTL freeze), mutants, and the rest of
 sign-off. A mutant that survives is answered with a better test.
+
+Murphi models
+~~~~~~~~~~~~~
+
+The ordering protocol is model-checked in Murphi, with ``rumur``, at the
+smallest size at which requests collide: two tags, two queue pairs and two or
+three slots. There are two models. The message model follows read requests
+and completions between the block and the host read engine, with failed and
+stale completions and one reset, and treats a message that a state does not
+expect as an error. The pipeline model follows the ordering unit cycle by
+cycle: the queue-pair lists, the tag table (owner, started, list, link,
+discard, done, error, at the host), the allocator, the request queue, the
+completion register, the reorder rows as ghost identities, the release engine
+with round robin and credits, the ring with its reservations, the copy engine,
+the walker, the batcher and the doorbell register. Both check that a tag has
+one owner, that a capsule carries its own data, the order within a queue pair
+and freedom from deadlock.
+
+``make model`` runs them outside CI. The verifier is compiled with
+``-O2 -mcx16`` and runs with four threads and a limit of 300 s for each run.
+A run of the design passes when no property fails, and a run with a fault
+switch passes only when its counterexample appears. The last full run took
+about 6.5 minutes, and every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 6 37 14 10 6
+
+   * - Run
+     - Slots
+     - Commands and inputs offered
+     - Result
+     - States
+     - Time
+   * - ``messages``
+     - 3
+     - 1 or 2 reads a command, 1 or 2 beats a read, completion errors, one
+       reset
+     - pass, with liveness
+     - 1,186,639
+     - 28 s
+   * - ``messages_free_at_report``
+     - 3
+     - As above, tags freed when the report leaves
+     - M1
+     - < 5,000
+     - < 1 s
+   * - ``messages_engine_reset_late``
+     - 3
+     - As above, the engine takes a request before its own reset
+     - M2
+     - < 5,000
+     - < 1 s
+   * - ``messages_outstanding_at_allocation``
+     - 3
+     - As above, a tag outstanding from its allocation
+     - M3
+     - < 5,000
+     - < 1 s
+   * - ``ordering_inline``
+     - 3
+     - No data, failed at ingress, inline with 1 and 3 tags, completion
+       errors, ``cap_tready`` stalls, up to 4 commands between idle points
+     - pass, deadlock check
+     - 4,199,416
+     - 204 s
+   * - ``ordering_inline_liveness``
+     - 2
+     - No data, inline with 1 and 3 tags, completion errors, no stalls
+     - pass, with liveness
+     - 202,622
+     - 96 s
+   * - ``ordering_lists``
+     - 3
+     - Inline with 1 tag, keyed list of 2, inline lists of 1 and 2
+       elements, completion errors, up to 3 commands
+     - pass, deadlock check
+     - 210,589
+     - 9 s
+   * - ``ordering_doorbell``
+     - 3
+     - No data, inline with 1 tag, ``cap_tready`` and ``db_ready`` stalls, up
+       to 5 commands
+     - pass, deadlock check
+     - 881,049
+     - 45 s
+   * - ``ordering_exception_fault``
+     - 3
+     - Inline with 1 and 2 tags, exception taken without all tags
+     - O1, deadlock
+     - < 5,000
+     - < 1 s
+   * - ``ordering_free_at_report``
+     - 2
+     - Inline with 1 and 2 tags, completion errors, tags freed at the report
+     - O2
+     - < 5,000
+     - < 1 s
+
+No run of the design showed a fault of ownership, data, order or deadlock.
+The stall of the doorbell run is reachable: a queue pair with a full batch
+waiting and its count at the limit was seen with a command of that queue pair
+waiting. Writing the models forced the decisions below. D1 and D2 rest on
+counterexamples, because the other choice lets an old completion land in a
+reused tag after a reset. D5, D6, D7 and D9 are same-cycle collisions that
+the plan had left open. They were found while the pipeline model was
+written, and the model passes with the choice shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Id
+     - Decision
+     - Stated in
+   * - D1
+     - A tag is outstanding for completions from its ``rdreq`` handshake,
+       not from its allocation. The RTL sets it at allocation, which is
+       open.
+     - Read tags and host lists, and the interface document
+   * - D2
+     - After a reset the host read engine takes no request until its own
+       reset has dropped its old reads.
+     - Reset, and the interface document
+   * - D3
+     - The message model takes a beat for a tag that is not outstanding,
+       outside the window after a reset, as an error of the host. The RTL
+       drops it.
+     - The models only
+   * - D4
+     - A beat after the ending beat of the same read is an error of the
+       host.
+     - The interface document (section Host reads and completions)
+   * - D5
+     - The tags of a released command no longer count as the slot's, because
+       the slot is reused at once. The model marks them started at release,
+       and the RTL keeps a generation bit for each slot.
+     - Release engine
+   * - D6
+     - The link to an early-start command's next tag is never written into a
+       tag that has been freed. The model lets the engine take the
+       allocator's new tag directly, and the RTL issues a tag's last row only
+       once its link is valid.
+     - Release engine
+   * - D7
+     - A completion error stops the allocator at once, and the failed
+       command's remaining tags are marked for discard when its report or
+       abort is issued.
+     - Release engine
+   * - D8
+     - The model counts a capsule for the doorbell at its release, or at its
+       last row item for the early-start capsule, so an aborted capsule is
+       never counted. The RTL counts at the acceptance of the last beat.
+     - Doorbell batcher
+   * - D9
+     - A doorbell subtracts its count from the running count. A full batch
+       stays pending until taken, and the queue pair stops when the next one
+       is also full.
+     - Doorbell batcher
+   * - D10
+     - Walker and allocator serve commands in acceptance order and skip
+       failed ones. List reads go in acceptance order and take a tag only in
+       a cycle in which the allocator takes none. A list tag is freed after
+       its last descriptor is written. A failed list returns its ring room.
+       The model's ring is circular and retires from its head, while the RTL
+       frees areas out of order.
+     - Read tags and host lists
+   * - D11
+     - The reorder read port serves the release engine, then the copy
+       engine. The model's ring port serves the release engine, the walker,
+       then the copy engine, and the RTL's the release engine, the copy
+       engine, then the walker.
+     - Memories
+   * - D12
+     - Round robin starts after the slot picked last. The ready condition
+       does not count a completion still in its register. The request queue
+       holds two entries, and the allocator adds one only while fewer than
+       two are held.
+     - Release engine, Read tags and host lists
+
+Each counterexample is a testbench case, with the coverage below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Id
+     - Trace
+     - Testbench
+   * - M1, O2
+     - A command of two reads fails on tag A. Its report frees A and B at
+       once while B is still out, and B is issued again. B's late beat then
+       lands in the new read, or arrives for a free tag.
+     - ``errors``, the 1 KiB writes whose second tag fails, with the other
+       tags held past the report while other commands follow
+   * - M2
+     - Tag B is out at the host when the block is reset. After the reset a
+       new command gets B, the engine takes the request before it has
+       dropped its old read, and the old beat lands in the new read.
+     - ``reset`` covers the legal side: its host model drops its reads when
+       the reset starts, and stale beats follow each reset. The faulty order
+       is outside the contract (D2).
+   * - M3
+     - As M2, but the old beat for B arrives after B has been allocated again
+       and before the host has taken the request.
+     - None. ``reset`` sends stale beats only while no request is on offer.
+       Open, and the RTL would fail it (D1).
+   * - O1
+     - Two commands of queue pair 0 hold both tags and wait for their data.
+       Queue pair 1's command heads its queue pair as the allocator's command
+       with no tag, and with the fault it is released. The engine then waits
+       for its tags, which only the engine can free.
+     - ``rates`` case ``write_4k``. In its steady state each 4 KiB write heads
+       its queue pair as the allocator's command while the two writes before
+       it, on other queue pairs, hold the tags. With the fault the run would
+       stop at its watchdog. The fault has not been injected into the
+       RTL.
+
+What each model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model has two tags, two queue pairs, three slots, one or two reads
+a command, one or two beats a read and one reset. A capsule leaves only with
+all its data, since early start is in the pipeline model, and the order within
+a queue pair holds by construction there.
+
+The pipeline model leaves out or cuts down the following.
+
+* Bytes. There is no byte packing, bubble item or keep bit, and there is one
+  reorder row and one completion beat a tag (multi-beat reads are in the
+  message model).
+* Read-request back-pressure. ``rdreq_ready`` is always 1. Its stall is in
+  the model, but no run with it was found that finishes within five
+  minutes.
+* The packer's two stages after issue, folded into an output queue of two
+  beats, so the credit limit is 2 rather than 6.
+* Ingress. A command is in its slot the cycle after acceptance, and there are
+  no configuration packets, region match or element checks. One failed
+  command kind stands for every error known at ingress.
+* The batch is 2 rather than 8, the idle doorbell may ring in any cycle in
+  which it is allowed, and the count is taken at release rather than at
+  last-beat acceptance. The doorbell run has no completion errors, so the
+  abort and the count are never checked together.
+* Resets, which are in the message model only.
+* No run has every command kind, and each offers a budget of 3 to 5
+  commands between idle points, so it covers every interleaving of that many
+  commands in flight.
+* Liveness. Its proof took over five minutes at three slots, so the
+  three-slot runs use the deadlock check (a state that every input leaves
+  unchanged). Liveness is proved on the inline mix at two slots and on the
+  message model. A first liveness run at two slots that also offered failed
+  commands and ``cap_tready`` stalls did not finish within the limit and was
+  cut down to that mix. No property bounds a wait, so a starvation such as
+  case S6 of the Quinault-SQP design review is not checked.
+
+Open items
+~~~~~~~~~~
+
+* Counterexample M3 has no covering run, and ``sqp_cpl`` sets a tag
+  outstanding at allocation, the choice that M3 shows to be wrong.
+* The idle doorbell of the RTL waits for capsules in flight, against the
+  interface document, and no run holds ``cap_tready`` low across an idle
+  timeout.
+* No run competes host-list reads with the exception command, and no model
+  property bounds its wait.
+* The pipeline model counts for the doorbell at release, not at last-beat
+  acceptance as built, and never combines the doorbell with completion
+  errors. It also resolves D6, D10 and D11 differently from the RTL, so the
+  RTL's link wait, ring areas and ring port order are not model-checked.
+* The host-list rate case measures 97.96% against 100% at *L* = 75.
