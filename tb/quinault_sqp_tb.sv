@@ -524,6 +524,54 @@ module quinault_sqp_tb;
         if (n == 1 && env.aborted_capsules != prior + 1)
           env.fail("early-start capsule with a late completion error was not aborted");
       end
+
+      // The same abort as the eighth capsule of a batch, which the doorbell must not count
+      begin
+        int base;
+        int announced;
+        int sum;
+        wait_cycles(2 * env.model.idle_timeout + 40);
+        if (env.db_sum[2] != env.good_capsules[2])
+          env.fail($sformatf("queue pair 2: %0d of %0d capsules announced before the aborted-eighth case",
+                             env.db_sum[2], env.good_capsules[2]));
+
+        // a long timeout, so that only a count of 8 can ring inside the batch
+        env.config_timeout(2, 4000);
+        base = env.good_capsules[2];
+        announced = env.db_sum[2];
+        prior = env.aborted_capsules;
+        env.db_order.delete();
+        env.db_counts.delete();
+        env.db_good.delete();
+        for (int i = 0; i < 7; i++)
+          void'(env.send_command(env.read_entry(env.region_addr(2, i % 4, 64), 64), 2, env.no_fail()));
+        addr.delete();
+        len.delete();
+        for (int j = 0; j < 16; j++) begin
+          len.push_back(j == 15 ? 450 : 194);
+          addr.push_back(env.buffer(len[j] + 64, 64, 63));
+        end
+        void'(env.send_command(env.list_entry(8'h01, addr, len), 2, '{FAIL_DATA, 32, 0, 0}));
+        void'(env.send_command(env.read_entry(env.region_addr(2, 1, 64), 64), 2, env.no_fail()));
+        wait_done(5000);
+        wait_cycles(40);
+        if (env.aborted_capsules != prior + 1 || env.abort_qp != 2 || env.abort_good_before != base + 7)
+          env.fail($sformatf("queue pair 2: no abort after 7 good capsules (%0d aborts, %0d capsules before it), case not reached",
+                             env.aborted_capsules - prior, env.abort_good_before - base));
+        sum = announced;
+        foreach (env.db_order[i])
+          if (env.db_order[i] == 2) begin
+            sum += env.db_counts[i];
+            if (sum > env.db_good[i])
+              env.fail($sformatf("queue pair 2: doorbell (2, %0d) announces %0d of a batch in which %0d capsules ended without abort, the aborted eighth was counted",
+                                 env.db_counts[i], sum - announced, env.db_good[i] - base));
+          end
+        if (sum - announced != 8 || env.good_capsules[2] - base != 8)
+          env.fail($sformatf("queue pair 2: doorbells announce %0d of the %0d capsules that ended without abort around the aborted eighth",
+                             sum - announced, env.good_capsules[2] - base));
+        env.config_timeout(2, 128);
+        wait_done(5000);
+      end
     end
 
     // 1 KiB writes whose second tag fails, the other tags held past the report
@@ -732,12 +780,13 @@ module quinault_sqp_tb;
     env.check_idle_low = 0;
     env.check_idle_high = 0;
 
-    // waiting doorbells leave lowest queue pair first, after the one already offered
+    // waiting doorbells of three queue pairs, in any order across them
     env.config_timeout(9, 64);
     wait_done(3000);
     wait_cycles(200);
     env.db_ready_pct = 0;
     env.db_order.delete();
+    env.db_counts.delete();
     void'(env.send_command(env.read_entry(env.region_addr(11, 0, 64), 64), 11, env.no_fail()));
     wait_done(3000);
     wait_cycles(200);
@@ -747,8 +796,80 @@ module quinault_sqp_tb;
     wait_cycles(200);
     env.db_ready_pct = 100;
     wait_cycles(20);
-    if (env.db_order.size() != 3 || env.db_order[0] != 11 || env.db_order[1] != 9 || env.db_order[2] != 10)
-      env.fail($sformatf("waiting doorbells left in the order %p (11, 9, 10 expected)", env.db_order));
+    begin
+      int sorted[$];
+      sorted = env.db_order;
+      sorted.sort();
+      if (sorted.size() != 3 || sorted[0] != 9 || sorted[1] != 10 || sorted[2] != 11 ||
+          env.db_counts.sum() != 3)
+        env.fail($sformatf("waiting doorbells %p with counts %p (one doorbell of 1 for each of 9, 10 and 11 expected)",
+                           env.db_order, env.db_counts));
+    end
+
+    // idle doorbell for seven capsules while the eighth waits at the output
+    begin
+      int timeout;
+      int base;
+      int announced;
+      int n;
+      timeout = 16;
+      env.config_timeout(9, timeout);
+      wait_done(3000);
+      wait_cycles(2 * 128 + 40);
+      if (env.db_sum[9] != env.good_capsules[9])
+        env.fail($sformatf("queue pair 9: %0d of %0d capsules announced before the stuck-capsule case",
+                           env.db_sum[9], env.good_capsules[9]));
+      base = env.good_capsules[9];
+      env.db_order.delete();
+      env.db_counts.delete();
+      env.db_cycles.delete();
+      env.hold_offer_cycle = -1;
+      env.hold_after = base + 7;
+      env.hold_qp = 9;
+      for (int i = 0; i < 10; i++)
+        void'(env.send_command(env.read_entry(env.region_addr(9, i % 4, 64), 64), 9, env.no_fail()));
+      n = 0;
+      while (!env.cap_hold && n < 3000) begin
+        @(posedge clk);
+        n++;
+      end
+
+      // cap_tready stays low from the first beat of capsule 8 on
+      wait_cycles(4 * timeout + 64);
+      if (!env.cap_hold)
+        env.fail("queue pair 9: capsule 7 never left, stuck-capsule case not reached");
+      else if (env.hold_offer_cycle < 0)
+        env.fail("queue pair 9: capsule 8 was never offered while cap_tready was low, stuck-capsule case not reached");
+      else if (env.db_order.size() == 0)
+        env.fail($sformatf("queue pair 9: no idle doorbell for capsules 1 to 7 within %0d cycles of the last beat of capsule 7 while capsule 8 waited at the output (T %0d, bound 2T + 16 = %0d)",
+                           env.cycle - env.hold_start_cycle, timeout, 2 * timeout + 16));
+      else begin
+        longint early;
+        longint late;
+        early = env.db_cycles[0] - env.hold_start_cycle;
+        late = env.db_cycles[0] - (env.hold_offer_cycle > env.hold_start_cycle ? env.hold_offer_cycle :
+                                   env.hold_start_cycle);
+        if (env.db_order[0] != 9 || env.db_counts[0] != 7 || env.db_order.size() != 1)
+          env.fail($sformatf("doorbells %p with counts %p while capsule 8 of queue pair 9 waited (only (9, 7) expected)",
+                             env.db_order, env.db_counts));
+        if (early < timeout)
+          env.fail($sformatf("queue pair 9: idle doorbell %0d cycles after the last beat of capsule 7 (T %0d)", early,
+                             timeout));
+        if (late > 2 * timeout + 17)
+          env.fail($sformatf("queue pair 9: idle doorbell %0d cycles after capsule 8 was offered (T %0d, bound %0d)",
+                             late, timeout, 2 * timeout + 16));
+      end
+
+      // release the output, the last three capsules follow
+      env.cap_hold = 0;
+      env.hold_qp = -1;
+      wait_done(3000);
+      wait_cycles(2 * timeout + 40);
+      announced = env.db_counts.sum();
+      if (env.good_capsules[9] != base + 10 || announced != 10)
+        env.fail($sformatf("queue pair 9: %0d capsules and %0d announced after the output was released (10 expected)",
+                           env.good_capsules[9] - base, announced));
+    end
     env.config_timeout(9, 128);
     finish_run();
   endtask
@@ -826,6 +947,60 @@ module quinault_sqp_tb;
       wait_cycles(40);
       if (env.stale_pending != 0)
         env.fail("stale completions were not taken after reset");
+    end
+
+    // An old beat for the tag on offer at rdreq_* must not land in the new read
+    begin
+      longint unsigned a;
+      int c;
+      int it;
+      int tag;
+      int prior;
+      int n;
+      bit early;
+      env.rdreq_ready_pct = 0;
+      env.cmd_gap_pct = 0;
+      prior = env.requests_seen;
+      a = env.buffer(64, 64, 0);
+      c = env.send_command(env.write_entry(a, 64), env.random_qps[0], env.no_fail());
+      it = env.model.commands[c].first_item;
+      n = 0;
+      while (!env.rdreq_valid && n < 500) begin
+        @(posedge clk);
+        n++;
+      end
+      tag = int'(env.rdreq_tag);
+      if (!env.rdreq_valid || env.rdreq_addr != a)
+        env.fail($sformatf("no read request of the write at 0x%0h on offer, stale-beat case not reached", a));
+      else begin
+        env.stale_taken_cycle = -1;
+        env.stale_data = ~env.model.completion_beat(a, 64, 0, 0);
+        env.stale_tag = tag;
+        n = 0;
+        while (env.stale_taken_cycle < 0 && n < 100) begin
+          @(posedge clk);
+          n++;
+        end
+        if (env.stale_taken_cycle < 0 || env.requests_seen != prior || !env.rdreq_valid || int'(env.rdreq_tag) != tag)
+          env.fail($sformatf("stale beat of tag %0d not taken while its tag was on offer, stale-beat case not reached",
+                             tag));
+        early = 0;
+        for (int i = 0; i < 40 && !early; i++) begin
+          if (env.model.items[it].started)
+            early = 1;
+          else
+            @(posedge clk);
+        end
+        if (early)
+          env.fail($sformatf("capsule of the write after reset started before its read request was taken, the stale beat of tag %0d sent while that tag was on offer at rdreq_* was used as its data",
+                             tag));
+      end
+      env.rdreq_ready_pct = 80;
+      env.cmd_gap_pct = 10;
+      wait_done(5000);
+      if (env.item_mismatch.exists(it))
+        env.fail($sformatf("capsule of the write after reset does not carry its own data, the stale beat of tag %0d sent while that tag was on offer at rdreq_* was not dropped",
+                           tag));
     end
     reset_traffic(150, 64'h7FFF_FFFF);
     finish_run();

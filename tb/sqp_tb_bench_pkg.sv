@@ -57,6 +57,10 @@ package sqp_tb_bench_pkg;
     int park_limit;
     int stale_pending;
     bit cpl_stalled;
+    int stale_tag;
+    logic [511:0] stale_data;
+    bit stale_driven;
+    longint stale_taken_cycle;
     int requests_seen;
     int lists_seen;
     int failures_injected;
@@ -68,6 +72,9 @@ package sqp_tb_bench_pkg;
     int max_started_item;
     int good_capsules[64];
     int aborted_capsules;
+    int abort_qp;
+    int abort_good_before;
+    bit item_mismatch[int];
     longint last_capsule_cycle[64];
     longint last_capsule_start[64];
     longint item_start_cycle;
@@ -80,9 +87,19 @@ package sqp_tb_bench_pkg;
     // doorbell checker
     int db_sum[64];
     int db_order[$];
+    int db_counts[$];
+    int db_good[$];
+    longint db_cycles[$];
     int doorbells_seen;
     longint db_max_delay;
     longint db_min_delay;
+
+    // output held low once a queue pair has sent hold_after capsules
+    int hold_qp;
+    int hold_after;
+    bit cap_hold;
+    longint hold_start_cycle;
+    longint hold_offer_cycle;
 
     // port history for the stability checks
     bit prev_cap_stall;
@@ -178,6 +195,8 @@ package sqp_tb_bench_pkg;
       reports_seen = 0;
       responses_seen = 0;
       aborted_capsules = 0;
+      abort_qp = -1;
+      abort_good_before = 0;
       doorbells_seen = 0;
       db_max_delay = 0;
       db_min_delay = 64'h7FFF_FFFF;
@@ -343,6 +362,17 @@ package sqp_tb_bench_pkg;
       cpl_tag = 0;
       pick = -1;
 
+      // old beat for a chosen tag, sent whatever the tag's state
+      if (stale_tag >= 0) begin
+        cpl_valid = 1;
+        cpl_tag = stale_tag[4:0];
+        cpl_last = 1;
+        cpl_data = stale_data;
+        stale_tag = -1;
+        stale_driven = 1;
+        return;
+      end
+
       // A held piece is let go after park_limit cycles so that a design that waits for it does not hang the run
       for (int t = 0; t < NUM_TAGS; t++)
         if (tag_busy[t] && tag_parked[t] && cycle - tag_parked_since[t] > park_limit) begin
@@ -484,6 +514,8 @@ package sqp_tb_bench_pkg;
         if (!cap_tlast || cap_tkeep != 0 || cap_tdata != 0)
           fail($sformatf("abort beat malformed: %s", beat_text(cap_tdata, cap_tkeep, cap_tlast, cap_tdest, cap_tuser)));
         aborted_capsules++;
+        abort_qp = q;
+        abort_good_before = good_capsules[q];
         item_finished(it);
         current_item = -1;
         return;
@@ -493,10 +525,12 @@ package sqp_tb_bench_pkg;
       ignore = (current_beat == 0) ? model.items[it].ignore : 64'h0;
       for (int i = 0; i < 64; i++)
         mask[8 * i +: 8] = ignore[i] ? 8'h00 : 8'hFF;
-      if (((cap_tdata ^ data) & mask) != 0 || cap_tkeep != keep || cap_tlast != last || cap_tuser != user)
+      if (((cap_tdata ^ data) & mask) != 0 || cap_tkeep != keep || cap_tlast != last || cap_tuser != user) begin
+        item_mismatch[it] = 1;
         fail($sformatf("item %0d beat %0d mismatch\n  seen     %s\n  expected %s", it, current_beat,
                        beat_text(cap_tdata, cap_tkeep, cap_tlast, cap_tdest, cap_tuser),
                        beat_text(data, keep, last, model.items[it].qp, user)));
+      end
       current_beat++;
       if (cap_tlast || current_beat >= model.items[it].beats) begin
         case (model.items[it].kind)
@@ -507,6 +541,10 @@ package sqp_tb_bench_pkg;
             good_capsules[q]++;
             last_capsule_cycle[q] = cycle;
             last_capsule_start[q] = item_start_cycle;
+            if (q == hold_qp && good_capsules[q] == hold_after) begin
+              cap_hold = 1;
+              hold_start_cycle = cycle;
+            end
           end
         endcase
         item_finished(it);
@@ -527,6 +565,9 @@ package sqp_tb_bench_pkg;
                        good_capsules[q]));
       db_sum[q] += n;
       db_order.push_back(q);
+      db_counts.push_back(n);
+      db_good.push_back(good_capsules[q]);
+      db_cycles.push_back(cycle);
     endfunction
 
     function void doorbell_raised();
@@ -568,6 +609,11 @@ package sqp_tb_bench_pkg;
       current_beat = 0;
       items_low_water = 0;
       max_started_item = -1;
+      item_mismatch.delete();
+      hold_qp = -1;
+      cap_hold = 0;
+      stale_tag = -1;
+      stale_driven = 0;
     endfunction
 
     function void on_edge();
@@ -660,6 +706,8 @@ package sqp_tb_bench_pkg;
       if (ignore_outputs)
         return;
 
+      if (cap_hold && hold_offer_cycle < 0 && cap_tvalid && int'(cap_tdest) == hold_qp)
+        hold_offer_cycle = cycle;
       if (db_valid && !prev_db_valid)
         doorbell_raised();
       prev_db_valid = db_valid && !db_fire;
@@ -672,6 +720,10 @@ package sqp_tb_bench_pkg;
       if (trace && cap_fire)
         $display("%0d cap dest %0d user %0d last %0d keep %h", cycle, cap_tdest, cap_tuser, cap_tlast, cap_tkeep);
       cpl_stalled = cpl_valid && !cpl_ready;
+      if (cpl_valid && cpl_ready && stale_driven) begin
+        stale_driven = 0;
+        stale_taken_cycle = cycle;
+      end
       if (cpl_valid && cpl_ready)
         completion_taken();
       if (cpl_valid)
@@ -701,7 +753,7 @@ package sqp_tb_bench_pkg;
         end
       end
 
-      cap_tready = chance(cap_ready_pct);
+      cap_tready = chance(cap_ready_pct) && !cap_hold;
       rdreq_ready = chance(rdreq_ready_pct);
       db_ready = chance(db_ready_pct);
 
