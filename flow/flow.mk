@@ -1,0 +1,97 @@
+# Physical flow of quinault_sqp: ORFS synthesis, then our own OpenROAD stages.
+# Every step reruns when the content of its inputs changes; dates are not looked at.
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+flow_build := $(abspath $(FLOW_BUILD))
+flow_stamps := $(flow_build)/stamps
+flow_logs := $(flow_build)/logs
+flow_scripts := flow/scripts
+
+# The platform's DONT_USE_CELLS is overwritten on make's command line, so its bars are repeated here.
+# DFFHQx4 has no scan twin.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs_work := $(flow_build)/orfs
+orfs_results := $(orfs_work)/results/asap7/quinault_sqp/base
+orfs_make := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(orfs_work) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(flow_dont_use)"
+
+openroad_run = FLOW_BUILD=$(flow_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
+	openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(flow_logs)/$(1).log $(flow_scripts)/$(1).tcl
+
+flow_common := flow/settings.tcl $(flow_scripts)/setup.tcl flow/constraints/func.sdc
+
+.PHONY: synth floorplan place ci-flow flow-report FORCE
+FORCE:
+
+# Content hashes
+# A stamp is rewritten only when the hash of its inputs changes, so make sees a new date exactly then.
+$(flow_stamps)/%.hash: FORCE
+	@mkdir -p $(flow_stamps) $(flow_logs)
+	@{ echo "$(hash_inputs_$*)"; cat $(hash_inputs_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Synthesis
+hash_inputs_synth := $(sort $(wildcard rtl/*.sv)) flow/config.mk $(flow_scripts)/synth.tcl \
+	flow/constraints/func.sdc $(flow_scripts)/cell_count.tcl
+
+synth: $(flow_build)/synth.v
+
+$(flow_build)/synth.v: $(flow_stamps)/synth.hash
+	rm -rf $(orfs_work)/results $(orfs_work)/logs $(orfs_work)/reports $(orfs_work)/objects
+	$(orfs_make) synth
+	cp $(orfs_results)/1_2_yosys.v $@.tmp
+	FLOW_BUILD=$(flow_build) FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		-log $(flow_logs)/cell_count.log $(flow_scripts)/cell_count.tcl
+	mv -f $@.tmp $@
+
+# OpenROAD stages, each from the database of the one before
+# The hash of a stage is taken once the stage before it is up to date.
+define flow_stage
+hash_inputs_$(1) := $(2) $(flow_scripts)/$(1).tcl $(flow_common) $(3)
+$(flow_stamps)/$(1).hash: $(2)
+$(flow_build)/$(1).odb: $(flow_stamps)/$(1).hash
+	$$(call openroad_run,$(1))
+endef
+
+$(eval $(call flow_stage,floorplan,$(flow_build)/synth.v,$(flow_scripts)/macros.tcl $(flow_scripts)/pins.tcl))
+$(eval $(call flow_stage,scan_swap,$(flow_build)/floorplan.odb))
+$(eval $(call flow_stage,tapcell,$(flow_build)/scan_swap.odb))
+$(eval $(call flow_stage,pdn,$(flow_build)/tapcell.odb))
+$(eval $(call flow_stage,global_place,$(flow_build)/pdn.odb))
+$(eval $(call flow_stage,scan_stitch,$(flow_build)/global_place.odb))
+$(eval $(call flow_stage,repair_timing,$(flow_build)/scan_stitch.odb))
+$(eval $(call flow_stage,detail_place,$(flow_build)/repair_timing.odb))
+
+floorplan: $(flow_build)/floorplan.odb
+
+place: $(flow_build)/detail_place.odb
+
+# CI: the flow through global placement and stitching, held to its constraints and to the floorplan and scan targets
+hash_inputs_ci := $(flow_build)/scan_stitch.odb $(flow_build)/floorplan.odb $(flow_scripts)/ci_checks.tcl \
+	$(flow_scripts)/check_floorplan.tcl flow/constraints/scan_shift.sdc $(flow_common)
+
+ci-flow: $(flow_build)/ci.ok
+
+$(flow_stamps)/ci.hash: $(flow_build)/scan_stitch.odb $(flow_build)/floorplan.odb
+$(flow_build)/ci.ok: $(flow_stamps)/ci.hash
+	rm -f $@
+	FLOW_MODE=func $(call openroad_run,ci_checks)
+	FLOW_MODE=scan_shift FLOW_BUILD=$(flow_build) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit \
+		-threads $(FLOW_THREADS) -log $(flow_logs)/ci_checks_scan_shift.log $(flow_scripts)/ci_checks.tcl
+	FLOW_DESIGN=$(flow_build)/scan_stitch.odb FLOW_FLOORPLAN=$(flow_build)/floorplan.odb \
+		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		-log $(flow_logs)/check_floorplan.log $(flow_scripts)/check_floorplan.tcl
+	touch $@
+
+# Placed timing, one corner a session, and congestion from a global route
+flow-report: $(flow_build)/detail_place.odb
+	FLOW_CORNER=SS $(call openroad_run,report)
+	mv -f $(flow_logs)/report.log $(flow_logs)/report_SS.log
+	FLOW_CORNER=FF $(call openroad_run,report)
+	mv -f $(flow_logs)/report.log $(flow_logs)/report_FF.log
+	$(call openroad_run,congestion)
