@@ -175,6 +175,8 @@ module quinault_sqp
   logic [TAG_W-1:0]           list_issue_tag;
   logic                       tag_alloc_valid;
   logic [TAG_W-1:0]           tag_alloc_tag;
+  logic                       tag_taken_valid;
+  logic [TAG_W-1:0]           tag_taken_tag;
   logic                       tag_issue_valid;
   logic [SLOT_W-1:0]          tag_issue_slot;
   logic [TAG_W-1:0]           tag_issue_tag;
@@ -263,7 +265,8 @@ module quinault_sqp
   logic [1:0]      accept_user;
 
   // Batcher
-  logic [NUM_QP-1:0] stall;
+  logic [NUM_QP-1:0] hold_next;
+  logic [NUM_QP-1:0] near_next;
 
 
   assign batch_release_valid = release_valid & release_capsule;
@@ -540,6 +543,8 @@ module quinault_sqp
     .rdreq_tag        (rdreq_tag),
     .alloc_valid      (tag_alloc_valid),
     .alloc_tag        (tag_alloc_tag),
+    .taken_valid      (tag_taken_valid),
+    .taken_tag        (tag_taken_tag),
     .free_valid       (free_valid),
     .free_tag         (free_tag),
     .list_discard     (list_discard),
@@ -587,6 +592,8 @@ module quinault_sqp
     .cpl_err           (cpl_err),
     .alloc_valid       (tag_alloc_valid),
     .alloc_tag         (tag_alloc_tag),
+    .taken_valid       (tag_taken_valid),
+    .taken_tag         (tag_taken_tag),
     .tag_owner         (tag_owner),
     .tag_gen           (tag_gen),
     .tag_list          (tag_list),
@@ -629,7 +636,8 @@ module quinault_sqp
     .append_valid      (append_valid),
     .append_slot       (append_slot),
     .append_qp         (append_qp),
-    .stall             (stall),
+    .hold_next         (hold_next),
+    .near_next         (near_next),
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .release_qp        (release_qp),
@@ -746,7 +754,8 @@ module quinault_sqp
     .accept_dest   (accept_dest),
     .accept_user   (accept_user),
     .idle_timeout  (idle_timeout),
-    .stall         (stall),
+    .hold_next     (hold_next),
+    .near_next     (near_next),
     .db_valid      (db_valid),
     .db_ready      (db_ready),
     .db_qp         (db_qp),

@@ -17,7 +17,8 @@ module sqp_batcher
   input  logic [1:0]        accept_user,
   input  logic [15:0]       idle_timeout,
 
-  output logic [NUM_QP-1:0] stall,
+  output logic [NUM_QP-1:0] hold_next,
+  output logic [NUM_QP-1:0] near_next,
 
   output logic              db_valid,
   input  logic              db_ready,
@@ -40,7 +41,7 @@ module sqp_batcher
 
   // Per queue pair
   logic [4:0]      unannounced_q [NUM_QP];
-  logic [4:0]      in_flight_q [NUM_QP];
+  logic [4:0]      unannounced_next [NUM_QP];
   logic [4:0]      accepted_q [NUM_QP];
   logic [1:0]      age_q [NUM_QP];
   logic [15:0]     tick_count_q;
@@ -55,7 +56,12 @@ module sqp_batcher
 
   logic [NUM_QP-1:0] eligible;
   logic [NUM_QP-1:0] counting;
-  logic              eligible_any;
+  logic [NUM_QP-1:0] pick;
+  logic [NUM_QP-1:0] lower_eligible;
+  logic [NUM_QP-1:0] candidates;
+  logic [NUM_QP-1:0] pick_q;
+  logic              pick_valid_q;
+  logic [3:0]        own_count [NUM_QP];
   logic [QP_W-1:0]   ring_qp;
   logic [3:0]        ring_count;
   logic              ring;
@@ -98,28 +104,57 @@ module sqp_batcher
     end
   end
 
-  // Hold a queue pair at sixteen, counting a release still in its event register
+  // A queue pair is held at sixteen unannounced capsules. The release engine registers
+  // the hold per slot, so we give it next cycle's counts and it adds the release it is
+  // making in this cycle itself.
   for (genvar q = 0; q < NUM_QP; q++) begin : g_stall
-    assign stall[q] = (unannounced_q[q] >= 5'd16) |
-                      ((unannounced_q[q] == 5'd15) & release_q & (int'(release_qp_q) == q));
+    assign unannounced_next[q] = unannounced_q[q] +
+                                 5'(release_q && int'(release_qp_q) == q) -
+                                 5'(abort_q && int'(done_qp_q) == q) -
+                                 ((taken_q && int'(taken_qp_q) == q) ? {1'b0, taken_count_q} : 5'd0);
+    assign hold_next[q] = unannounced_next[q] >= 5'd16;
+    assign near_next[q] = unannounced_next[q] == 5'd15;
     assign counting[q] = accepted_q[q] != 5'd0;
-    assign eligible[q] = (accepted_q[q] >= 5'd8) |
-                         (counting[q] & (in_flight_q[q] == 5'd0) & (age_q[q] == 2'd2));
+    assign eligible[q] = (accepted_q[q] >= 5'd8) | (counting[q] & (age_q[q] == 2'd2));
   end
 
-  assign eligible_any = |eligible;
+  // The lowest eligible queue pair is picked one cycle and rung the next, so the
+  // priority encoder and the count update sit in different cycles. A pick waiting
+  // to ring is masked out of the next pick.
+  assign candidates = eligible & ~(pick_q & {NUM_QP{pick_valid_q}});
 
-  always_comb begin
-    ring_qp = '0;
-    for (int q = NUM_QP - 1; q >= 0; q--) begin
-      if (eligible[q]) begin
-        ring_qp = QP_W'(q);
-      end
+  assign lower_eligible[0] = 1'b0;
+
+  for (genvar q = 1; q < NUM_QP; q++) begin : g_lower
+    assign lower_eligible[q] = |candidates[q-1:0];
+  end
+
+  assign pick = candidates & ~lower_eligible;
+  assign ring = pick_valid_q & ~skid_valid_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      pick_valid_q <= 1'b0;
+    end else if (~pick_valid_q | ring) begin
+      pick_valid_q <= |candidates;
     end
   end
 
-  assign ring_count = (accepted_q[ring_qp] >= 5'd8) ? 4'd8 : accepted_q[ring_qp][3:0];
-  assign ring = eligible_any & ~skid_valid_q;
+  always_ff @(posedge gated_clk) begin
+    if (~pick_valid_q | ring) begin
+      pick_q <= pick;
+    end
+  end
+
+  always_comb begin
+    ring_qp = '0;
+    ring_count = '0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      own_count[q] = (accepted_q[q] >= 5'd8) ? 4'd8 : accepted_q[q][3:0];
+      ring_qp = ring_qp | (QP_W'(q) & {QP_W{pick_q[q]}});
+      ring_count = ring_count | (own_count[q] & {4{pick_q[q]}});
+    end
+  end
 
   // Idle tick every idle_timeout cycles while any count is open
   assign tick = tick_count_q >= idle_timeout - 16'd1;
@@ -139,22 +174,15 @@ module sqp_batcher
     if (reset) begin
       for (int q = 0; q < NUM_QP; q++) begin
         unannounced_q[q] <= '0;
-        in_flight_q[q] <= '0;
         accepted_q[q] <= '0;
         age_q[q] <= '0;
       end
     end else begin
       for (int q = 0; q < NUM_QP; q++) begin
-        unannounced_q[q] <= unannounced_q[q] +
-                            5'(release_q && int'(release_qp_q) == q) -
-                            5'(abort_q && int'(done_qp_q) == q) -
-                            ((taken_q && int'(taken_qp_q) == q) ? {1'b0, taken_count_q} : 5'd0);
-        in_flight_q[q] <= in_flight_q[q] +
-                          5'(release_q && int'(release_qp_q) == q) -
-                          5'((done_q || abort_q) && int'(done_qp_q) == q);
+        unannounced_q[q] <= unannounced_next[q];
         accepted_q[q] <= accepted_q[q] +
                          5'(done_q && int'(done_qp_q) == q) -
-                         ((ring && ring_qp == QP_W'(q)) ? {1'b0, ring_count} : 5'd0);
+                         ((ring && pick_q[q]) ? {1'b0, own_count[q]} : 5'd0);
         if ((release_q && int'(release_qp_q) == q) || ((done_q || abort_q) && int'(done_qp_q) == q)) begin
           age_q[q] <= 2'd0;
         end else if (tick && age_q[q] != 2'd2) begin

@@ -201,9 +201,16 @@ module sqp_cfg
   // Region row read at step 0, merged and written at step 3
   assign region_now = region_row[128*index +: 128];
 
+  // Write the slot through a compare per region, not a variable part-select target.
+  // Yosys turns that target into a shift by a negative offset, which simulators of its
+  // netlist read as out of range.
   always_comb begin
     region_merged = region_row;
-    region_merged[128*index +: 128] = {payload_q[127:96], payload_q[95:64], payload_q[63:0]};
+    for (int r = 0; r < 4; r++) begin
+      if (int'(index) == r) begin
+        region_merged[128*r +: 128] = {payload_q[127:96], payload_q[95:64], payload_q[63:0]};
+      end
+    end
   end
 
   assign region_cfg_enable = step_ok & (((step_q == 3'd0) & ((operation == OP_READ_REGION) | (operation == OP_WRITE_REGION))) |

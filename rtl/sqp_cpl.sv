@@ -18,6 +18,8 @@ module sqp_cpl
 
   input  logic                       alloc_valid,
   input  logic [TAG_W-1:0]           alloc_tag,
+  input  logic                       taken_valid,
+  input  logic [TAG_W-1:0]           taken_tag,
   input  logic [NUM_TAGS*SLOT_W-1:0] tag_owner,
   input  logic [NUM_TAGS-1:0]        tag_gen,
   input  logic [NUM_TAGS-1:0]        tag_list,
@@ -102,7 +104,8 @@ module sqp_cpl
   assign rob_write_data = data_q;
   assign rob_write_last = last_q;
 
-  // Tag status
+  // Tag status. A tag is cleared when it is allocated but takes beats only from its
+  // rdreq handshake on, so a stale beat sent while the request is still on offer is dropped.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       outstanding_q <= '0;
@@ -111,9 +114,11 @@ module sqp_cpl
     end else begin
       for (int t = 0; t < NUM_TAGS; t++) begin
         if (alloc_valid && int'(alloc_tag) == t) begin
-          outstanding_q[t] <= 1'b1;
+          outstanding_q[t] <= 1'b0;
           ended_q[t] <= 1'b0;
           error_q[t] <= 1'b0;
+        end else if (taken_valid && int'(taken_tag) == t) begin
+          outstanding_q[t] <= 1'b1;
         end else if (beat_end && int'(tag_q) == t) begin
           outstanding_q[t] <= 1'b0;
           ended_q[t] <= 1'b1;

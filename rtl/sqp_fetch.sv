@@ -39,6 +39,8 @@ module sqp_fetch
 
   output logic                       alloc_valid,
   output logic [TAG_W-1:0]           alloc_tag,
+  output logic                       taken_valid,
+  output logic [TAG_W-1:0]           taken_tag,
   input  logic                       free_valid,
   input  logic [TAG_W-1:0]           free_tag,
   input  logic [NUM_TAGS-1:0]        list_discard,
@@ -125,6 +127,8 @@ module sqp_fetch
   logic [8:0]          out_length_q;
   logic [4:0]          out_tag_q;
   logic                skid_valid_q;
+  logic                taken_q;
+  logic [TAG_W-1:0]    taken_tag_q;
   logic [63:0]         skid_address_q;
   logic [8:0]          skid_length_q;
   logic [4:0]          skid_tag_q;
@@ -152,6 +156,8 @@ module sqp_fetch
   logic [NUM_TAGS-1:0] allocated;
   logic                command_stop;
   logic                held_down;
+  logic [HELD_W-1:0]   held_next;
+  logic                all_held_q;
   logic                work_next;
 
   sqp_clock_gate u_gate (
@@ -197,7 +203,8 @@ module sqp_fetch
   assign push_room = ~skid_valid_q;
   assign allocated = ~free_q;
 
-  // Data request
+  // Data request. A request that does not end its element ends on the fourth aligned beat,
+  // so the next one starts four blocks on and the address adder never waits for the length.
   assign data_boundary = 9'd256 - {3'd0, data_address_q[5:0]};
   assign data_length = (data_remaining_q < {4'd0, data_boundary}) ? data_remaining_q[8:0] : data_boundary;
   assign data_element_end = data_remaining_q == {4'd0, data_length};
@@ -279,7 +286,7 @@ module sqp_fetch
       data_remaining_q <= elem_length;
       data_last_q <= elem_last;
     end else if (issue_data) begin
-      data_address_q <= data_address_q + {55'd0, data_length};
+      data_address_q <= {data_address_q[63:6] + 58'd4, 6'd0};
       data_remaining_q <= data_remaining_q - {4'd0, data_length};
     end
     if (new_command) begin
@@ -297,17 +304,19 @@ module sqp_fetch
   // Tags held by the command being served
   assign held_down = free_valid & ~list_q[free_tag] & (owner_q[free_tag] == command_slot_q) & (gen_q[free_tag] == command_gen_q);
 
+  assign held_next = new_command ? '0 : command_held_q + HELD_W'(issue_data) - HELD_W'(held_down);
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       command_held_q <= '0;
-    end else if (new_command) begin
-      command_held_q <= '0;
+      all_held_q <= 1'b0;
     end else begin
-      command_held_q <= command_held_q + HELD_W'(issue_data) - HELD_W'(held_down);
+      command_held_q <= held_next;
+      all_held_q <= int'(held_next) == NUM_TAGS;
     end
   end
 
-  assign exception_valid = command_valid_q & (int'(command_held_q) == NUM_TAGS);
+  assign exception_valid = command_valid_q & all_held_q;
   assign exception_slot = command_slot_q;
 
   // List splitter
@@ -328,7 +337,7 @@ module sqp_fetch
       list_owner_q <= list_slot;
       list_owner_gen_q <= list_gen;
     end else if (issue_list) begin
-      list_cursor_q <= list_cursor_q + {55'd0, list_piece};
+      list_cursor_q <= {list_cursor_q[63:6] + 58'd4, 6'd0};
       list_remaining_q <= list_remaining_q - list_piece;
     end
   end
@@ -444,6 +453,24 @@ module sqp_fetch
       skid_tag_q <= 5'(free_pick);
     end
   end
+
+  // Handshakes, registered, mark a tag outstanding at the completion intake
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= out_valid_q & rdreq_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid_q & rdreq_ready) begin
+      taken_tag_q <= TAG_W'(out_tag_q);
+    end
+  end
+
+  assign taken_valid = taken_q;
+  assign taken_tag = taken_tag_q;
 
   assign rdreq_valid = out_valid_q;
   assign rdreq_addr = out_address_q;

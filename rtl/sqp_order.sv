@@ -19,7 +19,8 @@ module sqp_order
   input  logic                       append_valid,
   input  logic [SLOT_W-1:0]          append_slot,
   input  logic [QP_W-1:0]            append_qp,
-  input  logic [NUM_QP-1:0]          stall,
+  input  logic [NUM_QP-1:0]          hold_next,
+  input  logic [NUM_QP-1:0]          near_next,
 
   output logic                       release_valid,
   output logic [SLOT_W-1:0]          release_slot,
@@ -89,6 +90,7 @@ module sqp_order
   logic [SLOT_W-1:0]    next_q [NUM_SLOTS];
   logic [NUM_SLOTS-1:0] has_next_q;
   logic [NUM_SLOTS-1:0] is_head_q;
+  logic [NUM_SLOTS-1:0] held_q;
 
   // Engine
   logic [2:0]           state_q;
@@ -147,12 +149,20 @@ module sqp_order
 
   // Candidates: valid, head of its queue pair, ready, and not held back by the batcher
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_candidate
-    assign candidate[s] = slot_valid[s] & is_head_q[s] & slot_ready[s] &
-                          ~(slot_capsule[s] & stall[slot_qp[QP_W*s +: QP_W]]);
+    assign candidate[s] = slot_valid[s] & is_head_q[s] & slot_ready[s] & ~(slot_capsule[s] & held_q[s]);
     assign candidate_upper[s] = candidate[s] & (s > int'(pointer_q));
   end
 
   assign candidate_any = |candidate;
+
+  // Batcher hold per slot, registered. A slot cannot be ready in the cycle after its
+  // allocation, so the queue pair it had before is never used.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      held_q[s] <= hold_next[slot_qp[QP_W*s +: QP_W]] |
+                   (near_next[slot_qp[QP_W*s +: QP_W]] & take_slot & ~pick_error & (pick_qp == slot_qp[QP_W*s +: QP_W]));
+    end
+  end
 
   // Round robin, lowest index above the last grant first
   always_comb begin

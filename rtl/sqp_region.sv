@@ -1,7 +1,8 @@
 // Region match: reads a queue pair's four regions and checks one element against them.
-// A request gives its result three cycles later: the row is registered first, then the
-// four pairs of subtracts, then the limit compares and the lowest matching index. The
-// walker and the ingress share the port, and configuration uses it when both are idle.
+// A request gives its result three cycles later: the row is registered first, then each
+// region gets 32-bit subtracts and compares, then the limit compares and the lowest
+// matching index. We test a + l <= base + length as a - base <= length - l, so no 64-bit
+// carry chain is needed. The walker and the ingress share the port.
 module sqp_region
   import sqp_pkg::*;
 (
@@ -49,14 +50,23 @@ module sqp_region
   logic                t2_valid_q;
   logic [511:0]        row_q;
   logic [63:0]         t2_address_q;
-  logic [64:0]         t2_end_q;
+  logic [31:0]         t2_high_less_q;
+  logic [31:0]         t2_length_q;
   logic [3:0]          t2_region_valid_q;
 
   logic [3:0]          t3_above_base_q;
-  logic [64:0]         t3_span_q [4];
-  logic [31:0]         t3_length_q [4];
+  logic [3:0]          t3_near_q;
+  logic [3:0]          t3_short_q;
+  logic [31:0]         t3_offset_q [4];
+  logic [31:0]         t3_room_q [4];
   logic [31:0]         t3_key_q [4];
   logic [3:0]          t3_region_valid_q;
+
+  logic [32:0]         low_difference [4];
+  logic [32:0]         room [4];
+  logic [3:0]          high_equal;
+  logic [3:0]          high_equal_less;
+  logic [3:0]          high_greater;
 
   logic [3:0]          fits;
 
@@ -112,27 +122,41 @@ module sqp_region
     end
   end
 
-  // Row register and element end
+  // Row register; the high address word minus one is ready for the borrow case
   always_ff @(posedge clk) begin
     if (t1_read_q) begin
       row_q <= macro_data;
     end
     if (t1_valid_q) begin
       t2_address_q <= t1_address_q;
-      t2_end_q <= {1'b0, t1_address_q} + {33'd0, t1_length_q};
+      t2_high_less_q <= t1_address_q[63:32] - 32'd1;
+      t2_length_q <= t1_length_q;
       t2_region_valid_q <= t1_region_valid_q;
     end
   end
 
   assign row = row_q;
 
-  // Subtracts against each base
+  // Per region: low words of a - base, high word compares, length - l
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      low_difference[r] = {1'b0, t2_address_q[31:0]} - {1'b0, row_q[128*r +: 32]};
+      high_equal[r] = t2_address_q[63:32] == row_q[128*r + 32 +: 32];
+      high_equal_less[r] = t2_high_less_q == row_q[128*r + 32 +: 32];
+      high_greater[r] = t2_address_q[63:32] > row_q[128*r + 32 +: 32];
+      room[r] = {1'b0, row_q[128*r + 64 +: 32]} - {1'b0, t2_length_q};
+    end
+  end
+
+  // a >= base, and a - base below 2^32 so that its low word is the whole offset
   always_ff @(posedge clk) begin
     if (t2_valid_q) begin
       for (int r = 0; r < 4; r++) begin
-        t3_above_base_q[r] <= t2_address_q >= row_q[128*r +: 64];
-        t3_span_q[r] <= t2_end_q - {1'b0, row_q[128*r +: 64]};
-        t3_length_q[r] <= row_q[128*r + 64 +: 32];
+        t3_above_base_q[r] <= high_greater[r] | (high_equal[r] & ~low_difference[r][32]);
+        t3_near_q[r] <= low_difference[r][32] ? high_equal_less[r] : high_equal[r];
+        t3_offset_q[r] <= low_difference[r][31:0];
+        t3_short_q[r] <= room[r][32];
+        t3_room_q[r] <= room[r][31:0];
         t3_key_q[r] <= row_q[128*r + 96 +: 32];
       end
       t3_region_valid_q <= t2_region_valid_q;
@@ -142,8 +166,8 @@ module sqp_region
   // Limit compares, lowest index wins
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      fits[r] = t3_region_valid_q[r] & t3_above_base_q[r] & (t3_span_q[r][64:32] == 33'd0) &
-                (t3_span_q[r][31:0] <= t3_length_q[r]);
+      fits[r] = t3_region_valid_q[r] & t3_above_base_q[r] & t3_near_q[r] & ~t3_short_q[r] &
+                (t3_offset_q[r] <= t3_room_q[r]);
     end
   end
 
