@@ -63,8 +63,9 @@ module quinault_sqp
   logic [511:0]      alloc_entry;
   logic [QP_W-1:0]   alloc_qp;
   logic              ingress_valid;
-  logic [SLOT_W-1:0] ingress_slot;
+  logic [NUM_SLOTS-1:0] ingress_select;
   logic [2:0]        ingress_kind;
+  logic              ingress_keyed;
   logic [3:0]        ingress_code;
   logic [127:0]      ingress_sgl;
   logic              append_valid;
@@ -135,7 +136,7 @@ module quinault_sqp
 
   // Scatter lists and walker
   logic                walker_soon;
-  logic [SLOT_W-1:0]   sgl_read_slot;
+  logic [NUM_SLOTS-1:0] sgl_read_select;
   logic                list_valid;
   logic [SLOT_W-1:0]   list_slot;
   logic                list_gen;
@@ -154,8 +155,7 @@ module quinault_sqp
   logic [63:0]         elem_address;
   logic [LEN_W-1:0]    elem_length;
   logic                elem_last;
-  logic                walk_valid;
-  logic [SLOT_W-1:0]   walk_slot;
+  logic [NUM_SLOTS-1:0] walk_select;
   logic [2:0]          walk_kind;
   logic [3:0]          walk_code;
   logic [3:0]          walk_index;
@@ -174,7 +174,7 @@ module quinault_sqp
   logic                       list_issue_valid;
   logic [TAG_W-1:0]           list_issue_tag;
   logic                       tag_alloc_valid;
-  logic [TAG_W-1:0]           tag_alloc_tag;
+  logic [NUM_TAGS-1:0]        tag_alloc_select;
   logic                       tag_taken_valid;
   logic [TAG_W-1:0]           tag_taken_tag;
   logic                       tag_issue_valid;
@@ -217,7 +217,7 @@ module quinault_sqp
 
   // Release engine
   logic              release_valid;
-  logic [SLOT_W-1:0] release_slot;
+  logic [NUM_SLOTS-1:0] release_select;
   logic [QP_W-1:0]   release_qp;
   logic              release_capsule;
   logic              free_valid;
@@ -271,7 +271,9 @@ module quinault_sqp
 
   assign batch_release_valid = release_valid & release_capsule;
 
-  sqp_cmd_in u_cmd_in (
+  sqp_cmd_in #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_cmd_in (
     .clk                    (clk),
     .reset                  (reset),
     .cmd_tvalid             (cmd_tvalid),
@@ -284,8 +286,9 @@ module quinault_sqp
     .alloc_entry            (alloc_entry),
     .alloc_qp               (alloc_qp),
     .outcome_valid          (ingress_valid),
-    .outcome_slot           (ingress_slot),
+    .outcome_select         (ingress_select),
     .outcome_kind           (ingress_kind),
+    .outcome_keyed          (ingress_keyed),
     .outcome_code           (ingress_code),
     .outcome_sgl            (ingress_sgl),
     .append_valid           (append_valid),
@@ -391,12 +394,12 @@ module quinault_sqp
     .free_slot        (free_slot),
     .slots_empty      (slots_empty),
     .ingress_valid    (ingress_valid),
-    .ingress_slot     (ingress_slot),
+    .ingress_select   (ingress_select),
     .ingress_kind     (ingress_kind),
+    .ingress_keyed    (ingress_keyed),
     .ingress_code     (ingress_code),
     .ingress_sgl      (ingress_sgl),
-    .walk_valid       (walk_valid),
-    .walk_slot        (walk_slot),
+    .walk_select      (walk_select),
     .walk_kind        (walk_kind),
     .walk_code        (walk_code),
     .walk_index       (walk_index),
@@ -425,7 +428,7 @@ module quinault_sqp
     .data_fail_slot   (data_fail_slot),
     .data_fail_gen    (data_fail_gen),
     .release_valid    (release_valid),
-    .release_slot     (release_slot),
+    .release_select   (release_select),
     .slot_valid       (slot_valid),
     .slot_gen         (slot_gen),
     .slot_ready       (slot_ready),
@@ -433,7 +436,7 @@ module quinault_sqp
     .slot_qp          (slot_qp),
     .header_select    (header_select),
     .header_entry     (header_entry),
-    .sgl_read_slot    (sgl_read_slot),
+    .sgl_read_select  (sgl_read_select),
     .sgl_read_data    (sgl_read_data),
     .release_kind     (release_kind),
     .release_code     (release_code),
@@ -457,11 +460,12 @@ module quinault_sqp
     .walker_soon            (walker_soon),
     .walk_push_valid        (walk_push_valid),
     .walk_push_slot         (walk_push_slot),
+    .walk_push_select       (ingress_select),
     .walk_push_list         (walk_push_list),
     .walk_push_threshold    (walk_push_threshold),
     .slot_gen               (slot_gen),
     .slot_qp                (slot_qp),
-    .sgl_read_slot          (sgl_read_slot),
+    .sgl_read_select        (sgl_read_select),
     .sgl_read_data          (sgl_read_data),
     .list_valid             (list_valid),
     .list_ready             (list_ready),
@@ -495,8 +499,7 @@ module quinault_sqp
     .elem_address           (elem_address),
     .elem_length            (elem_length),
     .elem_last              (elem_last),
-    .walk_valid             (walk_valid),
-    .walk_slot              (walk_slot),
+    .walk_select            (walk_select),
     .walk_kind              (walk_kind),
     .walk_code              (walk_code),
     .walk_index             (walk_index),
@@ -542,7 +545,7 @@ module quinault_sqp
     .rdreq_len        (rdreq_len),
     .rdreq_tag        (rdreq_tag),
     .alloc_valid      (tag_alloc_valid),
-    .alloc_tag        (tag_alloc_tag),
+    .alloc_select     (tag_alloc_select),
     .taken_valid      (tag_taken_valid),
     .taken_tag        (tag_taken_tag),
     .free_valid       (free_valid),
@@ -591,7 +594,7 @@ module quinault_sqp
     .cpl_last          (cpl_last),
     .cpl_err           (cpl_err),
     .alloc_valid       (tag_alloc_valid),
-    .alloc_tag         (tag_alloc_tag),
+    .alloc_select      (tag_alloc_select),
     .taken_valid       (tag_taken_valid),
     .taken_tag         (tag_taken_tag),
     .tag_owner         (tag_owner),
@@ -639,7 +642,7 @@ module quinault_sqp
     .hold_next         (hold_next),
     .near_next         (near_next),
     .release_valid     (release_valid),
-    .release_slot      (release_slot),
+    .release_select    (release_select),
     .release_qp        (release_qp),
     .release_capsule   (release_capsule),
     .release_kind      (release_kind),

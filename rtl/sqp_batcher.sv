@@ -58,6 +58,7 @@ module sqp_batcher
   logic [NUM_QP-1:0] counting;
   logic [NUM_QP-1:0] pick;
   logic [NUM_QP-1:0] lower_eligible;
+  logic [NUM_QP/8-1:0] group_any;
   logic [NUM_QP-1:0] candidates;
   logic [NUM_QP-1:0] pick_q;
   logic              pick_valid_q;
@@ -123,10 +124,21 @@ module sqp_batcher
   // to ring is masked out of the next pick.
   assign candidates = eligible & ~(pick_q & {NUM_QP{pick_valid_q}});
 
-  assign lower_eligible[0] = 1'b0;
+  // Priority in two levels of eight, to keep the encoder shallow
+  for (genvar g = 0; g < NUM_QP / 8; g++) begin : g_group
+    assign group_any[g] = |candidates[8*g +: 8];
+  end
 
-  for (genvar q = 1; q < NUM_QP; q++) begin : g_lower
-    assign lower_eligible[q] = |candidates[q-1:0];
+  for (genvar q = 0; q < NUM_QP; q++) begin : g_lower
+    if (q == 0) begin : g_first
+      assign lower_eligible[q] = 1'b0;
+    end else if (q % 8 == 0) begin : g_edge
+      assign lower_eligible[q] = |group_any[q/8-1:0];
+    end else if (q < 8) begin : g_inner
+      assign lower_eligible[q] = |candidates[q-1:8*(q/8)];
+    end else begin : g_both
+      assign lower_eligible[q] = (|group_any[q/8-1:0]) | (|candidates[q-1:8*(q/8)]);
+    end
   end
 
   assign pick = candidates & ~lower_eligible;

@@ -6,7 +6,9 @@
 // until every slot is free and the release engine is idle, and stop the input meanwhile.
 module sqp_cmd_in
   import sqp_pkg::*;
-(
+#(
+  parameter int NUM_SLOTS = 20
+) (
   input  logic              clk,
   input  logic              reset,
 
@@ -22,8 +24,9 @@ module sqp_cmd_in
   output logic [QP_W-1:0]   alloc_qp,
 
   output logic              outcome_valid,
-  output logic [SLOT_W-1:0] outcome_slot,
+  output logic [NUM_SLOTS-1:0] outcome_select,
   output logic [2:0]        outcome_kind,
+  output logic              outcome_keyed,
   output logic [3:0]        outcome_code,
   output logic [127:0]      outcome_sgl,
 
@@ -114,6 +117,7 @@ module sqp_cmd_in
 
   logic                s4_valid_q;
   logic [SLOT_W-1:0]   s4_slot_q;
+  logic [NUM_SLOTS-1:0] s4_select_q;
   logic [2:0]          s4_kind_q;
   logic [3:0]          s4_code_q;
   logic                s4_walk_q;
@@ -306,6 +310,9 @@ module sqp_cmd_in
   always_ff @(posedge clk) begin
     if (s3_valid_q) begin
       s4_slot_q <= s3_slot_q;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        s4_select_q[s] <= int'(s3_slot_q) == s;
+      end
       s4_kind_q <= kind;
       s4_code_q <= code;
       s4_walk_q <= walk;
@@ -317,8 +324,9 @@ module sqp_cmd_in
   end
 
   assign outcome_valid = s4_valid_q & ~s4_walk_q;
-  assign outcome_slot = s4_slot_q;
+  assign outcome_select = s4_select_q;
   assign outcome_kind = ((s4_kind_q == KIND_KEYED) & ~region_result_hit) ? KIND_ERROR : s4_kind_q;
+  assign outcome_keyed = s4_kind_q == KIND_KEYED;
   assign outcome_code = ((s4_kind_q == KIND_KEYED) & ~region_result_hit) ? ERR_REGION : s4_code_q;
   assign outcome_sgl = {8'h40, region_result_key, s4_length_q, s4_address_q};
 

@@ -17,7 +17,7 @@ module sqp_cpl
   input  logic                       cpl_err,
 
   input  logic                       alloc_valid,
-  input  logic [TAG_W-1:0]           alloc_tag,
+  input  logic [NUM_TAGS-1:0]        alloc_select,
   input  logic                       taken_valid,
   input  logic [TAG_W-1:0]           taken_tag,
   input  logic [NUM_TAGS*SLOT_W-1:0] tag_owner,
@@ -113,7 +113,7 @@ module sqp_cpl
       error_q <= '0;
     end else begin
       for (int t = 0; t < NUM_TAGS; t++) begin
-        if (alloc_valid && int'(alloc_tag) == t) begin
+        if (alloc_valid && alloc_select[t]) begin
           outstanding_q[t] <= 1'b0;
           ended_q[t] <= 1'b0;
           error_q[t] <= 1'b0;
@@ -130,7 +130,7 @@ module sqp_cpl
 
   always_ff @(posedge gated_clk) begin
     for (int t = 0; t < NUM_TAGS; t++) begin
-      if (alloc_valid && int'(alloc_tag) == t) begin
+      if (alloc_valid && alloc_select[t]) begin
         beat_q[t] <= 2'd0;
       end else if (beat_live && int'(tag_q) == t) begin
         beat_q[t] <= beat_q[t] + 2'd1;

@@ -38,7 +38,7 @@ module sqp_fetch
   output logic [4:0]                 rdreq_tag,
 
   output logic                       alloc_valid,
-  output logic [TAG_W-1:0]           alloc_tag,
+  output logic [NUM_TAGS-1:0]        alloc_select,
   output logic                       taken_valid,
   output logic [TAG_W-1:0]           taken_tag,
   input  logic                       free_valid,
@@ -91,6 +91,7 @@ module sqp_fetch
   // Data splitter and current command
   logic                data_active_q;
   logic [63:0]         data_address_q;
+  logic [6:0]          data_ones_q;
   logic [LEN_W-1:0]    data_remaining_q;
   logic                data_last_q;
   logic                command_valid_q;
@@ -106,6 +107,7 @@ module sqp_fetch
   // List splitter
   logic                list_active_q;
   logic [63:0]         list_cursor_q;
+  logic [6:0]          list_ones_q;
   logic [8:0]          list_remaining_q;
   logic [SLOT_W-1:0]   list_owner_q;
   logic                list_owner_gen_q;
@@ -135,6 +137,8 @@ module sqp_fetch
 
   logic                free_any;
   logic [TAG_W-1:0]    free_pick;
+  logic [NUM_TAGS-1:0] free_select;
+  logic [NUM_TAGS-1:0] free_lower;
   logic                push_room;
   logic                elem_match_drop;
   logic                elem_drop;
@@ -159,6 +163,10 @@ module sqp_fetch
   logic [HELD_W-1:0]   held_next;
   logic                all_held_q;
   logic                work_next;
+  logic [55:0]         data_step;
+  logic [6:0]          data_step_ones;
+  logic [55:0]         list_step;
+  logic [6:0]          list_step_ones;
 
   sqp_clock_gate u_gate (
     .clk       (clk),
@@ -189,19 +197,41 @@ module sqp_fetch
     end
   end
 
-  // Free tag pick
+  // Free tag pick, lowest first, one-hot for the tag state writes
   always_comb begin
-    free_pick = '0;
-    for (int t = NUM_TAGS - 1; t >= 0; t--) begin
-      if (free_q[t]) begin
-        free_pick = TAG_W'(t);
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      free_lower[t] = 1'b0;
+      for (int u = 0; u < t; u++) begin
+        free_lower[t] = free_lower[t] | free_q[u];
       end
+    end
+    free_select = free_q & ~free_lower;
+    free_pick = '0;
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      free_pick = free_pick | (TAG_W'(t) & {TAG_W{free_select[t]}});
     end
   end
 
   assign free_any = |free_q;
   assign push_room = ~skid_valid_q;
   assign allocated = ~free_q;
+
+  // Address step of 256 bytes. Each byte of bits 63:8 keeps a registered all-ones flag,
+  // so the carries come from seven flags and the 56-bit increment is no long chain.
+  always_comb begin
+    logic data_carry;
+    logic list_carry;
+    data_carry = 1'b1;
+    list_carry = 1'b1;
+    for (int b = 0; b < 7; b++) begin
+      data_step[8*b +: 8] = data_address_q[8 + 8*b +: 8] + {7'd0, data_carry};
+      data_step_ones[b] = data_carry ? (data_address_q[8 + 8*b +: 8] == 8'hfe) : data_ones_q[b];
+      data_carry = data_carry & data_ones_q[b];
+      list_step[8*b +: 8] = list_cursor_q[8 + 8*b +: 8] + {7'd0, list_carry};
+      list_step_ones[b] = list_carry ? (list_cursor_q[8 + 8*b +: 8] == 8'hfe) : list_ones_q[b];
+      list_carry = list_carry & list_ones_q[b];
+    end
+  end
 
   // Data request. A request that does not end its element ends on the fourth aligned beat,
   // so the next one starts four blocks on and the address adder never waits for the length.
@@ -230,7 +260,7 @@ module sqp_fetch
   assign push_length = issue_data ? data_length : list_piece;
 
   assign alloc_valid = push;
-  assign alloc_tag = free_pick;
+  assign alloc_select = free_select;
   assign list_issue_valid = issue_list;
   assign list_issue_tag = free_pick;
 
@@ -283,10 +313,14 @@ module sqp_fetch
     end
     if (load_data) begin
       data_address_q <= elem_address;
+      for (int b = 0; b < 7; b++) begin
+        data_ones_q[b] <= &elem_address[8 + 8*b +: 8];
+      end
       data_remaining_q <= elem_length;
       data_last_q <= elem_last;
     end else if (issue_data) begin
-      data_address_q <= {data_address_q[63:6] + 58'd4, 6'd0};
+      data_address_q <= {data_step, data_address_q[7:6], 6'd0};
+      data_ones_q <= data_step_ones;
       data_remaining_q <= data_remaining_q - {4'd0, data_length};
     end
     if (new_command) begin
@@ -333,11 +367,15 @@ module sqp_fetch
   always_ff @(posedge gated_clk) begin
     if (list_take) begin
       list_cursor_q <= list_address;
+      for (int b = 0; b < 7; b++) begin
+        list_ones_q[b] <= &list_address[8 + 8*b +: 8];
+      end
       list_remaining_q <= list_length;
       list_owner_q <= list_slot;
       list_owner_gen_q <= list_gen;
     end else if (issue_list) begin
-      list_cursor_q <= {list_cursor_q[63:6] + 58'd4, 6'd0};
+      list_cursor_q <= {list_step, list_cursor_q[7:6], 6'd0};
+      list_ones_q <= list_step_ones;
       list_remaining_q <= list_remaining_q - list_piece;
     end
   end
@@ -356,7 +394,7 @@ module sqp_fetch
       discard_q <= '0;
     end else begin
       for (int t = 0; t < NUM_TAGS; t++) begin
-        if (push && int'(free_pick) == t) begin
+        if (push && free_select[t]) begin
           free_q[t] <= 1'b0;
           discard_q[t] <= 1'b0;
         end else begin
@@ -376,7 +414,7 @@ module sqp_fetch
   // Tag table
   always_ff @(posedge gated_clk) begin
     for (int t = 0; t < NUM_TAGS; t++) begin
-      if (push && int'(free_pick) == t) begin
+      if (push && free_select[t]) begin
         owner_q[t] <= issue_data ? command_slot_q : list_owner_q;
         gen_q[t] <= issue_data ? command_gen_q : list_owner_gen_q;
         list_q[t] <= issue_list;
@@ -391,7 +429,7 @@ module sqp_fetch
       link_valid_q <= '0;
     end else begin
       for (int t = 0; t < NUM_TAGS; t++) begin
-        if (push && int'(free_pick) == t) begin
+        if (push && free_select[t]) begin
           link_valid_q[t] <= 1'b0;
         end else if (issue_data && !command_first_q && int'(command_tag_q) == t) begin
           link_valid_q[t] <= 1'b1;

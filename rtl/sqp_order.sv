@@ -23,7 +23,7 @@ module sqp_order
   input  logic [NUM_QP-1:0]          near_next,
 
   output logic                       release_valid,
-  output logic [SLOT_W-1:0]          release_slot,
+  output logic [NUM_SLOTS-1:0]       release_select,
   output logic [QP_W-1:0]            release_qp,
   output logic                       release_capsule,
   input  logic [2:0]                 release_kind,
@@ -114,6 +114,9 @@ module sqp_order
   logic [NUM_SLOTS-1:0] candidate_upper;
   logic                 candidate_any;
   logic [SLOT_W-1:0]    pick;
+  logic [NUM_SLOTS-1:0] pick_select;
+  logic [NUM_SLOTS-1:0] lower_candidate;
+  logic [NUM_SLOTS-1:0] lower_upper;
   logic                 credit_ok;
   logic                 idle;
   logic                 take_response;
@@ -164,20 +167,21 @@ module sqp_order
     end
   end
 
-  // Round robin, lowest index above the last grant first
+  // Round robin, lowest index above the last grant first. The grant is also kept one-hot,
+  // because the slot fields are read with it and an encode and decode would sit in between.
   always_comb begin
-    pick = '0;
-    for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
-      if (candidate[s]) begin
-        pick = SLOT_W'(s);
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      lower_candidate[s] = 1'b0;
+      lower_upper[s] = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        lower_candidate[s] = lower_candidate[s] | candidate[t];
+        lower_upper[s] = lower_upper[s] | candidate_upper[t];
       end
     end
-    if (|candidate_upper) begin
-      for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
-        if (candidate_upper[s]) begin
-          pick = SLOT_W'(s);
-        end
-      end
+    pick_select = (|candidate_upper) ? (candidate_upper & ~lower_upper) : (candidate & ~lower_candidate);
+    pick = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      pick = pick | (SLOT_W'(s) & {SLOT_W{pick_select[s]}});
     end
   end
 
@@ -186,7 +190,16 @@ module sqp_order
   assign take_response = idle & credit_ok & response_valid;
   assign take_slot = idle & credit_ok & ~response_valid & candidate_any;
 
-  assign pick_qp = slot_qp[QP_W*pick +: QP_W];
+  always_comb begin
+    pick_qp = '0;
+    pop_has_next = 1'b0;
+    pop_next = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      pick_qp = pick_qp | (slot_qp[QP_W*s +: QP_W] & {QP_W{pick_select[s]}});
+      pop_has_next = pop_has_next | (has_next_q[s] & pick_select[s]);
+      pop_next = pop_next | (next_q[s] & {SLOT_W{pick_select[s]}});
+    end
+  end
   assign pick_error = release_kind == KIND_ERROR;
   assign pick_last = (release_kind == KIND_NO_DATA) | (release_kind == KIND_KEYED) | pick_error |
                      ((release_kind == KIND_INLINE) & (release_total == '0));
@@ -194,7 +207,7 @@ module sqp_order
   // The slot is freed here although the packer reads its entry in the next cycle. That is
   // safe because a new entry can be written into it at the end of that cycle at the earliest.
   assign release_valid = take_slot;
-  assign release_slot = pick;
+  assign release_select = pick_select;
   assign release_qp = pick_qp;
   assign release_capsule = ~pick_error;
   assign response_taken = take_response;
@@ -396,8 +409,6 @@ module sqp_order
   // List maintenance: append at ingress, pop at release
   assign append_tail = tail_q[append_qp];
   assign pop_qp = pick_qp;
-  assign pop_has_next = has_next_q[pick];
-  assign pop_next = next_q[pick];
   assign append_empty = ~nonempty_q[append_qp] |
                         (take_slot & (pop_qp == append_qp) & ~pop_has_next);
 

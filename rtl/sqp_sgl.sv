@@ -18,11 +18,12 @@ module sqp_sgl
   output logic                      walker_soon,
   input  logic                      walk_push_valid,
   input  logic [SLOT_W-1:0]         walk_push_slot,
+  input  logic [NUM_SLOTS-1:0]      walk_push_select,
   input  logic                      walk_push_list,
   input  logic [LEN_W-1:0]          walk_push_threshold,
   input  logic [NUM_SLOTS-1:0]      slot_gen,
   input  logic [NUM_SLOTS*QP_W-1:0] slot_qp,
-  output logic [SLOT_W-1:0]         sgl_read_slot,
+  output logic [NUM_SLOTS-1:0]      sgl_read_select,
   input  logic [95:0]               sgl_read_data,
 
   output logic                      list_valid,
@@ -61,8 +62,7 @@ module sqp_sgl
   output logic [LEN_W-1:0]          elem_length,
   output logic                      elem_last,
 
-  output logic                      walk_valid,
-  output logic [SLOT_W-1:0]         walk_slot,
+  output logic [NUM_SLOTS-1:0]      walk_select,
   output logic [2:0]                walk_kind,
   output logic [3:0]                walk_code,
   output logic [3:0]                walk_index,
@@ -108,12 +108,18 @@ module sqp_sgl
   logic [QUEUE_W-1:0]  walk_head_q;
   logic [QUEUE_W-1:0]  walk_tail_q;
   logic [QUEUE_W:0]    walk_fill_q;
+  logic [SLOT_W-1:0]    walk_head_slot_q;
+  logic [NUM_SLOTS-1:0] walk_head_select_q;
+  logic                 walk_head_list_q;
+  logic [LEN_W-1:0]     walk_head_threshold_q;
 
   // List queue, host-list commands waiting for a ring area
   logic [SLOT_W-1:0]   list_queue_slot_q [NUM_SLOTS];
   logic [QUEUE_W-1:0]  list_head_q;
   logic [QUEUE_W-1:0]  list_tail_q;
   logic [QUEUE_W:0]    list_fill_q;
+  logic [SLOT_W-1:0]    list_head_slot_q;
+  logic [NUM_SLOTS-1:0] list_head_select_q;
 
   // Ring areas of 16 descriptors
   logic [AREAS-1:0]    area_free_q;
@@ -132,6 +138,7 @@ module sqp_sgl
   logic [RECORD_W:0]   record_fill_q;
   logic [RECORD_W-1:0] record_issue_q;
   logic                record_issue_second_q;
+  logic [NUM_SLOTS-1:0] copy_select_q;
 
   // Copy engine
   logic [1:0]          copy_state_q;
@@ -183,6 +190,13 @@ module sqp_sgl
   logic                list_take;
   logic                walk_reads_entry;
   logic [SLOT_W-1:0]   list_read_slot;
+  logic [NUM_SLOTS-1:0] push_select;
+  logic [NUM_SLOTS-1:0] head_select;
+  logic [NUM_SLOTS-1:0] list_read_select;
+  logic [QUEUE_W-1:0]  walk_head_next;
+  logic                walk_head_load;
+  logic [QUEUE_W-1:0]  list_head_next;
+  logic                list_head_load;
   logic                record_any;
   logic [RECORD_W-1:0] head;
   logic                head_two;
@@ -225,6 +239,11 @@ module sqp_sgl
   logic [3:0]          element_code;
   logic                element_last;
   logic [LEN_W:0]      decide_total;
+  logic                head_done;
+  logic                head_gen;
+  logic [3:0]          head_index;
+  logic [3:0]          head_area;
+  logic [4:0]          head_count;
   logic                decide_inline;
   logic                decide_fail;
   logic [3:0]          decide_code;
@@ -234,6 +253,17 @@ module sqp_sgl
   logic [76:0]         buffer_head;
   logic [QP_W-1:0]     walk_qp;
   logic                walk_busy;
+  logic                step_valid;
+  logic [SLOT_W-1:0]   step_slot;
+  logic [2:0]          step_kind;
+  logic [3:0]          step_code;
+  logic [3:0]          step_index;
+  logic                step_rewrite;
+  logic [127:0]        step_sgl;
+  logic [LEN_W-1:0]    step_total;
+  logic [4:0]          step_count;
+  logic [RING_W-1:0]   step_ring;
+  logic                step_ready;
 
   sqp_clock_gate u_gate (
     .clk       (clk),
@@ -246,9 +276,10 @@ module sqp_sgl
   assign walk_any = walk_fill_q != '0;
   assign head_direct = ~walk_any & walk_push_valid;
   assign head_valid = walk_any | walk_push_valid;
-  assign head_slot = walk_any ? walk_queue_slot_q[walk_head_q] : walk_push_slot;
-  assign head_list = walk_any ? walk_queue_list_q[walk_head_q] : walk_push_list;
-  assign head_threshold = walk_any ? walk_queue_threshold_q[walk_head_q] : walk_push_threshold;
+  assign head_slot = walk_any ? walk_head_slot_q : walk_push_slot;
+  assign head_select = walk_any ? walk_head_select_q : push_select;
+  assign head_list = walk_any ? walk_head_list_q : walk_push_list;
+  assign head_threshold = walk_any ? walk_head_threshold_q : walk_push_threshold;
   assign walk_enqueue = walk_push_valid & ~(head_direct & walk_pop);
 
   always_ff @(posedge gated_clk) begin
@@ -272,6 +303,30 @@ module sqp_sgl
       walk_queue_slot_q[walk_tail_q] <= walk_push_slot;
       walk_queue_list_q[walk_tail_q] <= walk_push_list;
       walk_queue_threshold_q[walk_tail_q] <= walk_push_threshold;
+    end
+  end
+
+  // The head entry is kept in its own registers, with its slot also one-hot, because the
+  // queue read would otherwise sit in front of the SGL1 read and the result lookups.
+  assign push_select = walk_push_select;
+
+  // The pushed entry becomes the head when the queue is empty or its last entry leaves
+  assign walk_head_next = (int'(walk_head_q) == NUM_SLOTS - 1) ? '0 : walk_head_q + 1'b1;
+  assign walk_head_load = walk_enqueue & (~walk_any | (walk_pop & (walk_fill_q == (QUEUE_W + 1)'(1))));
+
+  always_ff @(posedge gated_clk) begin
+    if (walk_head_load) begin
+      walk_head_slot_q <= walk_push_slot;
+      walk_head_list_q <= walk_push_list;
+      walk_head_threshold_q <= walk_push_threshold;
+      walk_head_select_q <= push_select;
+    end else if (walk_pop && walk_any) begin
+      walk_head_slot_q <= walk_queue_slot_q[walk_head_next];
+      walk_head_list_q <= walk_queue_list_q[walk_head_next];
+      walk_head_threshold_q <= walk_queue_threshold_q[walk_head_next];
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        walk_head_select_q[s] <= int'(walk_queue_slot_q[walk_head_next]) == s;
+      end
     end
   end
 
@@ -302,6 +357,21 @@ module sqp_sgl
     end
   end
 
+  assign list_head_next = (int'(list_head_q) == NUM_SLOTS - 1) ? '0 : list_head_q + 1'b1;
+  assign list_head_load = list_enqueue & (~list_any | (list_take & (list_fill_q == (QUEUE_W + 1)'(1))));
+
+  always_ff @(posedge gated_clk) begin
+    if (list_head_load) begin
+      list_head_slot_q <= walk_push_slot;
+      list_head_select_q <= push_select;
+    end else if (list_take && list_any) begin
+      list_head_slot_q <= list_queue_slot_q[list_head_next];
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        list_head_select_q[s] <= int'(list_queue_slot_q[list_head_next]) == s;
+      end
+    end
+  end
+
   // List fetcher: a read goes out only with a ring area reserved
   always_comb begin
     area_pick = '0;
@@ -316,8 +386,9 @@ module sqp_sgl
 
   // The walker has the SGL1 read port first
   assign walk_reads_entry = (walk_state_q == WALK_IDLE) & head_valid & ~head_list;
-  assign list_read_slot = list_any ? list_queue_slot_q[list_head_q] : walk_push_slot;
-  assign sgl_read_slot = walk_reads_entry ? head_slot : list_read_slot;
+  assign list_read_slot = list_any ? list_head_slot_q : walk_push_slot;
+  assign list_read_select = list_any ? list_head_select_q : push_select;
+  assign sgl_read_select = walk_reads_entry ? head_select : list_read_select;
   assign list_valid = (list_any | list_direct) & area_any & ~walk_reads_entry & (record_fill_q != (RECORD_W + 1)'(AREAS));
   assign list_slot = list_read_slot;
   assign list_gen = slot_gen[list_read_slot];
@@ -327,6 +398,17 @@ module sqp_sgl
 
   // List records
   assign record_any = record_fill_q != '0;
+
+  // Slot of the oldest record, one-hot, for the result writes
+  always_ff @(posedge gated_clk) begin
+    if (list_take && (!record_any || (copy_finish && record_fill_q == (RECORD_W + 1)'(1)))) begin
+      copy_select_q <= list_read_select;
+    end else if (copy_finish) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        copy_select_q[s] <= int'(record_slot_q[record_head_q + 1'b1]) == s;
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -506,9 +588,9 @@ module sqp_sgl
       result_done_q <= '0;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (copy_finish && int'(record_slot_q[head]) == s) begin
+        if (copy_finish && copy_select_q[s]) begin
           result_done_q[s] <= 1'b1;
-        end else if (walk_pop && int'(walk_slot) == s) begin
+        end else if (walk_pop && int'(step_slot) == s) begin
           result_done_q[s] <= 1'b0;
         end
       end
@@ -517,7 +599,7 @@ module sqp_sgl
 
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (copy_finish && int'(record_slot_q[head]) == s) begin
+      if (copy_finish && copy_select_q[s]) begin
         result_fail_q[s] <= copy_fail;
         if ((copy_total_q[LEN_W] == 1'b0) && (copy_length[31:LEN_W] == '0)) begin
           result_total_q[s] <= copy_total_q + {1'b0, copy_length[LEN_W-1:0]};
@@ -556,9 +638,28 @@ module sqp_sgl
   end
 
   // Decision on a list once it has been copied
-  assign decide_total = result_total_q[head_slot];
-  assign decide_fail = result_fail_q[head_slot];
-  assign decide_code = result_code_q[head_slot];
+  // Result lookup of the head command, an AND-OR on its one-hot slot
+  always_comb begin
+    head_done = 1'b0;
+    head_gen = 1'b0;
+    decide_fail = 1'b0;
+    decide_total = '0;
+    decide_code = '0;
+    head_index = '0;
+    head_area = '0;
+    head_count = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      head_done = head_done | (result_done_q[s] & head_select[s]);
+      head_gen = head_gen | (slot_gen[s] & head_select[s]);
+      decide_fail = decide_fail | (result_fail_q[s] & head_select[s]);
+      decide_total = decide_total | (result_total_q[s] & {(LEN_W + 1){head_select[s]}});
+      decide_code = decide_code | (result_code_q[s] & {4{head_select[s]}});
+      head_index = head_index | (result_index_q[s] & {4{head_select[s]}});
+      head_area = head_area | (result_area_q[s] & {4{head_select[s]}});
+      head_count = head_count | (result_count_q[s] & {5{head_select[s]}});
+    end
+  end
+
   assign decide_inline = (head_threshold != '0) & (decide_total <= {1'b0, head_threshold});
 
   // Inline list stream: ring reads run up to two elements ahead of the fetch engine
@@ -569,17 +670,17 @@ module sqp_sgl
   assign stream_done = stream_push & element_last;
 
   always_comb begin
-    walk_valid = 1'b0;
-    walk_slot = walk_current_q;
-    walk_kind = KIND_ERROR;
-    walk_code = 4'd0;
-    walk_index = 4'd0;
-    walk_rewrite = 1'b0;
-    walk_sgl = '0;
-    walk_total = '0;
-    walk_count = walk_count_q;
-    walk_ring = {walk_area_q, 4'd0};
-    walk_ready = 1'b1;
+    step_valid = 1'b0;
+    step_slot = walk_current_q;
+    step_kind = KIND_ERROR;
+    step_code = 4'd0;
+    step_index = 4'd0;
+    step_rewrite = 1'b0;
+    step_sgl = '0;
+    step_total = '0;
+    step_count = walk_count_q;
+    step_ring = {walk_area_q, 4'd0};
+    step_ready = 1'b1;
     walk_pop = 1'b0;
     area_release = 1'b0;
     area_release_index = walk_area_q;
@@ -596,48 +697,48 @@ module sqp_sgl
     walk_ring_data = {8'h40, key_q, element_length[23:0], element_q[63:0]};
     case (walk_state_q)
       WALK_IDLE: begin
-        walk_slot = head_slot;
+        step_slot = head_slot;
         elem_slot = head_slot;
-        elem_gen = slot_gen[head_slot];
+        elem_gen = head_gen;
         elem_address = sgl_read_data[63:0];
         elem_length = sgl_read_data[LEN_W+63:64];
         elem_last = 1'b1;
-        walk_ring = {result_area_q[head_slot], 4'd0};
-        area_release_index = result_area_q[head_slot];
-        walk_count = result_count_q[head_slot];
+        step_ring = {head_area, 4'd0};
+        area_release_index = head_area;
+        step_count = head_count;
         if (head_valid && !head_list) begin
           // Inline entry: one element straight from SGL1
           elem_valid = 1'b1;
           if (elem_ready) begin
-            walk_valid = 1'b1;
-            walk_kind = KIND_INLINE;
-            walk_rewrite = 1'b1;
-            walk_sgl = {8'h01, 24'd0, sgl_read_data[95:64], 64'd0};
-            walk_total = sgl_read_data[LEN_W+63:64];
-            walk_ready = 1'b0;
+            step_valid = 1'b1;
+            step_kind = KIND_INLINE;
+            step_rewrite = 1'b1;
+            step_sgl = {8'h01, 24'd0, sgl_read_data[95:64], 64'd0};
+            step_total = sgl_read_data[LEN_W+63:64];
+            step_ready = 1'b0;
             walk_pop = 1'b1;
           end
-        end else if (head_valid && walk_any && result_done_q[head_slot]) begin
+        end else if (head_valid && walk_any && head_done) begin
           if (decide_fail) begin
-            walk_valid = 1'b1;
-            walk_code = ERR_COMPLETION;
+            step_valid = 1'b1;
+            step_code = ERR_COMPLETION;
             walk_pop = 1'b1;
             area_release = 1'b1;
           end else if (decide_inline && decide_code != 4'd0) begin
-            walk_valid = 1'b1;
-            walk_code = decide_code;
-            walk_index = result_index_q[head_slot];
+            step_valid = 1'b1;
+            step_code = decide_code;
+            step_index = head_index;
             walk_pop = 1'b1;
             area_release = 1'b1;
           end else if (decide_inline) begin
-            walk_valid = 1'b1;
-            walk_kind = KIND_INLINE;
-            walk_rewrite = 1'b1;
-            walk_sgl = {8'h01, 24'd0, 19'd0, decide_total[LEN_W-1:0], 64'd0};
-            walk_total = decide_total[LEN_W-1:0];
-            walk_ready = 1'b0;
+            step_valid = 1'b1;
+            step_kind = KIND_INLINE;
+            step_rewrite = 1'b1;
+            step_sgl = {8'h01, 24'd0, 19'd0, decide_total[LEN_W-1:0], 64'd0};
+            step_total = decide_total[LEN_W-1:0];
+            step_ready = 1'b0;
             walk_ring_request = 1'b1;
-            walk_ring_address = {result_area_q[head_slot], 4'd0};
+            walk_ring_address = {head_area, 4'd0};
           end
         end
       end
@@ -655,9 +756,9 @@ module sqp_sgl
       end
       WALK_CHECK: begin
         if (element_code != 4'd0) begin
-          walk_valid = 1'b1;
-          walk_code = element_code;
-          walk_index = walk_index_q[3:0];
+          step_valid = 1'b1;
+          step_code = element_code;
+          step_index = walk_index_q[3:0];
           walk_pop = 1'b1;
           area_release = 1'b1;
         end else begin
@@ -666,16 +767,16 @@ module sqp_sgl
       end
       WALK_RESULT: begin
         if (!region_result_hit) begin
-          walk_valid = 1'b1;
-          walk_code = ERR_REGION;
-          walk_index = walk_index_q[3:0];
+          step_valid = 1'b1;
+          step_code = ERR_REGION;
+          step_index = walk_index_q[3:0];
           walk_pop = 1'b1;
           area_release = 1'b1;
         end else if (walk_count_q == 5'd1) begin
-          walk_valid = 1'b1;
-          walk_kind = KIND_KEYED;
-          walk_rewrite = 1'b1;
-          walk_sgl = {8'h40, region_result_key, element_length[23:0], element_q[63:0]};
+          step_valid = 1'b1;
+          step_kind = KIND_KEYED;
+          step_rewrite = 1'b1;
+          step_sgl = {8'h40, region_result_key, element_length[23:0], element_q[63:0]};
           walk_pop = 1'b1;
           area_release = 1'b1;
         end
@@ -685,16 +786,42 @@ module sqp_sgl
         walk_ring_write = 1'b1;
         walk_ring_address = {walk_area_q, walk_index_q[3:0]};
         if (walk_ring_grant && element_last) begin
-          walk_valid = 1'b1;
-          walk_kind = KIND_KEYED_LIST;
-          walk_rewrite = 1'b1;
-          walk_sgl = {8'h31, 24'd0, 23'd0, walk_count_q, 4'd0, 64'd0};
+          step_valid = 1'b1;
+          step_kind = KIND_KEYED_LIST;
+          step_rewrite = 1'b1;
+          step_sgl = {8'h31, 24'd0, 23'd0, walk_count_q, 4'd0, 64'd0};
           walk_pop = 1'b1;
         end
       end
       default: begin
       end
     endcase
+  end
+
+  // The slot update is registered with the slot decoded to one-hot, because the walker
+  // outcome cannot reach the write enables of all slots across the core in one cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_select <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        walk_select[s] <= step_valid & (int'(step_slot) == s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_valid) begin
+      walk_kind <= step_kind;
+      walk_code <= step_code;
+      walk_index <= step_index;
+      walk_rewrite <= step_rewrite;
+      walk_sgl <= step_sgl;
+      walk_total <= step_total;
+      walk_count <= step_count;
+      walk_ring <= step_ring;
+      walk_ready <= step_ready;
+    end
   end
 
   assign region_request_qp = walk_qp;
@@ -707,7 +834,7 @@ module sqp_sgl
     end else begin
       case (walk_state_q)
         WALK_IDLE: begin
-          if (head_valid && head_list && walk_any && result_done_q[head_slot] && !walk_pop) begin
+          if (head_valid && head_list && walk_any && head_done && !walk_pop) begin
             walk_state_q <= decide_inline ? WALK_STREAM : WALK_READ;
           end
         end
@@ -752,8 +879,8 @@ module sqp_sgl
       walk_current_q <= head_slot;
       walk_index_q <= 5'd0;
       walk_read_index_q <= {4'd0, walk_ring_grant};
-      walk_count_q <= result_count_q[head_slot];
-      walk_area_q <= result_area_q[head_slot];
+      walk_count_q <= head_count;
+      walk_area_q <= head_area;
     end
     if (walk_state_q == WALK_WAIT) begin
       walk_wait_q <= walk_wait_q + 2'd1;

@@ -21,13 +21,13 @@ module sqp_slots
   output logic                      slots_empty,
 
   input  logic                      ingress_valid,
-  input  logic [SLOT_W-1:0]         ingress_slot,
+  input  logic [NUM_SLOTS-1:0]      ingress_select,
   input  logic [2:0]                ingress_kind,
+  input  logic                      ingress_keyed,
   input  logic [3:0]                ingress_code,
   input  logic [127:0]              ingress_sgl,
 
-  input  logic                      walk_valid,
-  input  logic [SLOT_W-1:0]         walk_slot,
+  input  logic [NUM_SLOTS-1:0]      walk_select,
   input  logic [2:0]                walk_kind,
   input  logic [3:0]                walk_code,
   input  logic [3:0]                walk_index,
@@ -57,7 +57,7 @@ module sqp_slots
   input  logic [SLOT_W-1:0]         data_fail_slot,
   input  logic                      data_fail_gen,
   input  logic                      release_valid,
-  input  logic [SLOT_W-1:0]         release_slot,
+  input  logic [NUM_SLOTS-1:0]      release_select,
 
   output logic [NUM_SLOTS-1:0]      slot_valid,
   output logic [NUM_SLOTS-1:0]      slot_gen,
@@ -67,7 +67,7 @@ module sqp_slots
 
   input  logic [NUM_SLOTS-1:0]      header_select,
   output logic [511:0]              header_entry,
-  input  logic [SLOT_W-1:0]         sgl_read_slot,
+  input  logic [NUM_SLOTS-1:0]      sgl_read_select,
   output logic [95:0]               sgl_read_data,
 
   output logic [2:0]                release_kind,
@@ -123,13 +123,15 @@ module sqp_slots
   assign free_any = ~&valid_q;
   assign slots_empty = ~|valid_q;
 
-  // Slot valid, on the free-running clock
+  // Slot valid, on the free-running clock. A keyed entry is rewritten whether or not its
+  // region matched, which keeps the region result off the clock gates; after a miss the slot
+  // is an error, and its report reads only bytes 0 to 3 of the entry.
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       allocate[s] = alloc_valid & (int'(free_slot) == s);
-      rewrite[s] = (ingress_valid & (int'(ingress_slot) == s) & (ingress_kind == KIND_KEYED)) |
-                   (walk_valid & walk_rewrite & (int'(walk_slot) == s));
-      valid_next[s] = (valid_q[s] & ~(release_valid & (int'(release_slot) == s))) | allocate[s];
+      rewrite[s] = (ingress_valid & ingress_select[s] & ingress_keyed) |
+                   (walk_select[s] & walk_rewrite);
+      valid_next[s] = (valid_q[s] & ~(release_valid & release_select[s])) | allocate[s];
     end
   end
 
@@ -153,7 +155,7 @@ module sqp_slots
       .gated_clk (entry_clk)
     );
 
-    assign sgl = walk_valid & (int'(walk_slot) == s) ? walk_sgl : ingress_sgl;
+    assign sgl = walk_select[s] ? walk_sgl : ingress_sgl;
 
     logic [511:0]    entry;
     logic [QP_W-1:0] qp;
@@ -200,7 +202,7 @@ module sqp_slots
 
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (reset || (release_valid && int'(release_slot) == s)) begin
+      if (reset || (release_valid && release_select[s])) begin
         kind_q[s] <= KIND_NONE;
         outstanding_q[s] <= '0;
         alloc_done_q[s] <= 1'b0;
@@ -208,13 +210,13 @@ module sqp_slots
         failed_q[s] <= 1'b0;
         ready_flag_q[s] <= 1'b0;
       end else begin
-        if (ingress_valid && int'(ingress_slot) == s) begin
+        if (ingress_valid && ingress_select[s]) begin
           kind_q[s] <= ingress_kind;
           code_q[s] <= ingress_code;
           index_q[s] <= 4'd0;
           ready_flag_q[s] <= 1'b1;
         end
-        if (walk_valid && int'(walk_slot) == s) begin
+        if (walk_select[s]) begin
           kind_q[s] <= walk_kind;
           code_q[s] <= walk_code;
           index_q[s] <= walk_index;
@@ -274,19 +276,34 @@ module sqp_slots
   always_comb begin
     sgl_read_data = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      sgl_read_data = sgl_read_data | (entry_q[s][287:192] & {96{int'(sgl_read_slot) == s}});
+      sgl_read_data = sgl_read_data | (entry_q[s][287:192] & {96{sgl_read_select[s]}});
     end
   end
 
-  assign release_kind = kind_q[release_slot];
-  assign release_code = code_q[release_slot];
-  assign release_index = index_q[release_slot];
-  assign release_total = total_q[release_slot];
-  assign release_count = count_q[release_slot];
-  assign release_ring = ring_q[release_slot];
-  assign release_tag = tag_q[release_slot];
-  assign release_offset = offset_q[release_slot];
-  assign release_length = length_q[release_slot];
-  assign release_gen = gen_q[release_slot];
+  // Fields of the slot being released, an AND-OR on the one-hot grant
+  always_comb begin
+    release_kind = '0;
+    release_code = '0;
+    release_index = '0;
+    release_total = '0;
+    release_count = '0;
+    release_ring = '0;
+    release_tag = '0;
+    release_offset = '0;
+    release_length = '0;
+    release_gen = 1'b0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      release_kind = release_kind | (kind_q[s] & {3{release_select[s]}});
+      release_code = release_code | (code_q[s] & {4{release_select[s]}});
+      release_index = release_index | (index_q[s] & {4{release_select[s]}});
+      release_total = release_total | (total_q[s] & {LEN_W{release_select[s]}});
+      release_count = release_count | (count_q[s] & {5{release_select[s]}});
+      release_ring = release_ring | (ring_q[s] & {RING_W{release_select[s]}});
+      release_tag = release_tag | (tag_q[s] & {TAG_W{release_select[s]}});
+      release_offset = release_offset | (offset_q[s] & {6{release_select[s]}});
+      release_length = release_length | (length_q[s] & {9{release_select[s]}});
+      release_gen = release_gen | (gen_q[s] & release_select[s]);
+    end
+  end
 
 endmodule
