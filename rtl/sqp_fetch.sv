@@ -515,11 +515,10 @@ module sqp_fetch
   assign rdreq_len = out_length_q;
   assign rdreq_tag = out_tag_q;
 
-  // Root clock runs while a tag is out or a request is pending
-  assign work_next = (|(allocated & ~freed)) | push |
-                     walker_soon |
-                     (data_active_q & ~(issue_data & data_element_end)) | load_data |
-                     (list_active_q & ~(issue_list & list_end)) | list_take |
+  // Root clock runs while a tag is out or a request is pending. The enable is kept wide and
+  // taken from registers and port valids only, so it ignores this cycle's frees and issues.
+  assign work_next = (|allocated) | data_active_q | list_active_q |
+                     walker_soon | elem_valid | list_valid |
                      kill_valid | stop_valid | kill_q | stop_q | drop_valid_q;
 
   always_ff @(posedge clk) begin

@@ -547,7 +547,9 @@ module sqp_sgl
       copy_code_q <= 4'd0;
       copy_code_index_q <= 4'd0;
     end
-    if (copy_snoop) begin
+    // Idle staging takes every last completion beat, so the load enable is registered
+    // state only. A snooped list lands here in the same cycle, any other is overwritten.
+    if ((copy_state_q == COPY_IDLE) & rob_write_enable & rob_write_last) begin
       staging_q <= rob_write_data;
     end else if (copy_state_q == COPY_CAPTURE) begin
       staging_q <= rob_data;
