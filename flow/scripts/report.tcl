@@ -62,16 +62,15 @@ foreach path_end $ends {
     set last ""
     set start [get_full_name [lindex $pins 0]]
     foreach pin $pins {
-        set name [get_full_name $pin]
-        set slash [string last / $name]
-        if {$slash < 0} continue
-        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set inst [$iterm getInst]
         if {$inst eq "NULL" || $inst eq $last} continue
         set last $inst
         set master [[$inst getMaster] getName]
         # The clock network up to the launching register is not logic of the path
         if {([regexp {^(SDFH|DFF)} $master] || [[$inst getMaster] isBlock]) && $pin ne [lindex $pins end]} {
-            set start [$inst getName]
+            set start [string map {\\ ""} [$inst getName]]
             set cells {}
         }
         lappend cells $master
