@@ -1,0 +1,81 @@
+Runs
+====
+
+One row a run. Setup figures are at SS (0.63 V, 100 C) and hold at FF, with
+placement parasitics, 5% derates and the specification's uncertainty, scan
+flops and clock gates in and ideal clocks. A dash means the stage that gives
+the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Std-cell area
+     - Record
+   * - r01
+     - before 172f9d0
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,578 um2
+     - `r01 <r01_first_synthesis.rst>`_
+   * - r02
+     - before 172f9d0
+     - synthesis, ``NUM_TAGS`` 32 and 24
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,591 and 13,780 um2
+     - `r02 <r02_num_tags.rst>`_
+   * - r03
+     - before 172f9d0
+     - detailed placement
+     - -181.5 ps
+     - -571.3 ns
+     - -14.1 ps
+     - -
+     - -
+     - not recorded
+     - `r03 <r03_first_placement.rst>`_
+   * - r04
+     - before 0045871
+     - detailed placement
+     - -75.7 ps
+     - -133.0 ns
+     - -11.9 ps
+     - -
+     - -
+     - 18,296 um2
+     - `r04 <r04_second_placement.rst>`_
+   * - r05
+     - c384336
+     - detailed placement, global route
+     - -181.0 ps
+     - -201.7 ns
+     - -13.0 ps
+     - 821
+     - -
+     - 17,926 um2
+     - `r05 <r05_committed_placement.rst>`_
+   * - r06
+     - f049c4b
+     - detailed placement, global route
+     - -197.7 ps
+     - -260.6 ns
+     - -12.1 ps
+     - 998
+     - -
+     - 17,953 um2
+     - `r06 <r06_final_placement.rst>`_

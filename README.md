@@ -1,0 +1,102 @@
+# Quinault-SQP
+
+Quinault-SQP is the NVMe-oF over RDMA send-queue capsule packer of a storage initiator NIC.
+It takes 64-byte NVMe submission entries from the host, one per beat and tagged with one of
+64 queue pairs, and sends NVMe-oF command capsules to the RDMA transport. Writes at or under a
+queue pair's in-capsule threshold have their data read from host memory and byte-packed behind
+the entry; every other transfer leaves with keyed data block descriptors matched against four
+registered regions per queue pair. Capsules leave in command order within each queue pair, and a
+doorbell announces every eight work requests or an idle queue pair. The block is one flat level
+in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
+
+![Placed layout, standard cells coloured by unit](doc/images/placed.png)
+
+The picture shows the placed design of run r06 (commit f049c4b): macros in dark grey (the eight
+reorder-buffer macros along the south edge, the region table in the north-west, ring and
+context macros on the west), entry slots blue, byte packer orange, capsule output red, batcher
+teal, walker green and cells without a unit name light grey.
+
+## Targets and results
+
+Bench figures come from `signoff run --only lock,design,bench` on commit f049c4b
+(run `bench_final`); layout figures from run r06 on the same commit (runs/r06). Setup is at
+SS with placement parasitics, 5% derates, 30 ps uncertainty, scan flops and clock gates in and
+ideal clocks. The design is **not signed off**: no whole `signoff run` has been made.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench_final, f049c4b |
+| keyed capsule latency | at most 8 cycles | 8 | bench_final, f049c4b |
+| throughput cases of the review (rates run) | as the specification derives | all met but host lists: 97.96% at 75 cycles | bench_final, f049c4b |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS -197.7 ps, TNS -260.6 ns (target at placement: within 50 ps) | r06 |
+| hold at FF | no negative slack | not judged: no clock tree yet | r06 |
+| I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; `--early` sdc, constrained and exceptions pass | CI early run |
+| outline | rectangle 1.4:1, long sides north and south | die 247.6 x 176.9 um (1.400:1) | r06 |
+| starting utilisation | 53% | 53.0% at floorplan | r06 |
+| pin edges | command west, read request and completion south, capsule and doorbell east | placed by script and checked by `check_floorplan.tcl` | r06, CI |
+| signal layers | M1 to M7, M8 and M9 power only | set for routing; not routed yet | - |
+| static IR drop | within 2% per rail | not measured | - |
+| SLVT share | at most 28% of cells | 12.6% | r06 |
+| idle power | at most 15% of full load | not measured | - |
+| size | about 50,000 cells (estimate) | 107,459 synthesised, 111,717 placed | r06 (see runs/r02) |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of 1,642 flops, SE checked in CI | r06, CI |
+| ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
+
+## Status
+
+Closed:
+- The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
+  R1 to R8, S1 to S12), the Python reference model, the directed cases and the Murphi models
+  (`make model` passes; each fault version gives its counterexample).
+- The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
+  twelve-run testbench; every run passes but the host-list rate case.
+- Constraints for `func` and `scan_shift`, synthesis with leaf clock gates, and the stages
+  through detailed placement with scan swap, power grid, 16 scan chains and timing repair.
+- CI: lock, design and bench sign-off checks, the flow through scan stitching with its checks,
+  `signoff run --early` on the stitched database, and the floorplan and scan check script
+  (each of its bad inputs in flow/tests fails as intended).
+
+Open (each stands in signoff/pending or below):
+- Placed setup timing misses the 50 ps target by about 150 ps (runs/r06 says why and what comes
+  next).
+- The host-list throughput case reads 97.96% at its stated 75 cycles; it needs the completion
+  stream busy every cycle.
+- Mutants and coverage cannot be judged while a bench run fails.
+- The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
+  stays at 32.
+- Not started: clock tree, routing, GDS, the whole sign-off run in both modes, idle power,
+  IR drop, RTL freeze and the ECO revision. The design is one flat level, so no flat timing
+  across a hierarchy applies.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command, which alone decides
+what is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
+Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, outside CI,
+`rumur` for the Murphi models. `.ci/run` installs the Debian packages that it uses.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing checks and the README's test command: lock, design and bench sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on the stitched database |
+| `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
+| `make model` | the Murphi models of the read protocol and the ordering pipeline (outside CI) |
+| `make cases` | regenerates the directed cases in tests/cases from the Python reference model |
+
+`build/` holds every result and is never committed. Each flow stage reruns when the content of
+its inputs changes.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| rtl/ | the SystemVerilog RTL, one module per file (`quinault_sqp` and the `sqp_` units) |
+| models/ | behavioural models of the four SRAM macros with the pins of their LEFs |
+| tb/ | the self-checking testbench (twelve runs) |
+| model/ | the Python reference model and the Murphi models |
+| tests/cases/ | directed cases written by the reference model's generator |
+| flow/ | constraints by mode, synthesis and the OpenROAD stages, and the CI checks |
+| signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
+| doc/ | the specification, the interface and the design review |
+| runs/ | the table of runs and a record of each run that decided something |
