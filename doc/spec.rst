@@ -943,6 +943,65 @@ off the figures in the last column. The ECO budgets apply to every port of the
 two interfaces, the ready signals included (``rdreq_ready`` as an input,
 ``cpl_ready`` as an output).
 
+Registered decisions
+~~~~~~~~~~~~~~~~~~~~
+
+Placement showed that the first RTL put long logic in front of wires that
+cross the die. The decisions below were therefore moved into registers. None
+of them changes a cycle table, the one-cycle release loop or the 8-cycle
+keyed path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - What is registered, and what stays the same
+   * - ``sqp_order``, ``sqp_rob``
+     - The release engine owns the reorder read port in every cycle of its row
+       state, and the macros read the current row {tag, row} whether or not
+       the row is issued. The port select and address come straight from
+       registers. An unissued read is harmless, because the packer takes the
+       macro output only in the cycle after an issued row item. The copy
+       engine gets the port only while the engine is not in its row state,
+       which at full rate still leaves it the header cycle.
+   * - ``sqp_order``
+     - The round-robin arbiter keeps the slots above the last grant as a
+       registered mask instead of a pointer. The grant order is unchanged.
+   * - ``sqp_sgl``
+     - The copy engine's read enable leaves out the snoop compare, so a
+       snooped one-row list also reads the macros, to no effect. While the
+       copy engine is idle its 512-bit staging register takes every last
+       completion beat, so its load enable is register state only.
+   * - ``sqp_fetch``
+     - An arriving stop or kill is compared with the command that the
+       allocator serves next cycle, and the match is registered. The stop still
+       acts one cycle after it arrives. The early-start exception is kept as a
+       one-hot vector over the slots, set in the cycle after the allocator
+       holds all ``NUM_TAGS`` tags, the same cycle in which the earlier flag and
+       slot compare were true.
+   * - ``sqp_fetch``
+     - The root-gate enable (``tag_work``) is one OR of registered terms and
+       port valids (any tag allocated, an active splitter, the walker's early
+       warning, element and list valids, kill and stop). It ignores the frees
+       and issues of the current cycle, so the gate stays open one cycle
+       longer than it must.
+   * - ``sqp_batcher``
+     - The queue pair of each release, output acceptance and doorbell
+       handshake is kept as a one-hot vector of 64 bits. Counts and holds
+       change in the same cycles as before.
+   * - ``sqp_slots``
+     - The walker's rewrite of a slot's SGL1 and byte 1 reaches the entry
+       register one cycle after the walker's step, with its metadata write. A
+       slot cannot be ready before that write, so release is unchanged. An
+       entry register is written whole unless its slot is being rewritten, and
+       the allocation decode drives only the entry's clock-gate enable. The
+       lowest free slot is also kept one-hot.
+   * - ``sqp_cfg``, ``sqp_cmd_in``
+     - A configuration packet's refusal is decided when the packet is taken.
+       Each input FIFO entry keeps a configuration flag, decoded as the beat
+       is taken, so the allocation sees no opcode compare.
+
 ECO revision
 ------------
 

@@ -187,8 +187,7 @@ module quinault_sqp
   logic                       stop_ack_valid;
   logic [SLOT_W-1:0]          stop_ack_slot;
   logic                       stop_ack_gen;
-  logic                       exception_valid;
-  logic [SLOT_W-1:0]          exception_slot;
+  logic [NUM_SLOTS-1:0]       exception_select;
   logic [NUM_TAGS*SLOT_W-1:0] tag_owner;
   logic [NUM_TAGS-1:0]        tag_gen;
   logic [NUM_TAGS-1:0]        tag_list;
@@ -225,7 +224,7 @@ module quinault_sqp
   logic              kill_valid;
   logic [SLOT_W-1:0] kill_slot;
   logic              kill_gen;
-  logic              rob_read_enable;
+  logic              rob_read_owned;
   logic [6:0]        rob_read_address;
   logic              ring_read_enable;
   logic [RING_W-1:0] ring_read_address;
@@ -419,8 +418,7 @@ module quinault_sqp
     .stop_ack_valid   (stop_ack_valid),
     .stop_ack_slot    (stop_ack_slot),
     .stop_ack_gen     (stop_ack_gen),
-    .exception_valid  (exception_valid),
-    .exception_slot   (exception_slot),
+    .exception_select (exception_select),
     .data_end_valid   (data_end_valid),
     .data_end_slot    (data_end_slot),
     .data_end_gen     (data_end_gen),
@@ -478,7 +476,7 @@ module quinault_sqp
     .tag_ended              (tag_ended),
     .tag_error              (tag_error),
     .list_discard           (list_discard),
-    .order_rob_read         (rob_read_enable),
+    .order_rob_read         (rob_read_owned),
     .rob_read_enable        (copy_read_enable),
     .rob_read_address       (copy_read_address),
     .rob_data               (rob_data),
@@ -568,8 +566,7 @@ module quinault_sqp
     .stop_ack_valid   (stop_ack_valid),
     .stop_ack_slot    (stop_ack_slot),
     .stop_ack_gen     (stop_ack_gen),
-    .exception_valid  (exception_valid),
-    .exception_slot   (exception_slot),
+    .exception_select (exception_select),
     .tag_owner        (tag_owner),
     .tag_gen          (tag_gen),
     .tag_list         (tag_list),
@@ -620,7 +617,7 @@ module quinault_sqp
     .write_enable       (rob_write_enable),
     .write_address      (rob_write_address),
     .write_data         (rob_write_data),
-    .order_read_enable  (rob_read_enable),
+    .order_read_owned   (rob_read_owned),
     .order_read_address (rob_read_address),
     .copy_read_enable   (copy_read_enable),
     .copy_read_address  (copy_read_address),
@@ -666,7 +663,7 @@ module quinault_sqp
     .kill_valid        (kill_valid),
     .kill_slot         (kill_slot),
     .kill_gen          (kill_gen),
-    .rob_read_enable   (rob_read_enable),
+    .rob_read_owned    (rob_read_owned),
     .rob_read_address  (rob_read_address),
     .ring_read_enable  (ring_read_enable),
     .ring_read_address (ring_read_address),

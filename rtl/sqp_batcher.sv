@@ -31,13 +31,13 @@ module sqp_batcher
 
   // Event registers on the free-running clock
   logic            release_q;
-  logic [QP_W-1:0] release_qp_q;
   logic            done_q;
   logic            abort_q;
-  logic [QP_W-1:0] done_qp_q;
   logic            taken_q;
-  logic [QP_W-1:0] taken_qp_q;
   logic [3:0]      taken_count_q;
+  logic [NUM_QP-1:0] release_select_q;
+  logic [NUM_QP-1:0] done_select_q;
+  logic [NUM_QP-1:0] taken_select_q;
 
   // Per queue pair
   logic [4:0]      unannounced_q [NUM_QP];
@@ -92,16 +92,22 @@ module sqp_batcher
     end
   end
 
+  // The queue pair of each event is kept decoded, so the per-queue-pair counts
+  // see no decoder and no fan-out tree in front of them
   always_ff @(posedge clk) begin
-    if (release_valid) begin
-      release_qp_q <= release_qp;
-    end
-    if (accept_valid) begin
-      done_qp_q <= accept_dest;
-    end
     if (out_valid_q & db_ready) begin
-      taken_qp_q <= out_qp_q;
       taken_count_q <= out_count_q;
+    end
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (release_valid) begin
+        release_select_q[q] <= int'(release_qp) == q;
+      end
+      if (accept_valid) begin
+        done_select_q[q] <= int'(accept_dest) == q;
+      end
+      if (out_valid_q & db_ready) begin
+        taken_select_q[q] <= int'(out_qp_q) == q;
+      end
     end
   end
 
@@ -110,9 +116,9 @@ module sqp_batcher
   // making in this cycle itself.
   for (genvar q = 0; q < NUM_QP; q++) begin : g_stall
     assign unannounced_next[q] = unannounced_q[q] +
-                                 5'(release_q && int'(release_qp_q) == q) -
-                                 5'(abort_q && int'(done_qp_q) == q) -
-                                 ((taken_q && int'(taken_qp_q) == q) ? {1'b0, taken_count_q} : 5'd0);
+                                 5'(release_q & release_select_q[q]) -
+                                 5'(abort_q & done_select_q[q]) -
+                                 ((taken_q & taken_select_q[q]) ? {1'b0, taken_count_q} : 5'd0);
     assign hold_next[q] = unannounced_next[q] >= 5'd16;
     assign near_next[q] = unannounced_next[q] == 5'd15;
     assign counting[q] = accepted_q[q] != 5'd0;
@@ -193,9 +199,9 @@ module sqp_batcher
       for (int q = 0; q < NUM_QP; q++) begin
         unannounced_q[q] <= unannounced_next[q];
         accepted_q[q] <= accepted_q[q] +
-                         5'(done_q && int'(done_qp_q) == q) -
+                         5'(done_q & done_select_q[q]) -
                          ((ring && pick_q[q]) ? {1'b0, own_count[q]} : 5'd0);
-        if ((release_q && int'(release_qp_q) == q) || ((done_q || abort_q) && int'(done_qp_q) == q)) begin
+        if ((release_q & release_select_q[q]) | ((done_q | abort_q) & done_select_q[q])) begin
           age_q[q] <= 2'd0;
         end else if (tick && age_q[q] != 2'd2) begin
           age_q[q] <= age_q[q] + 2'd1;

@@ -90,9 +90,6 @@ module sqp_cfg
 
   assign operation = operation_q;
   assign index = index_q;
-  assign refused = ((operation == OP_WRITE_CONTEXT) & (payload_q[31:16] > 16'd4096)) |
-                   ((operation == OP_WRITE_GLOBAL) & (payload_q[15:0] == 16'd0)) |
-                   (operation > OP_WRITE_GLOBAL);
 
   // Error status, written the cycle after the report is built
   always_ff @(posedge clk) begin
@@ -139,6 +136,7 @@ module sqp_cfg
     end
   end
 
+  // The refusal is decided as the packet is taken, to keep the limit compares off the macro port
   always_ff @(posedge clk) begin
     if (cfg_start_valid) begin
       operation_q <= cfg_operation;
@@ -146,6 +144,9 @@ module sqp_cfg
       index_q <= cfg_index;
       payload_q <= cfg_payload;
       qp_q <= cfg_qp;
+      refused <= ((cfg_operation == OP_WRITE_CONTEXT) & (cfg_payload[31:16] > 16'd4096)) |
+                 ((cfg_operation == OP_WRITE_GLOBAL) & (cfg_payload[15:0] == 16'd0)) |
+                 (cfg_operation > OP_WRITE_GLOBAL);
     end
   end
 

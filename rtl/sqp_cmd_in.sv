@@ -74,9 +74,11 @@ module sqp_cmd_in
   logic                stay_q;
   logic [511:0]        tail_data_q;
   logic [QP_W-1:0]     tail_qp_q;
+  logic                tail_config_q;
   logic                hold_valid_q;
   logic [511:0]        hold_data_q;
   logic [QP_W-1:0]     hold_qp_q;
+  logic                hold_config_q;
   logic                config_seen_q;
   logic                config_started_q;
 
@@ -140,22 +142,24 @@ module sqp_cmd_in
   assign head_valid = hold_valid_q | tail_valid;
   assign head_data = hold_valid_q ? hold_data_q : tail_data_q;
   assign head_qp = hold_valid_q ? hold_qp_q : tail_qp_q;
-  assign head_config = head_data[7:0] == OPCODE_CONFIG;
+  assign head_config = hold_valid_q ? hold_config_q : tail_config_q;
 
   assign consume = fire | config_pop;
   assign tail_leaves = tail_valid & (~hold_valid_q | consume);
   assign hold_valid_next = hold_valid_q ? (~consume | tail_valid) : (tail_valid & ~consume);
   assign stay_next = tail_valid & ~tail_leaves;
-  assign config_seen_next = (config_seen_q & ~config_pop) | (tail_valid & (tail_data_q[7:0] == OPCODE_CONFIG));
+  assign config_seen_next = (config_seen_q & ~config_pop) | (tail_valid & tail_config_q);
 
   always_ff @(posedge clk) begin
     arrival_q <= cmd_tvalid;
   end
 
+  // The opcode is decoded as the beat is taken, to keep the compare off the allocation
   always_ff @(posedge clk) begin
     if (cmd_tvalid & ready_q) begin
       tail_data_q <= cmd_tdata;
       tail_qp_q <= cmd_tdest;
+      tail_config_q <= cmd_tdata[7:0] == OPCODE_CONFIG;
     end
   end
 
@@ -185,6 +189,7 @@ module sqp_cmd_in
     if (tail_valid & (hold_valid_q ? consume : ~consume)) begin
       hold_data_q <= tail_data_q;
       hold_qp_q <= tail_qp_q;
+      hold_config_q <= tail_config_q;
     end
   end
 

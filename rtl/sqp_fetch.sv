@@ -6,7 +6,8 @@
 module sqp_fetch
   import sqp_pkg::*;
 #(
-  parameter int NUM_TAGS = 32
+  parameter int NUM_TAGS = 32,
+  parameter int NUM_SLOTS = NUM_TAGS / 2 + 4
 ) (
   input  logic                       clk,
   input  logic                       reset,
@@ -62,8 +63,7 @@ module sqp_fetch
   output logic                       stop_ack_valid,
   output logic [SLOT_W-1:0]          stop_ack_slot,
   output logic                       stop_ack_gen,
-  output logic                       exception_valid,
-  output logic [SLOT_W-1:0]          exception_slot,
+  output logic [NUM_SLOTS-1:0]       exception_select,
 
   output logic [NUM_TAGS*SLOT_W-1:0] tag_owner,
   output logic [NUM_TAGS-1:0]        tag_gen,
@@ -87,6 +87,8 @@ module sqp_fetch
   logic                stop_q;
   logic [SLOT_W-1:0]   stop_slot_q;
   logic                stop_gen_q;
+  logic                stop_hit_q;
+  logic                kill_hit_q;
 
   // Data splitter and current command
   logic                data_active_q;
@@ -159,9 +161,12 @@ module sqp_fetch
   logic [NUM_TAGS-1:0] freed;
   logic [NUM_TAGS-1:0] allocated;
   logic                command_stop;
+  logic                command_valid_next;
+  logic [SLOT_W-1:0]   command_slot_next;
+  logic                command_gen_next;
   logic                held_down;
   logic [HELD_W-1:0]   held_next;
-  logic                all_held_q;
+  logic [NUM_SLOTS-1:0] exception_q;
   logic                work_next;
   logic [55:0]         data_step;
   logic [6:0]          data_step_ones;
@@ -272,9 +277,39 @@ module sqp_fetch
   assign tag_issue_offset = data_address_q[5:0];
   assign tag_issue_length = data_length;
 
-  // Stop or kill of the command being served
-  assign command_stop = (stop_q & command_valid_q & (stop_slot_q == command_slot_q) & (stop_gen_q == command_gen_q)) |
-                        (kill_q & command_valid_q & (kill_slot_q == command_slot_q) & (kill_gen_q == command_gen_q));
+  // Stop or kill of the command being served. The slot compare is made against next
+  // cycle's command as the stop or kill arrives, so that the stop acts from a register.
+  // The next command follows the root gate, which holds the command registers while off.
+  always_comb begin
+    command_valid_next = command_valid_q;
+    command_slot_next = command_slot_q;
+    command_gen_next = command_gen_q;
+    if (work_q) begin
+      if (command_stop) begin
+        command_valid_next = 1'b0;
+      end else if (load_data) begin
+        command_valid_next = 1'b1;
+      end else if (issue_data & data_element_end) begin
+        command_valid_next = ~data_last_q;
+      end
+      if (new_command) begin
+        command_slot_next = elem_slot;
+        command_gen_next = elem_gen;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stop_hit_q <= 1'b0;
+      kill_hit_q <= 1'b0;
+    end else begin
+      stop_hit_q <= stop_valid & command_valid_next & (stop_slot == command_slot_next) & (stop_gen == command_gen_next);
+      kill_hit_q <= kill_valid & command_valid_next & (kill_slot == command_slot_next) & (kill_gen == command_gen_next);
+    end
+  end
+
+  assign command_stop = stop_hit_q | kill_hit_q;
 
   assign stop_ack_valid = stop_q;
   assign stop_ack_slot = stop_slot_q;
@@ -340,18 +375,20 @@ module sqp_fetch
 
   assign held_next = new_command ? '0 : command_held_q + HELD_W'(issue_data) - HELD_W'(held_down);
 
+  // The exception is kept per slot, so the release candidates see no slot compare
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       command_held_q <= '0;
-      all_held_q <= 1'b0;
+      exception_q <= '0;
     end else begin
       command_held_q <= held_next;
-      all_held_q <= int'(held_next) == NUM_TAGS;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        exception_q[s] <= (int'(held_next) == NUM_TAGS) & command_valid_next & (int'(command_slot_next) == s);
+      end
     end
   end
 
-  assign exception_valid = command_valid_q & all_held_q;
-  assign exception_slot = command_slot_q;
+  assign exception_select = exception_q;
 
   // List splitter
   always_ff @(posedge gated_clk) begin

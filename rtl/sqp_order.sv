@@ -49,7 +49,7 @@ module sqp_order
   output logic [SLOT_W-1:0]          kill_slot,
   output logic                       kill_gen,
 
-  output logic                       rob_read_enable,
+  output logic                       rob_read_owned,
   output logic [6:0]                 rob_read_address,
   output logic                       ring_read_enable,
   output logic [RING_W-1:0]          ring_read_address,
@@ -94,7 +94,7 @@ module sqp_order
 
   // Engine
   logic [2:0]           state_q;
-  logic [SLOT_W-1:0]    pointer_q;
+  logic [NUM_SLOTS-1:0] upper_q;
   logic [SLOT_W-1:0]    slot_q;
   logic                 gen_q;
   logic [QP_W-1:0]      qp_q;
@@ -117,6 +117,7 @@ module sqp_order
   logic [NUM_SLOTS-1:0] pick_select;
   logic [NUM_SLOTS-1:0] lower_candidate;
   logic [NUM_SLOTS-1:0] lower_upper;
+  logic [NUM_SLOTS-1:0] above_pick;
   logic                 credit_ok;
   logic                 idle;
   logic                 take_response;
@@ -153,7 +154,7 @@ module sqp_order
   // Candidates: valid, head of its queue pair, ready, and not held back by the batcher
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_candidate
     assign candidate[s] = slot_valid[s] & is_head_q[s] & slot_ready[s] & ~(slot_capsule[s] & held_q[s]);
-    assign candidate_upper[s] = candidate[s] & (s > int'(pointer_q));
+    assign candidate_upper[s] = candidate[s] & upper_q[s];
   end
 
   assign candidate_any = |candidate;
@@ -169,6 +170,7 @@ module sqp_order
 
   // Round robin, lowest index above the last grant first. The grant is also kept one-hot,
   // because the slot fields are read with it and an encode and decode would sit in between.
+  // The slots above the last grant are kept as a registered mask for the same reason.
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       lower_candidate[s] = 1'b0;
@@ -182,6 +184,15 @@ module sqp_order
     pick = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       pick = pick | (SLOT_W'(s) & {SLOT_W{pick_select[s]}});
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      above_pick[s] = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        above_pick[s] = above_pick[s] | pick_select[t];
+      end
     end
   end
 
@@ -243,7 +254,10 @@ module sqp_order
                        (issue_row & row_emit) | (issue_desc & ((desc_sum == 8'd64) | desc_last));
 
   // Macro reads and tag release
-  assign rob_read_enable = issue_row;
+  // The engine holds the reorder read port for as long as it streams rows, and the
+  // macros read the current row in every such cycle. The port select and the address
+  // then come from registers, so the far macros see no release logic in front of them.
+  assign rob_read_owned = state_q == STATE_ROWS;
   assign rob_read_address = {tag_q, row_q};
   assign ring_read_enable = issue_desc;
   assign ring_read_address = ring_address_q;
@@ -314,14 +328,14 @@ module sqp_order
   always_ff @(posedge clk) begin
     if (reset) begin
       state_q <= STATE_IDLE;
-      pointer_q <= '0;
+      upper_q <= {{(NUM_SLOTS - 1){1'b1}}, 1'b0};
       credit_q <= '0;
     end else begin
       credit_q <= credit_q + CREDIT_W'(beat_issued) - CREDIT_W'(accept_valid);
       case (state_q)
         STATE_IDLE: begin
           if (take_slot) begin
-            pointer_q <= pick;
+            upper_q <= above_pick;
             if (release_kind == KIND_INLINE && release_total != '0) begin
               state_q <= STATE_ROWS;
             end else if (release_kind == KIND_KEYED_LIST) begin

@@ -4,7 +4,7 @@ module sqp_rob (
   input  logic         write_enable,
   input  logic [6:0]   write_address,
   input  logic [511:0] write_data,
-  input  logic         order_read_enable,
+  input  logic         order_read_owned,
   input  logic [6:0]   order_read_address,
   input  logic         copy_read_enable,
   input  logic [6:0]   copy_read_address,
@@ -14,9 +14,9 @@ module sqp_rob (
   logic       read_enable;
   logic [6:0] read_address;
 
-  // Release engine wins the read port
-  assign read_enable = order_read_enable | copy_read_enable;
-  assign read_address = order_read_enable ? order_read_address : copy_read_address;
+  // Release engine owns the read port while it streams rows
+  assign read_enable = order_read_owned | copy_read_enable;
+  assign read_address = order_read_owned ? order_read_address : copy_read_address;
 
   for (genvar m = 0; m < 8; m++) begin : g_macro
     sqp_sram_regfile_128x64 u_sram (

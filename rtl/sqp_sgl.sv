@@ -205,6 +205,7 @@ module sqp_sgl
   logic                head_ended;
   logic                head_failed;
   logic                head_ready;
+  logic                copy_read_want;
   logic                copy_read;
   logic                copy_snoop;
   logic                copy_read_grant;
@@ -483,15 +484,18 @@ module sqp_sgl
                       rob_write_enable & rob_write_last & (rob_write_address == {head_tag0, 2'b00});
 
   // A row is read at once when the list is ready, and the next row in the
-  // cycle that writes the last descriptor of the current one
-  assign copy_read = ((copy_state_q == COPY_IDLE) & head_ready & ~head_failed & ~copy_snoop) |
-                     (copy_state_q == COPY_READ) |
-                     (copy_ring_request & ~ring_read_enable & copy_last_quad & ~copy_last_descriptor);
+  // cycle that writes the last descriptor of the current one. The port is ours only
+  // while the release engine does not stream rows.
+  assign copy_read_want = ((copy_state_q == COPY_IDLE) & head_ready & ~head_failed) |
+                          (copy_state_q == COPY_READ) |
+                          (copy_ring_request & ~ring_read_enable & copy_last_quad & ~copy_last_descriptor);
+  assign copy_read = copy_read_want & ~copy_snoop;
   assign copy_read_grant = copy_read & ~order_rob_read;
   assign copy_read_beat = (copy_state_q == COPY_IDLE) ? 3'd0 : ((copy_state_q == COPY_READ) ? copy_beat_q : copy_beat_q + 3'd1);
   assign copy_tag = copy_read_beat[2] ? head_tag1 : head_tag0;
 
-  assign rob_read_enable = copy_read;
+  // A snooped list reads the macros to no purpose, which keeps the snoop compare off the enable
+  assign rob_read_enable = copy_read_want;
   assign rob_read_address = {copy_tag, copy_read_beat[1:0]};
 
   assign copy_fail = (copy_state_q == COPY_IDLE) & head_ready & head_failed;

@@ -48,8 +48,7 @@ module sqp_slots
   input  logic                      stop_ack_valid,
   input  logic [SLOT_W-1:0]         stop_ack_slot,
   input  logic                      stop_ack_gen,
-  input  logic                      exception_valid,
-  input  logic [SLOT_W-1:0]         exception_slot,
+  input  logic [NUM_SLOTS-1:0]      exception_select,
   input  logic                      data_end_valid,
   input  logic [SLOT_W-1:0]         data_end_slot,
   input  logic                      data_end_gen,
@@ -106,16 +105,23 @@ module sqp_slots
   logic [NUM_SLOTS-1:0] failed_q;
   logic [NUM_SLOTS-1:0] ready_flag_q;
 
+  logic [NUM_SLOTS-1:0] free_first;
   logic [NUM_SLOTS-1:0] allocate;
   logic [NUM_SLOTS-1:0] rewrite;
   logic [NUM_SLOTS-1:0] valid_next;
 
-  // Free list
+  // Free list, lowest first, also one-hot for the allocation
   always_comb begin
     free_slot = '0;
     for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
       if (!valid_q[s]) begin
         free_slot = SLOT_W'(s);
+      end
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      free_first[s] = ~valid_q[s];
+      for (int t = 0; t < s; t++) begin
+        free_first[s] = free_first[s] & valid_q[t];
       end
     end
   end
@@ -128,7 +134,7 @@ module sqp_slots
   // is an error, and its report reads only bytes 0 to 3 of the entry.
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      allocate[s] = alloc_valid & (int'(free_slot) == s);
+      allocate[s] = alloc_valid & free_first[s];
       rewrite[s] = (ingress_valid & ingress_select[s] & ingress_keyed) |
                    (walk_select[s] & walk_rewrite);
       valid_next[s] = (valid_q[s] & ~(release_valid & release_select[s])) | allocate[s];
@@ -169,13 +175,15 @@ module sqp_slots
       end
     end
 
+    // Only a free slot is allocated, so the rewrite of a taken slot picks the source
+    // from registers and the allocation decode drives only the gate enable
     always_ff @(posedge entry_clk) begin
-      if (allocate[s]) begin
-        entry <= alloc_entry;
-        qp <= alloc_qp;
-      end else if (rewrite[s]) begin
+      if (rewrite[s] & valid_q[s]) begin
         entry[15:14] <= 2'b01;
         entry[319:192] <= sgl;
+      end else begin
+        entry <= alloc_entry;
+        qp <= alloc_qp;
       end
     end
 
@@ -257,7 +265,7 @@ module sqp_slots
     assign slot_ready[s] = ready_flag_q[s] |
                            ((kind_q[s] == KIND_INLINE) & alloc_done_q[s] & (outstanding_q[s] == '0)) |
                            (failed_q[s] & (alloc_done_q[s] | stopped_q[s])) |
-                           ((kind_q[s] == KIND_INLINE) & exception_valid & (int'(exception_slot) == s));
+                           ((kind_q[s] == KIND_INLINE) & exception_select[s]);
     assign slot_capsule[s] = kind_q[s] != KIND_ERROR;
   end
 
