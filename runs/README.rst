@@ -79,3 +79,13 @@ the figure was not reached.
      - -
      - 17,953 um2
      - `r06 <r06_final_placement.rst>`_
+   * - r07
+     - 4cbdad0
+     - detailed placement, global route
+     - +0.8 ps
+     - 0.0 ns
+     - -9.8 ps
+     - 0
+     - -
+     - 17,657 um2
+     - `r07 <r07_timing_driven_placement.rst>`_

@@ -29,7 +29,7 @@ if {[catch {source $flow_dir/settings.tcl} message]} {
     puts "FAIL: settings.tcl does not parse: $message"
     exit 1
 }
-foreach name {core_utilization aspect_ratio macro_halo rob_channel scan_chains min_routing_layer max_routing_layer} {
+foreach name {core_utilization aspect_ratio macro_halo rob_channel rob_gap rob_east_margin scan_chains min_routing_layer max_routing_layer} {
     if {![info exists $name]} {
         puts "FAIL: settings.tcl does not set $name"
         exit 1
@@ -153,7 +153,22 @@ foreach {left right} $rob {
     }
     lappend rob_pairs [list $x0 $x1]
 }
-pass [format "reorder buffer: %d facing pairs on the south edge" [llength $rob_pairs]]
+if {[llength $rob_pairs] != 4} {
+    fail "[llength $rob_pairs] reorder-buffer pairs found, expected 4"
+}
+
+# Reorder-buffer row: pairs back to back at the halo, the row ending short of the east edge
+foreach {prior} [lrange $rob_pairs 0 end-1] {next} [lrange $rob_pairs 1 end] {
+    set gap [expr {[lindex $next 0] - [lindex $prior 1]}]
+    if {abs($gap - $rob_gap) > 0.5} {
+        fail [format "reorder-buffer pairs stand %.2f um apart, target %.1f" $gap $rob_gap]
+    }
+}
+set rob_end [lindex $rob_pairs end 1]
+if {abs($core_x1 - $rob_end - $rob_east_margin) > 0.5} {
+    fail [format "reorder-buffer row ends %.2f um from the east core edge, target %.1f" [expr {$core_x1 - $rob_end}] $rob_east_margin]
+}
+pass [format "reorder buffer: %d facing pairs on the south edge, %.1f to %.1f um" [llength $rob_pairs] [lindex $rob_pairs 0 0] $rob_end]
 set region [macro_list fakeram7_64x256]
 check_pair {*}$region ""
 foreach name $region {
@@ -163,8 +178,14 @@ foreach name $region {
 }
 set ring [macro_list fakeram_256x64]
 check_pair {*}$ring ""
+lassign [dict get $macros [lindex $region 0]] - - - region_y0 channel_x0
+lassign [dict get $macros [lindex $region 1]] - - channel_x1
 foreach name [macro_list fakeram7_128x64] {
-    if {[lindex [dict get $macros $name] 1] ne "R0"} { fail "context macro $name is not R0 (pins west)" }
+    lassign [dict get $macros $name] - orient x0 - x1 y1
+    if {$orient ne "R0"} { fail "context macro $name is not R0 (pins west)" }
+    if {$x0 < $channel_x1 && $channel_x0 < $x1 && $y1 < $region_y0} {
+        fail "context macro $name stands in the mouth of the region channel"
+    }
 }
 pass "macro orientations and edges checked"
 

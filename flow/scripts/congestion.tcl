@@ -7,7 +7,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 utl::teeStringBegin
 # The clock is still ideal here, one net of some 27,000 sinks, so nets that large are left out.
-global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 5 -verbose \
+global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 50 -verbose \
     -congestion_report_file $build/congestion.rpt
 set text [utl::teeStringEnd]
 

@@ -32,15 +32,16 @@ proc macro_size {master} {
 }
 
 # Reorder buffer: four facing pairs flush with the south edge, pins into a channel that the completion lanes enter
+# The pairs stand back to back at the halo and end short of the east edge, so that the read address from the order unit spans as little of the die as it can and the packer sits over the row.
 set rob [macros_of fakeregfile_128x64]
 if {[llength $rob] != 8} {
     error "expected 8 reorder-buffer macros, found [llength $rob]"
 }
 lassign [macro_size fakeregfile_128x64] rob_width rob_height
 set pair_width [expr {2 * $rob_width + $rob_channel}]
-set rob_x0 [expr {$core_x0 + 0.22 * $core_width}]
-set rob_x1 [expr {$core_x0 + 0.92 * $core_width}]
-set pair_pitch [expr {($rob_x1 - $rob_x0 - $pair_width) / 3.0}]
+set pair_pitch [expr {$pair_width + $rob_gap}]
+set rob_x1 [expr {floor(($core_x1 - $rob_east_margin) / $macro_grid) * $macro_grid}]
+set rob_x0 [expr {$rob_x1 - 3 * $pair_pitch - $pair_width}]
 set rob_pairs {}
 for {set pair 0} {$pair < 4} {incr pair} {
     set x [expr {$rob_x0 + $pair * $pair_pitch}]
@@ -72,11 +73,12 @@ place_macro -macro_name [lindex $ring 1] \
     -location [list [expr {$ring_x + $ring_width + $ring_channel}] $ring_y] -orientation R0
 set ring_x1 [expr {$ring_x + 2 * $ring_width + $ring_channel}]
 
-# Queue-pair contexts: east of the ring, under the region table, pins west towards ingress
+# Queue-pair contexts: over the east ring macro, under the west region macro, pins west towards ingress
+# It stays clear of the mouth of the region channel, where the compare results leave for the slots.
 set context [macros_of fakeram7_128x64]
 lassign [macro_size fakeram7_128x64] context_width context_height
 place_macro -macro_name [lindex $context 0] \
-    -location [list [expr {$ring_x1 + $macro_gap}] [expr {$region_y - $macro_gap - $context_height}]] -orientation R0
+    -location [list [expr {$ring_x1 - $ring_width}] [expr {$region_y - $macro_gap - $context_height}]] -orientation R0
 
 # Fixed for the placers; the halos are cut out of the rows with the taps
 foreach inst [$block getInsts] {
