@@ -78,9 +78,19 @@ module sqp_capsule
     end
   end
 
+  // The sideband fields are reset and load only with a beat, so that no control output is unknown
+  // before the first capsule.
   always_ff @(posedge clk) begin
     if (load) begin
-      out_q <= fifo_any ? head : beat;
+      out_q[511:0] <= fifo_any ? head[511:0] : beat[511:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_q[BEAT_W-1:512] <= '0;
+    end else if (load && (fifo_any || beat_valid)) begin
+      out_q[BEAT_W-1:512] <= fifo_any ? head[BEAT_W-1:512] : beat[BEAT_W-1:512];
     end
   end
 
