@@ -5,8 +5,9 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include model/murphi/model.mk
+include flow/checks.mk
 
-.PHONY: ci function early cases
+.PHONY: ci function early cases signoff
 
 # Landing checks (the README's test command)
 ci: function ci-flow early
@@ -22,3 +23,10 @@ early: ci-flow
 # Directed cases from the reference model
 cases:
 	python3 tests/cases/gen_cases.py
+
+# Whole sign-off: the level from a clean checkout to GDS, every check of the command in both modes,
+# then the project's own scripts. The command's verdict is printed whatever the scripts give.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
+	test $$status -eq 0 -a $$checks -eq 0

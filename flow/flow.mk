@@ -4,6 +4,7 @@
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 flow_build := $(abspath $(FLOW_BUILD))
 flow_stamps := $(flow_build)/stamps
@@ -25,7 +26,7 @@ openroad_run = FLOW_BUILD=$(flow_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FL
 
 flow_common := flow/settings.tcl $(flow_scripts)/setup.tcl flow/constraints/func.sdc
 
-.PHONY: synth floorplan place ci-flow flow-report FORCE
+.PHONY: synth floorplan place route gds ci-flow flow-report FORCE
 FORCE:
 
 # Content hashes
@@ -67,9 +68,40 @@ $(eval $(call flow_stage,scan_stitch,$(flow_build)/global_place.odb))
 $(eval $(call flow_stage,repair_timing,$(flow_build)/scan_stitch.odb))
 $(eval $(call flow_stage,detail_place,$(flow_build)/repair_timing.odb))
 
+$(eval $(call flow_stage,cts,$(flow_build)/detail_place.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,cts_repair,$(flow_build)/cts.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,global_route,$(flow_build)/cts_repair.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,detail_route,$(flow_build)/global_route.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,final,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl))
+
 floorplan: $(flow_build)/floorplan.odb
 
 place: $(flow_build)/detail_place.odb
+
+route: $(flow_build)/final.odb
+
+# The final stage writes the DEF and the netlist with its database
+$(flow_build)/final.def $(flow_build)/final.v: $(flow_build)/final.odb ;
+
+# GDS, streamed by KLayout with the platform's layer map
+# The technology file names its LEFs relative to the DEF's folder, so it is written next to the DEF.
+# The fakeram and fakeregfile macros have no layout in the platform, so their cells stay empty.
+klayout_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach m,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+cell_gds := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(flow_build)/final.gds
+
+$(flow_build)/final.gds: $(flow_build)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(flow_build)/klayout.lyt --lef-files $(klayout_lefs) --reference-dir $(flow_build)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=quinault_sqp -rd in_def=$(flow_build)/final.def \
+		-rd in_files="$(cell_gds)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(flow_build)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(flow_logs)/gds.log 2>&1 || { tail -20 $(flow_logs)/gds.log; exit 1; }
+	mv -f $@.tmp $@
 
 # CI: the flow through global placement and stitching, held to its constraints and to the floorplan and scan targets
 hash_inputs_ci := $(flow_build)/scan_stitch.odb $(flow_build)/floorplan.odb $(flow_scripts)/ci_checks.tcl \

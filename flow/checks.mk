@@ -1,0 +1,28 @@
+# The project's own sign-off scripts, for the targets that the sign-off command does not measure.
+# Each writes $(FLOW_BUILD)/checks/NAME.rpt, ending in PASS or FAIL, and fails on a miss or a missing input.
+
+checks_dir := $(flow_build)/checks
+
+.PHONY: own-checks check-scan-shift check-reset-x check-floorplan-final check-slvt
+
+own-checks: check-scan-shift check-reset-x check-floorplan-final check-slvt
+
+check-scan-shift: $(flow_build)/final.v
+	@mkdir -p $(checks_dir)
+	python3 flow/checks/scan_shift.py --netlist $< --report $(checks_dir)/scan_shift.rpt \
+		--build $(checks_dir)/scan_shift --threads $(FLOW_THREADS)
+
+check-reset-x:
+	@mkdir -p $(checks_dir)
+	python3 flow/checks/reset_x.py --report $(checks_dir)/reset_x.rpt --build $(checks_dir)/reset_x
+
+check-floorplan-final: $(flow_build)/final.odb $(flow_build)/floorplan.odb
+	@mkdir -p $(checks_dir)
+	CHECK_DESIGN=$(flow_build)/final.odb CHECK_FLOORPLAN=$(flow_build)/floorplan.odb \
+		CHECK_REPORT=$(checks_dir)/floorplan_final.rpt \
+		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/checks/floorplan_final.tcl
+
+check-slvt: $(flow_build)/final.odb
+	@mkdir -p $(checks_dir)
+	CHECK_DESIGN=$(flow_build)/final.odb CHECK_REPORT=$(checks_dir)/slvt_share.rpt \
+		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/checks/slvt_share.tcl

@@ -1,0 +1,27 @@
+# Global routing, then repair with routed parasitics
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+load_stage_corners cts_repair
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $build/global_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_slack "after global route"
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
+
+estimate_parasitics -global_routing
+report_slack "after repair"
+check_placement
+global_connect
+
+save_stage global_route
