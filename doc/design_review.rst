@@ -6,7 +6,8 @@ Concrete cases were worked through it step by step and its budgets were
 recomputed, and only faults that could be shown with a failing case were
 kept. The plan was fixed for each of them (R1 to R8), and a second review of
 the fixed plan added four more cases (S1 to S4). A third review, of the plan
-as changed by S1 to S4, added eight more (S5 to S12).
+as changed by S1 to S4, added eight more (S5 to S12). A rate miss found in
+the testbench later is kept as S13.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,21 @@ as changed by S1 to S4, added eight more (S5 to S12).
        last-beat acceptance as built, no run has the doorbell and completion
        errors together, and it has no bounded-wait property.
      - Murphi pipeline model, its doorbell, inline and list runs
+   * - S13
+     - medium
+     - The host-list case of the rates run read 97.96% at the stated 75
+       cycles (98.2% at 74). The derivation counted a reorder-read wait that
+       the copy of a one-row list does not have, and left out the completion
+       stream, which this mix keeps busy in every cycle (one list beat and
+       eight data beats per capsule). The run also opened its window about
+       310 cycles after the case's first capsule, while the mix settles only
+       after about 1,000.
+     - The derivation now counts 2\ *L* + 23 cycles without waits and 4
+       cycles of waits on the full stream, which gives 76 cycles. The window
+       of each rate case opens after a warm-up counted from that case's first
+       capsule, 1,500 cycles for the host-list case (section Throughput of the
+       specification).
+     - ``rates``, case ``host_list`` at 76 cycles
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

@@ -498,22 +498,36 @@ We use *N* for ``NUM_TAGS`` and *S* = *N*/2 + 4 for ``NUM_SLOTS`` below.
 
 Host scatter lists
    A 512-byte write whose SGL1 points at a host list of two 256-byte
-   elements. The list read takes a tag for *L* + 12 cycles, and the data tags
-   start about *L* + 15 cycles after the list tag (the list beat, the copy
-   into the ring with a wait of about four cycles for a free reorder read,
-   the checks and the walker). The slot is then held *H* = 2\ *L* + 29
-   cycles. Slots give 2\ *L* + 29 <= 9\ *S*, so *L* <= 2.25\ *N* + 3.5 = 75,
-   and tags give (*L* + 12) + 2(*L* + 16) <= 9\ *N*, so
-   *L* <= 3\ *N* - 14.7 = 81. The slots limit first. At *L* = 75 we need
-   1/9 x 179 = 19.9 slots and (87 + 2 x 91)/9 = 29.9 tags. Above that the
-   two limits act together. Counted cycle by cycle, the rate at *L* = 128 is
-   about 56%, below either bound alone.
+   elements. Each capsule needs nine completion beats (one list beat and
+   eight data beats) for its nine output beats, so at full rate the
+   completion stream is busy in every cycle. This is the only mix that
+   needs the whole stream, and it is the fourth resource to count here.
 
-   The testbench measures 97.96% at *L* = 75 and 98.2% at 74, and full rate
-   only at 65. Counted with the cycle before a freed slot is taken again, the
-   slot bound is 2\ *L* + 30 <= 9\ *S*, which still gives 75, and it does not
-   explain the loss at 74. The cause is not yet found. The stated latency
-   stays 75, and the run is a listed miss.
+   Counted from the slot write, the list request is handshaken in cycle 5
+   and its beat arrives *L* cycles later. A list of one row is copied from
+   its completion beat as it is written, so there is no wait for a reorder
+   read, and the first data request is handshaken 8 cycles after the list
+   beat. The eight data beats need eight cycles of the stream, and the
+   release comes 3 cycles after the last one. Without any wait on the stream
+   that is *H* = 5 + *L* + 8 + *L* + 7 + 3 = 2\ *L* + 23 cycles. Because the
+   stream has no spare cycle, beats wait for each other. With the
+   testbench's host, which sends the oldest due beat first, the list beat
+   waits one or two cycles behind the previous capsule's data, and the two
+   data reads end two or three cycles later than eight back-to-back beats
+   would. That adds *q* = 4 cycles. With the cycle before a freed slot is
+   taken again, slots give 2\ *L* + 28 <= 9\ *S*, so
+   *L* <= 2.25\ *N* + 4 = 76. Tags hold about *L* + 5 cycles for the list
+   and *L* + 22 and *L* + 25 for the two data reads, which allows about 79.
+   At *L* = 128 the rate is about 56%.
+
+   Because the stream is loaded exactly to its capacity, the mix settles
+   slowly after a start. The first round of slots is released unevenly, and
+   each slot carries its late start into the next round, since no slot can
+   turn around in less than 9\ *S* cycles at full rate. At *L* = 76 the
+   testbench sees full rate from about 1,000 to 1,500 cycles after the first
+   capsule, so the rates run opens its window 1,500 cycles after it. In a
+   window of 8,000 cycles it reads 100.00% at *L* = 75 and 76 and 99.45% at
+   77, which is the bound above.
 
 Inline writes alternating with keyed reads on one queue pair
    A 512-byte write and a keyed read with its descriptor in the entry make
@@ -574,10 +588,10 @@ release), would allow one every 64 cycles. No run measures this case.
      - 25
      - 65%
    * - Host list, 512 B in two elements
-     - slots, then tags
-     - *L* <= 2.25\ *N* + 3.5
-     - 75
-     - 55
+     - slots and the completion stream
+     - *L* <= 2.25\ *N* + 4
+     - 76
+     - 58
      - 56%
    * - Inline and keyed reads alternating
      - slots
@@ -592,10 +606,9 @@ release), would allow one every 64 cycles. No run measures this case.
      - any
      - about 4%
 
-The rates are shares of one output beat per cycle. For the host list at
-*N* = 24 the two limits meet, and the cycle count gives 55 rather than the
-slot bound of 57. The testbench checks each case at the latency in the
-*N* = 32 column, and the host-list case misses it (97.96%). If trial synthesis takes ``NUM_TAGS`` below 32, these
+The rates are shares of one output beat per cycle. The host-list figure at
+*N* = 24 is the slot bound alone and has not been measured. The testbench checks each case at the latency in the
+*N* = 32 column. If trial synthesis takes ``NUM_TAGS`` below 32, these
 latencies are restated from the formulas, and the 128-cycle workload stays in
 as a listed miss.
 
@@ -1357,4 +1370,3 @@ Open items
   acceptance as built, and never combines the doorbell with completion
   errors. It also resolves D6, D10 and D11 differently from the RTL, so the
   RTL's link wait, ring areas and ring port order are not model-checked.
-* The host-list rate case measures 97.96% against 100% at *L* = 75.

@@ -214,8 +214,11 @@ module quinault_sqp_tb;
   endfunction
 
   // Measurement window over sustained traffic
+  // The warm-up counts from the first capsule beat of this case, not of the run
   task automatic measure_window(int warmup, int length, output real pct);
-    while (env.capsule_beats == 0)
+    longint start_beats;
+    start_beats = env.capsule_beats;
+    while (env.capsule_beats == start_beats)
       @(posedge clk);
     wait_cycles(warmup);
     env.window_beats = 0;
@@ -305,7 +308,8 @@ module quinault_sqp_tb;
 
   // Throughput cases, each at the host latency that holds full rate
 
-  task automatic rate_case(string name, int latency, real stated_pct, int commands_needed, int kind);
+  task automatic rate_case(string name, int latency, real stated_pct, int commands_needed, int kind,
+                           int warmup = 500);
     real pct;
     wait_done(20000);
     env.latency_min = latency;
@@ -338,7 +342,7 @@ module quinault_sqp_tb;
         end
       endcase
     end
-    measure_window(500, 2500, pct);
+    measure_window(warmup, 2500, pct);
     $display("FIGURE rate_%s_pct %0.2f", name, pct);
     $display("rate %s at host latency %0d: window %0d to %0d, completion beats %0d", name, latency,
              env.window_start, env.window_start + env.window_length, env.window_cpl_beats);
@@ -356,7 +360,8 @@ module quinault_sqp_tb;
     rate_case("write_256", 87, 100.0, 680, 2);
     rate_case("write_1k", 112, 100.0, 200, 3);
     rate_case("write_4k", 58, 100.0, 64, 4);
-    rate_case("host_list", 75, 100.0, 380, 5);
+    // The host-list mix needs every cycle of the completion stream, so it settles slowly after a start
+    rate_case("host_list", 76, 100.0, 560, 5, 1500);
     rate_case("alternate", 85, 100.0, 720, 6);
     // one queue pair alone, so that every eighth capsule rings its doorbell in the stream
     rate_case("one_qp", 128, 100.0, 380, 7);
