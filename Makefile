@@ -12,9 +12,9 @@ include flow/checks.mk
 # Landing checks (the README's test command)
 ci: function ci-flow early
 
-# Lock, design and bench on the RTL; mutants join once every bench run passes
+# Lock, design, bench, mutants and coverage on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed and stitched database
 early: ci-flow

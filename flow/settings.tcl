@@ -41,8 +41,10 @@ set clock_sink_cluster 20
 set clock_sink_diameter 30
 
 # Repair after the tree
+# Setup repair is bounded, because each iteration takes about 6 s at 107,000 cells.
 set setup_margin 0.0
 set hold_margin 12.0
+set repair_iterations 60
 
 # Filling
 set fill_cells {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

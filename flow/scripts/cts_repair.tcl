@@ -9,7 +9,7 @@ estimate_parasitics -placement
 report_slack "after the tree"
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_slack "after repair"
 

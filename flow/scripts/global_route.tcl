@@ -14,7 +14,7 @@ report_slack "after global route"
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
