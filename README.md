@@ -11,62 +11,71 @@ in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
 ![Placed layout, standard cells coloured by unit](doc/images/placed.png)
 
-The picture shows the placed design of run r06 (commit f049c4b): macros in dark grey (the eight
-reorder-buffer macros along the south edge, the region table in the north-west, ring and
-context macros on the west), entry slots blue, byte packer orange, capsule output red, batcher
-teal, walker green and cells without a unit name light grey.
+The picture shows the placed design of run r07 (commit 4cbdad0): macros in dark grey (the eight
+reorder-buffer macros in one row along the south edge, the region table in the north-west, ring
+and context macros on the west), entry slots blue, byte packer orange, capsule output red,
+batcher teal, walker green and cells without a unit name light grey.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` on commit f049c4b
-(run `bench_final`); layout figures from run r06 on the same commit (runs/r06). Setup is at
-SS with placement parasitics, 5% derates, 30 ps uncertainty, scan flops and clock gates in and
-ideal clocks. The design is **not signed off**: no whole `signoff run` has been made.
+Bench figures come from `signoff run --only lock,design,bench` on commit 367e898; layout figures
+from run r07 on commit 4cbdad0 (runs/r07), whose RTL differs from 367e898 only in the reset of the
+capsule output's sideband fields. Setup is at SS with placement parasitics, 5% derates, 30 ps
+uncertainty, scan flops and clock gates in and ideal clocks. The design is **not signed off**:
+no whole `signoff run` has been made on a routed database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench_final, f049c4b |
-| keyed capsule latency | at most 8 cycles | 8 | bench_final, f049c4b |
-| throughput cases of the review (rates run) | as the specification derives | all met but host lists: 97.96% at 75 cycles | bench_final, f049c4b |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS -197.7 ps, TNS -260.6 ns (target at placement: within 50 ps) | r06 |
-| hold at FF | no negative slack | not judged: no clock tree yet | r06 |
+| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 367e898 |
+| keyed capsule latency | at most 8 cycles | 8 | bench, 367e898 |
+| throughput cases of the review (rates run) | full rate at the derived latency | all met (host lists at 76 cycles, review S13) | bench, 367e898 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS +0.8 ps, TNS 0 (target at placement: within 50 ps) | r07 |
+| hold at FF | no negative slack | -9.8 ps at placement with ideal clocks; not judged after a tree | r07 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; `--early` sdc, constrained and exceptions pass | CI early run |
-| outline | rectangle 1.4:1, long sides north and south | die 247.6 x 176.9 um (1.400:1) | r06 |
-| starting utilisation | 53% | 53.0% at floorplan | r06 |
-| pin edges | command west, read request and completion south, capsule and doorbell east | placed by script and checked by `check_floorplan.tcl` | r06, CI |
-| signal layers | M1 to M7, M8 and M9 power only | set for routing; not routed yet | - |
+| outline | rectangle 1.4:1, long sides north and south | die 247.6 x 176.9 um (1.400:1) | r07 |
+| starting utilisation | 53% | 53.0% at floorplan | r07 |
+| pin edges | command west, read request and completion south, capsule and doorbell east | placed by script and checked by `check_floorplan.tcl` | r07, CI |
+| signal layers | M1 to M7, M8 and M9 power only | set for routing (M2 to M7); not routed yet | - |
 | static IR drop | within 2% per rail | not measured | - |
-| SLVT share | at most 28% of cells | 12.6% | r06 |
+| SLVT share | at most 28% of cells | 6.4% | r07 |
 | idle power | at most 15% of full load | not measured | - |
-| size | about 50,000 cells (estimate) | 107,459 synthesised, 111,717 placed | r06 (see runs/r02) |
-| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of 1,642 flops, SE checked in CI | r06, CI |
+| size | about 50,000 cells (estimate) | 106,911 synthesised, 107,164 placed | r07 (see runs/r02) |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains, SE checked in CI; shift simulated through all 16 chains on the r06 netlist | r06, CI |
+| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), control draw passes | signoff mutants |
+| coverage | 90% of lines and branches | not judged (see Status) | - |
 | ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
 
 ## Status
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S12), the Python reference model, the directed cases and the Murphi models
+  R1 to R8, S1 to S13), the Python reference model, the directed cases and the Murphi models
   (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
-  twelve-run testbench; every run passes but the host-list rate case.
+  twelve-run testbench, every run of which passes.
 - Constraints for `func` and `scan_shift`, synthesis with leaf clock gates, and the stages
-  through detailed placement with scan swap, power grid, 16 scan chains and timing repair.
-- CI: lock, design and bench sign-off checks, the flow through scan stitching with its checks,
-  `signoff run --early` on the stitched database, and the floorplan and scan check script
-  (each of its bad inputs in flow/tests fails as intended).
+  through detailed placement with scan swap, power grid, 16 scan chains, timing-driven placement
+  and timing repair. Placed setup at SS meets the placement target (run r07).
+- CI: lock, design, bench, mutant and coverage sign-off checks, the flow through scan stitching
+  with its checks, `signoff run --early` on the stitched database, and the floorplan and scan
+  check script.
+- The stages after placement (clock tree, repair, global and detailed routing, fill, GDS) and
+  `make signoff`, which runs the whole sign-off and the project's own scripts: scan shift
+  simulation, four-state reset simulation, floorplan and outline, SLVT share.
 
 Open (each stands in signoff/pending or below):
-- Placed setup timing misses the 50 ps target by about 150 ps (runs/r06 says why and what comes
-  next).
-- The host-list throughput case reads 97.96% at its stated 75 cycles; it needs the completion
-  stream busy every cycle.
-- Mutants and coverage cannot be judged while a bench run fails.
+- Mutants catch 23 of 30 over all modules, 26 needed.
+- Coverage is not judged: its build starts unreset state from random values, and one random run
+  then fails.
+- The first pass through clock tree and routing is under way (runs/README.rst gives what it
+  reached); no whole sign-off report exists yet, so setup and hold after the tree, electrical
+  checks, routing, DRC, LVS, IR drop and power are not measured.
+- Idle power has no script yet. The own scripts are not yet each seen to fail on a planted bad
+  input, except the four-state simulation, which failed on the RTL before commit 573138e.
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
   stays at 32.
-- Not started: clock tree, routing, GDS, the whole sign-off run in both modes, idle power,
-  IR drop, RTL freeze and the ECO revision. The design is one flat level, so no flat timing
-  across a hierarchy applies.
+- Not started: the ECO revision. The design is one flat level, so no flat timing across a
+  hierarchy applies.
 
 ## Tools
 
@@ -79,8 +88,10 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the README's test command: lock, design and bench sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on the stitched database |
+| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on the stitched database |
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
+| `make route`, `make gds` | the clock tree, repair, routing and fill stages, then the GDS |
+| `make signoff` | the level from a clean checkout to GDS, the whole `signoff run` in both modes, then the project's own scripts |
 | `make model` | the Murphi models of the read protocol and the ordering pipeline (outside CI) |
 | `make cases` | regenerates the directed cases in tests/cases from the Python reference model |
 
