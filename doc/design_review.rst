@@ -281,6 +281,38 @@ the testbench later is kept as S13.
        capsule, 1,500 cycles for the host-list case (section Throughput of the
        specification).
      - ``rates``, case ``host_list`` at 76 cycles
+   * - S14
+     - high
+     - A host-list command (slot 2, generation 0) got a completion error while
+       the walker streamed its list. The slot was released and reallocated
+       (generation 1), and the walker sent the rest of the old list with the
+       slot's new generation, so the fetch engine's drop register for
+       generation 0 was never cleared. When slot 2 came back at generation 0,
+       every element of that command was dropped and the block hung.
+     - The walker sends the generation that the slot had when the walk
+       started, kept in its own register.
+     - ``random`` seed 1 in the coverage build, whose random stream reaches the
+       case (the plain build's does not, see S15)
+   * - S15
+     - low
+     - The plain and the coverage builds of the bench draw different random
+       traffic from the same seed. In the plain build Verilator evaluates both
+       arms of a conditional whose arms each call the bench's random function,
+       so ten more values are drawn. S14 showed only in the coverage build.
+     - None yet. The bench should draw its random values into variables
+       before the condition, so that every build sees the same traffic.
+     - none
+   * - S16
+     - medium
+     - Found by reasoning, not seen to fail. When a list stream ends, the
+       walker clears ``result_done_q`` of its slot. If the slot has meanwhile
+       gone to a new host-list command whose list copy has already finished,
+       that command's result is lost and the walker waits for good. A trace
+       saw one stream end on a reused slot (``random`` seed 1, cycle 1608)
+       with nothing lost.
+     - None yet. Clearing the result when the walker leaves idle, instead of
+       at the end of the stream, would close it.
+     - none
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

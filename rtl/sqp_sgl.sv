@@ -162,6 +162,7 @@ module sqp_sgl
   // Walker
   logic [2:0]          walk_state_q;
   logic [SLOT_W-1:0]   walk_current_q;
+  logic                walk_gen_q;
   logic [4:0]          walk_index_q;
   logic [4:0]          walk_read_index_q;
   logic [4:0]          walk_count_q;
@@ -692,7 +693,7 @@ module sqp_sgl
     area_release_index = walk_area_q;
     elem_valid = 1'b0;
     elem_slot = walk_current_q;
-    elem_gen = slot_gen[walk_current_q];
+    elem_gen = walk_gen_q;
     elem_address = buffer_head[63:0];
     elem_length = buffer_head[76:64];
     elem_last = element_last;
@@ -881,8 +882,11 @@ module sqp_sgl
   end
 
   always_ff @(posedge gated_clk) begin
+    // The generation is kept from the start of the walk, because the slot of a failed
+    // command can be given to a new one while its last elements are still being dropped.
     if (walk_state_q == WALK_IDLE) begin
       walk_current_q <= head_slot;
+      walk_gen_q <= head_gen;
       walk_index_q <= 5'd0;
       walk_read_index_q <= {4'd0, walk_ring_grant};
       walk_count_q <= head_count;
