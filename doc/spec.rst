@@ -956,6 +956,14 @@ off the figures in the last column. The ECO budgets apply to every port of the
 two interfaces, the ready signals included (``rdreq_ready`` as an input,
 ``cpl_ready`` as an output).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d3bf934, after the changes that placement, the
+four-state reset simulation and the coverage build's random run called for.
+A later change to it names the report, review row or failing test that needs
+it.
+
 Registered decisions
 ~~~~~~~~~~~~~~~~~~~~
 

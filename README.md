@@ -42,7 +42,7 @@ no whole `signoff run` has been made on a routed database.
 | size | about 50,000 cells (estimate) | 106,911 synthesised, 107,164 placed | r07 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains, SE checked in CI; shift simulated through all 16 chains on the r06 netlist | r06, CI |
 | mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), control draw passes | signoff mutants |
-| coverage | 90% of lines and branches | not judged (see Status) | - |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | signoff coverage, d3bf934 |
 | ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
 
 ## Status
@@ -52,7 +52,7 @@ Closed:
   R1 to R8, S1 to S13), the Python reference model, the directed cases and the Murphi models
   (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
-  twelve-run testbench, every run of which passes.
+  twelve-run testbench, every run of which passes. Coverage passes.
 - Constraints for `func` and `scan_shift`, synthesis with leaf clock gates, and the stages
   through detailed placement with scan swap, power grid, 16 scan chains, timing-driven placement
   and timing repair. Placed setup at SS meets the placement target (run r07).
@@ -63,10 +63,13 @@ Closed:
   `make signoff`, which runs the whole sign-off and the project's own scripts: scan shift
   simulation, four-state reset simulation, floorplan and outline, SLVT share.
 
+RTL freeze is declared at commit d3bf934. A later RTL change cites the report, review row or
+failing test that calls for it.
+
 Open (each stands in signoff/pending or below):
 - Mutants catch 23 of 30 over all modules, 26 needed.
-- Coverage is not judged: its build starts unreset state from random values, and one random run
-  then fails.
+- Review rows S15 (the bench draws different random traffic in the plain and the coverage builds)
+  and S16 (a suspected walker hazard, not seen to fail) have no fix yet.
 - The first pass through clock tree and routing is under way (runs/README.rst gives what it
   reached); no whole sign-off report exists yet, so setup and hold after the tree, electrical
   checks, routing, DRC, LVS, IR drop and power are not measured.
