@@ -194,6 +194,11 @@ before the internal reset has fallen. A ``cmd_tvalid`` presented in the first
 cycle after ``rst_n`` rises is held by its source until ``cmd_tready`` is 1
 and is then accepted normally.
 
+The sideband outputs ``cap_tkeep``, ``cap_tlast``, ``cap_tdest`` and
+``cap_tuser`` are 0 from the internal reset until the first capsule beat is
+offered. ``cap_tdata`` and the read-request and doorbell data fields are
+undefined while their valid is 0.
+
 A reset clears the queue-pair enables, region valid bits and error seen bits,
 all tags, slots, work-request counts and doorbells, and sets the idle timeout
 to 128. The contents of the context and region memories are not

@@ -876,6 +876,63 @@ module quinault_sqp_tb;
                            env.good_capsules[9] - base, announced));
     end
     env.config_timeout(9, 128);
+
+    // Every queue pair, sixteen at a time: the hold at sixteen, then an idle doorbell of six
+    for (int group = 0; group < 4; group++) begin
+      int base[16];
+      for (int k = 0; k < 16; k++)
+        env.config_qp(16 * group + k, 1, 4096);
+      wait_done(3000);
+      wait_cycles(2 * 128 + 40);
+      env.db_ready_pct = 0;
+      for (int k = 0; k < 16; k++) begin
+        int q;
+        q = 16 * group + k;
+        if (env.db_sum[q] != env.good_capsules[q])
+          env.fail($sformatf("queue pair %0d: %0d of %0d capsules announced before its hold", q, env.db_sum[q],
+                             env.good_capsules[q]));
+        base[k] = env.good_capsules[q];
+      end
+      for (int i = 0; i < 17; i++)
+        for (int k = 0; k < 16; k++)
+          void'(env.send_command(env.make_entry(8'h00, 2'b00, 0, 0, 0), 16 * group + k, env.no_fail()));
+      while (env.drive_data.size() > 0)
+        @(posedge clk);
+      wait_cycles(300);
+      for (int k = 0; k < 16; k++)
+        if (env.good_capsules[16 * group + k] - base[k] != 16)
+          env.fail($sformatf("queue pair %0d released %0d capsules while its doorbells were held (16 expected)",
+                             16 * group + k, env.good_capsules[16 * group + k] - base[k]));
+      env.db_ready_pct = 100;
+      for (int i = 0; i < 5; i++)
+        for (int k = 0; k < 16; k++)
+          void'(env.send_command(env.make_entry(8'h00, 2'b00, 0, 0, 0), 16 * group + k, env.no_fail()));
+      wait_done(3000);
+      wait_cycles(2 * 128 + 40);
+      for (int k = 0; k < 16; k++)
+        if (env.db_sum[16 * group + k] != env.good_capsules[16 * group + k])
+          env.fail($sformatf("queue pair %0d: doorbells announce %0d of %0d capsules after its hold", 16 * group + k,
+                             env.db_sum[16 * group + k], env.good_capsules[16 * group + k]));
+    end
+
+    // Many queue pairs against a slow output, so that the round robin wraps with every slot waiting
+    env.cap_ready_pct = 30;
+    env.latency_min = 10;
+    env.latency_max = 150;
+    env.cpl_shuffle = 1;
+    for (int i = 0; i < 600; i++) begin
+      int q;
+      q = env.random_range(16, 63);
+      if (env.chance(50))
+        void'(env.send_command(env.make_entry(8'h00, 2'b00, 0, 0, 0), q, env.no_fail()));
+      else
+        void'(env.send_command(env.write_entry(env.buffer(256, 1, env.random_below(64)), env.random_range(1, 256)), q,
+                               env.no_fail()));
+      while (env.drive_data.size() > 8)
+        @(posedge clk);
+    end
+    wait_done(8000);
+    env.cap_ready_pct = 100;
     finish_run();
   endtask
 
@@ -893,6 +950,8 @@ module quinault_sqp_tb;
       env.latency_max = round == 0 ? 128 : 300;
       addr.delete();
       len.delete();
+      // list elements far up in the address space, top byte A5 and 5A in turn
+      env.data_cursor = {round % 2 ? 8'h5A : 8'hA5, 56'h00_0000_1000_0000 + 56'(round) * 56'h10_0000};
       env.random_elements(0, 0, 4 + 4 * round, 2048, addr, len);
       void'(env.send_command(env.list_entry(8'h01, addr, len), 0, env.no_fail()));
       for (int t = 0; t < 16; t++)
@@ -1006,6 +1065,57 @@ module quinault_sqp_tb;
       if (env.item_mismatch.exists(it))
         env.fail($sformatf("capsule of the write after reset does not carry its own data, the stale beat of tag %0d sent while that tag was on offer at rdreq_* was not dropped",
                            tag));
+    end
+
+    // A stale beat for every tag in turn, each sent while its tag waits at rdreq_*
+    begin
+      bit seen[NUM_TAGS];
+      int reached;
+      int n;
+      env.cmd_gap_pct = 0;
+      env.latency_min = 900;
+      env.latency_max = 900;
+      env.rdreq_grant = 0;
+      for (int i = 0; i < 2; i++)
+        void'(env.send_command(env.write_entry(env.buffer(4096, 64, 1), 4096), env.random_qps[0], env.no_fail()));
+      for (int step = 0; step < 34; step++) begin
+        n = 0;
+        while (!env.rdreq_valid && n < 2000) begin
+          @(posedge clk);
+          n++;
+        end
+        if (!env.rdreq_valid || env.tag_busy[env.rdreq_tag]) begin
+          env.fail($sformatf("tag walk: request %0d of two 4 KiB writes not on offer with a free tag", step));
+          break;
+        end
+        env.stale_taken_cycle = -1;
+        env.stale_data = ~env.model.completion_beat(env.rdreq_addr, int'(env.rdreq_len), 0, 0);
+        env.stale_tag = int'(env.rdreq_tag);
+        n = 0;
+        while (env.stale_taken_cycle < 0 && n < 100) begin
+          @(posedge clk);
+          n++;
+        end
+        if (env.stale_taken_cycle >= 0 && env.rdreq_valid)
+          seen[env.rdreq_tag] = 1;
+        env.rdreq_grant = 1;
+        n = 0;
+        while (env.rdreq_grant > 0 && n < 100) begin
+          @(posedge clk);
+          n++;
+        end
+        wait_cycles(2);
+      end
+      env.rdreq_grant = -1;
+      reached = 0;
+      foreach (seen[t])
+        reached += seen[t];
+      if (reached != NUM_TAGS)
+        env.fail($sformatf("tag walk reached %0d of %0d tags with a stale beat on offer", reached, NUM_TAGS));
+      env.latency_min = 8;
+      env.latency_max = 200;
+      env.cmd_gap_pct = 10;
+      wait_done(5000);
     end
     reset_traffic(150, 64'h7FFF_FFFF);
     finish_run();

@@ -56,6 +56,7 @@ package sqp_tb_bench_pkg;
     longint tag_parked_since[NUM_TAGS];
     int park_limit;
     int stale_pending;
+    int rdreq_grant;
     bit cpl_stalled;
     int stale_tag;
     logic [511:0] stale_data;
@@ -119,6 +120,7 @@ package sqp_tb_bench_pkg;
     int high_cycles;
     bit ignore_outputs;
     bit cmd_ready_seen;
+    bit cap_loaded;
 
     // figures
     longint window_start;
@@ -183,6 +185,8 @@ package sqp_tb_bench_pkg;
       ignore_outputs = 1;
       cmd_ready_seen = 0;
       stale_pending = 0;
+      rdreq_grant = -1;
+      cap_loaded = 0;
       park_limit = 2000;
       trace = $test$plusargs("trace");
       cpl_stalled = 0;
@@ -643,6 +647,7 @@ package sqp_tb_bench_pkg;
         prev_db_stall = 0;
         prev_db_valid = 0;
         cpl_stalled = 0;
+        cap_loaded = 0;
         return;
       end
       if (high_cycles == 0 && low_cycles > 0) begin
@@ -660,6 +665,13 @@ package sqp_tb_bench_pkg;
         fail("cmd_tready not raised within 4 cycles of reset");
       if (high_cycles >= 5 && !cpl_ready)
         fail("cpl_ready low out of reset");
+
+      // The cap_* sideband keeps its reset value until the first beat after a reset
+      if (cap_tvalid)
+        cap_loaded = 1;
+      else if (!cap_loaded && {cap_tkeep, cap_tlast, cap_tdest, cap_tuser} != 0)
+        fail($sformatf("cap_* sideband not at its reset value before the first beat: keep %h last %0d dest %0d user %0d",
+                       cap_tkeep, cap_tlast, cap_tdest, cap_tuser));
 
       if (cap_tvalid && cap_tready)
         window_beats += window_open;
@@ -701,6 +713,8 @@ package sqp_tb_bench_pkg;
 
       cap_fire = cap_tvalid && cap_tready;
       rdreq_fire = rdreq_valid && rdreq_ready;
+      if (rdreq_fire && rdreq_grant > 0)
+        rdreq_grant--;
       db_fire = db_valid && db_ready;
 
       if (ignore_outputs)
@@ -754,7 +768,7 @@ package sqp_tb_bench_pkg;
       end
 
       cap_tready = chance(cap_ready_pct) && !cap_hold;
-      rdreq_ready = chance(rdreq_ready_pct);
+      rdreq_ready = (rdreq_grant >= 0) ? (rdreq_grant > 0) : chance(rdreq_ready_pct);
       db_ready = chance(db_ready_pct);
 
       if (!cpl_stalled || !rst_n)
