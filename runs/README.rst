@@ -89,3 +89,13 @@ the figure was not reached.
      - -
      - 17,657 um2
      - `r07 <r07_timing_driven_placement.rst>`_
+   * - r08
+     - 4cbdad0
+     - clock tree, repair stopped
+     - -326.2 ps
+     - -164.0 ns
+     - -339.6 ps
+     - -
+     - -
+     - not recorded
+     - `r08 <r08_first_clock_tree.rst>`_

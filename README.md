@@ -41,7 +41,7 @@ no whole `signoff run` has been made on a routed database.
 | idle power | at most 15% of full load | not measured | - |
 | size | about 50,000 cells (estimate) | 106,911 synthesised, 107,164 placed | r07 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains, SE checked in CI; shift simulated through all 16 chains on the r06 netlist | r06, CI |
-| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), control draw passes | signoff mutants |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 in control | signoff mutants, 7e042f4 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | signoff coverage, d3bf934 |
 | ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
 
@@ -67,12 +67,15 @@ RTL freeze is declared at commit d3bf934. A later RTL change cites the report, r
 failing test that calls for it.
 
 Open (each stands in signoff/pending or below):
-- Mutants catch 23 of 30 over all modules, 26 needed.
+- Mutants pass their bars, but four survive: one (a batcher age reset) is shown equivalent, and
+  three (a one-cycle hold term of queue pair 13, lost abort events in the batcher, the generation
+  reset of slot 4) have no test that catches them yet.
 - Review rows S15 (the bench draws different random traffic in the plain and the coverage builds)
   and S16 (a suspected walker hazard, not seen to fail) have no fix yet.
-- The first pass through clock tree and routing is under way (runs/README.rst gives what it
-  reached); no whole sign-off report exists yet, so setup and hold after the tree, electrical
-  checks, routing, DRC, LVS, IR drop and power are not measured.
+- The first clock tree (run r08) misses setup by 326 ps and hold by 340 ps before repair: the
+  root-gate enables cross the die and the gated and free branches differ by 200 ps or more.
+  Repair after it did not converge, and no whole sign-off report exists yet, so routing, DRC,
+  LVS, IR drop, power and the final timing are not measured.
 - Idle power has no script yet. The own scripts are not yet each seen to fail on a planted bad
   input, except the four-state simulation, which failed on the RTL before commit 573138e.
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
