@@ -576,6 +576,24 @@ module quinault_sqp_tb;
                              sum - announced, env.good_capsules[2] - base));
         env.config_timeout(2, 128);
         wait_done(5000);
+
+        // The aborted capsules have left the sixteen, so a hold from here lets exactly sixteen through
+        wait_cycles(2 * env.model.idle_timeout + 40);
+        if (env.db_sum[2] != env.good_capsules[2])
+          env.fail($sformatf("queue pair 2: %0d of %0d capsules announced before the hold after the aborts",
+                             env.db_sum[2], env.good_capsules[2]));
+        env.db_ready_pct = 0;
+        base = env.good_capsules[2];
+        for (int i = 0; i < 17; i++)
+          void'(env.send_command(env.make_entry(8'h00, 2'b00, 0, 0, 0), 2, env.no_fail()));
+        while (env.drive_data.size() > 0)
+          @(posedge clk);
+        wait_cycles(300);
+        if (env.good_capsules[2] - base != 16)
+          env.fail($sformatf("queue pair 2 released %0d capsules while its doorbells were held after %0d aborted capsules (16 expected)",
+                             env.good_capsules[2] - base, env.aborted_capsules));
+        env.db_ready_pct = 100;
+        wait_done(3000);
       end
     end
 
@@ -718,7 +736,7 @@ module quinault_sqp_tb;
   // Doorbell back-pressure and idle timeout
 
   task automatic test_doorbell();
-    env.watchdog_cycles = 40000;
+    env.watchdog_cycles = 60000;
     env.latency_min = 40;
     env.latency_max = 40;
     env.setup_qp(9, 4096);
@@ -876,6 +894,50 @@ module quinault_sqp_tb;
                            env.good_capsules[9] - base, announced));
     end
     env.config_timeout(9, 128);
+
+    // Ready capsules of each queue pair leave back to back, through its eighth and ninth release,
+    // and each queue pair's idle doorbell keeps its bounds
+    for (int q = 0; q < 64; q++)
+      env.config_qp(q, 1, 4096);
+    wait_done(3000);
+    env.check_idle_low = 1;
+    env.check_idle_high = 1;
+    begin
+      int prior[64];
+      int beats;
+      for (int q = 0; q < 64; q++) begin
+        if (env.db_sum[q] != env.good_capsules[q])
+          env.fail($sformatf("queue pair %0d: %0d of %0d capsules announced before the back-to-back case", q,
+                             env.db_sum[q], env.good_capsules[q]));
+        prior[q] = env.db_sum[q];
+      end
+      for (int q = 0; q < 64; q++) begin
+        env.log_qp = q;
+        env.start_log.delete();
+        void'(env.send_command(env.write_entry(env.buffer(512, 64, 0), 512), q, env.no_fail()));
+        for (int i = 0; i < 12; i++)
+          void'(env.send_command(env.make_entry(8'h00, 2'b00, 0, 0, 0), q, env.no_fail()));
+        wait_done(3000);
+        if (env.start_log.size() != 13)
+          env.fail($sformatf("queue pair %0d: %0d of 13 capsules seen in the back-to-back case", q,
+                             env.start_log.size()));
+        else
+          for (int i = 1; i < 13; i++) begin
+            beats = (i == 1) ? 9 : 1;
+            if (env.start_log[i] != env.start_log[i - 1] + beats)
+              env.fail($sformatf("queue pair %0d: capsule %0d started %0d cycles after capsule %0d (%0d expected), although it was ready and its queue pair was not held",
+                                 q, i + 1, env.start_log[i] - env.start_log[i - 1], i, beats));
+          end
+      end
+      env.log_qp = -1;
+      wait_cycles(2 * env.model.idle_timeout + 40);
+      env.check_idle_low = 0;
+      env.check_idle_high = 0;
+      for (int q = 0; q < 64; q++)
+        if (env.db_sum[q] - prior[q] != 13)
+          env.fail($sformatf("queue pair %0d: %0d of 13 capsules announced after the back-to-back case", q,
+                             env.db_sum[q] - prior[q]));
+    end
 
     // Every queue pair, sixteen at a time: the hold at sixteen, then an idle doorbell of six
     for (int group = 0; group < 4; group++) begin

@@ -102,6 +102,10 @@ package sqp_tb_bench_pkg;
     longint hold_start_cycle;
     longint hold_offer_cycle;
 
+    // start cycles of the capsules of one queue pair
+    int log_qp;
+    longint start_log[$];
+
     // port history for the stability checks
     bit prev_cap_stall;
     logic [511:0] prev_cap_tdata;
@@ -201,6 +205,7 @@ package sqp_tb_bench_pkg;
       aborted_capsules = 0;
       abort_qp = -1;
       abort_good_before = 0;
+      log_qp = -1;
       doorbells_seen = 0;
       db_max_delay = 0;
       db_min_delay = 64'h7FFF_FFFF;
@@ -545,6 +550,8 @@ package sqp_tb_bench_pkg;
             good_capsules[q]++;
             last_capsule_cycle[q] = cycle;
             last_capsule_start[q] = item_start_cycle;
+            if (q == log_qp)
+              start_log.push_back(item_start_cycle);
             if (q == hold_qp && good_capsules[q] == hold_after) begin
               cap_hold = 1;
               hold_start_cycle = cycle;
