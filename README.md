@@ -41,7 +41,7 @@ no whole `signoff run` has been made on a routed database.
 | idle power | at most 15% of full load | not measured | - |
 | size | about 50,000 cells (estimate) | 106,911 synthesised, 107,164 placed | r07 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains, SE checked in CI; shift simulated through all 16 chains on the r06 netlist | r06, CI |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 in control | signoff mutants, 7e042f4 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | signoff mutants, after 3ec5aff |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | signoff coverage, d3bf934 |
 | ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
 
@@ -67,9 +67,8 @@ RTL freeze is declared at commit d3bf934. A later RTL change cites the report, r
 failing test that calls for it.
 
 Open (each stands in signoff/pending or below):
-- Mutants pass their bars, but four survive: one (a batcher age reset) is shown equivalent, and
-  three (a one-cycle hold term of queue pair 13, lost abort events in the batcher, the generation
-  reset of slot 4) have no test that catches them yet.
+- One mutant survives, the inverted generation reset of slot 4. No port can show it, because
+  every generation compare is within one slot and every compared copy is taken after the reset.
 - Review rows S15 (the bench draws different random traffic in the plain and the coverage builds)
   and S16 (a suspected walker hazard, not seen to fail) have no fix yet.
 - The first clock tree (run r08) misses setup by 326 ps and hold by 340 ps before repair: the
