@@ -41,7 +41,7 @@ no whole `signoff run` has been made on a routed database.
 | idle power | at most 15% of full load | not measured | - |
 | size | about 50,000 cells (estimate) | 106,911 synthesised, 107,164 placed | r07 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains, SE checked in CI; shift simulated through all 16 chains on the r06 netlist | r06, CI |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | signoff mutants, after 3ec5aff |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | signoff mutants, 499b88e |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | signoff coverage, d3bf934 |
 | ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
 
