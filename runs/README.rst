@@ -99,3 +99,13 @@ the figure was not reached.
      - -
      - not recorded
      - `r08 <r08_first_clock_tree.rst>`_
+   * - r09
+     - 4cbdad0
+     - global route, detailed route (first iteration)
+     - -352.7 ps
+     - -313.3 ns
+     - -313.7 ps
+     - 0
+     - 51,402 (first iteration)
+     - not recorded
+     - `r09 <r09_first_route.rst>`_

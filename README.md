@@ -30,12 +30,12 @@ no whole `signoff run` has been made on a routed database.
 | keyed capsule latency | at most 8 cycles | 8 | bench, 367e898 |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met (host lists at 76 cycles, review S13) | bench, 367e898 |
 | core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS +0.8 ps, TNS 0 (target at placement: within 50 ps) | r07 |
-| hold at FF | no negative slack | -9.8 ps at placement with ideal clocks; not judged after a tree | r07 |
+| hold at FF | no negative slack | -9.8 ps at placement with ideal clocks; -339.6 ps after the first tree, before repair | r07, r08 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; `--early` sdc, constrained and exceptions pass | CI early run |
 | outline | rectangle 1.4:1, long sides north and south | die 247.6 x 176.9 um (1.400:1) | r07 |
 | starting utilisation | 53% | 53.0% at floorplan | r07 |
 | pin edges | command west, read request and completion south, capsule and doorbell east | placed by script and checked by `check_floorplan.tcl` | r07, CI |
-| signal layers | M1 to M7, M8 and M9 power only | set for routing (M2 to M7); not routed yet | - |
+| signal layers | M1 to M7, M8 and M9 power only | global route on M2 to M7 without overflow; detailed route unfinished | r09 |
 | static IR drop | within 2% per rail | not measured | - |
 | SLVT share | at most 28% of cells | 6.4% | r07 |
 | idle power | at most 15% of full load | not measured | - |
@@ -58,7 +58,8 @@ Closed:
   and timing repair. Placed setup at SS meets the placement target (run r07).
 - CI: lock, design, bench, mutant and coverage sign-off checks, the flow through scan stitching
   with its checks, `signoff run --early` on the stitched database, and the floorplan and scan
-  check script.
+  check script. A clean-checkout rehearsal of `.ci/run` took 49 minutes, against an aim of 20,
+  most of it timing-driven global placement.
 - The stages after placement (clock tree, repair, global and detailed routing, fill, GDS) and
   `make signoff`, which runs the whole sign-off and the project's own scripts: scan shift
   simulation, four-state reset simulation, floorplan and outline, SLVT share.
@@ -73,8 +74,10 @@ Open (each stands in signoff/pending or below):
   and S16 (a suspected walker hazard, not seen to fail) have no fix yet.
 - The first clock tree (run r08) misses setup by 326 ps and hold by 340 ps before repair: the
   root-gate enables cross the die and the gated and free branches differ by 200 ps or more.
-  Repair after it did not converge, and no whole sign-off report exists yet, so routing, DRC,
-  LVS, IR drop, power and the final timing are not measured.
+  Repair after it did not converge. The first route (run r09, without timing repair) has no
+  global-route overflow, but detailed routing left 51,402 violations after its first iteration
+  and did not finish. So no routed database, GDS or whole sign-off report exists yet, and
+  routing, DRC, LVS, IR drop, power and the final timing are not measured.
 - Idle power has no script yet. The own scripts are not yet each seen to fail on a planted bad
   input, except the four-state simulation, which failed on the RTL before commit 573138e.
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
