@@ -26,3 +26,8 @@ check-slvt: $(flow_build)/final.odb
 	@mkdir -p $(checks_dir)
 	CHECK_DESIGN=$(flow_build)/final.odb CHECK_REPORT=$(checks_dir)/slvt_share.rpt \
 		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/checks/slvt_share.tcl
+
+# Each own script seen to fail on a planted bad input
+.PHONY: own-checks-bad-inputs
+own-checks-bad-inputs: $(flow_build)/final.odb $(flow_build)/floorplan.odb
+	flow/tests/own_checks_bad_inputs.sh $(flow_build)/final.odb $(flow_build)/floorplan.odb $(checks_dir)/bad_inputs

@@ -78,8 +78,9 @@ Open (each stands in signoff/pending or below):
   global-route overflow, but detailed routing left 51,402 violations after its first iteration
   and did not finish. So no routed database, GDS or whole sign-off report exists yet, and
   routing, DRC, LVS, IR drop, power and the final timing are not measured.
-- Idle power has no script yet. The own scripts are not yet each seen to fail on a planted bad
-  input, except the four-state simulation, which failed on the RTL before commit 573138e.
+- Idle power has no script yet. The scan shift simulation has no planted bad input yet. The
+  four-state simulation failed on the RTL before commit 573138e, and the floorplan and SLVT
+  scripts fail on their planted bad inputs (`make own-checks-bad-inputs`).
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
   stays at 32.
 - Not started: the ECO revision. The design is one flat level, so no flat timing across a
