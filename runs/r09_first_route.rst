@@ -22,8 +22,10 @@ is deprecated``), and the stage was corrected. Its first iteration then took
     [INFO DRT-0199]   Number of violations = 51402.
     [INFO DRT-0267] cpu time = 07:22:31, elapsed time = 00:47:44, memory = 39488.88 (MB), peak = 41658.67 (MB)
 
-The later iterations had not finished when the session's time ran out, so no
-routed database, GDS or sign-off report came from this pass. Hold repair,
+The second iteration had reached 10% after several minutes and was stopped,
+since it could not end in the time that was left and its 42 GB were needed
+for the scan shift simulations. No routed database, GDS or sign-off report
+came from this pass. Hold repair,
 which r08 showed would add well over 11,000 buffers with this tree, was not
 run, so the pass also says nothing yet about the final cell count.
 

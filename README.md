@@ -49,7 +49,7 @@ no whole `signoff run` has been made on a routed database.
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S13), the Python reference model, the directed cases and the Murphi models
+  R1 to R8, S1 to S16), the Python reference model, the directed cases and the Murphi models
   (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
   twelve-run testbench, every run of which passes. Coverage passes.
@@ -60,9 +60,10 @@ Closed:
   with its checks, `signoff run --early` on the stitched database, and the floorplan and scan
   check script. A clean-checkout rehearsal of `.ci/run` took 49 minutes, against an aim of 20,
   most of it timing-driven global placement.
-- The stages after placement (clock tree, repair, global and detailed routing, fill, GDS) and
-  `make signoff`, which runs the whole sign-off and the project's own scripts: scan shift
-  simulation, four-state reset simulation, floorplan and outline, SLVT share.
+- The stage scripts after placement (clock tree, repair, global and detailed routing, fill, GDS)
+  and `make signoff`, which runs the whole sign-off and the project's own scripts: scan shift
+  simulation, four-state reset simulation, floorplan and outline, SLVT share. No `make signoff`
+  has been run to its end yet, and the fill and GDS stages have not run.
 
 RTL freeze is declared at commit d3bf934. A later RTL change cites the report, review row or
 failing test that calls for it.
@@ -76,7 +77,7 @@ Open (each stands in signoff/pending or below):
   root-gate enables cross the die and the gated and free branches differ by 200 ps or more.
   Repair after it did not converge. The first route (run r09, without timing repair) has no
   global-route overflow, but detailed routing left 51,402 violations after its first iteration
-  and did not finish. So no routed database, GDS or whole sign-off report exists yet, and
+  and was stopped in its second. So no routed database, GDS or whole sign-off report exists yet, and
   routing, DRC, LVS, IR drop, power and the final timing are not measured.
 - Idle power has no script yet. The scan shift simulation has no planted bad input yet. The
   four-state simulation failed on the RTL before commit 573138e, and the floorplan and SLVT
