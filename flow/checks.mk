@@ -31,3 +31,11 @@ check-slvt: $(flow_build)/final.odb
 .PHONY: own-checks-bad-inputs
 own-checks-bad-inputs: $(flow_build)/final.odb $(flow_build)/floorplan.odb
 	flow/tests/own_checks_bad_inputs.sh $(flow_build)/final.odb $(flow_build)/floorplan.odb $(checks_dir)/bad_inputs
+
+# The scan shift simulation on a copy of the final netlist with one flop's SE tied low must fail
+.PHONY: scan-shift-bad-input
+scan-shift-bad-input: $(flow_build)/final.v
+	@mkdir -p $(checks_dir)
+	python3 flow/tests/scan_shift_bad_input.py $< $(checks_dir)/scan_shift_bad.v
+	! python3 flow/checks/scan_shift.py --netlist $(checks_dir)/scan_shift_bad.v \
+		--report $(checks_dir)/scan_shift_bad.rpt --build $(checks_dir)/scan_shift_bad --threads $(FLOW_THREADS)

@@ -40,7 +40,7 @@ no whole `signoff run` has been made on a routed database.
 | SLVT share | at most 28% of cells | 6.4% | r07 |
 | idle power | at most 15% of full load | not measured | - |
 | size | about 50,000 cells (estimate) | 106,911 synthesised, 107,164 placed | r07 (see runs/r02) |
-| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains, SE checked in CI; shift simulated through all 16 chains on the r06 netlist | r06, CI |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of up to 1,656 flops, SE checked in CI; the shift simulation passes all 16 on the r07 netlist | r07, CI |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | signoff mutants, 499b88e |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | signoff coverage, d3bf934 |
 | ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
@@ -79,9 +79,10 @@ Open (each stands in signoff/pending or below):
   global-route overflow, but detailed routing left 51,402 violations after its first iteration
   and was stopped in its second. So no routed database, GDS or whole sign-off report exists yet, and
   routing, DRC, LVS, IR drop, power and the final timing are not measured.
-- Idle power has no script yet. The scan shift simulation has no planted bad input yet. The
-  four-state simulation failed on the RTL before commit 573138e, and the floorplan and SLVT
-  scripts fail on their planted bad inputs (`make own-checks-bad-inputs`).
+- Idle power has no script yet. Each of the other own scripts has been seen to fail once: the
+  four-state simulation on the RTL before commit 573138e, the scan shift simulation on the r07
+  netlist with one flop's SE tied low (chain 11 fails from cycle 2,647), and the floorplan and
+  SLVT scripts on their planted bad inputs (`make own-checks-bad-inputs`).
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
   stays at 32.
 - Not started: the ECO revision. The design is one flat level, so no flat timing across a
