@@ -18,17 +18,19 @@ batcher teal, walker green and cells without a unit name light grey.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` on commit 367e898; layout figures
-from run r07 on commit 4cbdad0 (runs/r07), whose RTL differs from 367e898 only in the reset of the
-capsule output's sideband fields. Setup is at SS with placement parasitics, 5% derates, 30 ps
+Bench, coverage and mutant figures come from `make function` (`signoff run --only
+lock,design,bench,mutants,coverage`) on a clean checkout of commit 6cc4816, whose RTL is the frozen
+RTL of d3bf934; layout figures from run r07 on commit 4cbdad0 (runs/r07), whose RTL differs from
+the frozen RTL only in the reset of the capsule output's sideband fields and in the walker's
+generation register. Setup is at SS with placement parasitics, 5% derates, 30 ps
 uncertainty, scan flops and clock gates in and ideal clocks. The design is **not signed off**:
 no whole `signoff run` has been made on a routed database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 367e898 |
-| keyed capsule latency | at most 8 cycles | 8 | bench, 367e898 |
-| throughput cases of the review (rates run) | full rate at the derived latency | all met (host lists at 76 cycles, review S13) | bench, 367e898 |
+| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 6cc4816 |
+| keyed capsule latency | at most 8 cycles | 8 | bench, 6cc4816 |
+| throughput cases of the review (rates run) | full rate at the derived latency | all met (host lists at 76 cycles, review S13) | bench, 6cc4816 |
 | core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS +0.8 ps, TNS 0 (target at placement: within 50 ps) | r07 |
 | hold at FF | no negative slack | -9.8 ps at placement with ideal clocks; -339.6 ps after the first tree, before repair | r07, r08 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; `--early` sdc, constrained and exceptions pass | CI early run |
@@ -41,8 +43,8 @@ no whole `signoff run` has been made on a routed database.
 | idle power | at most 15% of full load | not measured | - |
 | size | about 50,000 cells (estimate) | 106,911 synthesised, 107,164 placed | r07 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of up to 1,656 flops, SE checked in CI; the shift simulation passes all 16 on the r07 netlist | r07, CI |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | signoff mutants, 499b88e |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | signoff coverage, d3bf934 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | signoff mutants, 6cc4816 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | signoff coverage, 6cc4816 |
 | ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
 
 ## Status
