@@ -9,18 +9,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
 # Root gates by the clock pin
-# Each unit's root gate is moved under the clock pin with the flop that drives its enable, so
-# that the gate is fed from the top of the tree and its enable crosses no wire.
+# Each unit's root gate is moved under the clock pin, so that it is fed from the top of the tree.
+# Its enable flop stays in the unit with its input cone (run r08 moved it too, and its inputs then
+# crossed the die), and the flop-to-gate wire has most of a cycle.
 set clock_bterm [$block findBTerm clk]
 set clock_box [[lindex [$clock_bterm getBPins] 0] getBBox]
 set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
@@ -41,16 +33,7 @@ foreach name $root_gates {
     set gate [$block findInst $name]
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
-    set enable [driver_of [[$gate findITerm ENA] getNet]]
-    set offset [expr {int(1.0 * $dbu)}]
-    while {$enable ne "NULL"} {
-        $enable setLocation [expr {$gate_x + $offset}] [expr {$gate_y - int(0.27 * $dbu)}]
-        $enable setPlacementStatus PLACED
-        puts "root gate $name: enable from [$enable getName] ([[$enable getMaster] getName])"
-        if {![regexp {^(BUF|INV)} [[$enable getMaster] getName]]} break
-        set enable [driver_of [[$enable findITerm A] getNet]]
-        incr offset [expr {int(1.0 * $dbu)}]
-    }
+    puts "root gate $name at the clock pin"
     incr gate_x $gate_pitch
 }
 detailed_placement
@@ -68,6 +51,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

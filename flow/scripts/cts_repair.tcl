@@ -8,9 +8,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack "after the tree"
 
+# Scan chains by clock arrival
+# Sorted on the FF corner's early arrival, since shift hold is checked there.
+set scan_arrival_bin 10.0
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+report_slack "after scan order"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold buffers are capped, so that a skew that the tree should remove does not fill the rows.
+set hold_buffer_percent 15
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 report_slack "after repair"
 
 detailed_placement

@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+"""Idle against full-load standard-cell power at TT, from gate-level activity of the testbench."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+import gate_netlist
+import idle_power_sim
+import idle_power_vcd
+
+LIMIT = 0.15
+SIM_TIMEOUT = 5400
+STA_TIMEOUT = 3600
+# Bounds of a believable full-load figure for this block at 1.0 GHz, in watts
+WORKLOAD_MIN_W = 1e-3
+WORKLOAD_MAX_W = 5.0
+ANNOTATED_MIN = 0.90
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--odb", default="")
+parser.add_argument("--report", required=True)
+parser.add_argument("--build", required=True)
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--workload-vcd", default="", help="activity to use in place of the workload simulation")
+parser.add_argument("--idle-vcd", default="", help="activity to use in place of the idle simulation")
+args = parser.parse_args()
+started = time.time()
+os.makedirs(args.build, exist_ok=True)
+lines = []
+
+
+def fail(message):
+    gate_netlist.write_report(args.report, lines, False, f"idle_power: {message}")
+    sys.exit(1)
+
+
+def elapsed(since):
+    return f"{time.time() - since:.0f} s"
+
+
+# Inputs and tools
+for tool in ("verilator", "openroad"):
+    if shutil.which(tool) is None:
+        fail(f"{tool} is not on the path")
+if not os.path.isfile(args.netlist):
+    fail(f"netlist {args.netlist} is missing")
+if args.odb and not os.path.isfile(args.odb):
+    fail(f"database {args.odb} is missing")
+if bool(args.workload_vcd) != bool(args.idle_vcd):
+    fail("--workload-vcd and --idle-vcd must be given together")
+for given in (args.workload_vcd, args.idle_vcd):
+    if given and not os.path.isfile(given):
+        fail(f"activity file {given} is missing")
+lines.append(f"netlist {os.path.abspath(args.netlist)}")
+lines.append(f"database {os.path.abspath(args.odb) if args.odb else 'none, netlist only'}")
+
+# Gate-level testbench build
+step = time.time()
+times = []
+try:
+    instances = gate_netlist.read_netlist(args.netlist)[2]
+    if not args.workload_vcd:
+        binary, _ = idle_power_sim.build(args.netlist, args.build, args.threads,
+                                         os.path.join(args.build, "sim_build.log"))
+        times.append(f"build {elapsed(step)}")
+except gate_netlist.NetlistError as error:
+    fail(str(error))
+
+
+def start(name, plusargs):
+    log = os.path.join(args.build, f"{name}.log")
+    out = open(log, "w")
+    process = subprocess.Popen([binary] + plusargs, stdout=out, stderr=subprocess.STDOUT, cwd=args.build)
+    return name, process, out, log, time.time()
+
+
+def finish(run):
+    """Wait for one simulation; return its FIGURE values, verdict, VCD lines and log."""
+    name, process, out, log, begun = run
+    try:
+        code = process.wait(timeout=max(1, SIM_TIMEOUT - (time.time() - begun)))
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+        code = None
+    out.close()
+    if code is None:
+        fail(f"simulation {name} timed out after {SIM_TIMEOUT} s, see {log}")
+    if code != 0:
+        fail(f"simulation {name} exited with {code}, see {log}")
+    figures, verdict, marks = idle_power_sim.read_log(log)
+    with open(log, errors="replace") as text:
+        problems = [line.strip() for line in text if line.startswith(("ERROR", "%Error"))]
+    if problems:
+        fail(f"simulation {name} reports {problems[0]}")
+    times.append(f"{name} simulation {elapsed(begun)}")
+    return figures, verdict, marks, log
+
+
+tests = ("workload", "idle")
+vcds = {}
+windows = {}
+counts = {}
+if args.workload_vcd:
+    vcds = {"workload": os.path.abspath(args.workload_vcd), "idle": os.path.abspath(args.idle_vcd)}
+    figures = {}
+else:
+    # The workload dumps from the opening of its measurement window to its verdict, while the idle
+    # run goes once for its window and once more to dump it.
+    raw = {test: os.path.join(args.build, f"{test}_raw.vcd") for test in tests}
+    for path in list(raw.values()) + [os.path.join(args.build, f"{test}.vcd") for test in tests]:
+        if os.path.exists(path):
+            os.remove(path)
+    workload_run = start("workload", ["+test=workload", f"+vcd={raw['workload']}", "+vcd_at_window"])
+    idle_figures, verdict, _, log = finish(start("idle", ["+test=idle"]))
+    if verdict != "PASS":
+        fail(f"testbench idle run reports {'no verdict' if verdict is None else 'BENCH FAIL'}, see {log}")
+    for key in ("idle_start_ns", "idle_end_ns"):
+        if key not in idle_figures:
+            fail(f"the idle run printed no FIGURE {key}")
+    idle_run = start("idle_window", ["+test=idle", f"+vcd={raw['idle']}",
+                                     f"+vcd_from_ns={idle_figures['idle_start_ns']}",
+                                     f"+vcd_to_ns={idle_figures['idle_end_ns']}"])
+    figures, verdict, marks, log = finish(workload_run)
+    if verdict != "PASS":
+        fail(f"testbench workload run reports {'no verdict' if verdict is None else 'BENCH FAIL'}, see {log}")
+    for key in ("workload_start_ns", "workload_end_ns", "output_beat_pct"):
+        if key not in figures:
+            fail(f"the workload run printed no FIGURE {key}")
+    if "start" not in marks:
+        fail(f"the workload run never opened its VCD, see {log}")
+    repeat, _, idle_marks, log = finish(idle_run)
+    if repeat.get("idle_start_ns") != idle_figures["idle_start_ns"] or "stop" not in idle_marks:
+        fail(f"the idle window run does not repeat the idle run up to its window end, see {log}")
+    figures.update(idle_figures)
+
+    # Equal windows, each inside the stretch that the testbench reports
+    begin = marks["start"]
+    if not figures["workload_start_ns"] <= begin < figures["workload_end_ns"]:
+        fail(f"the workload VCD starts at {begin:.1f} ns, outside the testbench window")
+    length = figures["workload_end_ns"] - begin
+    if figures["idle_end_ns"] - figures["idle_start_ns"] < length:
+        fail(f"idle stretch of {figures['idle_end_ns'] - figures['idle_start_ns']:.1f} ns is shorter than the "
+             f"{length:.1f} ns workload window")
+    step = time.time()
+    for test, end_ns in (("workload", begin + length), ("idle", figures["idle_start_ns"] + length)):
+        vcds[test] = os.path.join(args.build, f"{test}.vcd")
+        try:
+            counts[test], first, last, _ = idle_power_vcd.write_window(raw[test], vcds[test], instances, end_ns)
+        except idle_power_vcd.VcdError as error:
+            fail(str(error))
+        windows[test] = (first, last)
+        if counts[test]["missing"] > 0.001 * sum(counts[test].values()):
+            fail(f"{counts[test]['missing']} cell pins of the {test} run are on nets missing from its VCD")
+        os.remove(raw[test])
+    times.append(f"VCD windows {elapsed(step)}")
+
+# Power at TT, one session a window
+script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "idle_power_sta.tcl")
+sessions = {}
+step = time.time()
+for test in tests:
+    try:
+        scope = "/".join(idle_power_vcd.read_header(vcds[test])[3])
+    except idle_power_vcd.VcdError as error:
+        fail(str(error))
+    environment = dict(os.environ, POWER_ODB=os.path.abspath(args.odb) if args.odb else "",
+                       POWER_NETLIST=os.path.abspath(args.netlist), POWER_VCD=vcds[test], POWER_SCOPE=scope)
+    log = os.path.join(args.build, f"{test}_power.log")
+    out = open(log, "w")
+    threads = max(1, args.threads // 2)
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), script]
+    sessions[test] = (subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, env=environment), out, log)
+logs = {}
+for test, (process, out, log) in sessions.items():
+    try:
+        code = process.wait(timeout=max(1, STA_TIMEOUT - (time.time() - step)))
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+        code = None
+    out.close()
+    if code is None:
+        fail(f"power analysis of the {test} window timed out after {STA_TIMEOUT} s, see {log}")
+    if code != 0:
+        fail(f"power analysis of the {test} window exited with {code}, see {log}")
+    logs[test] = log
+times.append(f"power analysis {elapsed(step)} (both windows side by side)")
+
+number = r"(-?\d+\.\d+e[-+]\d+)"
+group_pattern = re.compile(r"^(\w+)\s+" + r"\s+".join([number] * 4) + r"\s+(-?[\d.]+)%$")
+instance_pattern = re.compile(r"^" + r"\s+".join([number] * 4) + r"\s+(\S+)$")
+
+
+def read_power(log):
+    """Groups {name: (internal, switching, leakage, total)}, macro totals, annotation and session facts."""
+    groups = {}
+    macro_totals = []
+    facts = {}
+    section = None
+    with open(log, errors="replace") as text:
+        for raw in text:
+            line = raw.strip()
+            if line.startswith("[ERROR") or line.startswith("Error"):
+                fail(f"{line}, see {log}")
+            if line.startswith("[WARNING STA-1452]"):
+                fail(f"VCD clock does not match the SDC: {line}")
+            match = re.match(r"POWER (instances|macros) (\d+)$", line)
+            if match:
+                facts[match.group(1)] = int(match.group(2))
+                section = "instances" if match.group(1) == "macros" else None
+                continue
+            match = re.match(r"POWER parasitics (\w+)$", line)
+            if match:
+                facts["parasitics"] = match.group(1)
+                continue
+            match = re.match(r"(vcd|unannotated)\s+(\d+)$", line)
+            if match:
+                facts[match.group(1)] = int(match.group(2))
+                continue
+            if line.startswith("Group") and "Internal" in line:
+                section = "groups"
+                continue
+            if section == "groups":
+                if line.startswith(("Power", "---")):
+                    continue
+                match = group_pattern.match(line)
+                if match and match.group(1) in GROUPS:
+                    groups[match.group(1)] = tuple(float(match.group(n)) for n in range(2, 6))
+                    continue
+                if re.match(r"^([\d.]+%\s*){3}$", line):
+                    section = None
+                    continue
+                fail(f"unparsed power report line {line!r} in {log}")
+            if section == "instances":
+                if line.startswith(("Internal", "Power", "---")) or not line:
+                    continue
+                match = instance_pattern.match(line)
+                if not match:
+                    fail(f"unparsed macro power line {line!r} in {log}")
+                macro_totals.append(float(match.group(4)))
+                if len(macro_totals) == facts["macros"]:
+                    section = None
+    return groups, macro_totals, facts
+
+
+results = {}
+for test, log in logs.items():
+    groups, macro_totals, facts = read_power(log)
+    missing = [name for name in GROUPS if name not in groups]
+    if missing:
+        fail(f"power groups {', '.join(missing)} missing from {log}")
+    for key in ("instances", "macros", "parasitics", "vcd", "unannotated"):
+        if key not in facts:
+            fail(f"no {key} line in {log}")
+    if facts["instances"] != instance_count:
+        fail(f"the database holds {facts['instances']} instances, the netlist {instance_count}")
+    if len(macro_totals) != facts["macros"] or facts["macros"] == 0:
+        fail(f"{len(macro_totals)} macro power lines for {facts['macros']} macros in {log}")
+    # The macro group is subtracted, so it must be exactly the macro instances
+    if abs(sum(macro_totals) - groups["Macro"][3]) > 1e-3 * max(groups["Macro"][3], 1e-9):
+        fail(f"macro instances sum to {sum(macro_totals):.6e} W but the macro group is {groups['Macro'][3]:.6e} W")
+    pins = facts["vcd"] + facts["unannotated"]
+    share = facts["vcd"] / pins if pins else 0.0
+    if share < ANNOTATED_MIN:
+        fail(f"{test} VCD annotates {facts['vcd']} of {pins} pins ({100 * share:.1f}%), "
+             f"under {100 * ANNOTATED_MIN:.0f}%")
+    results[test] = (groups, facts, share)
+
+# Report
+lines.append(f"{instance_count} instances, {results['workload'][1]['macros']} macros, "
+             f"TT libraries (LVT and SLVT, macros typical), functional SDC with propagated clocks")
+lines.append("wire parasitics " + ("estimated from the placement" if results["workload"][1]["parasitics"] == "placement"
+                                  else "not modelled (no database given)"))
+for test in tests:
+    if tests[test]:
+        lines.append(f"{test} window: activity from {vcds[test]}, not simulated here")
+    else:
+        start, end = windows[test]
+        lines.append(f"{test} window: {start:.1f} to {end:.1f} ns ({end - start:.0f} ns) of +test={test}")
+if "output_beat_pct" in figures:
+    lines.append(f"workload output beats in its window: {figures['output_beat_pct']:.2f}%")
+lines.append("")
+lines.append(f"{'group (mW)':<14} {'workload':>10} {'idle':>10}")
+for name in GROUPS:
+    lines.append(f"{name:<14} {1e3 * results['workload'][0][name][3]:>10.3f} {1e3 * results['idle'][0][name][3]:>10.3f}")
+standard = {test: results[test][0]["Total"][3] - results[test][0]["Macro"][3] for test in tests}
+lines.append(f"{'standard cells':<14} {1e3 * standard['workload']:>10.3f} {1e3 * standard['idle']:>10.3f}")
+lines.append(f"{'pins from VCD':<14} {100 * results['workload'][2]:>9.1f}% {100 * results['idle'][2]:>9.1f}%")
+lines.append("")
+times.append(f"total {elapsed(started)}")
+lines.append("run times: " + ", ".join(times))
+
+if not WORKLOAD_MIN_W <= standard["workload"] <= WORKLOAD_MAX_W:
+    fail(f"workload standard-cell power of {1e3 * standard['workload']:.3f} mW is outside "
+         f"{1e3 * WORKLOAD_MIN_W:.0f} mW to {WORKLOAD_MAX_W:.0f} W")
+if standard["idle"] <= 0:
+    fail(f"idle standard-cell power of {1e3 * standard['idle']:.3f} mW is not positive")
+ratio = standard["idle"] / standard["workload"]
+lines.append(f"idle / workload standard-cell power {100 * ratio:.2f}%, limit {100 * LIMIT:.0f}%")
+passed = ratio <= LIMIT
+gate_netlist.write_report(args.report, lines, passed,
+                          f"idle_power: idle {1e3 * standard['idle']:.3f} mW is {100 * ratio:.2f}% of workload "
+                          f"{1e3 * standard['workload']:.3f} mW (limit {100 * LIMIT:.0f}%)")
+sys.exit(0 if passed else 1)

@@ -1,0 +1,49 @@
+# Power of one activity window at TT, for flow/checks/idle_power.py
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set root [file normalize [file join [file dirname [info script]] ../..]]
+
+# Libraries at TT
+foreach vt {L SL} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*] {
+            read_liberty $file
+        }
+    }
+}
+foreach master {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# Design
+if {$::env(POWER_ODB) ne ""} {
+    read_db $::env(POWER_ODB)
+} else {
+    read_verilog $::env(POWER_NETLIST)
+    link_design quinault_sqp
+}
+puts "POWER instances [llength [get_cells *]]"
+
+# Functional constraints with propagated clocks
+set ::clock_tree_built 1
+read_sdc $root/flow/constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Wire parasitics from the placement
+if {$::env(POWER_ODB) ne ""} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "POWER parasitics placement"
+} else {
+    puts "POWER parasitics none"
+}
+
+# Activity of the window
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+report_activity_annotation
+
+# Power by group, then the macros alone
+report_power -digits 6
+set macros [get_cells -filter "ref_name =~ fake*"]
+puts "POWER macros [llength $macros]"
+report_power -instances $macros -digits 6

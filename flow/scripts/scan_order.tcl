@@ -1,0 +1,186 @@
+# Scan chains reordered by clock arrival once the tree is built
+#
+# Sourced by the repair stage after the tree, with its parasitics estimated. Each chain keeps its
+# flops, but they are shifted from late clock arrival to early, so that no shift path has its
+# capture clock later than its launch clock by more than one arrival bin. Within a bin the
+# flops keep the serpentine order of the stitch. The reset synchroniser pair stays together.
+
+proc scan_order_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Scan flop whose QN feeds this net through buffers and inverters, or NULL at a port
+proc scan_order_source {net} {
+    while {$net ne "NULL"} {
+        set driver [scan_order_driver $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            error "scan order: SI net [$net getName] driven by [$inst getName] ($master)"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc scan_order_arrival {inst} {
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "scan order: no clock pin on [$inst getName]"
+    }
+    set arrival [get_property $pin arrival_min_rise]
+    if {![string is double -strict $arrival]} {
+        error "scan order: no clock arrival at [$inst getName]/CLK"
+    }
+    return $arrival
+}
+
+set scan_block [ord::get_db_block]
+
+# Chains as stitched, traced from scan_out back to scan_in
+set next_of [dict create]
+foreach inst [$scan_block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [scan_order_source [[$inst findITerm SI] getNet]]
+    if {$source ne "NULL"} {
+        dict set next_of [$source getName] $inst
+    }
+}
+
+# Synchroniser first stage, the one scan flop whose D comes from rst_n through buffers
+set sync_first ""
+set nets [list [[$scan_block findBTerm rst_n] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend sync_first [$inst getName]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+if {[llength $sync_first] != 1} {
+    error "scan order: expected one synchroniser first stage, found [llength $sync_first]"
+}
+
+set moved 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    # The chain starts on the net that the scan_in port reaches through its input buffer.
+    set in_net [[$scan_block findBTerm "scan_in\[$chain\]"] getNet]
+    set first NULL
+    while {$first eq "NULL"} {
+        set next NULL
+        foreach iterm [$in_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set first $inst
+            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$first ne "NULL"} break
+        if {$next eq "NULL"} {
+            error "scan order: scan_in\[$chain\] reaches no SI pin"
+        }
+        set in_net $next
+    }
+    set flops {}
+    for {set inst $first} {$inst ne ""} {set inst [expr {[dict exists $next_of [$inst getName]] ? [dict get $next_of [$inst getName]] : ""}]} {
+        lappend flops $inst
+    }
+
+    # The chain ends on the input of the output buffer nearest the last flop
+    set out_net [[$scan_block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_load [$scan_block findBTerm "scan_out\[$chain\]"]
+    while {1} {
+        set driver [scan_order_driver $out_net]
+        if {$driver eq "NULL"} {
+            error "scan order: scan_out\[$chain\] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} break
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            error "scan order: scan_out\[$chain\] driven by [$inst getName]"
+        }
+        set out_load [$inst findITerm A]
+        set out_net [$out_load getNet]
+    }
+    if {$inst ne [lindex $flops end]} {
+        error "scan order: chain $chain does not end on scan_out\[$chain\]"
+    }
+
+    # Units of one flop, or the synchroniser pair, in stitch order
+    set units {}
+    set position 0
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set inst [lindex $flops $index]
+        set unit [list $inst]
+        if {[$inst getName] eq [lindex $sync_first 0] && $index + 1 < [llength $flops]} {
+            lappend unit [lindex $flops [incr index]]
+        }
+        set bin [expr {int([scan_order_arrival [lindex $unit 0]] / $scan_arrival_bin)}]
+        lappend units [list $bin $position $unit]
+        incr position
+    }
+    set units [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $units]]
+
+    # Restitch
+    set net $in_net
+    set order {}
+    foreach unit $units {
+        foreach inst [lindex $unit 2] {
+            lappend order $inst
+        }
+    }
+    # The synchroniser pair keeps its internal link, the first stage driving only the second.
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set inst [lindex $order $index]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne $net} {
+            $si disconnect
+            $si connect $net
+            incr moved
+        }
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {$net ne $out_net} {
+        $out_load disconnect
+        $out_load connect $net
+    }
+}
+puts "Scan order: $moved scan-in pins moved, arrival bins of $scan_arrival_bin ps"
+
+# Buffers left without loads by the restitch
+set removed 1
+set buffers 0
+while {$removed} {
+    set removed 0
+    foreach inst [$scan_block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} continue
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+        set removed 1
+        incr buffers
+    }
+}
+puts "Scan order: $buffers buffers without loads removed"
