@@ -15,7 +15,9 @@ report_slack "after global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The tree stage has placed most hold buffers, so a smaller cap bounds this pass.
+set hold_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
 
