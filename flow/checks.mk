@@ -3,9 +3,9 @@
 
 checks_dir := $(flow_build)/checks
 
-.PHONY: own-checks check-scan-shift check-reset-x check-floorplan-final check-slvt
+.PHONY: own-checks check-scan-shift check-reset-x check-floorplan-final check-slvt check-idle-power
 
-own-checks: check-scan-shift check-reset-x check-floorplan-final check-slvt
+own-checks: check-scan-shift check-reset-x check-floorplan-final check-slvt check-idle-power
 
 check-scan-shift: $(flow_build)/final.v
 	@mkdir -p $(checks_dir)
@@ -27,6 +27,12 @@ check-slvt: $(flow_build)/final.odb
 	CHECK_DESIGN=$(flow_build)/final.odb CHECK_REPORT=$(checks_dir)/slvt_share.rpt \
 		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/checks/slvt_share.tcl
 
+# Idle against full-load standard-cell power at TT, from gate-level runs of the testbench
+check-idle-power: $(flow_build)/final.v $(flow_build)/final.odb
+	@mkdir -p $(checks_dir)
+	python3 flow/checks/idle_power.py --netlist $< --odb $(flow_build)/final.odb \
+		--report $(checks_dir)/idle_power.rpt --build $(checks_dir)/idle_power --threads $(FLOW_THREADS)
+
 # Each own script seen to fail on a planted bad input
 .PHONY: own-checks-bad-inputs
 own-checks-bad-inputs: $(flow_build)/final.odb $(flow_build)/floorplan.odb
@@ -39,3 +45,9 @@ scan-shift-bad-input: $(flow_build)/final.v
 	python3 flow/tests/scan_shift_bad_input.py $< $(checks_dir)/scan_shift_bad.v
 	! python3 flow/checks/scan_shift.py --netlist $(checks_dir)/scan_shift_bad.v \
 		--report $(checks_dir)/scan_shift_bad.rpt --build $(checks_dir)/scan_shift_bad --threads $(FLOW_THREADS)
+
+# The idle window's activity given as the workload's must fail the idle-power check
+.PHONY: idle-power-bad-input
+idle-power-bad-input: $(flow_build)/final.v $(flow_build)/final.odb
+	@mkdir -p $(checks_dir)
+	flow/tests/idle_power_bad_input.sh $< $(flow_build)/final.odb $(checks_dir)/idle_power $(checks_dir)/idle_power_bad

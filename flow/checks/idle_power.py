@@ -31,6 +31,8 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--workload-vcd", default="", help="activity to use in place of the workload simulation")
 parser.add_argument("--idle-vcd", default="", help="activity to use in place of the idle simulation")
 args = parser.parse_args()
+args.netlist = os.path.abspath(args.netlist)
+args.build = os.path.abspath(args.build)
 started = time.time()
 os.makedirs(args.build, exist_ok=True)
 lines = []
@@ -210,12 +212,18 @@ def read_power(log):
             line = raw.strip()
             if line.startswith("[ERROR") or line.startswith("Error"):
                 fail(f"{line}, see {log}")
-            if line.startswith("[WARNING STA-1452]"):
+            match = re.search(r"vcd period ([\d.]+) differs from SDC clock period ([\d.]+)", line)
+            if match and abs(float(match.group(1)) / float(match.group(2)) - 1) > 0.01:
                 fail(f"VCD clock does not match the SDC: {line}")
             match = re.match(r"POWER (instances|macros) (\d+)$", line)
             if match:
                 facts[match.group(1)] = int(match.group(2))
                 section = "instances" if match.group(1) == "macros" else None
+                continue
+            match = re.match(r"POWER constraints (\d+) period ([\d.]+)$", line)
+            if match:
+                facts["constraints"] = int(match.group(1))
+                facts["period"] = float(match.group(2))
                 continue
             match = re.match(r"POWER parasitics (\w+)$", line)
             if match:
@@ -257,11 +265,14 @@ for test, log in logs.items():
     missing = [name for name in GROUPS if name not in groups]
     if missing:
         fail(f"power groups {', '.join(missing)} missing from {log}")
-    for key in ("instances", "macros", "parasitics", "vcd", "unannotated"):
+    for key in ("instances", "constraints", "macros", "parasitics", "vcd", "unannotated"):
         if key not in facts:
             fail(f"no {key} line in {log}")
-    if facts["instances"] != instance_count:
-        fail(f"the database holds {facts['instances']} instances, the netlist {instance_count}")
+    # The clock, the two test controls, the input driver and the output load
+    if facts["constraints"] != 5:
+        fail(f"{facts['constraints']} of the 5 expected clock, case, driver and load lines taken from the SDC")
+    if facts["instances"] != len(instances):
+        fail(f"the database holds {facts['instances']} instances, the netlist {len(instances)}")
     if len(macro_totals) != facts["macros"] or facts["macros"] == 0:
         fail(f"{len(macro_totals)} macro power lines for {facts['macros']} macros in {log}")
     # The macro group is subtracted, so it must be exactly the macro instances
@@ -275,16 +286,21 @@ for test, log in logs.items():
     results[test] = (groups, facts, share)
 
 # Report
-lines.append(f"{instance_count} instances, {results['workload'][1]['macros']} macros, "
-             f"TT libraries (LVT and SLVT, macros typical), functional SDC with propagated clocks")
+lines.append(f"{len(instances)} instances, {results['workload'][1]['macros']} macros, "
+             f"TT libraries (LVT and SLVT, macros typical)")
+lines.append(f"functional SDC: clock period {results['workload'][1]['period']:.0f} ps as a virtual clock, so that "
+             f"the clock tree keeps its VCD activity (its cells then count as sequential and combinational), "
+             f"scan_en and test_mode at 0, input driver and output load")
 lines.append("wire parasitics " + ("estimated from the placement" if results["workload"][1]["parasitics"] == "placement"
                                   else "not modelled (no database given)"))
 for test in tests:
-    if tests[test]:
+    if test not in windows:
         lines.append(f"{test} window: activity from {vcds[test]}, not simulated here")
-    else:
-        start, end = windows[test]
-        lines.append(f"{test} window: {start:.1f} to {end:.1f} ns ({end - start:.0f} ns) of +test={test}")
+        continue
+    first, last = windows[test]
+    lines.append(f"{test} window: {first:.1f} to {last:.1f} ns ({last - first:.0f} ns) of +test={test}, "
+                 f"{counts[test]['given']} cell pins from the VCD, {counts[test]['port']} on bus ports, "
+                 f"{counts[test]['constant']} tied or open")
 if "output_beat_pct" in figures:
     lines.append(f"workload output beats in its window: {figures['output_beat_pct']:.2f}%")
 lines.append("")

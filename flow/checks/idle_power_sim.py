@@ -25,8 +25,8 @@ def build(netlist, build_dir, threads, log):
     sim_netlist = os.path.join(build_dir, "netlist_rvt.v")
     gate_netlist.write_sim_netlist(netlist, sim_netlist, {master for master, _, _ in instances})
 
-    # Cell and macro internals are not traced: Verilator 5.046 stops with an internal error in
-    # V3Localize when it traces the platform's UDP-based models.
+    # Only the nets of the netlist are traced. Verilator 5.046 stops with an internal error in V3Localize
+    # when it traces the platform's UDP-based cell models, and the macro internals carry no cell activity.
     config = os.path.join(build_dir, "idle_power_trace.vlt")
     with open(config, "w") as out:
         out.write("`verilator_config\n")
@@ -61,10 +61,10 @@ def build(netlist, build_dir, threads, log):
 
 
 def read_log(path):
-    """FIGURE values, the bench verdict and the VCD window line of one run log."""
+    """FIGURE values, the bench verdict and the VCD start and stop times of one run log."""
     figures = {}
     verdict = None
-    window = None
+    marks = {}
     with open(path, errors="replace") as log:
         for line in log:
             line = line.strip()
@@ -73,6 +73,7 @@ def read_log(path):
                 figures[match.group(1)] = float(match.group(2))
             elif line in ("BENCH PASS", "BENCH FAIL"):
                 verdict = line.split()[1]
-            elif line.startswith("VCD WINDOW"):
-                window = line
-    return figures, verdict, window
+            match = re.match(r"VCD (START|STOP) (-?[\d.]+)$", line)
+            if match:
+                marks[match.group(1).lower()] = float(match.group(2))
+    return figures, verdict, marks

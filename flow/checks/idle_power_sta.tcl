@@ -24,10 +24,24 @@ if {$::env(POWER_ODB) ne ""} {
 }
 puts "POWER instances [llength [get_cells *]]"
 
-# Functional constraints with propagated clocks
-set ::clock_tree_built 1
-read_sdc $root/flow/constraints/func.sdc
-set_propagated_clock [all_clocks]
+# Clock, test controls, drivers and loads of the functional constraints
+# OpenSTA gives every pin of a clock network the clock's own activity and drops the VCD's there, so a
+# gated branch would switch in idle as at full load. The clock is therefore made virtual, with the
+# SDC's period, which read_vcd needs, and the port delays that refer to it are left out.
+set applied 0
+set period ""
+set sdc [open $root/flow/constraints/func.sdc]
+foreach line [split [read $sdc] "\n"] {
+    if {[regexp {^\s*create_clock\s.*-name\s+core_clk\s.*-period\s+([\d.]+)} $line -> period]} {
+        create_clock -name core_clk -period $period
+        incr applied
+    } elseif {[regexp {^\s*(set_case_analysis|set_driving_cell|set_load)\s} $line]} {
+        eval $line
+        incr applied
+    }
+}
+close $sdc
+puts "POWER constraints $applied period $period"
 
 # Wire parasitics from the placement
 if {$::env(POWER_ODB) ne ""} {
