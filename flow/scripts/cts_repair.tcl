@@ -18,8 +18,9 @@ report_slack "after scan order"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 
-# Hold buffers are capped, so that a skew that the tree should remove does not fill the rows.
-set hold_buffer_percent 15
+# Hold buffers are capped. Capped at 15%, repair inserted 13,736 and global routing then could not
+# clear its overflow, while the skew behind them is for the tree to remove.
+set hold_buffer_percent 4
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 report_slack "after repair"
 

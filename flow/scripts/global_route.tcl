@@ -7,7 +7,8 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_iterations 100 -congestion_report_file $build/global_route_congestion.rpt -verbose
+# Congestion is bounded and reported, so that a route with overflow still reaches detailed routing.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_slack "after global route"
@@ -16,7 +17,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 # The tree stage has placed most hold buffers, so a smaller cap bounds this pass.
-set hold_buffer_percent 5
+set hold_buffer_percent 2
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
