@@ -18,10 +18,13 @@ report_slack "after scan order"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 
-# Hold buffers are capped. Capped at 15%, repair inserted 13,736 and global routing then could not
-# clear its overflow, while the skew behind them is for the tree to remove.
+# Hold buffers are capped. At 15%, repair inserted 13,736, and global routing was still removing
+# overflow after 54 of its 100 iterations. The skew behind them is for the tree to remove.
 set hold_buffer_percent 4
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+# Reaching the cap is an error (RSZ-0060) that keeps the buffers already inserted.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
 report_slack "after repair"
 
 detailed_placement

@@ -1,4 +1,4 @@
-# Global routing, then repair with routed parasitics
+# Global routing
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -10,20 +10,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # Congestion is bounded and reported, so that a route with overflow still reaches detailed routing.
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose
 
+# The first full pass has no repair after global routing, to leave its time to detailed routing.
 estimate_parasitics -global_routing
-report_slack "after global route"
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
-# The tree stage has placed most hold buffers, so a smaller cap bounds this pass.
-set hold_buffer_percent 2
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
-
-estimate_parasitics -global_routing
-report_slack "after repair"
+report_slack "after global route, no repair"
 check_placement
 global_connect
 
