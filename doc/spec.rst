@@ -781,6 +781,13 @@ therefore connects the ``SE`` pin of every ICG, found by its master, to
 No chain ends on the synchroniser's first stage, so that no ``scan_out`` pin
 shows a flop that samples ``rst_n`` asynchronously.
 
+Once the clock tree is built, each chain keeps its flops but is reordered by
+the clock arrival at FF, latest first, in 10 ps bins that keep the stitch
+order inside them. A shift path then never has its capture clock later than
+its launch clock by more than one bin, so that shift hold does not take a
+buffer for each chain neighbour on another clock branch. The synchroniser
+pair moves as one.
+
 The scan-shift mode has ``scan_en`` = 1 and ``test_mode`` = 1, with all ports
 budgeted at 5.0 ns. A project script simulates a shift through all 16 chains
 on the final netlist.
