@@ -127,3 +127,8 @@ flow-report: $(flow_build)/detail_place.odb
 	FLOW_CORNER=FF $(call openroad_run,report)
 	mv -f $(flow_logs)/report.log $(flow_logs)/report_FF.log
 	$(call openroad_run,congestion)
+
+# Routed layout picture for the README, from the GDS
+.PHONY: routed-picture
+routed-picture: $(flow_build)/final.gds
+	PICTURE_GDS=$< PICTURE_PNG=doc/images/routed.png $(PYTHON_EXE) $(flow_scripts)/routed_picture.py
