@@ -109,3 +109,33 @@ the figure was not reached.
      - 51,402 (first iteration)
      - not recorded
      - `r09 <r09_first_route.rst>`_
+   * - r10
+     - 4cbdad0
+     - clock tree only, five forms
+     - -302.4 ps (form a)
+     - -104.3 ns
+     - -454.6 ps (SS)
+     - -
+     - -
+     - not recorded
+     - `r10 <r10_clock_tree_trials.rst>`_
+   * - r11
+     - 4eb3841 (frozen RTL)
+     - global route; detailed route in its second iteration
+     - -479.9 ps (global route)
+     - -841.5 ns
+     - -307.9 ps
+     - 0
+     - 70,254 (first iteration)
+     - not recorded
+     - `r11 <r11_first_full_pass.rst>`_
+   * - r12
+     - 4cbdad0
+     - clock tree only, ten forms
+     - -285.9 ps (form k)
+     - -128.3 ns
+     - not recorded (D-pin hold TNS -151 ns, form k)
+     - -
+     - -
+     - not recorded
+     - `r12 <r12_balanced_tree_trials.rst>`_
