@@ -121,12 +121,12 @@ the figure was not reached.
      - `r10 <r10_clock_tree_trials.rst>`_
    * - r11
      - 4eb3841 (frozen RTL)
-     - global route; detailed route in its second iteration
+     - global route; detailed route in its fourth iteration (stopped by the session)
      - -479.9 ps (global route)
      - -841.5 ns
      - -307.9 ps
      - 0
-     - 70,254 (first iteration)
+     - 10,471 (after three iterations)
      - not recorded
      - `r11 <r11_first_full_pass.rst>`_
    * - r12

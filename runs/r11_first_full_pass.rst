@@ -62,18 +62,28 @@ wire. No repair ran after it in this pass::
     after global route, no repair: max worst -479.9 ps, total -841546.1 ps
     after global route, no repair: min worst -307.9 ps, total -403674.6 ps
 
-Detailed routing runs with eleven threads and stops after three
-iterations. Its first iteration took 52 minutes and left 70,254
-violations, with a peak of 45 GB (the machine has 47 GB, so a 40 GB swap
-file was added for the run)::
+Detailed routing runs with eleven threads and stops after iteration 3,
+the fourth (``-droute_end_iter 3`` counts from 0). Each iteration takes about
+an hour at this size, with a peak of 47.8 GB on a machine of 47 GB, so a
+40 GB swap file was added for the run::
 
-    [INFO DRT-0199]   Number of violations = 70254.
-    [INFO DRT-0267] cpu time = 09:11:53, elapsed time = 00:52:24, memory = 42633.44 (MB), peak = 45272.48 (MB)
+    iteration 0   70,254 violations   52 min 24 s   peak 45.3 GB
+    iteration 1   14,163 violations   79 min 33 s   peak 47.8 GB
+    iteration 2   10,471 violations   66 min 45 s   peak 47.8 GB
+    iteration 3   7,902 at 30% after 13 minutes, still running at 01:35
 
-The second iteration was at 80% with 25,559 violations after 65 minutes
-when this record was written, and the third had not started. Each
-iteration takes about an hour at this size, so the fill, the GDS and the
-whole sign-off run come after this record.
+After iteration 2 the violations are mostly on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    279      0    137      0
+    EOL                  0    553      0    189      0    264      0     19
+    Metal Spacing      331    223      0   1505      0    379      0     50
+    Recheck              5    559      0    425      0     59      0      1
+    Short                0    482     16    373      4    306      2     20
+    eolKeepOut           0   2353      0    621      0   1202      0     81
+
+The run cannot reach fill, the GDS and the whole sign-off run before the
+session ends, so they come after this record.
 
 Sign-off
 --------

@@ -39,7 +39,7 @@ off**.
 | outline | rectangle 1.4:1, long sides north and south | die 247.6 x 176.9 um (1.400:1) | r07 |
 | starting utilisation | 53% | 53.0% at floorplan | r07 |
 | pin edges | command west, read request and completion south, capsule and doorbell east | placed by script and checked by `check_floorplan.tcl` | r07, CI |
-| signal layers | M1 to M7, M8 and M9 power only | global route on M2 to M7 without overflow (41.3% use); detailed route bounded at three iterations, 70,254 violations after the first and in its second at this commit | r11 |
+| signal layers | M1 to M7, M8 and M9 power only | global route on M2 to M7 without overflow (41.3% use); detailed route bounded at four iterations, 70,254, 14,163 and 10,471 violations after the first three | r11 |
 | static IR drop | within 2% per rail | not measured | - |
 | SLVT share | at most 28% of cells | 6.4% | r07 |
 | idle power | at most 15% of full load | script in `make signoff`; 10.5% on the r07 netlist in its development run, whose bench failed on the older RTL's sideband reset, so that figure does not count | r11 |
@@ -86,9 +86,9 @@ Open (each stands in signoff/pending or below):
 - Two constraint faults show only after the tree (run r11): the `rst_n` bound counts from the
   mean clock arrival, and the scan-in checks stay timed at 1 GHz in func mode.
 - The first full pass (run r11, `make signoff` in a clean clone) routed globally without
-  overflow. Its detailed route, bounded at three iterations, left 70,254 violations after the
-  first; the second was running at this
-  commit. So no routed database, GDS or whole sign-off report exists yet, and routing, DRC,
+  overflow. Its detailed route, bounded at four iterations of about an hour each,
+  left 70,254, 14,163 and 10,471 violations after the first three, and the fourth could not
+  end within the session. So no routed database, GDS or whole sign-off report exists yet, and routing, DRC,
   LVS, IR drop, power and the final timing are not measured.
 - The idle-power script has been seen to fail on its planted bad input (the idle window given
   as the workload, 100%), but has not run on a final netlist of the frozen RTL. Each of the other
