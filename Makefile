@@ -25,8 +25,15 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 # Whole sign-off: the level from a clean checkout to GDS, every check of the command in both modes,
-# then the project's own scripts. The command's verdict is printed whatever the scripts give.
+# and beside it the project's own scripts on their own threads. Both verdicts are printed.
+CHECK_THREADS ?= 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory -k own-checks FLOW_THREADS=$(CHECK_THREADS) > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks_pid=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	wait $$checks_pid; checks=$$?; \
+	tail -q -n 1 $(checks_dir)/*.rpt; echo "own checks exit $$checks"; \
 	test $$status -eq 0 -a $$checks -eq 0
