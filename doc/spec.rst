@@ -700,10 +700,40 @@ With all queue pairs configured and no traffic, only the port valid
 registers, the batcher's tick counter, the reset synchroniser and the root
 enable flops are clocked.
 
-The macros' clock pins are balanced about 40 ps earlier than the flops that
-drive them, to save hold buffers on their 1,901 inputs (section Timing
-budget). The clock tree script gives the macro clock pins a separate
-insertion delay target.
+The tree is built after placement in four steps.
+
+1. Each unit's root gate is moved beside the clock pin. Its enable flop stays
+   in the unit with its input cone, and the flop-to-gate wire has most of a
+   cycle.
+2. A leaf gate whose registers number more than 64 or spread over more than
+   120 µm of half-perimeter is cloned, one copy for each group of nearby
+   registers, all on the same enable. Synthesis gives one gate to each
+   enable, however far apart its registers lie, and the tree below such a gate
+   would otherwise be built on its own and reach its registers hundreds of
+   picoseconds after the gate's clock pin, which the gate's enable check
+   pays for.
+3. The tree builder makes one register tree of ``BUFx12f`` buffers, with the
+   gates among its sinks and no latency balancing of its own, at 75 ps of
+   slew at SS (about 60 ps at TT).
+4. Early branches are delayed. Each gate level costs about 110 ps, so
+   registers behind fewer gates see the clock early. Working down from the
+   root at SS, a branch whose latest register is more than 25 ps ahead of
+   the target of 520 ps gets a chain of ``HB4xp67`` delay cells (about 55 ps
+   each) at its input, shared by siblings that want the same delay. The
+   pass is timed and repeated up to four times. ``HB4xp67`` falls under the
+   platform's bar on ``*xp*`` cells, which is kept for synthesis and repair;
+   no other cell gives that delay in so small an area.
+
+The macros' clock pins are taken off the clock net before the tree is built,
+since the builder would give them a tree of their own that is clocked apart
+from their flops. Each group of macros is then fed by a buffer of its own
+beside the nearest ungated leaf buffer, and its branch is balanced to a
+target 120 ps earlier than the registers'. The trials of run r12 showed the
+trade. A lead of 60 ps left more hold misses on the 1,901 macro inputs, which
+need about 55 ps of hold, and 200 ps more setup misses into the macros. On
+the placement of run r11 the macro clock pins then see the clock at 401 to
+462 ps at SS and the registers at 492 to 605 ps (p01 to p99), so the
+macros are about 100 ps early (section Timing budget).
 
 Port registers must see the clock within 50 ps of the mean arrival, because
 the port budgets count from it. They are therefore kept off the deep gated
@@ -781,12 +811,13 @@ therefore connects the ``SE`` pin of every ICG, found by its master, to
 No chain ends on the synchroniser's first stage, so that no ``scan_out`` pin
 shows a flop that samples ``rst_n`` asynchronously.
 
-Once the clock tree is built, each chain keeps its flops but is reordered by
-the clock arrival at FF, latest first, in 10 ps bins that keep the stitch
-order inside them. A shift path then never has its capture clock later than
-its launch clock by more than one bin, so that shift hold does not take a
-buffer for each chain neighbour on another clock branch. The synchroniser
-pair moves as one.
+Once the clock tree is built, each chain keeps its flops, but the flops on
+one leaf net of the tree are shifted one after another. Launch and capture
+then share the clock path down to the leaf, so a shift path sees almost no
+skew, and the 5% derate on the rest of the tree's insertion delay (about
+500 ps) does not outweigh the flop's clock-to-output. The leaves follow in
+the order of their first flop in the stitch, and within a leaf the flops keep
+the stitch order. The synchroniser pair moves as one.
 
 The scan-shift mode has ``scan_en`` = 1 and ``test_mode`` = 1, with all ports
 budgeted at 5.0 ns. A project script simulates a shift through all 16 chains
@@ -894,22 +925,23 @@ At SS (0.63 V, 100 C) the usable cycle is about 900 ps, after 30 ps of setup
 uncertainty and 5% of derate. The fast corner is checked for hold with 8 ps of
 uncertainty.
 
-A macro read gives its data about 240 ps after its clock, which comes 40 ps
-early. The data is therefore about 200 ps into the flops' cycle. Each wide
+A macro read gives its data about 240 ps after its clock, which comes about
+100 ps early. The data is therefore about 140 ps into the flops' cycle. Each wide
 macro output is registered before any logic, and the reorder row register is
 split per pair into the four channels to keep that wire short.
 
 Each macro input needs about 55 ps of hold, and the fast corner adds 8 ps of
 uncertainty. Without the early clock that would mean about 30 ps of delay
-buffering on nearly all of the 1,901 macro inputs. With it the requirement
-drops to about 23 ps, which the launching flop's clock to output (about 30 ps
-at FF) covers. The input paths give up 40 ps of setup slack, which they have
-because each macro input is driven from a flop close by.
+buffering on nearly all of the 1,901 macro inputs. With it the launching
+flop's clock to output (about 30 ps at FF) covers the requirement, with room
+for the spread of the register arrivals. The input paths give up about
+100 ps of setup slack, which they have because each macro input is driven
+from a flop close by.
 
 The release loop is estimated at about 650 ps: current tag register, 32-to-1
 ``done`` lookup, credit and issue decision, next-row address, and the spread of
 the address to eight macros across about 150 µm. The macro setup (55 ps) and
-the early macro clock (40 ps) leave 805 ps for it.
+the early macro clock (about 100 ps) leave about 745 ps for it.
 
 ``cap_tready``, ``rdreq_ready`` and ``db_ready`` act in the same cycle, so
 their paths run from the pin with 450, 400 and 450 ps of input delay. That

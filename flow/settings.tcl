@@ -31,14 +31,28 @@ set place_timing_nets_percentage 10
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set routing_adjustment 0.25
+# Crowding on M2 and M3 slows detailed routing most, so global routing keeps more of them free.
+set routing_adjustments {M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # Clock tree
 set clock_buffer BUFx12f_ASAP7_75t_SL
-set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_sink_cluster 20
 set clock_sink_diameter 30
+# Slew at SS for the tree builder, about 60 ps at TT
+set clock_max_slew 75.0
+set clock_max_wire 80.0
+
+# Clock balance
+# Registers and gates behind fewer clock gates are delayed to a common arrival at SS. The macros
+# aim earlier by the lead, because their inputs need about 55 ps of hold.
+set clock_balance_target 520.0
+set clock_balance_tolerance 25.0
+set clock_macro_lead 120.0
+set clock_balance_passes 4
+set clock_delay_cell HB4xp67_ASAP7_75t_SL
+set clock_delay_estimate 55.0
+set clock_group_loads 8
 
 # Repair after the tree
 # Setup repair is bounded, because each iteration takes about 6 s at 107,000 cells.

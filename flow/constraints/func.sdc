@@ -63,7 +63,9 @@ port_budget 450 {db_valid db_ready db_qp[*] db_count[*]}
 port_budget 400 {scan_en test_mode scan_in[*] scan_out[*]}
 
 # Reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# rst_n counts from the clock edge at the port, not from the mean register arrival: the bound below
+# ignores clock latency, and after the tree the mean arrival would otherwise be charged to the path.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
 # rst_n is asynchronous and in this mode reaches only the first stage of sqp_reset_sync, so it is bounded from the pin instead of budgeted, and has no hold check.
 set_max_delay -ignore_clock_latency 300 -from [get_ports rst_n]
 # No hold check on rst_n, for the same reason as its bound above.

@@ -41,7 +41,8 @@ set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# rst_n counts from the clock edge at the port, since the bound below ignores clock latency.
+set_input_delay -clock scan_clk 0 [get_ports rst_n]
 # rst_n is asynchronous and with test_mode high drives the register resets directly, so it is bounded at half the shift period instead of budgeted, and has no hold check.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_n]
 # No hold check on rst_n, for the same reason as its bound above.

@@ -8,9 +8,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack "after the tree"
 
-# Scan chains by clock arrival
-# Sorted on the FF corner's early arrival, since shift hold is checked there.
-set scan_arrival_bin 10.0
+# Scan chains by clock leaf
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 report_slack "after scan order"

@@ -6,13 +6,26 @@ load_stage_corners cts_repair
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 # Congestion is bounded and reported, so that a route with overflow still reaches detailed routing.
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose
 
-# The first full pass has no repair after global routing, to leave its time to detailed routing.
+# Repair on global-route parasitics
+# Hold buffers are capped here too, since each one is routed again.
 estimate_parasitics -global_routing
-report_slack "after global route, no repair"
+report_slack "after global route"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
+estimate_parasitics -global_routing
+report_slack "after repair"
 check_placement
 global_connect
 

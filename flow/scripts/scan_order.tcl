@@ -1,9 +1,10 @@
-# Scan chains reordered by clock arrival once the tree is built
+# Scan chains regrouped by clock leaf once the tree is built
 #
-# Sourced by the repair stage after the tree, with its parasitics estimated. Each chain keeps its
-# flops, but they are shifted from late clock arrival to early, so that no shift path has its
-# capture clock later than its launch clock by more than one arrival bin. Within a bin the
-# flops keep the serpentine order of the stitch. The reset synchroniser pair stays together.
+# Sourced by the repair stage after the tree. Each chain keeps its flops, but the flops on one
+# leaf net of the tree are shifted one after another, so that launch and capture share the clock
+# path down to the leaf and a shift path sees almost no skew. The leaves follow in the order of
+# their first flop in the stitch, and within a leaf the flops keep the serpentine order of the
+# stitch. The reset synchroniser pair stays together.
 
 proc scan_order_driver {net} {
     foreach iterm [$net getITerms] {
@@ -34,16 +35,12 @@ proc scan_order_source {net} {
     return NULL
 }
 
-proc scan_order_arrival {inst} {
-    set pin [sta::find_pin "[$inst getName]/CLK"]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "scan order: no clock pin on [$inst getName]"
+proc scan_order_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        error "scan order: no clock net on [$inst getName]"
     }
-    set arrival [get_property $pin arrival_min_rise]
-    if {![string is double -strict $arrival]} {
-        error "scan order: no clock arrival at [$inst getName]/CLK"
-    }
-    return $arrival
+    return [$net getName]
 }
 
 set scan_block [ord::get_db_block]
@@ -125,26 +122,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         error "scan order: chain $chain does not end on scan_out\[$chain\]"
     }
 
-    # Units of one flop, or the synchroniser pair, in stitch order
-    set units {}
-    set position 0
+    # Units of one flop, or the synchroniser pair, grouped by leaf in stitch order
+    set leaf_units [dict create]
     for {set index 0} {$index < [llength $flops]} {incr index} {
         set inst [lindex $flops $index]
         set unit [list $inst]
         if {[$inst getName] eq [lindex $sync_first 0] && $index + 1 < [llength $flops]} {
             lappend unit [lindex $flops [incr index]]
         }
-        set bin [expr {int([scan_order_arrival [lindex $unit 0]] / $scan_arrival_bin)}]
-        lappend units [list $bin $position $unit]
-        incr position
+        dict lappend leaf_units [scan_order_leaf [lindex $unit 0]] $unit
     }
-    set units [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $units]]
+    set units [concat {*}[dict values $leaf_units]]
 
     # Restitch
     set net $in_net
     set order {}
     foreach unit $units {
-        foreach inst [lindex $unit 2] {
+        foreach inst $unit {
             lappend order $inst
         }
     }
@@ -164,7 +158,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $out_load connect $net
     }
 }
-puts "Scan order: $moved scan-in pins moved, arrival bins of $scan_arrival_bin ps"
+puts "Scan order: $moved scan-in pins moved"
 
 # Buffers left without loads by the restitch
 set removed 1
