@@ -299,20 +299,34 @@ the testbench later is kept as S13.
        traffic from the same seed. In the plain build Verilator evaluates both
        arms of a conditional whose arms each call the bench's random function,
        so ten more values are drawn. S14 showed only in the coverage build.
-     - None yet. The bench should draw its random values into variables
-       before the condition, so that every build sees the same traffic.
-     - none
+     - The bench draws its values into variables before any branch whose
+       arms would each assign one variable from a draw. The keyed command of
+       the random mix drew both a read and a write entry in the plain build
+       (24 values against 14). It now draws 14 in both, and the other
+       branches of the mix and of the element generator follow the same rule.
+       The coverage build's traffic is unchanged, so the plain build of
+       ``random`` seed 1 now runs the traffic that showed S14.
+     - Every run. The two builds gave the same number of draws, the same
+       final random state and the same port trace in all twelve runs
+       (compared once with ``+trace``, which CI does not repeat).
    * - S16
      - medium
-     - Found by reasoning, not seen to fail. When a list stream ends, the
-       walker clears ``result_done_q`` of its slot. If the slot has meanwhile
-       gone to a new host-list command whose list copy has already finished,
-       that command's result is lost and the walker waits for good. A trace
-       saw one stream end on a reused slot (``random`` seed 1, cycle 1608)
-       with nothing lost.
-     - None yet. Clearing the result when the walker leaves idle, instead of
-       at the end of the stream, would close it.
-     - none
+     - Found by reasoning and then driven at the ports. When a list stream
+       ends, the walker clears ``result_done_q`` of its slot. If the slot has
+       meanwhile gone to a new host-list command whose list copy has already
+       finished, that command's result is lost and the walker waits for good.
+       C1 fails on its first read while 14 of its 16 elements wait, its slot
+       is released with its report, and C2 takes it and has its one-element
+       list copied while the copy engine's writes of another list keep the
+       walker from dropping C1's elements. The stream of C1 then ends and C2
+       is never walked.
+     - The walker clears the result of a slot in the idle cycle in which it
+       acts on it (the head is a host list with ``head_done`` set), on the
+       one-hot ``head_select``, instead of on ``walk_pop`` at the end of the
+       stream. This is the one RTL change after the first freeze (section RTL
+       freeze of the specification).
+     - ``errors``, freed-slot case, tried at seven error delays. It hung on
+       the RTL of the first freeze (C2 of queue pair 6 never left).
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

@@ -242,6 +242,7 @@ module sqp_sgl
   logic                element_last;
   logic [LEN_W:0]      decide_total;
   logic                head_done;
+  logic                result_take;
   logic                head_gen;
   logic [3:0]          head_index;
   logic [3:0]          head_area;
@@ -597,7 +598,7 @@ module sqp_sgl
       for (int s = 0; s < NUM_SLOTS; s++) begin
         if (copy_finish && copy_select_q[s]) begin
           result_done_q[s] <= 1'b1;
-        end else if (walk_pop && int'(step_slot) == s) begin
+        end else if (result_take && head_select[s]) begin
           result_done_q[s] <= 1'b0;
         end
       end
@@ -666,6 +667,9 @@ module sqp_sgl
       head_count = head_count | (result_count_q[s] & {5{head_select[s]}});
     end
   end
+
+  // The result is taken when the walker acts on it, so that a slot freed during the walk keeps its next result
+  assign result_take = (walk_state_q == WALK_IDLE) & head_valid & head_list & walk_any & head_done;
 
   assign decide_inline = (head_threshold != '0) & (decide_total <= {1'b0, head_threshold});
 

@@ -609,7 +609,126 @@ module quinault_sqp_tb;
       end
     end
 
+    // A slot freed while the walker still drops the rest of its list
+    if (section[5])
+      freed_slot_case();
+
     finish_run();
+  endtask
+
+  // Grant exactly one read request at the given host latency and return its tag
+  task automatic grant_one(int latency, output int tag);
+    int prior;
+    prior = env.requests_seen;
+    env.latency_min = latency;
+    env.latency_max = latency;
+    env.rdreq_grant = 1;
+    while (env.requests_seen == prior)
+      @(posedge clk);
+    tag = env.last_request_tag;
+  endtask
+
+  // C1 (queue pair 2) is a host-list write of sixteen elements whose first read fails while
+  // the rest of its list waits at the request port. The error arrives as the 16-descriptor
+  // list of B1 (queue pair 5) lands, so that the copy engine holds the ring while the walker
+  // drops C1's elements. C2 (queue pair 6), a host-list write of one element, is sent as soon
+  // as C1's report has left, takes C1's slot, and its list is copied before the drop ends.
+  // The error is placed at a few delays after B1's list, from the middle of the window out.
+  task automatic freed_slot_case();
+    longint unsigned addr[$];
+    longint unsigned len[$];
+    longint unsigned first_piece;
+    longint due;
+    int tag;
+    int prior;
+    int n;
+    bit lost;
+    int delays[$] = '{8, 12, 4, 16, 0, 20, -4};
+
+    wait_done(5000);
+    env.setup_qp(5, 4096);
+    wait_done(3000);
+    env.cpl_shuffle = 0;
+    env.list_aligned = 1;
+    lost = 0;
+    foreach (delays[k]) begin
+      if (lost)
+        break;
+      env.rdreq_grant = 0;
+      addr.delete();
+      len.delete();
+      for (int j = 0; j < 16; j++) begin
+        len.push_back(194);
+        addr.push_back(env.buffer(len[j] + 64, 64, 63));
+      end
+      first_piece = addr[0];
+      void'(env.send_command(env.list_entry(8'h01, addr, len), 2, '{FAIL_DATA, 0, 0, 0}));
+
+      addr.delete();
+      len.delete();
+      for (int j = 0; j < 16; j++) begin
+        len.push_back(8);
+        addr.push_back(env.buffer(8, 1, 8 * j));
+      end
+      void'(env.send_command(env.list_entry(8'h01, addr, len), 5, env.no_fail()));
+
+      // C1's list comes back at once, B1's late
+      grant_one(10, tag);
+      grant_one(300, tag);
+      due = env.tag_due[tag];
+
+      // C1 is walked and its elements stop at the request port
+      n = 0;
+      while (!(env.rdreq_valid && env.rdreq_addr == first_piece) && n < 1000) begin
+        @(posedge clk);
+        n++;
+      end
+      if (!(env.rdreq_valid && env.rdreq_addr == first_piece)) begin
+        env.fail("freed-slot case: the first read of C1 never reached the port, case not reached");
+        break;
+      end
+
+      // The failing read returns its error 20 cycles after the grant
+      while (env.cycle < due + delays[k] - 20)
+        @(posedge clk);
+      grant_one(20, tag);
+      prior = env.reports_seen;
+      while (env.tag_busy[tag])
+        @(posedge clk);
+      env.latency_min = 1;
+      env.latency_max = 1;
+      env.rdreq_grant = -1;
+      env.rdreq_ready_pct = 100;
+
+      n = 0;
+      while (env.reports_seen == prior && n < 500) begin
+        @(posedge clk);
+        n++;
+      end
+      if (env.reports_seen == prior) begin
+        env.fail("freed-slot case: no report of C1, case not reached");
+        break;
+      end
+      addr.delete();
+      len.delete();
+      addr.push_back(env.buffer(32, 64, 0));
+      len.push_back(32);
+      void'(env.send_command(env.list_entry(8'h01, addr, len), 6, env.no_fail()));
+
+      n = 0;
+      while (!(env.all_done() && env.tags_idle()) && n < 3000) begin
+        @(posedge clk);
+        n++;
+      end
+      if (!env.all_done()) begin
+        env.fail($sformatf("freed-slot case, error %0d cycles after B1's list: C2 of queue pair 6 never left, the walker lost the list result of the new command in C1's slot",
+                           delays[k]));
+        env.dump_state();
+        lost = 1;
+      end
+    end
+    env.rdreq_grant = -1;
+    env.list_aligned = 0;
   endtask
 
   // Configuration between two commands of one queue pair

@@ -63,6 +63,7 @@ package sqp_tb_bench_pkg;
     bit stale_driven;
     longint stale_taken_cycle;
     int requests_seen;
+    int last_request_tag;
     int lists_seen;
     int failures_injected;
 
@@ -337,6 +338,7 @@ package sqp_tb_bench_pkg;
         $display("%0d rdreq tag %0d 0x%0h+%0d command %0d piece %0d%s%s", cycle, tag, addr, len, r.command, r.piece,
                  is_list ? " list" : "", r.fail ? " fail" : "");
 
+      last_request_tag = tag;
       tag_busy[tag] = 1;
       tag_addr[tag] = addr;
       tag_len[tag] = len;
@@ -902,17 +904,21 @@ package sqp_tb_bench_pkg;
                                   ref longint unsigned len[$]);
       for (int j = 0; j < count; j++) begin
         longint unsigned l;
-        if (keyed) begin
-          l = random_range(1, 100000);
-          addr.push_back(region_addr(qp, random_below(4), l));
-        end else begin
-          l = random_range(1, budget / count > 1 ? budget / count : 1);
-          addr.push_back(buffer(l, 1, random_below(64)));
-        end
+        int place;
+        l = random_range(1, keyed ? 100000 : (budget / count > 1 ? budget / count : 1));
+        place = random_below(keyed ? 4 : 64);
+        if (keyed)
+          addr.push_back(region_addr(qp, place, l));
+        else
+          addr.push_back(buffer(l, 1, place));
         len.push_back(l);
       end
     endfunction
 
+    // Values are drawn before a branch whose arms would each assign one variable from a draw.
+    // Such an if/else becomes a conditional in the plain Verilator build, whose code evaluates
+    // both arms of a 512-bit conditional, so that build would draw more often than the
+    // coverage build, which keeps the branches for its counters.
     function void random_command();
       int pick;
       int qp;
@@ -938,17 +944,33 @@ package sqp_tb_bench_pkg;
       end else if (kind < 45 && threshold > 0) begin
         random_elements(qp, 0, random_range(2, 16), threshold < 1500 ? threshold : 1500, addr, len);
         e = list_entry(8'h01, addr, len);
-        if (chance(4))
-          plan = '{FAIL_LIST, random_below(2), 0, chance(50)};
-        else if (chance(5))
-          plan = '{FAIL_DATA, random_below(16), random_below(4), chance(50)};
+        if (chance(4)) begin
+          int piece;
+          bit delay;
+          piece = random_below(2);
+          delay = chance(50);
+          plan = '{FAIL_LIST, piece, 0, delay};
+        end else if (chance(5)) begin
+          int piece;
+          int beat;
+          bit delay;
+          piece = random_below(16);
+          beat = random_below(4);
+          delay = chance(50);
+          plan = '{FAIL_DATA, piece, beat, delay};
+        end
       end else if (kind < 60) begin
         longint unsigned l;
+        longint unsigned length;
+        longint unsigned a;
+        bit is_read;
+        int r;
         l = random_range(1, 1 << 20);
-        if (chance(50))
-          e = read_entry(region_addr(qp, random_below(4), l), l);
-        else
-          e = write_entry(region_addr(qp, random_below(4), l + threshold), l + threshold);
+        is_read = chance(50);
+        length = is_read ? l : l + threshold;
+        r = random_below(4);
+        a = region_addr(qp, r, length);
+        e = make_entry(is_read ? 8'h02 : 8'h01, 2'b01, a, length, 8'h00);
       end else if (kind < 72) begin
         random_elements(qp, 1, random_range(2, 16), 0, addr, len);
         e = list_entry(8'h02, addr, len);
@@ -957,18 +979,43 @@ package sqp_tb_bench_pkg;
       end else if (kind < 85)
         e = make_entry(8'h00 | (random_below(16) << 2), random_below(4), random64(), random64(), random64());
       else begin
+        int opcode;
+        int psdt;
+        longint unsigned a;
+        longint unsigned length;
+        int id;
+        opcode = 8'h02;
+        psdt = 2'b01;
+        a = 64'h1000;
+        length = 16;
+        id = 8'h00;
         case (random_below(7))
-          0: e = make_entry(8'h03, 2'b01, 0, 16, 8'h00);
-          1: e = make_entry(8'h02, 2'b00, 64'h1000, 16, 8'h00);
-          2: e = make_entry(8'h02, 2'b01, 64'h1000, 16, 8'h20 | random_below(16));
-          3: e = make_entry(8'h01, 2'b11, 64'h1000, 16, 8'h00);
-          4: e = read_entry(64'h0000_0050_0000_0000 + random_below(1000), 64);
-          5: e = read_entry(region_addr(qp, 0, 1 << 24), 1 << 24);
+          0: begin
+            opcode = 8'h03;
+            a = 0;
+          end
+          1: psdt = 2'b00;
+          2: id = 8'h20 | random_below(16);
+          3: begin
+            opcode = 8'h01;
+            psdt = 2'b11;
+          end
+          4: begin
+            a = 64'h0000_0050_0000_0000 + random_below(1000);
+            length = 64;
+          end
+          5: begin
+            a = region_addr(qp, 0, 1 << 24);
+            length = 1 << 24;
+          end
           default: begin
             qp = 20;
-            e = write_entry(buffer(64, 64, 0), 64);
+            opcode = 8'h01;
+            a = buffer(64, 64, 0);
+            length = 64;
           end
         endcase
+        e = make_entry(opcode, psdt, a, length, id);
       end
       void'(send_command(e, qp, plan));
     endfunction
