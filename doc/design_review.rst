@@ -7,7 +7,8 @@ recomputed, and only faults that could be shown with a failing case were
 kept. The plan was fixed for each of them (R1 to R8), and a second review of
 the fixed plan added four more cases (S1 to S4). A third review, of the plan
 as changed by S1 to S4, added eight more (S5 to S12). A rate miss found in
-the testbench later is kept as S13.
+the testbench later is kept as S13, and a fourth review, of the balanced
+clock tree and the scan order by clock leaf, added six (T1 to T6).
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +328,141 @@ the testbench later is kept as S13.
        freeze of the specification).
      - ``errors``, freed-slot case, tried at seven error delays. It hung on
        the RTL of the first freeze (C2 of queue pair 6 never left).
+   * - T1
+     - high
+     - A cloned leaf gate keeps its original's enable net, so the enable
+       has to reach copies spread over the die, while each copy's clock
+       arrives about one gate level (110 ps or more) ahead of its
+       registers. Before ``repair_design``, 344 of the 552 copies and
+       223 of the 579 other leaf gates fail their gating check at SS,
+       the worst by 600.7 ps (``_184377__split4`` from
+       ``u_sgl.walk_state_q[2]``), and the largest shared enable net has
+       52 loads. After ``repair_design``, 203 copies (worst -299.5 ps,
+       -12.9 ns in total) and 207 leaf gates (worst -284.3 ps) still
+       fail. In the worst case the enable of ``_184377__split5`` leaves
+       ``u_region.walker_request_length[18]`` at 578 ps and reaches the
+       copy at 1,624 ps through four wire buffers, while the copy's
+       clock edge is at 1,383 ps. Splitting has moved the die-wide
+       spread from the gate's own tree onto its enable wire. The
+       Clocking section gives cloning as the cure for these enable
+       checks, and it is not.
+     - None yet. A gate should be split only as far as its enable
+       reaches in time, with the spread of a group bounded by the
+       enable's slack at the farthest copy, and each copy should get its
+       own copy of the enable's last gate. Where that still fails, the
+       enable must be computed a cycle early and registered beside each
+       group, as for the root gates, which is an RTL change that names
+       this row.
+     - Gating checks in the slack report of the repair stage after the
+       tree, and sign-off ``slack`` (gating) at SS
+   * - T2
+     - high
+     - ``cap_tready`` acts in the same cycle on 89 leaf-gate enables, 82
+       of them cloned copies. Its input delay of 450 ps counts from a
+       reference register clocked at 548 ps (577 ps in the repair stage's
+       own session), but the copies' clocks arrive at about 406 ps, and
+       each copy needs 46 to 65 ps of setup and 30 ps of uncertainty.
+       That leaves about 330 ps for the input buffer, about 190 ps of
+       enable logic and the spread to 16 copies. Before
+       ``repair_design`` the path to ``_184243__split2/ENA`` fails by
+       238.0 ps against sign-off's reference, with one NOR2x1 driving 16
+       copies. After ``repair_design`` the path to
+       ``_184241__split2/ENA`` still fails by 127.8 ps in the repair
+       stage's session, about 99 ps against sign-off's reference. The
+       Timing budget section leaves about 500 ps for this path.
+     - None yet. The gates that ``cap_tready`` enables must not be
+       cloned far apart, and their clock should reach them no earlier
+       than the gate's own delay ahead of their registers, so that the
+       enable keeps its budget. The register cannot be retimed, because
+       the ready must act in the same cycle (S3). The Timing budget
+       section must state what the path keeps, less the gates' early
+       clock.
+     - Sign-off ``slack`` (gating) at SS, from ``cap_tready``
+   * - T3
+     - high
+     - The macro lead costs more setup than the macro inputs have. The
+       ring macros' clock arrives at 401 ps, the earliest of all, and
+       after ``repair_design`` their inputs fail at SS on ``addr_in``
+       (16 endpoints, worst -198.8 ps from ``u_sgl.walk_fill_q[0]``),
+       ``wd_in`` (110 endpoints, worst -132.9 ps from
+       ``u_sgl.copy_quad_q[0]``) and ``ce_in`` (-127.3 ps). ``ren_in``
+       fails on all eight reorder macros, worst -191.1 ps at
+       ``u_rob.g_macro[6]``, where the launching register (``_184406_``)
+       is clocked at 572 ps and the macro at 413 ps, with 15 gates and
+       four buffers between them. The release loop's ``raddr_in[5]``
+       misses by 14.7 ps at the same macro, and the context macro's
+       ``ce_in`` by 39.8 ps. The Timing budget section says each macro
+       input is driven from a flop close by and can give up 100 ps,
+       which is not true of these.
+     - The lead is set for each macro (section Clocking of the
+       specification): none for the ring and context macros, whose inputs
+       take hold buffers, 40 ps for the reorder macros and 120 ps for the
+       region macros.
+     - Macro input checks in the slack report of the repair stage after
+       the tree, and sign-off ``slack`` (setup) at SS
+   * - T4
+     - medium
+     - Ordering the chains by clock leaf leaves 5,688 leaf changes in
+       the 16 chains (230 to 485 a chain), because a chain passes
+       through some 350 leaves of about 20 flops. At FF, 1,982 of those
+       changes fail scan-in hold before hold repair (about -38 ns in
+       total), and no scan-in path within one leaf fails. The worst is
+       ``u_cmd_in.hold_data_q[458]`` to ``u_sgl.result_total_q[4][13]``
+       (SI), two neighbouring flops whose clocks arrive 128 ps apart at
+       FF, which fails by 100.5 ps. The tree is balanced at SS only, and
+       an ``HB4xp67`` shrinks more at FF (27 to 42 ps, against 46 to 75
+       ps at SS) than the buffers and gates do. The section Scan and
+       test says that a shift path then sees almost no skew. The order
+       still helps, since the same placement had 9,214 scan-in misses
+       before it.
+     - None yet. The leaves of a chain should follow the tree, so that
+       consecutive leaves share the deepest common buffer, and every
+       remaining leaf change should get a lockup latch or a hold buffer.
+       The section Scan and test must give the number of leaf changes,
+       and the CI scan check can count them.
+     - Hold at FF in the slack report of the repair stage after the
+       tree, sign-off ``slack`` (hold) in ``scan_shift`` at FF, and the
+       scan shift simulation through every chain
+   * - T5
+     - medium
+     - At TT, 12 clock sink pins are slower than the 60 ps that sign-off
+       allows. Ten are the ``rclk`` and ``wclk`` pins of five reorder
+       macros, up to 136.1 ps at ``u_rob.g_macro[5]``, because one
+       ``BUFx12f`` (``clkbuf_macro_3``) is placed at the centre of the
+       six clock pins of macros 5, 6 and 7 and drives them over about 50
+       µm, and ``clkbuf_macro_5`` feeds macros 2 and 3 at 64 ps. The
+       other two are leaf-gate clock pins of slot entries (``_184352_``,
+       66.9 ps, driven from 68 µm away). Of all 35,465 pins of the clock
+       network, 88 exceed 60 ps at TT, 35 of them driven by ``HB4xp67``
+       cells, and the worst (142.1 ps) is a ``CKINVDCx20`` dummy load of
+       the tree builder driven by a delay cell. The builder's 75 ps at
+       SS was taken as 60 ps at TT, which leaves no margin.
+     - Each macro gets a clock buffer of its own at its clock pins. A
+       lower slew target for the builder and a slew check at TT in the flow
+       are still open.
+     - Sign-off ``clocks`` (clock-pin slew at TT)
+   * - T6
+     - low
+     - The Clocking section no longer describes the tree. It places each
+       root gate's enable flop beside the gate, and two paragraphs later
+       leaves it in its unit with most of a cycle on the wire (the
+       ``u_sgl`` enable reaches its gate over 96 µm). It says that with
+       no traffic only the port valid registers, the tick counter, the
+       synchroniser and the root enable flops are clocked, but 750
+       registers have no gate above them, and 233 ``HB4xp67`` delay
+       cells and 220 buffers of the tree toggle in every cycle. It still
+       keeps port registers behind at most one leaf gate, which the
+       balanced tree no longer needs. The ECO revision section says that
+       the path from ``rdreq_ready`` keeps about 350 ps at 500 ps of
+       input delay, but it has 216.7 ps at 400 ps in the repair stage's
+       session (to ``_184388_/ENA``), about 246 ps against sign-off's
+       reference, so about 146 ps at 500 ps.
+     - The Clocking, Scan and test, Timing budget and ECO revision
+       sections now give where the enable flop sits, what is clocked in
+       idle, the measured band of the port registers, the usable cycle of
+       about 880 ps and the measured ``rdreq_ready`` slack.
+     - The ``idle`` run and sign-off ``power`` for idle power, and the
+       ECO revision's sign-off for the ``rdreq_ready`` slack
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the
@@ -336,3 +472,44 @@ power, the ECO's paths and the reorder geometry, and found them sound. It
 corrected the number of macro input pins to 1,901. Static IR drop, SLVT share,
 port-register skew and clock slew could not be recomputed from the plan, so
 the first layout measures them.
+
+A fourth review, of the balanced clock tree and the order of the scan chains
+by clock leaf, worked on the trial tree of run r13 with placement parasitics
+and the functional constraints read again after the tree, before
+``repair_timing`` and hold repair, and added T1 to T6. It recomputed and found sound the root-gate enable
+checks, with 391 to 571 ps of setup slack at SS and 140 to 239 ps of hold slack at FF, with the root
+gates' clocks at 228 to 341 ps and the ``u_sgl`` enable flop's at 547 ps.
+The port registers (1,765 of them, the chain ends included) lie within 50 ps
+of the mean arrival at SS, FF and TT, before and after the scan order, the
+worst by 43.2 ps at SS (``rob_write_data[127]``, from ``cpl_data[127]``), so
+the balance at SS alone holds the band at the other corners. The macros'
+clocks arrive at 401 to 464 ps at SS, about 100 ps ahead of the registers'
+median, as the Clocking section then said, and macro hold at FF is met but for
+one input by 1.3 ps before hold repair, with 73 inputs inside 20 ps. The
+reset synchroniser's first stage drives only its second stage (its scan
+input and, through an inverter, its data input), the pair stays together in
+the new order, and no chain ends on it. The copies of a split gate keep the
+original's ``CLK``, ``ENA`` and ``SE`` nets, so the CI scan check's rule on
+``SE`` holds, and sign-off's equivalence check proves clock gates as enables
+(by its documentation, not run here), so the copies need no entry. The
+platform bars the ``*xp*`` cells to ease congestion, and the 898 ``HB4xp67``
+cells take about 92 µm\ :sup:`2`, but T5 shows their weak drive. The
+always-clocked part of the tree costs about 4 mW at TT (0.5 mW of it in
+delay cells), about 3% of the 137 mW of standard-cell power at the default
+activity, so the delay cells add little toward the idle limit. The order by
+leaf cuts the scan-in hold misses at FF from 9,214 to 1,982. The ready
+outputs keep their budgets for the ECO (``cpl_ready`` has about 349 ps at
+450 ps against sign-off's reference, so about 249 ps at 550 ps). With an
+insertion delay of about 540 ps at SS and the tree splitting near its root,
+the 5% derate on the unshared clock paths costs about 40 ps (estimated from
+the reported paths), so the usable cycle is nearer 880 ps than the 900 ps of
+the Timing budget section. One detail of the flow was found without a
+failing case. The repair stage after the tree reads the constraints before
+it estimates parasitics, so the reference register of its port budgets is
+clocked about 30 ps later than the one that sign-off picks (577 against 548
+ps at SS). It therefore times inputs about 30 ps tighter and outputs about
+30 ps looser than sign-off, which the outputs absorb, since the worst
+functional output keeps 260.2 ps (``db_qp[0]``). Not recomputed: routed
+parasitics, setup after ``repair_timing``, hold after hold repair, the
+``scan_shift`` mode (OpenSTA passes no edge through a gate whose ``SE`` is
+held at 1), and full-load power.

@@ -686,19 +686,23 @@ the ``clk`` port.
 
 Clock gating has two levels, because idle standard-cell power must stay under
 15% of full load. A root gate for each unit sits near the clock root and
-stops the unit's whole subtree. Its enable comes from a flop placed beside the
-gate with no logic after it, set one cycle ahead of the unit's work. The root
-gate sees its clock about one insertion delay earlier than the flops behind
-it, and an enable with logic on it would not arrive in time. Leaf gates come
+stops the unit's whole subtree. Its enable comes from a flop in the unit with
+no logic after it, set one cycle ahead of the unit's work. The root gate sees
+its clock about one insertion delay earlier than the flops behind it, so an
+enable with logic on it would not arrive in time, but a bare wire of up to
+about 100 µm from the unit to the gate does. Leaf gates come
 from Yosys ``clockgate`` on registers with an enable (slots, pipeline stages,
 port registers). Yosys gates only registers whose enable has priority, so
 datapath registers carry no reset and control registers keep their
 synchronous one. Each gate's enable includes the internal reset, which lets
 gated registers see the reset.
 
-With all queue pairs configured and no traffic, only the port valid
-registers, the batcher's tick counter, the reset synchroniser and the root
-enable flops are clocked.
+With all queue pairs configured and no traffic, only the registers without a
+gate above them are clocked (750 in run r13: the port valid registers, the
+batcher's tick counter, the reset synchroniser, the root enable flops and
+other control registers), together with the ungated part of the tree, about
+230 delay cells and 220 buffers. That part was estimated at about 4 mW at TT,
+some 3% of full-load standard-cell power at the default activity.
 
 The tree is built after placement in four steps.
 
@@ -710,8 +714,9 @@ The tree is built after placement in four steps.
    registers, all on the same enable. Synthesis gives one gate to each
    enable, however far apart its registers lie, and the tree below such a gate
    would otherwise be built on its own and reach its registers hundreds of
-   picoseconds after the gate's clock pin, which the gate's enable check
-   pays for.
+   picoseconds after the gate's clock pin. The copies bring the gate's clock
+   near its registers, but the enable then has to reach every copy, and timing
+   repair buffers it (review rows T1 and T2).
 3. The tree builder makes one register tree of ``BUFx12f`` buffers, with the
    gates among its sinks and no latency balancing of its own, at 75 ps of
    slew at SS (about 60 ps at TT).
@@ -726,18 +731,35 @@ The tree is built after placement in four steps.
 
 The macros' clock pins are taken off the clock net before the tree is built,
 since the builder would give them a tree of their own that is clocked apart
-from their flops. Each group of macros is then fed by a buffer of its own
-beside the nearest ungated leaf buffer, and its branch is balanced to a
-target 120 ps earlier than the registers'. The trials of run r12 showed the
-trade. A lead of 60 ps left more hold misses on the 1,901 macro inputs, which
-need about 55 ps of hold, and 200 ps more setup misses into the macros. On
-the placement of run r11 the macro clock pins then see the clock at 401 to
-462 ps at SS and the registers at 492 to 605 ps (p01 to p99), so the
-macros are about 100 ps early (section Timing budget).
+from their flops. Each macro is then fed by a buffer of its own at its clock
+pins, from the input net of the nearest ungated leaf buffer, and its branch is
+balanced to a target earlier than the registers' by a lead that depends on
+the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Lead
+     - Reason
+   * - Reorder buffer (``fakeregfile_128x64``)
+     - 40 ps
+     - The read enable and the release loop's address have little setup to
+       give, and the early clock covers most of the 55 ps of hold on the
+       write inputs.
+   * - Ring (``fakeram_256x64``), contexts (``fakeram7_128x64``)
+     - 0 ps
+     - Their address, write data and enables missed setup by up to 199 ps
+       with a lead of 120 ps (review row T3), so their inputs take hold
+       buffers instead.
+   * - Regions (``fakeram7_64x256``)
+     - 120 ps
+     - Written only under configuration, with setup to spare.
 
 Port registers must see the clock within 50 ps of the mean arrival, because
-the port budgets count from it. They are therefore kept off the deep gated
-branches, behind at most one leaf gate.
+the port budgets count from it. The balance at SS holds them there at every
+corner: in the trial of run r13 the worst of the 1,765 port registers was
+43.2 ps from the mean at SS, FF and TT.
 
 Reset
 -----
@@ -813,11 +835,12 @@ shows a flop that samples ``rst_n`` asynchronously.
 
 Once the clock tree is built, each chain keeps its flops, but the flops on
 one leaf net of the tree are shifted one after another. Launch and capture
-then share the clock path down to the leaf, so a shift path sees almost no
-skew, and the 5% derate on the rest of the tree's insertion delay (about
-500 ps) does not outweigh the flop's clock-to-output. The leaves follow in
-the order of their first flop in the stitch, and within a leaf the flops keep
-the stitch order. The synchroniser pair moves as one.
+then share the clock path down to the leaf, and within a leaf no shift path
+misses hold. The leaves follow in the order of their first flop in the
+stitch, and within a leaf the flops keep the stitch order. The synchroniser
+pair moves as one. A chain still changes leaf some 350 times (5,688 changes
+in all 16 chains in run r13), and where the two leaves lie apart in the
+tree, hold repair buffers the shift path (review row T4).
 
 The scan-shift mode has ``scan_en`` = 1 and ``test_mode`` = 1, with all ports
 budgeted at 5.0 ns. A project script simulates a shift through all 16 chains
@@ -921,27 +944,28 @@ measures it.
 Timing budget
 -------------
 
-At SS (0.63 V, 100 C) the usable cycle is about 900 ps, after 30 ps of setup
-uncertainty and 5% of derate. The fast corner is checked for hold with 8 ps of
+At SS (0.63 V, 100 C) the usable cycle is about 880 ps, after 30 ps of setup
+uncertainty, 5% of derate on the logic and about 40 ps of derate on the
+unshared part of a clock tree with about 540 ps of insertion delay. The fast corner is checked for hold with 8 ps of
 uncertainty.
 
-A macro read gives its data about 240 ps after its clock, which comes about
-100 ps early. The data is therefore about 140 ps into the flops' cycle. Each wide
+A macro read gives its data about 240 ps after its clock, which comes up to
+40 ps early for the reorder macros and on time for the ring and context
+macros. The data is therefore about 200 to 240 ps into the flops' cycle. Each wide
 macro output is registered before any logic, and the reorder row register is
 split per pair into the four channels to keep that wire short.
 
 Each macro input needs about 55 ps of hold, and the fast corner adds 8 ps of
-uncertainty. Without the early clock that would mean about 30 ps of delay
-buffering on nearly all of the 1,901 macro inputs. With it the launching
-flop's clock to output (about 30 ps at FF) covers the requirement, with room
-for the spread of the register arrivals. The input paths give up about
-100 ps of setup slack, which they have because each macro input is driven
-from a flop close by.
+uncertainty. Without an early clock that means about 30 ps of delay buffering
+on each macro input. With the reorder macros' lead of 40 ps the requirement
+there drops to about 23 ps, which the launching flop's clock to output
+(about 30 ps at FF) covers. The ring and context inputs (about 220 pins) take
+the buffers, because their paths have no setup to give (review row T3).
 
 The release loop is estimated at about 650 ps: current tag register, 32-to-1
 ``done`` lookup, credit and issue decision, next-row address, and the spread of
 the address to eight macros across about 150 µm. The macro setup (55 ps) and
-the early macro clock (about 100 ps) leave about 745 ps for it.
+the early macro clock (40 ps) leave about 805 ps for it.
 
 ``cap_tready``, ``rdreq_ready`` and ``db_ready`` act in the same cycle, so
 their paths run from the pin with 450, 400 and 450 ps of input delay. That
@@ -998,10 +1022,13 @@ two interfaces, the ready signals included (``rdreq_ready`` as an input,
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit d3bf934, after the changes that placement, the
-four-state reset simulation and the coverage build's random run called for.
-A later change to it names the report, review row or failing test that needs
-it.
+The RTL was first frozen at commit d3bf934, after the changes that
+placement, the four-state reset simulation and the coverage build's random
+run called for. One change followed, at commit 15d42e2: the walker clears a
+slot's list result when it acts on it (review row S16, the freed-slot case of
+the ``errors`` run, which hung the block on the RTL of d3bf934). The RTL of
+15d42e2 is the frozen RTL. A later change to it names the report, review row
+or failing test that needs it.
 
 Registered decisions
 ~~~~~~~~~~~~~~~~~~~~
@@ -1070,8 +1097,9 @@ moves to the lower third of the west edge, and the completion and
 read-request budgets tighten to 550 and 500 ps. The ECO revision's port
 budgets are set by its own constraints, where ``rdreq_ready`` takes 500 ps
 of input delay and ``cpl_ready`` 550 ps of output delay. ``rdreq_ready`` ends
-at leaf clock-gate enables that the ECO may not move, and its path from the
-west-edge pin to the south-west registers keeps about 350 ps at 500 ps. These
+at leaf clock-gate enables that the ECO may not move. On the trial tree of
+run r13 its path kept about 246 ps at 400 ps, so about 146 ps at 500 ps,
+before the pins move west. These
 figures stay open until the ECO revision is built. The ECO is a script on the
 routed base database. It moves those pins and repairs only their nets and
 cones, while the RTL, macros, other pins and clock buffers and gates stay as

@@ -44,11 +44,13 @@ set clock_max_slew 75.0
 set clock_max_wire 80.0
 
 # Clock balance
-# Registers and gates behind fewer clock gates are delayed to a common arrival at SS. The macros
-# aim earlier by the lead, because their inputs need about 55 ps of hold.
+# Registers and gates behind fewer clock gates are delayed to a common arrival at SS. A macro
+# aims earlier by its lead, since its inputs need about 55 ps of hold, but the lead comes off the
+# setup of its inputs. The ring and context inputs have no setup to give (review T3), so they
+# take hold buffers instead.
 set clock_balance_target 520.0
 set clock_balance_tolerance 25.0
-set clock_macro_lead 120.0
+set clock_macro_lead {fakeregfile_128x64 40.0 fakeram_256x64 0.0 fakeram7_128x64 0.0 fakeram7_64x256 120.0}
 set clock_balance_passes 4
 set clock_delay_cell HB4xp67_ASAP7_75t_SL
 set clock_delay_estimate 55.0

@@ -195,8 +195,8 @@ proc ungated {net} {
     return 1
 }
 
-# Each macro group gets a buffer of its own beside the leaf buffer nearest to it, on the same
-# input net, so that the macro wire does not load the leaf.
+# Each macro gets a buffer of its own at its clock pins, fed from the input net of the ungated leaf
+# buffer nearest to it, so that the macro wire neither loads the leaf nor spans several macros.
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf* [$inst getName]] && [ungated [[$inst findITerm Y] getNet]]} {
@@ -206,9 +206,21 @@ foreach inst [$block getInsts] {
 if {[llength $leaves] == 0} {
     error "no ungated leaf buffer for the macros"
 }
-set macro_leaves [dict create]
+set macro_clock_pins [dict create]
 foreach iterm $macro_pins {
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macro_clock_pins [[$iterm getInst] getName] $iterm
+}
+set macro_buffers 0
+dict for {macro_name iterms} $macro_clock_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
     set best NULL
     set best_distance 1e18
     foreach inst $leaves {
@@ -219,28 +231,19 @@ foreach iterm $macro_pins {
             set best $inst
         }
     }
-    dict lappend macro_leaves [$best getName] $iterm
-}
-set macro_buffers 0
-dict for {leaf_name iterms} $macro_leaves {
     incr macro_buffers
     set name clkbuf_macro_$macro_buffers
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
-    [$buffer findITerm A] connect [[[$block findInst $leaf_name] findITerm A] getNet]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
     set macro_net [odb::dbNet_create $block ${name}_net]
     $macro_net setSigType CLOCK
     [$buffer findITerm Y] connect $macro_net
-    set sum_x 0
-    set sum_y 0
     foreach iterm $iterms {
         $iterm connect $macro_net
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside $leaf_name"
     }
-    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    puts "$macro_name clock beside [$best getName]"
 }
 detailed_placement
 estimate_parasitics -placement
@@ -272,8 +275,9 @@ proc sta_pin {iterm} {
 
 proc pin_arrival {iterm} {
     set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        set arrival [expr {$arrival + $::clock_macro_lead}]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        set arrival [expr {$arrival + [dict get $::clock_macro_lead [$master getName]]}]
     }
     return $arrival
 }

@@ -6,6 +6,8 @@ load_stage_corners cts
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The port budgets count from the mean register arrival, which needs the parasitics.
+read_sdc $flow_dir/constraints/func.sdc
 report_slack "after the tree"
 
 # Scan chains by clock leaf

@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] corners.tcl]
 load_stage_corners global_route
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# The first full pass stops after iteration 1, the second, and keeps its violations, because
-# each iteration takes about an hour at this size.
-detailed_route -output_drc $build/detail_route_drc.rpt -droute_end_iter 1 -verbose 1
+detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1
 
 save_stage detail_route

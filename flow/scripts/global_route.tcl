@@ -15,6 +15,7 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # Repair on global-route parasitics
 # Hold buffers are capped here too, since each one is routed again.
 estimate_parasitics -global_routing
+read_sdc $flow_dir/constraints/func.sdc
 report_slack "after global route"
 global_route -start_incremental
 repair_design
