@@ -4,10 +4,17 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 load_stage_corners detail_route
 
-filler_placement [lmap cell $fill_cells {string cat $cell _L}]
+# Fillers in both flavours, since a gap next to an SLVT cell needs an SLVT filler (DPL-0050)
+set fill_masters {}
+foreach flavour {L SL} {
+    foreach cell $fill_cells {
+        lappend fill_masters ${cell}_$flavour
+    }
+}
+filler_placement $fill_masters
 check_placement
 global_connect
 
 save_stage final
 write_def $build/final.def
-write_verilog -remove_cells [lmap cell [concat $fill_cells TAPCELL_ASAP7_75t] {string cat $cell _L}] $build/final.v
+write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_L] $build/final.v
