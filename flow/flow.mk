@@ -86,6 +86,7 @@ $(flow_build)/final.def $(flow_build)/final.v: $(flow_build)/final.odb ;
 # GDS, streamed by KLayout with the platform's layer map
 # The technology file names its LEFs relative to the DEF's folder, so it is written next to the DEF.
 # The fakeram and fakeregfile macros have no layout in the platform, so their cells stay empty.
+# KLayout takes the format from the file's extension, so the partial file ends in .gds.
 klayout_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -99,9 +100,9 @@ $(flow_build)/final.gds: $(flow_build)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $(flow_build)/klayout.lyt --lef-files $(klayout_lefs) --reference-dir $(flow_build)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=quinault_sqp -rd in_def=$(flow_build)/final.def \
-		-rd in_files="$(cell_gds)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(flow_build)/klayout.lyt \
+		-rd in_files="$(cell_gds)" -rd seal_file="" -rd out_file=$(flow_build)/final.tmp.gds -rd tech_file=$(flow_build)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(flow_logs)/gds.log 2>&1 || { tail -20 $(flow_logs)/gds.log; exit 1; }
-	mv -f $@.tmp $@
+	mv -f $(flow_build)/final.tmp.gds $@
 
 # CI: the flow through global placement and stitching, held to its constraints and to the floorplan and scan targets
 hash_inputs_ci := $(flow_build)/scan_stitch.odb $(flow_build)/floorplan.odb $(flow_scripts)/ci_checks.tcl \
