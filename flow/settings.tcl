@@ -32,15 +32,17 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 # Crowding on M2 and M3 slows detailed routing most, so global routing keeps more of them free.
-set routing_adjustments {M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# With 0.65 and 0.5 the router still had overflow after 30 iterations, since M2 carries most pin
+# access here; with a flat 0.25 it used 58% of M2 and 7.5% of M7 (run r11).
+set routing_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # Clock tree
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_sink_cluster 20
 set clock_sink_diameter 30
-# Slew at SS for the tree builder, about 60 ps at TT
-set clock_max_slew 75.0
+# Slew at SS for the tree builder, under 60 ps at TT (75 ps left pins at 60 to 67 ps, review T5)
+set clock_max_slew 65.0
 set clock_max_wire 80.0
 
 # Clock balance
