@@ -22,7 +22,12 @@ if {$::env(POWER_ODB) ne ""} {
     read_verilog $::env(POWER_NETLIST)
     link_design quinault_sqp
 }
-puts "POWER instances [llength [get_cells *]]"
+# Fillers, decaps and taps are in the database but not in the netlist, so they are not counted.
+set physical 0
+foreach pattern {FILLER* DECAP* TAPCELL*} {
+    incr physical [llength [get_cells -quiet -filter "ref_name =~ $pattern" *]]
+}
+puts "POWER instances [expr {[llength [get_cells *]] - $physical}]"
 
 # Clock, test controls, drivers and loads of the functional constraints
 # OpenSTA gives every pin of a clock network the clock's own activity and drops the VCD's there, so a
