@@ -292,8 +292,8 @@ clock tree and the scan order by clock leaf, added six (T1 to T6).
        every element of that command was dropped and the block hung.
      - The walker sends the generation that the slot had when the walk
        started, kept in its own register.
-     - ``random`` seed 1 in the coverage build, whose random stream reaches the
-       case (the plain build's does not, see S15)
+     - ``random`` seed 1, in both builds since the fix of S15 (before it, only
+       the coverage build's random stream reached the case)
    * - S15
      - low
      - The plain and the coverage builds of the bench draw different random

@@ -2,9 +2,10 @@ Runs
 ====
 
 One row a run. Setup figures are at SS (0.63 V, 100 C) and hold at FF, with
-placement parasitics, 5% derates and the specification's uncertainty, scan
-flops and clock gates in and ideal clocks. A dash means the stage that gives
-the figure was not reached.
+5% derates and the specification's uncertainty, scan flops and clock gates
+in. Up to placement they use placement parasitics and ideal clocks; a cell
+names the stage or the sign-off run where a figure comes from later. A dash
+means the stage that gives the figure was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +121,14 @@ the figure was not reached.
      - not recorded
      - `r10 <r10_clock_tree_trials.rst>`_
    * - r11
-     - 4eb3841 (frozen RTL)
-     - global route; detailed route in its fourth iteration (stopped by the session)
-     - -479.9 ps (global route)
-     - -841.5 ns
-     - -307.9 ps
+     - d3bf934 (first freeze), flow of ad7f218
+     - whole sign-off (detailed route bounded at two iterations)
+     - -536.5 ps (sign-off, SS)
+     - -1,185 ns
+     - -313 ps (sign-off, FF)
      - 0
-     - 10,471 (after three iterations)
-     - not recorded
+     - 12,110 router violations, 515 DRC markers
+     - 19,536 um2
      - `r11 <r11_first_full_pass.rst>`_
    * - r12
      - 4cbdad0
@@ -139,3 +140,23 @@ the figure was not reached.
      - -
      - not recorded
      - `r12 <r12_balanced_tree_trials.rst>`_
+   * - r13
+     - d3bf934, flow of 116ef2d
+     - clock tree only, on the placement of r11
+     - -299.5 ps (after ``repair_design``)
+     - -66.2 ns
+     - -110.2 ps (-164.5 ns, before hold repair)
+     - -
+     - -
+     - not recorded
+     - `r13 <r13_balanced_tree_in_flow.rst>`_
+   * - r14
+     - 15d42e2 (frozen RTL), flow of 690be43 and c2c812f
+     - repair after the tree; global route stopped (first attempt)
+     - -92.8 ps (after the tree and repair)
+     - -5.0 ns
+     - -97.0 ps (capped hold repair)
+     - not removed after 30 iterations
+     - -
+     - not recorded
+     - `r14 <r14_second_pass.rst>`_

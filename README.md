@@ -9,95 +9,100 @@ registered regions per queue pair. Capsules leave in command order within each q
 doorbell announces every eight work requests or an idle queue pair. The block is one flat level
 in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
-![Placed layout, standard cells coloured by unit](doc/images/placed.png)
+![Routed layout of the first full pass](doc/images/routed.png)
 
-The picture shows the placed design of run r07 (commit 4cbdad0): macros in dark grey (the eight
-reorder-buffer macros in one row along the south edge, the region table in the north-west, ring
-and context macros on the west), entry slots blue, byte packer orange, capsule output red,
-batcher teal, walker green and cells without a unit name light grey.
+The picture shows the routed GDS of the first full pass (run r11): macros in salmon (the eight
+reorder-buffer macros along the south edge, the region table in the north-west, ring and context
+macros on the west) and the signal and supply metal over the core.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `make function` (`signoff run --only
-lock,design,bench,mutants,coverage`) on a clean checkout of commit 6cc4816, whose RTL is the frozen
-RTL of d3bf934. Placement figures come from run r07 on commit 4cbdad0 (runs/r07), whose RTL differs
-from the frozen RTL only in the reset of the capsule output's sideband fields and in the walker's
-generation register, and the figures after the clock tree from run r11, the first full pass on the
-frozen RTL (`make signoff` in a clean clone, runs/r11). Setup is at SS and hold at FF, with 5%
-derates and 30 ps setup uncertainty, scan flops and clock gates in. The design is **not signed
-off**.
+The sign-off figures come from the first full pass, run r11: `make place` and `make signoff` in a
+clean clone of main, finished at commit 1126391 of that clone, whose content is that of main's
+ad7f218 for every file of the flow, and the idle-power script rerun at the clone's 82d9260 (main's
+7aa81a5), on the RTL of the first freeze (d3bf934). Its detailed route
+was bounded at two iterations. The function figures come from `signoff run --only
+lock,design,bench,mutants,coverage` on the tree of commit 15d42e2, the RTL now frozen. Setup is at
+SS and hold at FF, with 5% derates and the specification's uncertainty. The design is **not
+signed off**: `signoff run` ended SIGNOFF FAIL, with rtl, routing, ir, drc, lvs, slack, clocks and
+electrical failing (runs/r11).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 6cc4816 |
-| keyed capsule latency | at most 8 cycles | 8 | bench, 6cc4816 |
-| throughput cases of the review (rates run) | full rate at the derived latency | all met (host lists at 76 cycles, review S13) | bench, 6cc4816 |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS +0.8 ps, TNS 0 (target at placement: within 50 ps); after the tree and repair -197.9 ps, -60.0 ns; at global route -479.9 ps, -841.5 ns | r07, r11 |
-| hold at FF | no negative slack | -9.8 ps at placement with ideal clocks; -169.1 ps, -302.7 ns after the tree and capped hold repair; -307.9 ps at global route | r07, r11 |
-| clock tree | port registers within 50 ps of the mean arrival, clock-pin slew at TT within 60 ps | register arrivals at SS from 252 to 672 ps (three classes by gate level); 769 clock pins over 60 ps at TT on the r07 placement | r10, r12 |
-| I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; `--early` sdc, constrained and exceptions pass | CI early run |
-| outline | rectangle 1.4:1, long sides north and south | die 247.6 x 176.9 um (1.400:1) | r07 |
-| starting utilisation | 53% | 53.0% at floorplan | r07 |
-| pin edges | command west, read request and completion south, capsule and doorbell east | placed by script and checked by `check_floorplan.tcl` | r07, CI |
-| signal layers | M1 to M7, M8 and M9 power only | global route on M2 to M7 without overflow (41.3% use); detailed route bounded at four iterations, 70,254, 14,163 and 10,471 violations after the first three | r11 |
-| static IR drop | within 2% per rail | not measured | - |
-| SLVT share | at most 28% of cells | 6.4% | r07 |
-| idle power | at most 15% of full load | script in `make signoff`; 10.5% on the r07 netlist in its development run, whose bench failed on the older RTL's sideband reset, so that figure does not count | r11 |
-| size | about 50,000 cells (estimate) | 106,911 synthesised, 107,164 placed | r07 (see runs/r02) |
-| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of up to 1,656 flops, SE checked in CI, reordered by clock arrival after the tree; the shift simulation passes all 16 on the r07 netlist | r07, r11, CI |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | signoff mutants, 6cc4816 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches | signoff coverage, 6cc4816 |
+| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 15d42e2; r11 |
+| keyed capsule latency | at most 8 cycles | 8 | bench, 15d42e2; r11 |
+| throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 15d42e2; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS +0.29 ps; sign-off setup -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF | placement of the second pass; r11 |
+| hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps | r11 |
+| port registers | within 50 ps of the mean clock arrival at every corner | up to 304 ps at SS (1,146 of 1,767 over); 43.2 ps on the balanced tree before repair | r11; r13 |
+| clock-pin slew | at most 60 ps at TT | up to 234 ps (86 of 26,486 pins over) | r11 |
+| electrical | Liberty's limits | 3,237 pins over the slew limit at SS, 11 over capacitance | r11 |
+| routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations | r11 |
+| DRC, LVS | clean | 515 DRC markers on 90 of 450 windows; 727 shorts | r11 |
+| static IR drop | within 2% per rail | 2.17% VDD, 3.02% VSS | r11 |
+| I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11 |
+| outline | rectangle 1.4:1, long sides north and south | die 247.8 x 176.9 um (1.4009:1) | r11 |
+| starting utilisation | 53% | 53.00% at floorplan | r11 |
+| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge | r11 |
+| SLVT share | at most 28% of cells | 9.80% | r11 |
+| idle power | at most 15% of full load | 18.00% (5.309 of 29.499 mW of standard-cell power at TT) | r11 |
+| power | reported | 113.3 mW at TT on the workload, 84.9 mW of it in the macros | r11 |
+| size | about 50,000 cells (estimate) | 98,975 logic cells at synthesis (107,931 with buffers), 116,977 placed | r11 (see runs/r02) |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of up to 1,656 flops, all shift correctly on the final netlist | r11 |
+| equivalence, gate-level simulation | pass | equiv passes, the bench passes on both netlists from four starts | r11 |
+| RTL match | pass | 3,201 of 24,438 registers not proved, 2,268 RTL registers without a partner | r11 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | 15d42e2 |
+| coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 15d42e2 |
 | ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
 
 ## Status
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S16), the Python reference model, the directed cases and the Murphi models
-  (`make model` passes; each fault version gives its counterexample).
+  R1 to R8, S1 to S16, T1 to T6), the Python reference model, the directed cases and the Murphi
+  models (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
-  twelve-run testbench, every run of which passes. Coverage passes.
+  twelve-run testbench, every run of which passes, the freed-slot case of review row S16 included.
+  Coverage passes and CI runs it.
 - Constraints for `func` and `scan_shift`, synthesis with leaf clock gates, and the stages
   through detailed placement with scan swap, power grid, 16 scan chains, timing-driven placement
-  and timing repair. Placed setup at SS meets the placement target (run r07).
+  and timing repair. Placed setup at SS meets the placement target.
 - CI: lock, design, bench, mutant and coverage sign-off checks, the flow through scan stitching
   with its checks, `signoff run --early` on the stitched database, and the floorplan and scan
-  check script. A clean-checkout rehearsal of `.ci/run` took 49 minutes, against an aim of 20,
-  most of it timing-driven global placement.
-- The stage scripts after placement (clock tree, repair, global and detailed routing, fill, GDS)
-  and `make signoff`, which runs the whole sign-off and the project's own scripts: scan shift
-  simulation, four-state reset simulation, floorplan and outline, SLVT share and idle power.
-  After the tree the scan chains are reordered by clock arrival. Hold repair is capped, and
-  the first full pass bounds global-route congestion and detailed routing (run r11).
+  check script.
+- The first full pass (run r11): `make signoff` from a clean clone built the routed database and
+  the GDS and ran the whole sign-off in both modes at every corner, with the own scripts beside it.
+  Its figures and failures are recorded by class in runs/r11 and stand in signoff/pending.
 
-RTL freeze is declared at commit d3bf934. A later RTL change cites the report, review row or
-failing test that calls for it.
+RTL freeze is declared at commit 15d42e2 (section RTL freeze of the specification). The one
+change after the first freeze at d3bf934 is the fix of review row S16. A later RTL change cites
+the report, review row or failing test that calls for it.
 
 Open (each stands in signoff/pending or below):
+- Timing, clocks and electrical rules miss at sign-off (run r11). That pass used the unbalanced
+  tree, capped hold repair at 4% of the instances and had no repair after global routing.
+  The balanced tree of run r13 (registers p01 to p99 within 113 ps, port registers within 43.2 ps
+  of the mean) is in the flow, with one clock buffer and lead per macro after review rows T3 and
+  T5, and the second pass on the frozen RTL (run r14) is under way: placed WNS +0.29 ps at SS; after the
+  tree and repair -92.8 ps (-5.0 ns) setup and -97.0 ps (-82.5 ns) hold with capped hold buffers.
+  Review rows T1 (cloned gates' enables), T2 (`cap_tready` budget) and T4 (scan-in hold where a
+  chain changes leaf) have no fix beyond timing repair yet.
+- Routing, DRC and LVS: the detailed route of run r11 was bounded at two iterations and left
+  12,110 violations and 1,532 shorts, most on M2 to M4. Each iteration took about an hour at
+  47 GB on eleven threads. The second pass routes M2 and M3 with more headroom (layer
+  adjustments of 0.45 and 0.35) and runs the detailed route to its end.
+- IR drop is 2.17% on VDD and 3.02% on VSS, against 2% (run r11).
+- The `rtl` check cannot pair 2,268 RTL registers with netlist registers, so 3,201 registers'
+  next states stay unproved. The bench passes on the final netlist and `equiv` proves it equal
+  to the synthesised one, so the cause is sought in the names that synthesis gives.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
   every generation compare is within one slot and every compared copy is taken after the reset.
-- Review rows S15 (the bench draws different random traffic in the plain and the coverage builds)
-  and S16 (a suspected walker hazard, not seen to fail) have no fix yet.
-- The clock tree is not balanced. Register arrivals fall into three classes by the number of
-  clock gates above them, 252 to 672 ps at SS (run r10), so hold repair needs thousands of buffers
-  and setup misses by about 200 ps after repair (run r11). A balanced form that delays early
-  branches and hangs the macros on the register tree (run r12) is not in the flow yet, and no
-  form meets the 60 ps clock-pin slew at TT.
-- Two constraint faults show only after the tree (run r11): the `rst_n` bound counts from the
-  mean clock arrival, and the scan-in checks stay timed at 1 GHz in func mode.
-- The first full pass (run r11, `make signoff` in a clean clone) routed globally without
-  overflow. Its detailed route, bounded at four iterations of about an hour each,
-  left 70,254, 14,163 and 10,471 violations after the first three, and the fourth could not
-  end within the session. So no routed database, GDS or whole sign-off report exists yet, and routing, DRC,
-  LVS, IR drop, power and the final timing are not measured.
-- The idle-power script has been seen to fail on its planted bad input (the idle window given
-  as the workload, 100%), but has not run on a final netlist of the frozen RTL. Each of the other
-  own scripts has been seen to fail once: the four-state simulation on the RTL before commit
-  573138e, the scan shift simulation on the r07 netlist with one flop's SE tied low (chain 11
-  fails from cycle 2,647), and the floorplan and SLVT scripts on their planted bad inputs
-  (`make own-checks-bad-inputs`).
+- Idle standard-cell power is 18.00% of full load against 15% (own script, run r11). Which part
+  of the always-clocked tree and registers makes it up is not yet broken down, and the balanced
+  tree adds delay cells that toggle in idle (review T6).
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
   stays at 32.
+- CI takes 44 to 49 minutes against an aim of 20, most of it timing-driven global placement.
 - Not started: the ECO revision. The design is one flat level, so no flat timing across a
   hierarchy applies.
 
@@ -115,7 +120,7 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 | `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on the stitched database |
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
 | `make route`, `make gds` | the clock tree, repair, routing and fill stages, then the GDS |
-| `make signoff` | the level from a clean checkout to GDS, the whole `signoff run` in both modes, then the project's own scripts |
+| `make signoff` | the level from a clean checkout to GDS, the whole `signoff run` in both modes, and beside it the project's own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | the Murphi models of the read protocol and the ordering pipeline (outside CI) |
 | `make cases` | regenerates the directed cases in tests/cases from the Python reference model |
 
