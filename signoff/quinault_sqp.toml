@@ -63,3 +63,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode selects rst_n directly so that the tester controls reset during shift"
+
+# The first byte of the configuration response only ever holds 7F and has no reset, so synthesis ties it off
+[[retimed]]
+registers = ["response_beat[0]", "response_beat[1]", "response_beat[2]", "response_beat[3]", "response_beat[4]", "response_beat[5]", "response_beat[6]"]
+reason = "u_cfg.beat_q[6:0] is only loaded with ones, so Yosys replaces the flip-flops by constants; offer_q is reset and set with that load, so no response shows the unloaded value"

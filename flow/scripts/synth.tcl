@@ -4,6 +4,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays
+# Arrays are mapped to flip-flops here, one word for each RTL element. The memory pass inside synth merges
+# fixed-index ports into wide words, and the flip-flops then take the names of those words, which the RTL comparison cannot pair.
+yosys proc
+flatten
+memory -nowiden -nordff
+
 # Coarse and fine generic synthesis, flat
 # State machines keep their RTL encoding and register names, which keeps equivalence and path reports readable.
 set synth_args [concat $::env(SYNTH_ARGS) -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
