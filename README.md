@@ -92,9 +92,12 @@ Open (each stands in signoff/pending or below):
   47 GB on eleven threads. The second pass routes M2 and M3 with more headroom (layer
   adjustments of 0.45 and 0.35) and runs the detailed route to its end.
 - IR drop is 2.17% on VDD and 3.02% on VSS, against 2% (run r11).
-- The `rtl` check cannot pair 2,268 RTL registers with netlist registers, so 3,201 registers'
-  next states stay unproved. The bench passes on the final netlist and `equiv` proves it equal
-  to the synthesised one, so the cause is sought in the names that synthesis gives.
+- The `rtl` check could not pair 2,268 RTL registers with netlist registers in run r11, so 3,201
+  registers' next states stayed unproved. Synthesis had merged register arrays that are read and
+  written at fixed indices into wide words, and named their flip-flops after those words. Since
+  commit 2e26247 the arrays are mapped one flip-flop per RTL word, and on the floorplan database
+  the check passes with the seven constant flip-flops of the configuration response's first byte
+  listed as retimed. A routed database of that synthesis has not been checked yet.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
   every generation compare is within one slot and every compared copy is taken after the reset.
 - Idle standard-cell power is 18.00% of full load against 15% (own script, run r11). Which part
