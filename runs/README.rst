@@ -151,12 +151,12 @@ means the stage that gives the figure was not reached.
      - not recorded
      - `r13 <r13_balanced_tree_in_flow.rst>`_
    * - r14
-     - 15d42e2 (frozen RTL), flow of 690be43 and c2c812f
-     - repair after the tree; global route stopped (first attempt)
-     - -92.8 ps (after the tree and repair)
-     - -5.0 ns
-     - -97.0 ps (capped hold repair)
-     - not removed after 30 iterations
+     - 15d42e2 (frozen RTL), flow of 690be43, c2c812f and 2e26247
+     - global route and its repair (c2c812f); repair after the tree (2e26247)
+     - -133.7 ps after global-route repair (c2c812f); -72.7 ps after the tree (2e26247)
+     - -18.4 ns; -1.6 ns
+     - -176.1 ps at global route before hold repair; -140.7 ps after the tree
+     - 0 (c2c812f, 40.5% use)
      - -
      - not recorded
      - `r14 <r14_second_pass.rst>`_

@@ -83,8 +83,10 @@ Open (each stands in signoff/pending or below):
   tree, capped hold repair at 4% of the instances and had no repair after global routing.
   The balanced tree of run r13 (registers p01 to p99 within 113 ps, port registers within 43.2 ps
   of the mean) is in the flow, with one clock buffer and lead per macro after review rows T3 and
-  T5, and the second pass on the frozen RTL (run r14) is under way: placed WNS +0.29 ps at SS; after the
-  tree and repair -92.8 ps (-5.0 ns) setup and -97.0 ps (-82.5 ns) hold with capped hold buffers.
+  T5, and the second pass on the frozen RTL (run r14) is under way. With the synthesis of 2e26247 it is
+  placed at 0.00 ps of setup WNS at SS and gives -72.7 ps (-1.6 ns) of setup and -140.7 ps
+  (-76.7 ns) of hold after the tree and its capped repair; an earlier attempt routed globally
+  without overflow at 40.5% use.
   Review rows T1 (cloned gates' enables), T2 (`cap_tready` budget) and T4 (scan-in hold where a
   chain changes leaf) have no fix beyond timing repair yet.
 - Routing, DRC and LVS: the detailed route of run r11 was bounded at two iterations and left
