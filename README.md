@@ -32,7 +32,7 @@ electrical failing (runs/r11).
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 15d42e2; r11 |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 15d42e2; r11 |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 15d42e2; r11 |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS +0.29 ps; sign-off setup -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF | placement of the second pass; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS +0.29 ps (0.00 ps with the synthesis of 2e26247); sign-off setup -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF | r14; r11 |
 | hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps | r11 |
 | port registers | within 50 ps of the mean clock arrival at every corner | up to 304 ps at SS (1,146 of 1,767 over); 43.2 ps on the balanced tree before repair | r11; r13 |
 | clock-pin slew | at most 60 ps at TT | up to 234 ps (86 of 26,486 pins over) | r11 |
