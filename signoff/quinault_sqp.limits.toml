@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; synthesis settings alone move the count by half
+# Planned size after trial synthesis with 32 read tags, about 100,000 cells
 cells = 100000
 
 [limits]
@@ -80,3 +80,8 @@ min = 99.5
 [[goal]]
 figure = "bench_entry_capsule_latency"
 max = 8
+
+# Outline from 53% starting utilisation of the design frozen for layout, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 44000
