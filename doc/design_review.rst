@@ -370,14 +370,25 @@ clock tree and the scan order by clock leaf, added six (T1 to T6).
        ``_184241__split2/ENA`` still fails by 127.8 ps in the repair
        stage's session, about 99 ps against sign-off's reference. The
        Timing budget section leaves about 500 ps for this path.
-     - None yet. The gates that ``cap_tready`` enables must not be
-       cloned far apart, and their clock should reach them no earlier
-       than the gate's own delay ahead of their registers, so that the
-       enable keeps its budget. The register cannot be retimed, because
-       the ready must act in the same cycle (S3). The Timing budget
-       section must state what the path keeps, less the gates' early
-       clock.
-     - Sign-off ``slack`` (gating) at SS, from ``cap_tready``
+     - No gate takes a ready at its enable any more. Each ready selects
+       a hold multiplexer at the data pins of its output bank, so it
+       still acts in the same cycle (S3) and is timed to the registers'
+       own clock, with the whole budget of about 500 ps. The capsule
+       output and accept registers, the read-request port and taken
+       tag, and the doorbell port and taken queue pair each sit behind
+       an RTL clock gate of their own, enabled from valid registers, the
+       FIFO count and the incoming beat or splitter state, so they are
+       not clocked in idle. Synthesis turns the flip-flops whose enable
+       depends on a ready back into multiplexer flops before
+       ``clockgate`` (764 of them, 682 of which would have had a leaf
+       gate) and stops if a gate's enable still contains one. The bank
+       gates are cloned by location like other leaf gates, but their
+       enables leave registers and have most of a cycle. This is an RTL
+       change after the freeze (section RTL freeze of the
+       specification).
+     - The synthesis check on gate enables, ``random`` seeds 1 and 2
+       and ``doorbell`` (back-pressure on every ready), sign-off
+       ``slack`` (setup) at SS from the three readies
    * - T3
      - high
      - The macro lead costs more setup than the macro inputs have. The

@@ -692,16 +692,28 @@ its clock about one insertion delay earlier than the flops behind it, so an
 enable with logic on it would not arrive in time, but a bare wire of up to
 about 100 µm from the unit to the gate does. Leaf gates come
 from Yosys ``clockgate`` on registers with an enable (slots, pipeline stages,
-port registers). Yosys gates only registers whose enable has priority, so
+FIFO entries). Yosys gates only registers whose enable has priority, so
 datapath registers carry no reset and control registers keep their
 synchronous one. Each gate's enable includes the internal reset, which lets
 gated registers see the reset.
 
+The three output banks that a ready acts on in the same cycle (the capsule
+output and its accept registers, the read-request registers and the doorbell
+registers) are not leaf-gated on that ready, because a leaf gate's clock
+arrives ahead of its registers and the ready's budget counts from the
+registers' own clock (review row T2). Each bank has a coarse gate of its own
+instead (``u_bank_gate`` in the capsule unit, ``u_port_gate`` in fetch and
+the batcher), enabled from registers only: the bank's valid state and the
+valid of the stage before it. The ready then selects a hold multiplexer at
+the bank's data pins. Synthesis turns every flip-flop whose enable depends on
+a ready back into a multiplexer flop before ``clockgate``, and stops if any
+gate's enable still contains a ready.
+
 With all queue pairs configured and no traffic, only the registers without a
-gate above them are clocked (750 in run r13: the port valid registers, the
-batcher's tick counter, the reset synchroniser, the root enable flops and
-other control registers), together with the ungated part of the tree, about
-230 delay cells and 220 buffers. That part was estimated at about 4 mW at TT,
+gate above them are clocked (668 after the change of row T2: the port valid
+registers, the batcher's tick counter, the reset synchroniser, the root
+enable flops and other control registers), together with the ungated part of
+the tree, about 230 delay cells and 220 buffers. That part was estimated at about 4 mW at TT,
 some 3% of full-load standard-cell power at the default activity.
 
 The tree is built after placement in four steps.
@@ -850,12 +862,30 @@ Floorplan
 ---------
 
 The block is one flat level. The outline is a rectangle of 1.4 to 1, long
-sides north and south, at 53% utilisation. We size it from the first
-synthesis: the core area is the standard-cell area plus the 7,125 µm\ :sup:`2`
-of macros, divided by 0.53, with width sqrt(1.4 A) and height width/1.4. Until
-that run the figures come from the architecture's estimate of about 58,000
-cells and 10,500 µm\ :sup:`2`, which gives 33,250 µm\ :sup:`2` and a core of
-about 215 by 155 µm. The run records will replace them.
+sides north and south, at 53% utilisation of the design frozen for layout.
+It is fixed as numbers in the flow settings, so that a new synthesis or the
+ECO revision moves neither the outline nor any pin. We derived it once from
+the synthesis of the frozen RTL (run r14, third attempt): 22,630.5 µm\ :sup:`2`
+of cells and macros (7,125 µm\ :sup:`2` of them macros) over 0.53 gives a
+core of 42,699 µm\ :sup:`2`. With a margin of 1.08 µm round the core, a die
+of 1.4 h by h has a core of (1.4 h - 2.16)(h - 2.16), which gives h = 176.6
+µm. The core height is rounded to whole rows (0.27 µm) and its width to whole
+sites (0.054 µm) at the same area:
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 4,533 sites by 646 rows, 244.782 by 174.420 µm
+   * - Die
+     - 246.942 by 176.580 µm, 43,605 µm\ :sup:`2`, 1.3985 to 1
+   * - Utilisation of the frozen design
+     - 53.0%
+
+A later synthesis that moves the cell area by more than half a point fails
+the floorplan check, which holds the 53%.
 
 ::
 
@@ -918,7 +948,12 @@ registers sit in the south-west corner.
      - Centre
 
 The lower third of the west edge stays free in the base, so that the ECO can
-move the read-request pins to the same corner as their registers. The macros
+move the read-request pins to the same corner as their registers. Each
+revision has a committed pin order, one row a port with its edge, layer and
+place along the edge. The base's pin placement and the ECO script read them.
+Both are generated from the rules above by the pin-order script, and the
+ECO's order differs from the base's only in the 80 read-request pins, which
+keep their order on the west edge from 2 µm up to a third of the die height. The macros
 keep a halo of about 2 µm for tap cells and hold buffers, and the channels get
 soft placement blockages where global routing shows crowding.
 
@@ -969,10 +1004,11 @@ the early macro clock (40 ps) leave about 805 ps for it.
 
 ``cap_tready``, ``rdreq_ready`` and ``db_ready`` act in the same cycle, so
 their paths run from the pin with 450, 400 and 450 ps of input delay. That
-leaves about 500, 550 and 500 ps for the input buffer, the enable logic and
-the leaf gates' enables of the output registers, less the gates' setup and
-the earlier arrival of their clock. Their pins sit next to the registers that
-they enable.
+leaves about 500, 550 and 500 ps for the input buffer, the select tree of the
+hold multiplexers at the output registers and their setup, counted from the
+registers' own clock. The capsule bank has 594 flip-flops, so the select tree
+of ``cap_tready`` is four or five buffers deep. Their pins sit next to the
+registers that they enable.
 
 .. list-table:: Port budgets (from the mean clock arrival at the port registers)
    :header-rows: 1
@@ -1029,6 +1065,43 @@ slot's list result when it acts on it (review row S16, the freed-slot case of
 the ``errors`` run, which hung the block on the RTL of d3bf934). The RTL of
 15d42e2 is the frozen RTL. A later change to it names the report, review row
 or failing test that needs it.
+
+The one change since then answers review row T2. ``cap_tready`` drove the
+enables of 89 leaf-gate copies whose clocks arrive about 140 ps ahead of the
+registers, and its gating check failed at SS by about 100 ps. ``rdreq_ready``
+and ``db_ready`` drove leaf-gate enables in the same way. Each ready now
+selects a hold multiplexer at the data pins of its output bank, and the bank
+has a clock gate of its own whose enable comes from registers only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Unit
+     - Bank behind the gate
+     - Gate enable, besides the internal reset
+   * - ``sqp_capsule``
+     - Output register (``cap_tdata`` and sideband) and the accepted beat's
+       last, queue pair and kind
+     - Output valid, FIFO not empty, beat valid from the packer's last stage
+   * - ``sqp_fetch``
+     - Read-request register (address, length, tag) and the taken tag
+     - Port and skid valid, data or list splitter active
+   * - ``sqp_batcher``
+     - Doorbell register (queue pair, count) and the taken doorbell's count
+       and one-hot queue pair
+     - Port and skid valid, pick valid
+
+The ready still acts in the cycle in which it is sampled (review row S3), and
+no bank is clocked while the block is idle. The skid registers load on a push
+alone and keep their leaf gates. The capsule FIFO writes every arriving beat
+at its write pointer, which only a push advances, so its entry enables carry
+no ready either. Synthesis turns every flip-flop whose enable depends on a
+ready back into a multiplexer flop before ``clockgate`` runs, and it stops if
+any gate's enable still contains a ready. The frozen RTL is now that of
+15d42e2 with this change. On it all twelve bench runs pass, coverage passes,
+and the mutants are caught 30 of 30 and 19 of 20, with the same survivor as
+before (the reset value of a slot's generation bit).
 
 Registered decisions
 ~~~~~~~~~~~~~~~~~~~~

@@ -724,6 +724,7 @@ module quinault_sqp
   sqp_capsule u_capsule (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_keep    (beat_keep),

@@ -29,7 +29,7 @@ module sqp_batcher
   logic gated_clk;
   logic work_q;
 
-  // Event registers on the free-running clock
+  // Event registers
   logic            release_q;
   logic            done_q;
   logic            abort_q;
@@ -47,6 +47,8 @@ module sqp_batcher
   logic [15:0]     tick_count_q;
 
   // Doorbell port
+  logic            port_clk;
+  logic            port_work;
   logic            out_valid_q;
   logic [5:0]      out_qp_q;
   logic [3:0]      out_count_q;
@@ -95,9 +97,6 @@ module sqp_batcher
   // The queue pair of each event is kept decoded, so the per-queue-pair counts
   // see no decoder and no fan-out tree in front of them
   always_ff @(posedge clk) begin
-    if (out_valid_q & db_ready) begin
-      taken_count_q <= out_count_q;
-    end
     for (int q = 0; q < NUM_QP; q++) begin
       if (release_valid) begin
         release_select_q[q] <= int'(release_qp) == q;
@@ -105,7 +104,13 @@ module sqp_batcher
       if (accept_valid) begin
         done_select_q[q] <= int'(accept_dest) == q;
       end
-      if (out_valid_q & db_ready) begin
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (out_valid_q & db_ready) begin
+      taken_count_q <= out_count_q;
+      for (int q = 0; q < NUM_QP; q++) begin
         taken_select_q[q] <= int'(out_qp_q) == q;
       end
     end
@@ -226,6 +231,26 @@ module sqp_batcher
   end
 
   always_ff @(posedge clk) begin
+    if (ring) begin
+      skid_qp_q <= ring_qp;
+      skid_count_q <= ring_count;
+    end
+  end
+
+  // Port data clock
+  // The doorbell registers and the handshake's queue pair get a gate of their own, so that
+  // db_ready only selects their hold path. A ring needs a pick, and the other loads a valid
+  // port or skid register.
+  assign port_work = out_valid_q | skid_valid_q | pick_valid_q | reset;
+
+  sqp_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_work),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (~out_valid_q | db_ready) begin
       if (skid_valid_q) begin
         out_qp_q <= skid_qp_q;
@@ -234,10 +259,6 @@ module sqp_batcher
         out_qp_q <= ring_qp;
         out_count_q <= ring_count;
       end
-    end
-    if (ring) begin
-      skid_qp_q <= ring_qp;
-      skid_count_q <= ring_count;
     end
   end
 

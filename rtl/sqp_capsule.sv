@@ -4,6 +4,7 @@ module sqp_capsule
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   input  logic            beat_valid,
   input  logic [511:0]    beat_data,
@@ -42,10 +43,14 @@ module sqp_capsule
   logic [QP_W-1:0]      accept_dest_q;
   logic [1:0]           accept_user_q;
 
+  logic                 bank_clk;
+  logic                 bank_work;
   logic [BEAT_W-1:0]    beat;
   logic [BEAT_W-1:0]    head;
   logic                 fifo_any;
   logic                 load;
+  logic                 fill;
+  logic                 take;
   logic                 pop;
   logic                 push;
 
@@ -55,8 +60,23 @@ module sqp_capsule
 
   // Ready acts on the output register and the FIFO head only
   assign load = ~out_valid_q | cap_tready;
+  assign fill = load & (fifo_any | beat_valid);
+  assign take = out_valid_q & cap_tready;
   assign pop = load & fifo_any;
   assign push = beat_valid & ~(load & ~fifo_any);
+
+  // Output bank clock
+  // The bank's gate opens on pipeline state alone, and cap_tready only selects the hold path at
+  // the data pins. Synthesis keeps these registers as multiplexer flops, so that the ready is
+  // timed to their own clock and not to a leaf gate's earlier one.
+  assign bank_work = out_valid_q | fifo_any | beat_valid | reset;
+
+  sqp_clock_gate u_bank_gate (
+    .clk       (clk),
+    .enable    (bank_work),
+    .scan_en   (scan_en),
+    .gated_clk (bank_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -80,23 +100,26 @@ module sqp_capsule
 
   // The sideband fields are reset and load only with a beat, so that no control output is unknown
   // before the first capsule.
-  always_ff @(posedge clk) begin
-    if (load) begin
+  always_ff @(posedge bank_clk) begin
+    if (fill) begin
       out_q[511:0] <= fifo_any ? head[511:0] : beat[511:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (reset) begin
       out_q[BEAT_W-1:512] <= '0;
-    end else if (load && (fifo_any || beat_valid)) begin
+    end else if (fill) begin
       out_q[BEAT_W-1:512] <= fifo_any ? head[BEAT_W-1:512] : beat[BEAT_W-1:512];
     end
   end
 
+  // A beat that goes straight to the output register is also written at the write pointer,
+  // which it does not advance. The FIFO is then empty, so the entry is free, and the entry
+  // enables see no ready.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (push && int'(write_q) == e) begin
+      if (beat_valid && int'(write_q) == e) begin
         entry_q[e] <= beat;
       end
     end
@@ -114,12 +137,12 @@ module sqp_capsule
     if (reset) begin
       accept_q <= 1'b0;
     end else begin
-      accept_q <= out_valid_q & cap_tready;
+      accept_q <= take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid_q & cap_tready) begin
+  always_ff @(posedge bank_clk) begin
+    if (take) begin
       accept_last_q <= out_q[576];
       accept_dest_q <= out_q[582:577];
       accept_user_q <= out_q[584:583];

@@ -126,6 +126,8 @@ module sqp_fetch
   logic [NUM_TAGS-1:0] link_valid_q;
 
   // Read-request port
+  logic                port_clk;
+  logic                port_work;
   logic                out_valid_q;
   logic [63:0]         out_address_q;
   logic [8:0]          out_length_q;
@@ -511,6 +513,27 @@ module sqp_fetch
   end
 
   always_ff @(posedge clk) begin
+    if (push) begin
+      skid_address_q <= push_address;
+      skid_length_q <= push_length;
+      skid_tag_q <= 5'(free_pick);
+    end
+  end
+
+  // Port data clock
+  // The port registers get a gate of their own, so that rdreq_ready only selects their hold path.
+  // Every load needs a valid port or skid register or an active splitter in the same cycle, which
+  // this enable holds directly and the root enable only through the tag state.
+  assign port_work = out_valid_q | skid_valid_q | data_active_q | list_active_q | reset;
+
+  sqp_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_work),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (~out_valid_q | rdreq_ready) begin
       if (skid_valid_q) begin
         out_address_q <= skid_address_q;
@@ -521,11 +544,6 @@ module sqp_fetch
         out_length_q <= push_length;
         out_tag_q <= 5'(free_pick);
       end
-    end
-    if (push) begin
-      skid_address_q <= push_address;
-      skid_length_q <= push_length;
-      skid_tag_q <= 5'(free_pick);
     end
   end
 
@@ -538,7 +556,7 @@ module sqp_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (out_valid_q & rdreq_ready) begin
       taken_tag_q <= TAG_W'(out_tag_q);
     end

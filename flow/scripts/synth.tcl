@@ -21,9 +21,24 @@ chformal -remove
 delete t:\$print
 opt -purge
 
+# Ready-driven enables
+# cap_tready, rdreq_ready and db_ready act in the cycle in which they arrive. A leaf gate on an enable
+# that depends on one of them would see the ready a gate delay before the registers' clock, so these
+# flip-flops have their enable turned back into a hold multiplexer first. clockgate cannot be given
+# a selection, since it skips a module that is only partly selected.
+select -assert-count 3 w:cap_tready w:rdreq_ready w:db_ready
+select -set ready_cone w:cap_tready w:rdreq_ready %u w:db_ready %u {%co*:-[Q,GCLK]}
+select -set ready_flops @ready_cone w:* %i {%co1:+[E]} {t:$_*DFF*} %i
+tee -o $::env(REPORTS_DIR)/synth_ready_flops.txt stat @ready_flops
+dffunmap -ce-only @ready_flops
+
 # Leaf clock gates
 # Yosys leaves the gate's SE pin tied low; the scan stitching stage moves every ICG's SE onto scan_en.
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE
+
+# No gate may take a ready at its enable
+select -set ready_cone w:cap_tready w:rdreq_ready %u w:db_ready %u {%co*:-[Q,GCLK]}
+select -assert-none @ready_cone w:* %i {%co1:+[ENA]} {t:ICG*} %i
 
 # Register names
 splitnets
