@@ -59,7 +59,7 @@ $(flow_build)/$(1).odb: $(flow_stamps)/$(1).hash
 	$$(call openroad_run,$(1))
 endef
 
-$(eval $(call flow_stage,floorplan,$(flow_build)/synth.v,$(flow_scripts)/macros.tcl $(flow_scripts)/pins.tcl))
+$(eval $(call flow_stage,floorplan,$(flow_build)/synth.v,$(flow_scripts)/outline.tcl $(flow_scripts)/macros.tcl $(flow_scripts)/pins.tcl))
 $(eval $(call flow_stage,scan_swap,$(flow_build)/floorplan.odb))
 $(eval $(call flow_stage,tapcell,$(flow_build)/scan_swap.odb))
 $(eval $(call flow_stage,pdn,$(flow_build)/tapcell.odb))
@@ -72,7 +72,8 @@ $(eval $(call flow_stage,cts,$(flow_build)/detail_place.odb,$(flow_scripts)/corn
 $(eval $(call flow_stage,cts_repair,$(flow_build)/cts.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/scan_order.tcl))
 $(eval $(call flow_stage,global_route,$(flow_build)/cts_repair.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,detail_route,$(flow_build)/global_route.odb,$(flow_scripts)/corners.tcl))
-$(eval $(call flow_stage,final,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,route_repair,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,final,$(flow_build)/route_repair.odb,$(flow_scripts)/corners.tcl))
 
 floorplan: $(flow_build)/floorplan.odb
 

@@ -4,9 +4,14 @@
 set threads 8
 
 # Floorplan
+# The outline is fixed, so that a new synthesis or the ECO revision keeps every pin in place. It was
+# derived once from the frozen design (22,630.5 um2 of cells and macros at 53%, 1.4:1, whole rows
+# and sites, section Floorplan of the specification).
 set core_utilization 0.53
 set aspect_ratio 1.4
 set core_margin 1.08
+set core_sites 4533
+set core_rows 646
 set macro_halo 2.0
 set rob_channel 14.0
 set rob_gap 4.0
@@ -16,12 +21,16 @@ set ring_channel 12.0
 set macro_gap 8.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_order_file flow/pins/quinault_sqp.pins
 
 # Scan
 set scan_chains 16
 
 # Placement
-set place_density 0.70
+# The standard cells fill about half of the free core. At 0.70, windows of 25 by 22 um reached 60 to
+# 75% after the tree and repair, and the router's violations gathered where hold buffers were
+# densest (run r11).
+set place_density 0.62
 set place_padding 1
 set place_timing_driven 1
 set place_reweight_overflow {64 29}
@@ -63,6 +72,10 @@ set clock_group_loads 8
 set setup_margin 0.0
 set hold_margin 12.0
 set repair_iterations 60
+# Hold repair takes the delay cells, which the platform bars elsewhere. An HB4xp67 gives about
+# 25 ps of hold at FF in the sites of a BUFx2, which gives about 13 ps.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 15
 
 # Filling
 set fill_cells {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

@@ -18,13 +18,13 @@ report_slack "after scan order"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 
-# Hold buffers are capped. At 15%, repair inserted 13,736, and global routing was still removing
-# overflow after 54 of its 100 iterations. The skew behind them is for the tree to remove.
-set hold_buffer_percent 4
-# Reaching the cap is an error (RSZ-0060) that keeps the buffers already inserted.
+# The cap only guards against a runaway repair. Reaching it is an error (RSZ-0060) that keeps the
+# buffers already inserted, and the stage goes on.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+set_dont_use [get_lib_cells $hold_delay_cells]
 report_slack "after repair"
 
 detailed_placement

@@ -13,16 +13,17 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose
 
 # Repair on global-route parasitics
-# Hold buffers are capped here too, since each one is routed again.
 estimate_parasitics -global_routing
 read_sdc $flow_dir/constraints/func.sdc
 report_slack "after global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
+unset_dont_use [get_lib_cells $hold_delay_cells]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
 estimate_parasitics -global_routing

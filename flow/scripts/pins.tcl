@@ -1,94 +1,85 @@
-# Pin placement by interface, sourced by the floorplan stage after the macros
+# Pin placement from the committed pin order, sourced by the floorplan stage after the macros
 
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set pin_length 0.240
+set pin_width 0.024
+set tech [[ord::get_db] getTech]
 
-proc ports_of {patterns} {
-    set found {}
-    foreach pattern $patterns {
-        set matched [lsort -dictionary [lmap term [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$term getName]]} { $term getName } else { continue }
-        }]]
-        if {![llength $matched]} {
-            error "no port matches $pattern"
+# Read and check every row before any pin is placed
+set order_path [file normalize [file join $flow_dir .. $pin_order_file]]
+set file [open $order_path]
+set lines [split [read $file] \n]
+close $file
+
+set rows {}
+set line_number 0
+foreach line $lines {
+    incr line_number
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} {
+        continue
+    }
+    set where "$pin_order_file line $line_number"
+    if {[llength $fields] != 4} {
+        error "$where: expected port, edge, layer and position, found '$line'"
+    }
+    lassign $fields name side layer_name along
+    if {$side ni {west east south north}} {
+        error "$where: edge '$side' is not west, east, south or north"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        error "$where: '$layer_name' is not a routing layer"
+    }
+    set direction [expr {$side in {west east} ? "HORIZONTAL" : "VERTICAL"}]
+    if {[$layer getDirection] ne $direction} {
+        error "$where: $layer_name is not [string tolower $direction], as the $side edge needs"
+    }
+    set edge_length [expr {$side in {west east} ? $die_height : $die_width}]
+    if {![string is double -strict $along] || $along < $pin_width / 2 || $along > $edge_length - $pin_width / 2} {
+        error "$where: position '$along' is not on the $side edge (0 to $edge_length um)"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "$where: the design has no port $name"
+    }
+    if {[info exists row_of($name)]} {
+        error "$where: port $name has a row already at line $row_of($name)"
+    }
+    set row_of($name) $line_number
+    lappend rows [list $name $side $layer_name $along]
+}
+
+set missing [lmap term [$block getBTerms] {
+    if {[info exists row_of([$term getName])]} { continue } else { $term getName }
+}]
+if {[llength $missing]} {
+    error "$pin_order_file has no row for [llength $missing] of [llength [$block getBTerms]] ports:\
+        [join [lrange [lsort -dictionary $missing] 0 9] {, }]"
+}
+
+# Pins at the die edge, their length into the core
+foreach row $rows {
+    lassign $row name side layer_name along
+    switch $side {
+        west {
+            set location [list [expr {$pin_length / 2}] $along]
+            set size [list $pin_length $pin_width]
         }
-        lappend found {*}$matched
-    }
-    return $found
-}
-
-# Pins in the order given, evenly from one coordinate to the other along a side, each on a track
-proc place_side {names side from to} {
-    global die_width die_height pin_length pin_layer_horizontal pin_layer_vertical
-    set count [llength $names]
-    set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
-    if {$side in {west east}} {
-        set layer $pin_layer_horizontal
-        set offset 0.012
-        set size [list $pin_length 0.024]
-    } else {
-        set layer $pin_layer_vertical
-        set offset 0.012
-        set size [list 0.024 $pin_length]
-    }
-    set pitch 0.048
-    if {$count > 1 && abs($step) < 2 * $pitch} {
-        error "[llength $names] pins do not fit on the $side side between $from and $to"
-    }
-    set i 0
-    foreach name $names {
-        set along [expr {$offset + round(($from + $i * $step - $offset) / $pitch) * $pitch}]
-        switch $side {
-            west { set location [list [expr {$pin_length / 2}] $along] }
-            east { set location [list [expr {$die_width - $pin_length / 2}] $along] }
-            south { set location [list $along [expr {$pin_length / 2}]] }
-            north { set location [list $along [expr {$die_height - $pin_length / 2}]] }
+        east {
+            set location [list [expr {$die_width - $pin_length / 2}] $along]
+            set size [list $pin_length $pin_width]
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
-        incr i
+        south {
+            set location [list $along [expr {$pin_length / 2}]]
+            set size [list $pin_width $pin_length]
+        }
+        north {
+            set location [list $along [expr {$die_height - $pin_length / 2}]]
+            set size [list $pin_width $pin_length]
+        }
     }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -placed_status
 }
-
-set edge_margin 2.0
-
-# Command input: west, upper two thirds; the lower third stays free for the read-request bus of the revision
-place_side [ports_of {cmd_tvalid cmd_tready cmd_tdest* cmd_tdata*}] west \
-    [expr {$die_height - $edge_margin}] [expr {$die_height / 3.0 + $edge_margin}]
-
-# Host read request: south, west end
-place_side [ports_of {rdreq_valid rdreq_ready rdreq_tag* rdreq_len* rdreq_addr*}] south \
-    $edge_margin [expr {$rob_x0 - 6.0}]
-
-# Completion stream: each reorder-buffer pair's 128 data bits under that pair, control west of the first pair
-for {set pair 0} {$pair < 4} {incr pair} {
-    lassign [lindex $rob_pairs $pair] channel_x0 channel_x1
-    set bits {}
-    for {set bit [expr {128 * $pair}]} {$bit < 128 * ($pair + 1)} {incr bit} {
-        lappend bits "cpl_data\[$bit\]"
-    }
-    place_side $bits south [expr {$channel_x0 - $rob_width + 1.0}] [expr {$channel_x1 + $rob_width - 1.0}]
-}
-place_side [ports_of {cpl_valid cpl_ready cpl_last cpl_err cpl_tag*}] south \
-    [expr {$rob_x0 - 4.5}] [expr {$rob_x0 - 1.0}]
-
-# Doorbell: east, north end
-set doorbell [ports_of {db_valid db_ready db_qp* db_count*}]
-place_side $doorbell east [expr {$die_height - $edge_margin}] [expr {$die_height - $edge_margin - 0.5 * [llength $doorbell]}]
-
-# Capsule output: east, below the doorbell
-place_side [ports_of {cap_tvalid cap_tready cap_tlast cap_tuser* cap_tdest* cap_tkeep* cap_tdata*}] east \
-    [expr {$die_height - 2 * $edge_margin - 0.5 * [llength $doorbell]}] $edge_margin
-
-# Clock, reset and test: north, centre
-set centre [expr {$die_width / 2.0}]
-place_side {clk} north $centre $centre
-place_side [ports_of {rst_n scan_en test_mode scan_in* scan_out*}] north [expr {$centre + 1.0}] [expr {$centre + 18.0}]
-
-# Every port placed
-foreach term [$block getBTerms] {
-    if {[$term getFirstPinPlacementStatus] eq "NONE"} {
-        error "port [$term getName] has no place"
-    }
-}
+puts "Pins: [llength $rows] ports placed from $pin_order_file"

@@ -1,0 +1,96 @@
+# Repair on the routed database: extracted parasitics, setup and hold repair, incremental route
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+load_stage_corners detail_route
+set_propagated_clock [all_clocks]
+
+# Extraction
+# Wire resistance and capacitance do not change between the corners here, so one extraction serves both.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_repair_before.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/route_repair_before.spef
+}
+read_sdc $flow_dir/constraints/func.sdc
+report_slack "after detailed route"
+
+# Connectivity before the repair
+set block [ord::get_db_block]
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Neither repair touches the clock network.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+set_dont_use [get_lib_cells $hold_delay_cells]
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed lose their wires and are routed again
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "route repair: $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $build/route_repair_congestion.rpt
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $build/route_repair_drc.rpt -verbose 1
+check_placement
+global_connect
+
+# Timing after the repair
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_repair.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/route_repair.spef
+}
+report_slack "after route repair"
+
+save_stage route_repair
