@@ -2,6 +2,7 @@
 """Idle against full-load standard-cell power at TT, from gate-level activity of the testbench."""
 
 import argparse
+import collections
 import os
 import re
 import shutil
@@ -11,6 +12,7 @@ import time
 
 import gate_netlist
 import idle_power_sim
+import idle_power_split
 import idle_power_vcd
 
 LIMIT = 0.15
@@ -20,6 +22,8 @@ STA_TIMEOUT = 3600
 WORKLOAD_MIN_W = 1e-3
 WORKLOAD_MAX_W = 5.0
 ANNOTATED_MIN = 0.90
+# Largest gap between the groups' standard-cell total and the sum over cells (input ports, rounding)
+SPLIT_REST_MAX = 0.01
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 parser = argparse.ArgumentParser()
@@ -68,6 +72,7 @@ step = time.time()
 times = []
 try:
     instances = gate_netlist.read_netlist(args.netlist)[2]
+    classes, gates = idle_power_split.classify(instances)
     if not args.workload_vcd:
         binary, _ = idle_power_sim.build(args.netlist, args.build, args.threads,
                                          os.path.join(args.build, "sim_build.log"))
@@ -174,7 +179,8 @@ for test in tests:
     except idle_power_vcd.VcdError as error:
         fail(str(error))
     environment = dict(os.environ, POWER_ODB=os.path.abspath(args.odb) if args.odb else "",
-                       POWER_NETLIST=os.path.abspath(args.netlist), POWER_VCD=vcds[test], POWER_SCOPE=scope)
+                       POWER_NETLIST=os.path.abspath(args.netlist), POWER_VCD=vcds[test], POWER_SCOPE=scope,
+                       POWER_CELLS=os.path.join(args.build, f"{test}_cells.txt"))
     log = os.path.join(args.build, f"{test}_power.log")
     out = open(log, "w")
     threads = max(1, args.threads // 2)
@@ -215,7 +221,7 @@ def read_power(log):
             match = re.search(r"vcd period ([\d.]+) differs from SDC clock period ([\d.]+)", line)
             if match and abs(float(match.group(1)) / float(match.group(2)) - 1) > 0.01:
                 fail(f"VCD clock does not match the SDC: {line}")
-            match = re.match(r"POWER (instances|macros) (\d+)$", line)
+            match = re.match(r"POWER (instances|macros|cells) (\d+)$", line)
             if match:
                 facts[match.group(1)] = int(match.group(2))
                 section = "instances" if match.group(1) == "macros" else None
@@ -265,7 +271,7 @@ for test, log in logs.items():
     missing = [name for name in GROUPS if name not in groups]
     if missing:
         fail(f"power groups {', '.join(missing)} missing from {log}")
-    for key in ("instances", "constraints", "macros", "parasitics", "vcd", "unannotated"):
+    for key in ("instances", "constraints", "macros", "parasitics", "vcd", "unannotated", "cells"):
         if key not in facts:
             fail(f"no {key} line in {log}")
     # The clock, the two test controls, the input driver and the output load
@@ -310,6 +316,89 @@ for name in GROUPS:
 standard = {test: results[test][0]["Total"][3] - results[test][0]["Macro"][3] for test in tests}
 lines.append(f"{'standard cells':<14} {1e3 * standard['workload']:>10.3f} {1e3 * standard['idle']:>10.3f}")
 lines.append(f"{'pins from VCD':<14} {100 * results['workload'][2]:>9.1f}% {100 * results['idle'][2]:>9.1f}%")
+lines.append("")
+
+# Breakdown by clock branch
+tables = {}
+try:
+    for test in tests:
+        power, physical = idle_power_split.read_cells(os.path.join(args.build, f"{test}_cells.txt"))
+        if len(power) != results[test][1]["cells"]:
+            fail(f"{len(power)} cell power lines for the {results[test][1]['cells']} cells of the {test} session")
+        tables[test], physical_watts = idle_power_split.split(classes, power, physical)
+        rest = standard[test] - sum(row[0] for row in tables[test]["class"].values()) - physical_watts
+        if abs(rest) > SPLIT_REST_MAX * abs(standard[test]):
+            fail(f"the {test} cells sum to {1e3 * (standard[test] - rest):.3f} mW against the groups' "
+                 f"{1e3 * standard[test]:.3f} mW")
+        tables[test]["rest"] = rest + physical_watts
+    gates_running, registers_running, idle_ns = idle_power_split.running(vcds["idle"], instances, classes)
+except gate_netlist.NetlistError as error:
+    fail(str(error))
+
+
+def entry(test, table, key, column=0):
+    return tables[test][table].get(key, [0.0, 0.0, 0])[column]
+
+
+def share(test, watts):
+    return f"{100 * watts / standard[test]:>6.1f}%" if standard[test] > 0 else f"{'':>7}"
+
+
+def power_row(label, keys):
+    idle = sum(entry("idle", "class", key) for key in keys)
+    workload = sum(entry("workload", "class", key) for key in keys)
+    leakage = sum(entry("idle", "class", key, 1) for key in keys)
+    cells = sum(entry("idle", "class", key, 2) for key in keys)
+    return (f"{label:<48} {cells:>6} {1e3 * idle:>8.3f} {share('idle', idle)} {1e3 * leakage:>8.3f} "
+            f"{1e3 * workload:>9.3f} {share('workload', workload)}")
+
+
+lines.append("standard-cell power by part of the clock tree (mW). A net's switching power counts with the cell that")
+lines.append("drives it, so the clock pins on the free clock load its buffers while their internal power stays with")
+lines.append("the gates and registers.")
+lines.append(f"{'part':<48} {'cells':>6} {'idle':>8} {'share':>7} {'leakage':>8} {'workload':>9} {'share':>7}")
+for label, members in idle_power_split.PARTS:
+    lines.append(power_row(label, [key for key, _ in members]))
+    if len(members) > 1:
+        for key, sublabel in members:
+            lines.append(power_row("  " + sublabel, [key]))
+rest = {test: tables[test]["rest"] for test in tests}
+lines.append(f"{'input ports, fillers and rounding':<48} {'':>6} {1e3 * rest['idle']:>8.3f} {share('idle', rest['idle'])} "
+             f"{'':>8} {1e3 * rest['workload']:>9.3f} {share('workload', rest['workload'])}")
+largest = max(idle_power_split.PARTS, key=lambda part: sum(entry("idle", "class", key) for key, _ in part[1]))
+largest_watts = sum(entry("idle", "class", key) for key, _ in largest[1])
+lines.append(f"largest idle part: {largest[0]}, {1e3 * largest_watts:.3f} mW, {share('idle', largest_watts).strip()} of idle")
+lines.append("")
+
+lines.append("gated branches by topmost gate (mW)")
+lines.append(f"{'branch':<26} {'registers':>9} {'idle':>8} {'workload':>9} {'buffers':>8} {'idle':>8} {'workload':>9}")
+branches = sorted({branch for _, branch in tables["workload"]["branch"]},
+                  key=lambda name: -sum(entry("idle", "branch", (kind, name)) for kind in ("gated register", "branch buffer")))
+for name in branches:
+    registers = ("gated register", name)
+    buffers = ("branch buffer", name)
+    lines.append(f"{name:<26} {entry('idle', 'branch', registers, 2):>9} {1e3 * entry('idle', 'branch', registers):>8.3f} "
+                 f"{1e3 * entry('workload', 'branch', registers):>9.3f} {entry('idle', 'branch', buffers, 2):>8} "
+                 f"{1e3 * entry('idle', 'branch', buffers):>8.3f} {1e3 * entry('workload', 'branch', buffers):>9.3f}")
+lines.append("")
+
+lines.append("registers with no gate above, by unit (mW), with the number whose output changes in the idle window")
+lines.append(f"{'unit':<26} {'registers':>9} {'changing':>9} {'idle':>8} {'workload':>9}")
+free_units = collections.Counter(classes[name][2] for name in registers_running)
+for key in sorted((key for key in tables["idle"]["unit"] if key[0] == "free register"),
+                  key=lambda key: -entry("idle", "unit", key)):
+    lines.append(f"{key[1]:<26} {entry('idle', 'unit', key, 2):>9} {free_units[key[1]]:>9} "
+                 f"{1e3 * entry('idle', 'unit', key):>8.3f} {1e3 * entry('workload', 'unit', key):>9.3f}")
+lines.append("")
+
+period_ns = results["idle"][1]["period"] / 1000
+cycles = idle_ns / period_ns
+lines.append(f"gates whose clock runs in the idle window ({cycles:.0f} cycles): {len(gates_running)} of {len(gates)}")
+if gates_running:
+    lines.append(f"{'gate':<40} {'class':<10} {'branch':<24} {'edges/cycle':>11} {'registers':>9}  enable")
+    for name in sorted(gates_running, key=lambda name: -gates[name][1] * gates_running[name]):
+        lines.append(f"{name:<40} {classes[name][0]:<10} {classes[name][1]:<24} "
+                     f"{gates_running[name] / 2 / cycles:>11.3f} {gates[name][1]:>9}  {gates[name][0]}")
 lines.append("")
 times.append(f"total {elapsed(started)}")
 lines.append("run times: " + ", ".join(times))

@@ -66,3 +66,14 @@ report_power -digits 6
 set macros [get_cells -filter "ref_name =~ fake*"]
 puts "POWER macros [llength $macros]"
 report_power -instances $macros -digits 6
+
+# Every cell's power, for the breakdown by clock branch
+set scene [sta::cmd_scene]
+set listed 0
+set out [open $::env(POWER_CELLS) w]
+foreach cell [get_cells *] {
+    puts $out "[get_full_name $cell] [get_property $cell ref_name] [join [sta::instance_power $cell $scene]]"
+    incr listed
+}
+close $out
+puts "POWER cells $listed"

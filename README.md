@@ -11,9 +11,10 @@ in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
 ![Routed layout of the first full pass](doc/images/routed.png)
 
-The picture shows the routed GDS of the first full pass (run r11): macros in salmon (the eight
-reorder-buffer macros along the south edge, the region table in the north-west, ring and context
-macros on the west) and the signal and supply metal over the core.
+The picture is drawn from the routed GDS of the first full pass (run r11) by
+flow/scripts/routed_picture.py: the eight reorder-buffer macros along the south edge, the region
+table in the north-west, the ring and context macros on the west, the standard-cell density in
+shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
 ## Targets and results
 
