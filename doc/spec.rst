@@ -976,6 +976,22 @@ each SRAM taken at 2 mW (13 macros, 26 mW). We share the 2% out as about
 their vias. The drop could not be computed before the first layout, which
 measures it.
 
+Run r11 measured 2.17% on VDD and 3.02% on VSS on its routed database, and
+the two rails differed for a reason of construction, not load. The macro
+grids' halo ended 7 nm short of the first VSS rail above the reorder-buffer
+macros, so pdngen gave that rail no via stack along the macros, and it was
+fed only from the channels, about 32 µm apart. The worst VDD points were the
+reorder-buffer macros themselves, which draw about half of the block's power
+(each is taken at its Liberty power plus the 2 mW) and of which five had no
+full M7 pair over them at a 16 µm pitch. The macro grids now stop one row
+inside the halo above and below each macro, and the M7 and M8 straps stand at
+8 µm, half the M9 pitch. On the r11 database with the grid rebuilt, the same
+analysis as the sign-off's reads 1.43% on VDD and 1.48% on VSS (an own
+reproduction, not a sign-off run). The denser M7 straps take 15.9% of the M7
+tracks, against 8.2% before, where global routing used about 8% for signals
+(run r14). The worst points are then the row ends in the channels between the
+reorder macros, where clock leaf buffers sit up to 5 µm from a via stack.
+
 Timing budget
 -------------
 
