@@ -159,11 +159,15 @@ foreach iterm [$clock_net getITerms] {
 # Latency balancing across gate levels is left off (-no_insertion_delay), since the builder's
 # delay chains reached 1 ns of insertion. The gated branches are balanced after the tree instead.
 # A BUFx12f is the root of every net, which saves about 10 ps a gate level against a BUFx24.
+# The builder's dummy loads are left out. On the ungated clock they and the buffers driving them
+# took an estimated 0.9 mW of idle power in run r11, and a delay cell driving one was the slowest
+# clock pin at TT (review row T5).
 set_wire_rc -clock -layer $clock_wire_layer
 configure_cts_characterization -max_slew $clock_max_slew
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
-    -sink_clustering_max_diameter $clock_sink_diameter -repair_clock_nets -no_insertion_delay
+    -sink_clustering_max_diameter $clock_sink_diameter -repair_clock_nets -no_insertion_delay \
+    -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
