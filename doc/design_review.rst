@@ -8,7 +8,9 @@ kept. The plan was fixed for each of them (R1 to R8), and a second review of
 the fixed plan added four more cases (S1 to S4). A third review, of the plan
 as changed by S1 to S4, added eight more (S5 to S12). A rate miss found in
 the testbench later is kept as S13, and a fourth review, of the balanced
-clock tree and the scan order by clock leaf, added six (T1 to T6).
+clock tree and the scan order by clock leaf, added six (T1 to T6). A fifth, of
+the power grid at 8 µm and the tree without the builder's dummy loads, added
+V1 to V4.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +476,81 @@ clock tree and the scan order by clock leaf, added six (T1 to T6).
        about 880 ps and the measured ``rdreq_ready`` slack.
      - The ``idle`` run and sign-off ``power`` for idle power, and the
        ECO revision's sign-off for the ``rdreq_ready`` slack
+   * - V1
+     - high
+     - Run r16's tree (the committed script on the current RTL) does not
+       meet the port-register band. Of 1,815 port registers, 39 lie over
+       50 ps from their mean at SS and 7 at FF. The worst is
+       ``rob_write_data[428]`` at 623.8 ps against a mean of 561.0
+       (+62.8 ps) at SS and +55.7 ps at FF. Of the others, 35 are
+       ``rob_write_data`` (512 registers at 539 to 624 ps, most of them
+       behind one gate, 2 delay cells and 12 buffers), and ``rdreq_valid``,
+       ``cmd_tready``, ``tag_taken_valid`` and ``u_fetch.skid_valid_q``
+       lie 56 ps early. Against the mean of all 26,485 sinks, 162 port
+       registers are over at SS and at FF (+70.4 and +65.7 ps). The
+       dummy loads do not cure it. With them, on the same placement, 59
+       are over at SS and 13 at FF (+71.6 ps, ``rob_write_data[96]``). On
+       the placement of run r14's third attempt the counts are 103 and 1
+       with dummy loads, and 51 and 11 without
+       (``cap_tvalid`` and ``u_capsule.read_q`` up to 136 ps early at SS). The
+       Clocking section still says that the balance at SS holds the port
+       registers within 50 ps at every corner (43.2 ps in r13).
+     - A suggestion. The balance pass looks only at the latest register
+       of a branch and only adds delay, in steps of about 55 ps rounded to
+       the nearest whole cell. A branch that needs 30 ps therefore gets 55
+       ps, and early registers beside a late one stay early. Give the port
+       registers leaf nets of their own, balance those leaves to the mean
+       within ±25 ps (round down, and take a smaller HB cell for the rest),
+       and check the band in the tree stage at SS and FF. Restate the
+       Clocking section with the measured band.
+     - Sign-off ``clocks`` (``port_skew`` at SS, TT and FF). A band
+       check at the tree stage is still to be written.
+   * - V2
+     - low
+     - The plan does not describe the tree that is now built. The Clocking
+       section does not mention the dummy loads, and its step 3 still
+       gives 75 ps of slew at SS, where the settings give 65 ps (commit
+       c2c812f). Run record r15 and the commit message call the tree with
+       dummy loads "committed" (SS 509 / 544 / 593 ps, spread 84 ps). They
+       report ``-balance_levels`` with four passes as a variant that
+       narrows nothing. But that database is identical to the committed
+       script's (md5 above), so the flag does nothing with
+       ``-no_insertion_delay``. That row (494 / 533 / 587 ps, spread 93 ps
+       at SS, 59 at FF) is the committed tree, and the difference it shows
+       comes only from the dummy loads.
+     - Label r15's rows again: dummy loads on, and the committed tree
+       without them. Then state the committed tree's spread and the 65 ps
+       in the Clocking section.
+     - None, since this is documentation
+   * - V3
+     - low
+     - The construction fault that the change repairs above and below the
+       macros remains at the sides, where the halo is still 2.0 µm. The
+       right halo of reorder macro 0 ends at x = 109.336 µm. The core's VSS
+       M5 strap at 109.320 to 109.440 µm crosses that edge by 16 nm, so it
+       stops at y = 36.697 µm. This happens in both grids. In the channel
+       between macros 0 and 1 (rows at x 109.35 to 119.29 µm), the VSS
+       rails therefore have one strap (x = 114.72 µm), against two VDD
+       straps there and two of each net in the other three channels. The
+       rail ends at x = 109.35 µm are fed over 5.4 µm from one side. On
+       r11 with the new grid, this channel has the second-worst VSS drop,
+       8.73 mV at (110.75, 4.86). Channels 2/3 and 6/7 read 5.76 and
+       4.44 mV. The VSS strap at x = 201.12 µm, between macros 5 and 6,
+       is cut the same way, but no rows lie there. It is under the limit,
+       and no failure follows from it.
+     - Move the core M5 offset, or give the side halo a value, so that no
+       strap of either net crosses a side halo edge of any macro. In the
+       power grid script, list the nearest strap of each net on each macro
+       side, so that a strap that crosses the edge is seen.
+     - IR analysis on the routed database (channel 0/1 VSS)
+   * - V4
+     - low
+     - The Power grid section gives the V8 arrays a cut pitch of 97 nm.
+       The script sets 0.114 µm (``add_pdn_connect`` M8 to M9), and the
+       database holds 14 × 14 arrays of 40 nm cuts at 114 nm. The V7
+       arrays are 78 nm, as the section says.
+     - Write 114 nm
+     - None, since this is documentation
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the
@@ -524,3 +601,19 @@ functional output keeps 260.2 ps (``db_qp[0]``). Not recomputed: routed
 parasitics, setup after ``repair_timing``, hold after hold repair, the
 ``scan_shift`` mode (OpenSTA passes no edge through a gate whose ``SE`` is
 held at 1), and full-load power.
+
+A fifth review, of the power grid with M7 and M8 straps at 8 µm and of the
+tree built without the builder's dummy loads, compared the new grid shape by
+shape with the old on the same database and ran the flow's KLayout deck on
+the grid layers of both (the same stock rule classes, no V6 to V8 spacing,
+M7 or M8 width or M8 wide-metal marker). Every one of the 2,106 rail segments
+has a via, every new shape stays at least 1.99 µm from every macro, and the
+static drop on run r11's routed database with the grid rebuilt is 1.43% on
+VDD and 1.48% on VSS, and 1.39% and 1.48% with the ECO's trial cells and
+fill placed again. A drop read before fill is pessimistic, because the
+analysis counts the filler and decap pin shapes as rail. On the placement of
+the current RTL the dummy loads did nothing for the spread (5th to 95th
+percentile 520 to 589 ps at SS without them, 512 to 589 with), and they cost
+1.8 mW of clock power at full activity. Not checked: routing against the new
+straps, DRC of a routed layout, routed parasitics, the port band at TT, and
+the drop with the final tree placed and routed.

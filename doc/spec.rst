@@ -730,16 +730,27 @@ The tree is built after placement in four steps.
    near its registers, but the enable then has to reach every copy, and timing
    repair buffers it (review rows T1 and T2).
 3. The tree builder makes one register tree of ``BUFx12f`` buffers, with the
-   gates among its sinks and no latency balancing of its own, at 75 ps of
-   slew at SS (about 60 ps at TT).
+   gates among its sinks and no latency balancing of its own, at 65 ps of
+   slew at SS (under 60 ps at TT), and without its dummy loads, which did
+   nothing for the spread and cost about 1.8 mW of clock power (review row
+   V2).
 4. Early branches are delayed. Each gate level costs about 110 ps, so
    registers behind fewer gates see the clock early. Working down from the
    root at SS, a branch whose latest register is more than 25 ps ahead of
    the target of 520 ps gets a chain of ``HB4xp67`` delay cells (about 55 ps
    each) at its input, shared by siblings that want the same delay. The
    pass is timed and repeated up to four times. ``HB4xp67`` falls under the
-   platform's bar on ``*xp*`` cells, which is kept for synthesis and repair;
-   no other cell gives that delay in so small an area.
+   platform's bar on ``*xp*`` cells, which is kept for synthesis and setup
+   repair; no other cell gives that delay in so small an area. Hold repair
+   takes the ``HB`` cells too.
+
+Measured on the placement of the current RTL (run r16), the register clock
+arrivals from the 5th to the 95th percentile span 520 to 589 ps at SS and
+289 to 337 ps at FF, and 39 of the 1,815 port registers lie more than 50 ps
+from their mean at SS (review row V1). The balance adds whole delay cells of
+about 55 ps and only to a branch's latest register, so early registers
+beside a late one stay early. Balancing the port registers on leaf nets of
+their own, to within 25 ps of their mean, is open.
 
 The macros' clock pins are taken off the clock net before the tree is built,
 since the builder would give them a tree of their own that is clocked apart
@@ -966,7 +977,7 @@ joined to the macro's M4 supply pins. M8 and M9 form the top mesh and carry
 no signals, and the block's supply pins are the M9 straps. The M8 straps stay
 below the width at which ASAP7 asks for two cuts (1.805 µm) and its 2.0 µm
 maximum, and the strap pitches are multiples of the track pitch of each layer,
-so that the via arrays (V7 at 78 nm, V8 at 97 nm cut pitch) land on the grid.
+so that the via arrays (V7 at 78 nm, V8 at 114 nm cut pitch) land on the grid.
 Signals route on M2 to M7, and the M7 landing pads of the power vias take
 their share of M7 tracks.
 

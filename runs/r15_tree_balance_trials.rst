@@ -19,7 +19,8 @@ Arrival spread
      - Delay cells, group buffers
      - SS
      - FF
-   * - Committed: target 520 ps, tolerance 25 ps, four passes
+   * - Target 520 ps, tolerance 25 ps, four passes, with the builder's
+       dummy loads (the tree before commit d3c7489)
      - 645, 367
      - 509 / 544 / 593
      - 280 / 307 / 338
@@ -35,13 +36,15 @@ Arrival spread
      - none
      - 538 / 587 / 641
      - 308 / 337 / 373
-   * - ``-no_insertion_delay -balance_levels`` and four passes
+   * - As the first row without dummy loads (commit d3c7489; the
+       ``-balance_levels`` also given here changes nothing beside
+       ``-no_insertion_delay``, the database is identical)
      - 560, 304
      - 494 / 533 / 587
      - 277 / 301 / 336
 
-None of the variants narrows the spread. The committed tree's spread of
-about 84 ps at SS and 58 ps at FF lies inside every unit alike (``u_slots``
+None of the variants narrows the spread. The spread of the first row, about
+84 ps at SS and 58 ps at FF, lies inside every unit alike (``u_slots``
 509 to 591 ps, ``u_sgl`` 534 to 599 ps at SS), and registers behind zero, one
 and two gates differ by less than 10 ps in their medians. The spread is
 therefore that of the leaf level, and not a difference between gate levels
@@ -49,10 +52,12 @@ or between the delay cells and the gates, whose delay ratios from SS to FF
 in the libraries are close (about 1.7 for ``HB4xp67`` and ``BUFx12f``, 1.9 for
 ``ICGx1``). A higher target with a tighter tolerance did not converge in four
 passes: the chains of one pass move the arrivals that the next pass reads,
-and the spread grew to 130 ps. The builder's own balance and
-``-balance_levels`` gave no better spread, with a later median.
+and the spread grew to 130 ps. The builder's own balance gave no better
+spread, with a later median. Leaving out the dummy loads widened the spread
+at SS by 15 ps on this placement and by none on that of run r16 (review row
+V2).
 
-The tree stays as committed for the next pass. What it needs is a finer
+The tree of the last row is committed for the next pass. What it needs is a finer
 balance at the leaves, which is open under review row T4 (C2 of the
 closure work).
 
