@@ -4,21 +4,32 @@ SIGNOFF_CONFIG := signoff/quinault_sqp.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/pins/pins.mk
 include model/murphi/model.mk
 include flow/checks.mk
 
 .PHONY: ci function early cases signoff
 
 # Landing checks (the README's test command)
-ci: function ci-flow early
+# The function checks need no layout, so they run beside the flow, and the early run beside the
+# flow's own checks. Two jobs at these thread counts fit 15 cores, and -k lets every check report
+# when one fails.
+CI_FLOW_THREADS ?= 8
+CI_CHECK_THREADS ?= 7
+
+ci:
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target function ci-flow early \
+		FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_THREADS=$(CI_CHECK_THREADS)
 
 # Lock, design, bench, mutants and coverage on the RTL
+SIGNOFF_THREADS ?= 7
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed and stitched database
-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch.odb --out $(SIGNOFF_OUT)/early
+early: $(flow_build)/scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/scan_stitch.odb --out $(SIGNOFF_OUT)/early
 
 # Directed cases from the reference model
 cases:

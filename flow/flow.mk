@@ -17,7 +17,8 @@ flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 orfs_work := $(flow_build)/orfs
 orfs_results := $(orfs_work)/results/asap7/quinault_sqp/base
-orfs_make := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs one job at a time. Under a parallel make its two-output synthesis rule would start Yosys twice.
+orfs_make := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(orfs_work) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(flow_dont_use)"
 

@@ -27,10 +27,9 @@ set pin_order_file flow/pins/quinault_sqp.pins
 set scan_chains 16
 
 # Placement
-# The standard cells fill about half of the free core. At 0.70, windows of 25 by 22 um reached 60 to
-# 75% after the tree and repair, and the router's violations gathered where hold buffers were
-# densest (run r11).
-set place_density 0.62
+# With the padding, the cells fill 69% of the free core, and the placer raises any lower target to
+# that uniform density (GPL-0302), so 0.70 spreads them evenly.
+set place_density 0.70
 set place_padding 1
 set place_timing_driven 1
 set place_reweight_overflow {64 29}

@@ -1,4 +1,4 @@
-# Scan flop swap: every DFFHQN flop becomes its SDFH twin, with SI and SE tied low until stitching
+# Scan flop swap: every DFFHQN flop becomes its SDFH twin, with SI and SE left open until stitching
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage floorplan
@@ -18,11 +18,9 @@ if {[llength $unscannable]} {
     error "[llength $unscannable] registers have no scan twin: [lrange $unscannable 0 9]"
 }
 
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set tie [odb::dbInst_create $block $tie_master scan_tie_lo]
-set tie_net [odb::dbNet_create $block scan_tie_lo]
-[$tie findITerm L] connect $tie_net
-
+# SI and SE stay open until the chains are stitched after global placement. One tie net on every
+# flop gave the placer a net of 53,000 pins, and global placement took 38 minutes with it and 21
+# without it (runs r16 and r17).
 set swapped 0
 foreach inst [$block getInsts] {
     set old_master [[$inst getMaster] getName]
@@ -45,8 +43,6 @@ foreach inst [$block getInsts] {
             [$scan findITerm $pin] connect $net
         }
     }
-    [$scan findITerm SI] connect $tie_net
-    [$scan findITerm SE] connect $tie_net
     incr swapped
 }
 puts "Scan swap: $swapped flops"
