@@ -160,3 +160,33 @@ means the stage that gives the figure was not reached.
      - -
      - not recorded
      - `r14 <r14_second_pass.rst>`_
+   * - r15
+     - 15d42e2, flow of 2e26247
+     - clock tree trials only, on the placement of r14's third attempt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r15 <r15_tree_balance_trials.rst>`_
+   * - r16
+     - 3b8094a (T2), flow of 8fe2ece and d3c7489
+     - global route and its repair (the stage then stopped at its incremental route, GRT-0116)
+     - +1.82 ps placed; -57.8 ps after the tree; -239.6 ps after global-route repair
+     - 0; -3.5 ns; -15.0 ns (endpoints)
+     - +10.1 ps after the tree (9,462 delay cells); -90.0 ps at global route before its hold repair
+     - 13 (43.2% use)
+     - -
+     - 15,655.7 um2 at synthesis
+     - `r16 <r16_closure_pass.rst>`_
+   * - r17
+     - 3b8094a (T2), flow of fb48e0f with the scan swap of 35a8659
+     - scan stitching, flow checks and ``signoff run --early``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r17 <r17_placement_time_and_ci.rst>`_

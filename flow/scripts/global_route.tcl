@@ -25,7 +25,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
 }
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/global_route_incremental.rpt
 estimate_parasitics -global_routing
 report_slack "after repair"
 check_placement
