@@ -10,7 +10,8 @@ as changed by S1 to S4, added eight more (S5 to S12). A rate miss found in
 the testbench later is kept as S13, and a fourth review, of the balanced
 clock tree and the scan order by clock leaf, added six (T1 to T6). A fifth, of
 the power grid at 8 µm and the tree without the builder's dummy loads, added
-V1 to V4.
+V1 to V4, and a sixth, of the change of T2, the fixed outline, hold repair
+with delay cells and the route repair stage, added U1 to U6.
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +477,155 @@ V1 to V4.
        about 880 ps and the measured ``rdreq_ready`` slack.
      - The ``idle`` run and sign-off ``power`` for idle power, and the
        ECO revision's sign-off for the ``rdreq_ready`` slack
+   * - U1
+     - high
+     - With the HB cells, hold repair puts chains of ``HB4xp67`` on the input
+       ports, and they take more setup than the port budgets have. An input
+       port is checked for hold from an early reference (468.2 ps at SS, 311.0
+       ps at FF) to the register's late clock, with a minimum input delay of
+       0. Before hold repair, every command and completion port register fails
+       hold. This is on the tree database of the flow on the frozen RTL
+       (8fe2ece, 107,251 cells, placement parasitics). All 520 completion
+       registers fail, worst -130.2 ps at FF and -145.5 ps at SS at
+       ``rob_write_data[428]``, whose clock is at 439.6 ps (FF) and 623.8 ps
+       (SS). That register is also the latest one of review row V1. All 520
+       command registers fail too (worst -84.1 and -121.5 ps). The repair
+       stage then put five ``HB4xp67`` in front of ``rob_write_data[428]``,
+       each giving 36 to 43 ps at FF and 93 to 107 ps at SS. Hold ends at
+       +84.5 ps at FF, where 12 ps was asked for, and setup ends at -67.9 ps,
+       the block's worst path after the stage. 23 of the 520 completion
+       endpoints fail at 450 ps. At the ECO's 550 ps, 247 fail (worst -167.9
+       ps) before any pin moves. At 450 ps four cells would meet both checks.
+       At 550 ps the path must have at least 131 ps at FF and at most 376 ps
+       at SS. Three cells meet that, with 2 to 10 ps of hold and 21 to 40 ps
+       of setup, but the repair's 12 ps hold margin then asks for a fourth,
+       and with four the path misses setup by about 70 ps. The ready inputs
+       are hit in the same way. One ``HB4xp67`` ahead of the fan-out tree of
+       ``db_ready`` (``hold19432``, 112.4 ps at SS) makes 5 of its 81
+       endpoints fail (-9.0 ps at ``u_batcher.taken_select_q[46]``).
+       ``rdreq_ready`` falls from 132.4 to 50.8 ps at 400 ps (``hold19061``,
+       76.5 ps), which gives -49.2 ps at the ECO's 500 ps (37 of 86
+       endpoints). These figures come from the stage's saved database read
+       again with the flow's own corners and constraints. The stage's own
+       report, taken before its closing detailed placement, lists no ready
+       path (run r16).
+     - None yet. Suggested: take the hold delay of the input ports out of
+       the plain repair. Size it
+       per endpoint from both windows, with ``HB1xp67`` to ``HB3xp67`` or
+       ``BUFx2`` for the last step and no extra margin where setup has none,
+       and place it after a ready's fan-out rather than ahead of it. Hold
+       repair must not take setup slack at SS below the setup margin. The
+       Timing budget section should give an input port's hold window (minimum
+       input delay 0, early reference, late capture) next to its setup budget,
+       for the base and for the ECO.
+     - Slack report of the repair stage after the tree (completion and ready
+       endpoints, setup at SS and hold at FF), sign-off ``slack`` in both
+       revisions
+   * - U2
+     - high
+     - The repair after global routing removes buffers inside an open
+       incremental global route, and the router then stops. The block's own
+       global-route script, run with the tool's small ``gcd`` design (ASAP7,
+       built to its tree with the installed flow), stops at ``global_route
+       -end_incremental`` with ``[ERROR GRT-0228] Horizontal edge usage
+       exceeds the maximum allowed. (5, 10) usage=65533 limit=3300``. It did
+       so in both runs, each time after the setup repair had reported
+       ``Removed 1 buffers``. The same script with ``-skip_buffer_removal``,
+       or with ``-start_incremental`` moved after the two repairs as in the
+       stock ORFS global route, finishes in 9 s. Commit 5a0b1e0 added
+       ``-allow_congestion`` to that line, and the current script still stops
+       on gcd with GRT-0228. On the block, the repair after global routing
+       removes buffers: 11 in the second attempt of run r14, and 30 in run
+       r16. Run r16 then stopped at the same line with GRT-0116, the
+       congestion error that the commit works around. So the stage has never
+       saved a database with its repair.
+     - The repair now runs first, and the incremental route opens only
+       around ``detailed_placement``, as the stock global-route step does.
+       The stage has not yet run to its end on the block.
+     - The global-route stage of ``make signoff``. A small routed design in
+       the flow tests would catch it in minutes.
+   * - U3
+     - high
+     - The route repair stage does not get past its setup repair with the
+       installed OpenROAD. On a routed ``gcd`` (the stock ORFS route, and
+       again one routed by the block's own global- and detailed-route
+       scripts), the script as committed prints ``[WARNING EST-0027] no
+       estimated parasitics. Using wire load models.`` at ``repair_design``,
+       and then stops in ``repair_timing -setup`` with ``[ERROR RSZ-0074]
+       Failed to build tree from global routes for pin '_370_/Y' and net
+       '_171_' ... found route to 1 pins, expected 2``. The resizer builds its
+       buffer trees from the guides stored with the routed database. With
+       ``-start_incremental`` moved after the repairs, it crashes with signal
+       11 in ``grt::GlobalRouter::addDirtyNet``, from a pin swap. With
+       ``-skip_pin_swap`` added, it crashes in ``getPinGridPositions``, from a
+       rebuffer. With ``-skip_pin_swap -skip_buffering -skip_gate_cloning`` it
+       stops on RSZ-0074 again. Only ``-sequence "sizeup"`` gets through the
+       repair. On gcd, detailed placement then cannot place the resized cells
+       with the others locked, because gcd is much denser than the block. The
+       warning also means that every net the repair changes is timed without
+       wire, so the stage does not repair on extracted parasitics as the flow
+       says. A second point concerns the clock network. A detailed route run
+       again on an unchanged routed ``gcd`` keeps 477 of 479 nets, and the two
+       it reroutes are the clock nets with the tree's non-default rule
+       (``clk``, ``clknet_0_clk``, pin access and tapers redone). So the
+       stage's detailed route also changes clock wiring, even where no cell
+       has moved.
+     - Setup repair after detailed routing now only resizes
+       (``-sequence sizeup``), and hold insertion stays. The stage has not yet
+       run on the block. Timing the changed nets with estimates, and keeping
+       unchanged clock nets out of its detailed route, are open.
+     - The route repair stage of ``make signoff``, and sign-off ``slack`` and
+       ``clocks`` on its database
+   * - U4
+     - medium
+     - The budget for ``cap_tready`` is about 90 ps smaller than the Timing
+       budget section says, and the path has no margin left before routing.
+       The input delay counts from the mean late arrival at SS (553.5 ps). The
+       capsule bank captures on its own early arrival (450 to 464 ps). So the
+       input buffer, the select tree and setup get 430.7 ps, where the section
+       gives about 500 ps. ``cap_tready`` goes through ``BUFx2``, ``OR2``,
+       ``OA21``, two buffer levels (16 loads each), ``OA211``, a ``BUFx3`` on
+       a long D wire and ``AOI21`` to ``cap_tdata[510]``. On the saved
+       database of the repair stage after the tree (placement parasitics) it
+       misses by 0.7 ps, and 275 of its 606 endpoints have less than 20 ps.
+       Before the repair it missed by 36.1 ps, and at global placement with
+       ideal clocks it had +54.2 ps. Global and detailed routing will add wire
+       to a tree that spans the 165 µm of the east edge.
+     - The Timing budget section now states about 430 ps from the early
+       capture. The select tree is not changed yet. Suggested (``cap_tready``
+       cannot be registered, since the ready acts in the same cycle, S3): fix
+       the tree in placement: place the select buffers in groups by bank position,
+       with one ``OA21`` per group rather than a shared one, or split ``fill``
+       so that the 512 data flops take ``cap_tready`` through a single level
+       of fan-out. The other terms of ``fill`` come from registers and can be
+       decoded one cycle early. If that is still not enough, the capsule
+       bank's clock can be skewed later, as far as its output paths allow.
+     - Sign-off ``slack`` (setup at SS) from ``cap_tready``. The repair
+       stage's report should list the ready endpoints.
+   * - U5
+     - low
+     - The ECO revision section still says that ``rdreq_ready`` ends at leaf
+       clock-gate enables and keeps about 146 ps at 500 ps. After T2, in the
+       synthesis of the frozen RTL, its cone ends at 86 flip-flop D pins and
+       at no ICG enable (synthesis checks this). On the tree database it keeps
+       50.8 ps at 400 ps, so -49.2 ps at the ECO's budget (U1).
+     - The ECO revision section restates the figure from run r16 and names
+       the path as the ECO's to repair.
+     - ECO sign-off (``rdreq_ready`` slack)
+   * - U6
+     - low
+     - The section Floorplan derives the outline from "the synthesis of the
+       frozen RTL (run r14, third attempt)", 22,630.5 µm\ :sup:`2`, and gives
+       53.0%. That synthesis is of 2e26247, before T2. The frozen RTL with T2
+       synthesizes to 22,780.7 µm\ :sup:`2` (floorplan log: ``Effective
+       utilization: 0.534``). That is 53.36% of the fixed core of 42,694.9 µm\
+       :sup:`2`, which leaves 61 µm\ :sup:`2` (0.14 point) before the
+       floorplan check fails and forces a new outline and new pins. Both RTL
+       items still open (M3 and the idle doorbell) would add logic.
+     - The section Floorplan gives 53.36% for the frozen RTL with T2 and the
+       61 µm\ :sup:`2` left before the check fails. The outline stays, since
+       it must not move for the ECO.
+     - Floorplan check (utilisation at floorplan)
    * - V1
      - high
      - Run r16's tree (the committed script on the current RTL) does not
@@ -617,3 +767,51 @@ percentile 520 to 589 ps at SS without them, 512 to 589 with), and they cost
 1.8 mW of clock power at full activity. Not checked: routing against the new
 straps, DRC of a routed layout, routed parasitics, the port band at TT, and
 the drop with the final tree placed and routed.
+
+A sixth review, of the change of row T2, the fixed outline, hold repair with
+delay cells and the route repair stage, added U1 to U6. It recomputed and
+found sound the following. The outline: 22,630.5 / 0.53 =
+42,699.1 µm\ :sup:`2`, h = 176.49 µm from the quadratic (the text's 176.6 is
+after rounding), 646 rows (174.420 µm) and 4,533 sites (244.782 µm). That
+gives a core of 42,694.9 µm\ :sup:`2` and a die of 246.942 by 176.580 µm
+(43,605.0 µm\ :sup:`2`, 1.3985 to 1). The new synthesis is within half a
+point, and the die is under the goal of 44,000 µm\ :sup:`2`. The pins number
+1,756 (520 + 80 + 521 + 587 + 12 + 36). The ECO's 80 read-request pins run
+from 1.980 to 56.844 µm on M4 at a pitch of 0.67 to 0.72 µm, under the third
+at 58.86 µm and clear of the command pins (60.876 to 174.588 µm). The west
+edge then holds 600 pins against about 3,600 M4 tracks. The top 20 of them
+face ring macro 0 across a channel of 10.9 µm.
+
+The T2 RTL was checked in lock-step with the RTL before T2, on Icarus with the
+ICG model, using random inputs and random resets. There was no mismatch on any
+output qualified by its valid: ``sqp_capsule`` for 400,000 cycles with the
+credit limit kept, and again with a slow sink and the FIFO full in 264,034
+cycles; ``sqp_batcher`` for 400,000 cycles (927 doorbells in 100,000);
+``sqp_fetch`` for 200,000 cycles (73,901 requests in 100,000). So no beat,
+request or doorbell is lost, taken twice or acted on late. Every load is
+inside its gate's enable by construction (``fill`` needs the FIFO or a beat,
+``push`` an active splitter, ``ring`` a pick), reset is in each enable, ``SE``
+is on ``scan_en``, and no bank is clocked in idle. The synthesis has 594, 83
+and 78 flip-flops behind the three gates and 668 on the free clock. The bank
+gates' gating checks fail before repair (9 of the 16 copies of
+``u_bank_gate``, worst -39.3 ps, where the enable carries the internal reset
+through the reset buffer tree and one ``INVx1`` drives all 16 copies at 387 ps
+of slew). After ``repair_design`` they pass with 122.4 ps or more, and the
+port gates of fetch and the batcher with 140.6 and 212.3 ps. In the tree
+stage, hold repair with the HB cells found 9,156 endpoints. It reported 4,917
+insertions (9,462 ``HB4xp67`` cells, 7.7%, by run r16's count) and ended with
+hold at +10.1 ps, so the 15% guard was not reached. The cost of those cells is
+U1. The route repair stage's choice of nets to route again (changed pin lists,
+and changed master or place of an attached cell) is right, and a detailed
+route of a routed database keeps the nets that are unchanged. The tree
+database of run r14 has 43,297 free gaps of 7 sites or more, so the block
+should have room for the new cells with the others locked.
+
+Not checked: routed parasitics and sign-off corners, whether GRT-0228 itself
+appears on the block now that GRT-0116 is allowed, TT, the ``scan_shift``
+mode, the ECO script (not in the repository yet), the equivalence and ``rtl``
+checks (only reasoned), the bench of the signoff command (the lock-step runs
+stand for it), and power and IR drop. The timing figures come from
+the databases of run r16 (flow of 8fe2ece on the frozen RTL), read with the
+flow's own constraints and corners after the tree. U2 and U3 were run again
+with the scripts of 5a0b1e0 and fail in the same way.

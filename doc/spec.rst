@@ -893,10 +893,13 @@ sites (0.054 µm) at the same area:
    * - Die
      - 246.942 by 176.580 µm, 43,605 µm\ :sup:`2`, 1.3985 to 1
    * - Utilisation of the frozen design
-     - 53.0%
+     - 53.0% of the synthesis of 2e26247, 53.36% (22,780.7 µm\ :sup:`2`)
+       of the frozen RTL with the change of review row T2
 
-A later synthesis that moves the cell area by more than half a point fails
-the floorplan check, which holds the 53%.
+A later synthesis that moves the cell area by more than half a point from
+53% fails the floorplan check, so the RTL with T2 leaves 61 µm\ :sup:`2` for
+further changes (review row U6). The outline does not move with them, since
+the ECO revision must keep it.
 
 ::
 
@@ -1030,10 +1033,13 @@ the address to eight macros across about 150 µm. The macro setup (55 ps) and
 the early macro clock (40 ps) leave about 805 ps for it.
 
 ``cap_tready``, ``rdreq_ready`` and ``db_ready`` act in the same cycle, so
-their paths run from the pin with 450, 400 and 450 ps of input delay. That
-leaves about 500, 550 and 500 ps for the input buffer, the select tree of the
-hold multiplexers at the output registers and their setup, counted from the
-registers' own clock. The capsule bank has 594 flip-flops, so the select tree
+their paths run from the pin with 450, 400 and 450 ps of input delay. The
+input delay counts from the mean register arrival, and a bank captures on
+its own clock. The capsule bank's clock arrives about 90 ps before the mean
+(450 to 464 ps against 553.5 ps at SS in run r16), so ``cap_tready`` keeps
+about 430 ps for the input buffer, the select tree of the hold multiplexers
+and their setup, and the path met it by -0.7 ps after the tree's repair
+(review row U4). The capsule bank has 594 flip-flops, so the select tree
 of ``cap_tready`` is four or five buffers deep. Their pins sit next to the
 registers that they enable.
 
@@ -1196,11 +1202,13 @@ The top revision moves the host DMA arbiter west. The read-request bus then
 moves to the lower third of the west edge, and the completion and
 read-request budgets tighten to 550 and 500 ps. The ECO revision's port
 budgets are set by its own constraints, where ``rdreq_ready`` takes 500 ps
-of input delay and ``cpl_ready`` 550 ps of output delay. ``rdreq_ready`` ends
-at leaf clock-gate enables that the ECO may not move. On the trial tree of
-run r13 its path kept about 246 ps at 400 ps, so about 146 ps at 500 ps,
-before the pins move west. These
-figures stay open until the ECO revision is built. The ECO is a script on the
+of input delay and ``cpl_ready`` 550 ps of output delay. Since the change of
+review row T2, ``rdreq_ready`` ends at the D pins of 86 flip-flops and at no
+clock-gate enable. On the tree database of run r16 its path kept 50.8 ps at
+400 ps, so -49.2 ps at 500 ps (review rows U1 and U5), because hold repair
+had put a delay cell ahead of its fan-out. That path and the completion
+inputs, which hold repair loaded the same way, are the ECO's to repair within
+its 3%. The ECO is a script on the
 routed base database. It moves those pins and repairs only their nets and
 cones, while the RTL, macros, other pins and clock buffers and gates stay as
 they are, and at most 3% of standard cells are added, resized or moved. Its

@@ -16,7 +16,9 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 read_sdc $flow_dir/constraints/func.sdc
 report_slack "after global route"
-global_route -start_incremental
+
+# The incremental route opens after the repair. Opened before it, the buffers that setup repair
+# removes left the router's edge usage negative (GRT-0228 on a small design; review row U2).
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -24,6 +26,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
     puts "hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells $hold_delay_cells]
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/global_route_incremental.rpt
 estimate_parasitics -global_routing

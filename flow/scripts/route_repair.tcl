@@ -32,13 +32,16 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Neither repair touches the clock network.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
+# Setup repair only resizes here. Its buffering moves build buffer trees from the stored guides,
+# which a detailed route no longer matches (RSZ-0074 on a small routed design, and crashes with
+# pin swaps and rebuffering; review row U3).
+repair_timing -setup -sequence sizeup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
 set_dont_use [get_lib_cells $hold_delay_cells]
+global_route -start_incremental
 
 # Only new and resized cells move
 set locked {}

@@ -18,99 +18,102 @@ shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
 ## Targets and results
 
-The sign-off figures come from the first full pass, run r11: `make place` and `make signoff` in a
-clean clone of main, finished at commit 1126391 of that clone, whose content is that of main's
-ad7f218 for every file of the flow, and the idle-power script rerun at the clone's 82d9260 (main's
-7aa81a5), on the RTL of the first freeze (d3bf934). Its detailed route
-was bounded at two iterations. The function figures come from `signoff run --only
-lock,design,bench,mutants,coverage` on the tree of commit 15d42e2, the RTL now frozen. Setup is at
-SS and hold at FF, with 5% derates and the specification's uncertainty. The design is **not
-signed off**: `signoff run` ended SIGNOFF FAIL, with rtl, routing, ir, drc, lvs, slack, clocks and
-electrical failing (runs/r11).
+The sign-off figures still come from the first full pass, run r11: `make place` and `make signoff`
+in a clean clone of main, finished at commit 1126391 of that clone, whose content is that of
+main's ad7f218 for every file of the flow, on the RTL of the first freeze (d3bf934), with its
+detailed route bounded at two iterations. No sign-off run has been made since, so each sign-off
+figure below is r11's. Figures marked "dev" come from development builds of later commits and
+are not sign-off figures: run r16 (commits 3b8094a, 8fe2ece, d3c7489; placement parasitics up to
+the tree stage, global-route parasitics after it) and run r17 (commit 35a8659 for the scan swap).
+The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL
+of commit 3b8094a. Setup is at SS and hold at FF, with 5% derates and the specification's
+uncertainty. The design is **not signed off**: `signoff run` ended SIGNOFF FAIL in r11, with rtl,
+routing, ir, drc, lvs, slack, clocks and electrical failing.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 15d42e2; r11 |
-| keyed capsule latency | at most 8 cycles | 8 | bench, 15d42e2; r11 |
-| throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 15d42e2; r11 |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | placed WNS +0.29 ps (0.00 ps with the synthesis of 2e26247); sign-off setup -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF | r14; r11 |
-| hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps | r11 |
-| port registers | within 50 ps of the mean clock arrival at every corner | up to 304 ps at SS (1,146 of 1,767 over); 43.2 ps on the balanced tree before repair | r11; r13 |
-| clock-pin slew | at most 60 ps at TT | up to 234 ps (86 of 26,486 pins over) | r11 |
+| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
+| keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
+| throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF (r11); dev: placed +1.82 ps, -57.8 ps after the tree, -239.6 ps after global-route repair (r16) | r11; r16 |
+| hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps (r11); dev: +10.1 ps after the tree with 9,462 delay cells, -90.0 ps on global-route parasitics before its hold repair (r16) | r11; r16 |
+| port registers | within 50 ps of the mean clock arrival at every corner | up to 304 ps at SS (1,146 of 1,767 over) (r11); dev: 39 of 1,815 over at SS, worst 62.8 ps (r16, review V1) | r11; r16 |
+| clock-pin slew | at most 60 ps at TT | up to 234 ps (86 of 26,486 pins over) (r11); dev: 72 clock-network pins over, 13 sink pins (r16 tree) | r11; r16 |
 | electrical | Liberty's limits | 3,237 pins over the slew limit at SS, 11 over capacitance | r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations | r11 |
+| routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations (r11); dev: global route 13 overflow at 43.2% use (r16) | r11; r16 |
 | DRC, LVS | clean | 515 DRC markers on 90 of 450 windows; 727 shorts | r11 |
-| static IR drop | within 2% per rail | 2.17% VDD, 3.02% VSS | r11 |
-| I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11 |
-| outline | rectangle 1.4:1, long sides north and south | die 247.8 x 176.9 um (1.4009:1) | r11 |
-| starting utilisation | 53% | 53.00% at floorplan | r11 |
-| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge | r11 |
-| SLVT share | at most 28% of cells | 9.80% | r11 |
-| idle power | at most 15% of full load | 18.00% (5.309 of 29.499 mW of standard-cell power at TT) | r11 |
+| static IR drop | within 2% per rail | 2.17% VDD, 3.02% VSS (r11); the grid of fb48e0f gives 1.43% and 1.48% on r11's routed database in an own reproduction of the analysis | r11; fb48e0f |
+| I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
+| outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
+| starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
+| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge (r11); every port on its side and segment (r16, r17) | r11; r16 |
+| SLVT share | at most 28% of cells | 9.80% (r11); 13.0% at synthesis (3b8094a) | r11 |
+| idle power | at most 15% of full load | 18.00% (5.309 of 29.499 mW of standard-cell power at TT); 45% of it in the always-clocked tree, 23% in the capsule output register's gate, which the change of review T2 no longer opens in idle | r11 |
 | power | reported | 113.3 mW at TT on the workload, 84.9 mW of it in the macros | r11 |
-| size | about 50,000 cells (estimate) | 98,975 logic cells at synthesis (107,931 with buffers), 116,977 placed | r11 (see runs/r02) |
-| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of up to 1,656 flops, all shift correctly on the final netlist | r11 |
+| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 122,908 after the tree and hold repair | 3b8094a; r16 (see runs/r02) |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of up to 1,656 flops, all shift correctly on the final netlist (r11); SE of all 615 gates on scan_en (r17) | r11; r17 |
 | equivalence, gate-level simulation | pass | equiv passes, the bench passes on both netlists from four starts | r11 |
-| RTL match | pass | 3,201 of 24,438 registers not proved, 2,268 RTL registers without a partner | r11 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | 15d42e2 |
-| coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 15d42e2 |
-| ECO revision | moved read-request bus, 550 and 500 ps | not started | - |
+| RTL match | pass | 3,201 of 24,438 registers not proved, 2,268 RTL registers without a partner (r11); passes on the floorplan database since 2e26247 | r11 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | 3b8094a |
+| coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
+| CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
+| ECO revision | moved read-request bus, 550 and 500 ps | ECO_STATUS | - |
 
 ## Status
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S16, T1 to T6), the Python reference model, the directed cases and the Murphi
-  models (`make model` passes; each fault version gives its counterexample).
+  R1 to R8, S1 to S16, T1 to T6, V1 to V4), the Python reference model, the directed cases and the
+  Murphi models (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
-  twelve-run testbench, every run of which passes, the freed-slot case of review row S16 included.
-  Coverage passes and CI runs it.
+  twelve-run testbench, every run of which passes. Coverage and mutants pass and CI runs them.
 - Constraints for `func` and `scan_shift`, synthesis with leaf clock gates, and the stages
   through detailed placement with scan swap, power grid, 16 scan chains, timing-driven placement
-  and timing repair. Placed setup at SS meets the placement target.
-- CI: lock, design, bench, mutant and coverage sign-off checks, the flow through scan stitching
-  with its checks, `signoff run --early` on the stitched database, and the floorplan and scan
-  check script.
-- The first full pass (run r11): `make signoff` from a clean clone built the routed database and
-  the GDS and ran the whole sign-off in both modes at every corner, with the own scripts beside it.
-  Its figures and failures are recorded by class in runs/r11 and stand in signoff/pending.
+  and timing repair.
+- The outline is fixed as numbers (section Floorplan of the specification), and both revisions
+  have a committed pin order (flow/pins), from which the base's pins are placed.
+- Review row T2: no ready reaches a clock-gate enable. Each ready selects hold multiplexers at its
+  output bank, which has an RTL clock gate of its own (section RTL freeze). Synthesis stops if a
+  gate's enable still contains a ready.
+- The power grid's construction fault behind the VSS drop (a rail without vias along the reorder
+  macros) is fixed, and the M7 and M8 straps stand at 8 um (1.43% and 1.48% reproduced on r11's
+  database).
+- Hold repair takes the `HB` delay cells and is no longer capped; hold is met after the tree (r16).
+- CI runs the function checks beside the flow; scan flops no longer share one tie net before
+  stitching, and global placement took 21 minutes against 38 with the tie net (r17).
+- The first full pass (run r11), with its figures and failures recorded by class in runs/r11.
 
-RTL freeze is declared at commit 15d42e2 (section RTL freeze of the specification). The one
-change after the first freeze at d3bf934 is the fix of review row S16. A later RTL change cites
-the report, review row or failing test that calls for it.
+RTL freeze is declared at commit 15d42e2 (section RTL freeze of the specification). Two changes
+followed it, each citing its review row: S16 (the freed-slot case) and T2 (commit 3b8094a).
 
 Open (each stands in signoff/pending or below):
-- Timing, clocks and electrical rules miss at sign-off (run r11). That pass used the unbalanced
-  tree, capped hold repair at 4% of the instances and had no repair after global routing.
-  The balanced tree of run r13 (registers p01 to p99 within 113 ps, port registers within 43.2 ps
-  of the mean) is in the flow, with one clock buffer and lead per macro after review rows T3 and
-  T5, and the second pass on the frozen RTL (run r14) is under way. With the synthesis of 2e26247 it is
-  placed at 0.00 ps of setup WNS at SS and gives -72.7 ps (-1.6 ns) of setup and -140.7 ps
-  (-76.7 ns) of hold after the tree and its capped repair; an earlier attempt routed globally
-  without overflow at 40.5% use.
-  Review rows T1 (cloned gates' enables), T2 (`cap_tready` budget) and T4 (scan-in hold where a
-  chain changes leaf) have no fix beyond timing repair yet.
-- Routing, DRC and LVS: the detailed route of run r11 was bounded at two iterations and left
-  12,110 violations and 1,532 shorts, most on M2 to M4. Each iteration took about an hour at
-  47 GB on eleven threads. The second pass routes M2 and M3 with more headroom (layer
-  adjustments of 0.45 and 0.35) and runs the detailed route to its end.
-- IR drop is 2.17% on VDD and 3.02% on VSS, against 2% (run r11).
-- The `rtl` check could not pair 2,268 RTL registers with netlist registers in run r11, so 3,201
-  registers' next states stayed unproved. Synthesis had merged register arrays that are read and
-  written at fixed indices into wide words, and named their flip-flops after those words. Since
-  commit 2e26247 the arrays are mapped one flip-flop per RTL word, and on the floorplan database
-  the check passes with the seven constant flip-flops of the configuration response's first byte
-  listed as retimed. A routed database of that synthesis has not been checked yet.
+- No sign-off run has been made on the current commit. The next is a clean-checkout `make signoff`.
+- Setup: -239.6 ps after global-route repair in r16. Setup reads about 540 ps worse on
+  global-route parasitics than on placement parasitics (r14 and r16), which is the largest loss of
+  the flow. It is not yet explained; the tree is balanced on placement parasitics, so the routed
+  clock nets are the first suspect. Clock-gate enables of cloned leaf gates (review T1, 93
+  endpoints after the tree in r16) and the latest port registers are among the misses.
+- Clocks: the port-register band (review V1, 39 of 1,815 over 50 ps at SS on r16's tree) and the
+  clock-pin slew at TT. The tree's spread (520 to 589 ps at SS, 289 to 337 ps at FF from the 5th
+  to the 95th percentile) is that of its leaf level, and none of the balance trials of run r15
+  narrowed it. Hold at FF is met by delay cells, 9,462 of them (7.7% of the cells, review T4's
+  leaf changes among their causes).
+- Routing, DRC and LVS: no detailed route has run to its end. Global routing of r16 left 13
+  overflow at 43.2% use; the route's time and memory (about an hour an iteration at 47 GB in r11)
+  are not yet brought down.
+- Electrical rules, IR drop and the `rtl` check: not yet measured on a layout of the current
+  commit.
+- Idle power is 18.00% of full load against 15% (r11). The T2 change and the tree without dummy
+  loads remove about a quarter of it by estimate; the largest share left is the always-clocked
+  tree (units without a root gate: region, order, config, capsule, command input).
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
   every generation compare is within one slot and every compared copy is taken after the reset.
-- Idle standard-cell power is 18.00% of full load against 15% (own script, run r11). Which part
-  of the always-clocked tree and registers makes it up is not yet broken down, and the balanced
-  tree adds delay cells that toggle in idle (review T6).
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
   stays at 32.
-- CI takes 44 to 49 minutes against an aim of 20, most of it timing-driven global placement.
-- Not started: the ECO revision. The design is one flat level, so no flat timing across a
-  hierarchy applies.
+- CI takes about 33 minutes in rehearsal against an aim of 20; global placement stays its
+  critical path.
+- ECO_OPEN
+- The design is one flat level, so no flat timing across a hierarchy applies.
 
 ## Tools
 
