@@ -81,3 +81,24 @@ The jump from -57.8 ps on placement parasitics to -596.4 ps on global-route
 parasitics, seen in run r14 too (-92.8 to -550.3 ps), is the largest single
 loss of the flow and is open: the tree is balanced on placement parasitics
 with the clock wire taken on M5, and the routed clock nets differ.
+
+First detailed-route iteration
+------------------------------
+
+Since the stage's own database was not saved, the global route was run again
+from the repaired tree database without the repair after it (the same
+congestion report, 13 overflow), and the first iteration of the detailed
+route was started on it at six threads. It was stopped at 30% of the
+iteration, when the machine's memory was used up::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:07:15, memory = 26419.07 (MB).
+    Completing 30% with 16431 violations.
+    elapsed time = 00:12:25, memory = 32738.25 (MB).
+
+Run r11 reached 16,101 violations and 31.6 GB at the same point on eleven
+threads. So neither the changes of this pass (hold by delay cells, the T2
+change, the fixed outline) nor the thread count change the first iteration's
+violations or its memory, which grows by about 1 GB for each percent of the
+iteration whatever the thread count. Review finding C1 (the route's time and
+memory) is therefore still open, with its cause not found.
