@@ -429,11 +429,12 @@ with delay cells and the route repair stage, added U1 to U6.
        test says that a shift path then sees almost no skew. The order
        still helps, since the same placement had 9,214 scan-in misses
        before it.
-     - None yet. The leaves of a chain should follow the tree, so that
-       consecutive leaves share the deepest common buffer, and every
-       remaining leaf change should get a lockup latch or a hold buffer.
-       The section Scan and test must give the number of leaf changes,
-       and the CI scan check can count them.
+     - In part. Every remaining leaf change now gets hold buffers: hold
+       repair takes the ``HB`` delay cells and is not capped, and in run
+       r16 hold at FF was met after the tree (+10.1 ps, scan inputs
+       included, 9,462 delay cells for all hold endpoints). Ordering the
+       leaves of a chain by the tree, and counting the leaf changes in the
+       section Scan and test and the CI scan check, are open.
      - Hold at FF in the slack report of the repair stage after the
        tree, sign-off ``slack`` (hold) in ``scan_shift`` at FF, and the
        scan shift simulation through every chain
