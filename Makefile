@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include flow/pins/pins.mk
+include flow/handoff.mk
 include model/murphi/model.mk
 include flow/checks.mk
 
