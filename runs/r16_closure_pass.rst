@@ -79,8 +79,23 @@ with 1,648 mm of wire, against 40.5% and 1,550 mm in run r14 (which had
 
 The jump from -57.8 ps on placement parasitics to -596.4 ps on global-route
 parasitics, seen in run r14 too (-92.8 to -550.3 ps), is the largest single
-loss of the flow and is open: the tree is balanced on placement parasitics
-with the clock wire taken on M5, and the routed clock nets differ.
+loss of the flow. A second global route of the same database, with the
+stage's repair reordered after review row U2, printed the worst path before
+repair. It runs from ``u_sgl.walk_state_q[0]`` to ``walk_state_q[1]``
+through two gates that drive long nets::
+
+    381.2 1112.0 v _103574_/Y (OA211x2_ASAP7_75t_SL)
+    322.1 1434.1 v _103575_/Y (AO21x1_ASAP7_75t_SL)
+           -596.4   slack (VIOLATED)
+
+and the register clock arrivals spread wider than on placement parasitics::
+
+    register clock arrival at global route: SS p5 512 med 543 p95 618; FF p5 274 med 291 p95 354
+    port band at global route: 1877 port registers, SS mean 561.8 ps, worst 117.9 ps from it, 318 over 50 ps
+
+So most of the jump is in data nets whose routed length far exceeds the
+placement estimate, which the repair after global routing partly buffers,
+and the tree loses part of its balance once its nets are routed.
 
 First detailed-route iteration
 ------------------------------

@@ -90,8 +90,10 @@ Open (each stands in signoff/pending or below):
 - No sign-off run has been made on the current commit. The next is a clean-checkout `make signoff`.
 - Setup: -239.6 ps after global-route repair in r16. Setup reads about 540 ps worse on
   global-route parasitics than on placement parasitics (r14 and r16), which is the largest loss of
-  the flow. It is not yet explained; the tree is balanced on placement parasitics, so the routed
-  clock nets are the first suspect. Clock-gate enables of cloned leaf gates (review T1, 93
+  the flow. On global-route parasitics before repair, the worst path (-596.4 ps, in the scatter-list
+  walker) runs through two gates of 381 and 322 ps that drive long nets, and the register clock
+  spread widens from 69 to 106 ps (5th to 95th percentile at SS); the repair after global routing
+  recovers part of it. Clock-gate enables of cloned leaf gates (review T1, 93
   endpoints after the tree in r16) and the latest port registers are among the misses.
 - Clocks: the port-register band (review V1, 39 of 1,815 over 50 ps at SS on r16's tree) and the
   clock-pin slew at TT. The tree's spread (520 to 589 ps at SS, 289 to 337 ps at FF from the 5th
@@ -130,6 +132,8 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
 | `make route`, `make gds` | the clock tree, repair, routing and fill stages, then the GDS |
 | `make signoff` | the level from a clean checkout to GDS, the whole `signoff run` in both modes, and beside it the project's own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make handoff` | the hand-off views of both revisions into build/: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, the netlists and the SDC of each mode (doc/integration.rst) |
+| `make pin-orders` | regenerates the committed pin orders of both revisions (flow/pins) from the placement rules |
 | `make model` | the Murphi models of the read protocol and the ordering pipeline (outside CI) |
 | `make cases` | regenerates the directed cases in tests/cases from the Python reference model |
 
@@ -147,5 +151,5 @@ its inputs changes.
 | tests/cases/ | directed cases written by the reference model's generator |
 | flow/ | constraints by mode, synthesis and the OpenROAD stages, and the CI checks |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
-| doc/ | the specification, the interface and the design review |
+| doc/ | the specification, the interface, the design review and the integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
