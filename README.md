@@ -57,7 +57,7 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | 3b8094a |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
-| ECO revision | moved read-request bus, 550 and 500 ps | ECO_STATUS | - |
+| ECO revision | moved read-request bus, 550 and 500 ps | pin orders of both revisions committed; ECO script and configuration in progress, not yet run on a base of the current commit | - |
 
 ## Status
 
@@ -114,7 +114,8 @@ Open (each stands in signoff/pending or below):
   stays at 32.
 - CI takes about 33 minutes in rehearsal against an aim of 20; global placement stays its
   critical path.
-- ECO_OPEN
+- The ECO revision: its pin order is committed and the hand-off views are built by `make handoff`, but
+  its script, configuration and own checks are not yet in the repository, and no release has been made.
 - The design is one flat level, so no flat timing across a hierarchy applies.
 
 ## Tools
