@@ -117,3 +117,21 @@ change, the fixed outline) nor the thread count change the first iteration's
 violations or its memory, which grows by about 1 GB for each percent of the
 iteration whatever the thread count. Review finding C1 (the route's time and
 memory) is therefore still open, with its cause not found.
+
+Global-route stage with the repair reordered
+--------------------------------------------
+
+The global-route stage of commit 9b3f95f, which repairs before it opens the
+incremental route (review row U2), ran to its end on the same repaired tree
+database at eight threads in 71 minutes (4.8 GB) and saved its database::
+
+    after global route: max worst -596.4 ps, total -538065.8 ps
+    after global route: min worst -90.0 ps, total -11836.2 ps
+    [INFO RSZ-0046] Found 1817 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 20 hold buffers.
+    after repair: max worst -248.6 ps, total -52845.0 ps
+    after repair: min worst -91.8 ps, total -3447.2 ps
+
+The hold left after it is that of review row U1: input-port paths whose hold
+the repair cannot fix without breaking their setup. This database is the
+start for the next detailed route; no detailed route of it has run.

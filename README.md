@@ -35,8 +35,8 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF (r11); dev: placed +1.82 ps, -57.8 ps after the tree, -239.6 ps after global-route repair (r16) | r11; r16 |
-| hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps (r11); dev: +10.1 ps after the tree with 9,462 delay cells, -90.0 ps on global-route parasitics before its hold repair (r16) | r11; r16 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF (r11); dev: placed +1.82 ps, -57.8 ps after the tree, -248.6 ps (-52.8 ns) after the global-route stage's repair (r16) | r11; r16 |
+| hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps (r11); dev: +10.1 ps after the tree with 9,462 delay cells, -91.8 ps (-3.4 ns) after the global-route stage, input ports of review U1 (r16) | r11; r16 |
 | port registers | within 50 ps of the mean clock arrival at every corner | up to 304 ps at SS (1,146 of 1,767 over) (r11); dev: 39 of 1,815 over at SS, worst 62.8 ps (r16, review V1) | r11; r16 |
 | clock-pin slew | at most 60 ps at TT | up to 234 ps (86 of 26,486 pins over) (r11); dev: 72 clock-network pins over, 13 sink pins (r16 tree) | r11; r16 |
 | electrical | Liberty's limits | 3,237 pins over the slew limit at SS, 11 over capacitance | r11 |
@@ -88,7 +88,7 @@ followed it, each citing its review row: S16 (the freed-slot case) and T2 (commi
 
 Open (each stands in signoff/pending or below):
 - No sign-off run has been made on the current commit. The next is a clean-checkout `make signoff`.
-- Setup: -239.6 ps after global-route repair in r16. Setup reads about 540 ps worse on
+- Setup: -248.6 ps after the global-route stage in r16, whose database the stage now saves (review U2). Setup reads about 540 ps worse on
   global-route parasitics than on placement parasitics (r14 and r16), which is the largest loss of
   the flow. On global-route parasitics before repair, the worst path (-596.4 ps, in the scatter-list
   walker) runs through two gates of 381 and 322 ps that drive long nets, and the register clock
