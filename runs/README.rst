@@ -172,12 +172,12 @@ means the stage that gives the figure was not reached.
      - `r15 <r15_tree_balance_trials.rst>`_
    * - r16
      - 3b8094a (T2), flow of 8fe2ece and d3c7489
-     - global route and its repair (the stage then stopped at its incremental route, GRT-0116)
-     - +1.82 ps placed; -57.8 ps after the tree; -239.6 ps after global-route repair
-     - 0; -3.5 ns; -15.0 ns (endpoints)
-     - +10.1 ps after the tree (9,462 delay cells); -90.0 ps at global route before its hold repair
+     - global route and its repair (first attempt stopped at GRT-0116; the reordered stage of 9b3f95f saved its database); first detailed-route iteration to 30%
+     - +1.82 ps placed; -57.8 ps after the tree; -248.6 ps after the global-route stage
+     - 0; -3.5 ns; -52.8 ns
+     - +10.1 ps after the tree (9,462 delay cells); -91.8 ps after the global-route stage
      - 13 (43.2% use)
-     - -
+     - 16,431 router violations at 30% of the first iteration
      - 15,655.7 um2 at synthesis
      - `r16 <r16_closure_pass.rst>`_
    * - r17
