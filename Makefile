@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/pins/pins.mk
 include flow/handoff.mk
+include eco/eco.mk
 include model/murphi/model.mk
 include flow/checks.mk
 

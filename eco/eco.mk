@@ -1,0 +1,72 @@
+# ECO revision of quinault_sqp: the read-request pins on the west edge and the tighter completion and
+# read-request budgets, as a script on the base's routed database. Included after flow/flow.mk.
+
+eco_build := $(flow_build)/eco
+eco_signoff_config := signoff/quinault_sqp_eco.toml
+eco_signoff_out = $(SIGNOFF_OUT)/eco
+eco_corners := SS TT FF
+
+.PHONY: eco eco-signoff eco-checks eco-disturbed eco-checks-bad-inputs $(addprefix eco-budgets-,$(eco_corners))
+
+eco: $(eco_build)/final.gds
+
+# The ECO starts from the base's final database, which the base's sign-off judges and the revision's
+# [frozen] table compares with. Its fill is removed first and laid again after routing.
+hash_inputs_eco := $(flow_build)/final.odb eco/eco.tcl eco/constraints/func.sdc flow/pins/quinault_sqp_eco.pins \
+	$(flow_scripts)/corners.tcl $(flow_common)
+
+$(flow_stamps)/eco.hash: $(flow_build)/final.odb
+$(eco_build)/final.odb: $(flow_stamps)/eco.hash
+	@mkdir -p $(eco_build)/logs
+	ECO_BASE=$(flow_build)/final.odb FLOW_BUILD=$(eco_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
+		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(eco_build)/logs/eco.log eco/eco.tcl
+
+$(eco_build)/final.def $(eco_build)/final.v: $(eco_build)/final.odb ;
+
+# GDS as the base's, from the revision's DEF
+$(eco_build)/final.gds: $(eco_build)/final.odb
+	@mkdir -p $(eco_build)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(eco_build)/klayout.lyt --lef-files $(klayout_lefs) --reference-dir $(eco_build)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=quinault_sqp -rd in_def=$(eco_build)/final.def \
+		-rd in_files="$(cell_gds)" -rd seal_file="" -rd out_file=$(eco_build)/final.tmp.gds -rd tech_file=$(eco_build)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(eco_build)/logs/gds.log 2>&1 || { tail -20 $(eco_build)/logs/gds.log; exit 1; }
+	mv -f $(eco_build)/final.tmp.gds $@
+
+# Sign-off of the revision, then its own checks on the parasitics that the run extracted. Each exit
+# status is kept so that both verdicts are printed. The sub-make has a line of its own, since make -n
+# runs every line that holds $(MAKE).
+eco-signoff: $(eco_build)/final.gds
+	@mkdir -p $(SIGNOFF_OUT) $(checks_dir)
+	signoff run $(eco_signoff_config) $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) -D eco=$(FLOW_BUILD)/eco \
+		--out $(eco_signoff_out); echo $$? > $(checks_dir)/eco_signoff.exit
+	$(MAKE) --no-print-directory -k eco-checks; echo $$? > $(checks_dir)/eco_checks.exit
+	tail -q -n 1 $(checks_dir)/eco_*.rpt
+	test $$(cat $(checks_dir)/eco_signoff.exit) -eq 0 -a $$(cat $(checks_dir)/eco_checks.exit) -eq 0
+
+# Disturbed share, and the tightened budgets at each corner
+eco-checks: eco-disturbed $(addprefix eco-budgets-,$(eco_corners))
+
+eco-disturbed: $(eco_build)/final.odb
+	@mkdir -p $(checks_dir)
+	rm -f $(checks_dir)/eco_disturbed.rpt
+	CHECK_BASE=$(flow_build)/final.odb CHECK_DESIGN=$< CHECK_REPORT=$(checks_dir)/eco_disturbed.rpt \
+		openroad -no_init -no_splash -exit -threads 1 flow/checks/eco_disturbed.tcl
+
+$(addprefix eco-budgets-,$(eco_corners)): eco-budgets-%: $(eco_build)/final.odb
+	@mkdir -p $(checks_dir)
+	rm -f $(checks_dir)/eco_budgets_$*.rpt
+	CHECK_DESIGN=$< CHECK_SPEF=$(eco_signoff_out)/parasitics/$*.spef CHECK_CORNER=$* CHECK_SDC=eco/constraints/func.sdc \
+		CHECK_REPORT=$(checks_dir)/eco_budgets_$*.rpt FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit -threads 1 flow/checks/eco_budgets.tcl
+
+# Each check seen to fail on a bad input: the placed base, from which the tree and repair differ by
+# far more than 3%, and the base's own budgets in place of the revision's
+eco-checks-bad-inputs: $(eco_build)/final.odb $(flow_build)/detail_place.odb
+	@mkdir -p $(checks_dir)/bad_inputs
+	! CHECK_BASE=$(flow_build)/detail_place.odb CHECK_DESIGN=$(eco_build)/final.odb \
+		CHECK_REPORT=$(checks_dir)/bad_inputs/eco_disturbed.rpt \
+		openroad -no_init -no_splash -exit -threads 1 flow/checks/eco_disturbed.tcl
+	! CHECK_DESIGN=$(eco_build)/final.odb CHECK_SPEF=$(eco_signoff_out)/parasitics/SS.spef CHECK_CORNER=SS \
+		CHECK_SDC=flow/constraints/func.sdc CHECK_REPORT=$(checks_dir)/bad_inputs/eco_budgets_SS.rpt FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit -threads 1 flow/checks/eco_budgets.tcl

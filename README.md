@@ -57,7 +57,7 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | 3b8094a |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
-| ECO revision | moved read-request bus, 550 and 500 ps | pin orders of both revisions committed; ECO script and configuration in progress, not yet run on a base of the current commit | - |
+| ECO revision | moved read-request bus, 550 and 500 ps | dev, tried on run r11's routed database: 0.09% of standard cells disturbed (limit 3%), worst completion-input slack at 550 ps 16.2 ps at SS, 115.6 ps at TT, 169.1 ps at FF (own scripts); not yet run on a base of the current commit, and its sign-off not run | r11 (development) |
 
 ## Status
 
@@ -114,8 +114,10 @@ Open (each stands in signoff/pending or below):
   stays at 32.
 - CI takes about 33 minutes in rehearsal against an aim of 20; global placement stays its
   critical path.
-- The ECO revision: its pin order is committed and the hand-off views are built by `make handoff`, but
-  its script, configuration and own checks are not yet in the repository, and no release has been made.
+- The ECO revision: its pin order, script (`make eco`, eco/), sign-off configuration and own checks
+  are committed and were tried on run r11's routed database only. `make signoff` does not yet run
+  the revision's sign-off beside the base's, CI does not yet run its early check, and no release
+  has been made.
 - The design is one flat level, so no flat timing across a hierarchy applies.
 
 ## Tools
@@ -133,6 +135,7 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
 | `make route`, `make gds` | the clock tree, repair, routing and fill stages, then the GDS |
 | `make signoff` | the level from a clean checkout to GDS, the whole `signoff run` in both modes, and beside it the project's own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make eco` | the ECO revision as a script on the base's routed database, into build/flow/eco (eco/) |
 | `make handoff` | the hand-off views of both revisions into build/: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, the netlists and the SDC of each mode (doc/integration.rst) |
 | `make pin-orders` | regenerates the committed pin orders of both revisions (flow/pins) from the placement rules |
 | `make model` | the Murphi models of the read protocol and the ordering pipeline (outside CI) |
