@@ -186,7 +186,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations
 
 # The completion interface keeps its minimum budgets and its wires, so its hold paths are the base's
 # and stay as they are. Delay cells sized on estimates cost far more setup at SS once routed: on
-# run r11, hold repair of those paths left 257 completion inputs short by up to 125 ps at 550 ps.
+# the database of run r11, hold repair of those paths left 257 completion inputs short by up to
+# 125 ps at 550 ps.
 set_false_path -hold -from [get_ports -filter "direction == input" $completion]
 set_false_path -hold -to [get_ports -filter "direction == output" $completion]
 

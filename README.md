@@ -115,7 +115,13 @@ Open (each stands in signoff/pending or below):
 - CI takes about 33 minutes in rehearsal against an aim of 20; global placement stays its
   critical path.
 - The ECO revision: its pin order, script (`make eco`, eco/), sign-off configuration and own checks
-  are committed and were tried on run r11's routed database only. `make signoff` does not yet run
+  are committed and were tried on run r11's routed database only. In that trial the script's own
+  detailed route was stopped (it rerouted the whole die, about 3.3 hours at three threads); the 190
+  changed nets were routed with the other nets held as fixed wiring, with no violation, so the
+  script has not run end to end. The completion inputs keep the base's hold misses (-15.5 ps at SS,
+  -39.9 ps at FF on r11). The sign-off command takes the first matching port entry, so the locked
+  450 and 400 ps entries bind before the revision's 550 and 500 ps ones (read from its code, not
+  tested); the own budget check holds every port to the revision's budgets. `make signoff` does not yet run
   the revision's sign-off beside the base's, CI does not yet run its early check, and no release
   has been made.
 - The design is one flat level, so no flat timing across a hierarchy applies.
