@@ -190,3 +190,13 @@ means the stage that gives the figure was not reached.
      - -
      - -
      - `r17 <r17_placement_time_and_ci.rst>`_
+   * - r18
+     - the database of r11 (d3bf934), ECO of f4ee689, views of 8fd45c7
+     - ECO revision to global route, changed nets routed alone; hand-off views
+     - +16.2 ps on the completion inputs at 550 ps (SS)
+     - -
+     - -15.5 ps on the completion inputs (base's, not repaired)
+     - -
+     - 0 on the 190 changed nets
+     - 0.09% of cells disturbed
+     - `r18 <r18_eco_and_views_trial.rst>`_

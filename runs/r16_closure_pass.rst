@@ -135,3 +135,12 @@ database at eight threads in 71 minutes (4.8 GB) and saved its database::
 The hold left after it is that of review row U1: input-port paths whose hold
 the repair cannot fix without breaking their setup. This database is the
 start for the next detailed route; no detailed route of it has run.
+
+Layout
+------
+
+The placement of the saved global-route database, coloured by unit (macros
+dark grey, the slots blue, the capsule unit red), drawn by
+flow/scripts/layout_picture.py:
+
+.. image:: ../doc/images/r16_global_route.png
