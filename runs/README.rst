@@ -200,3 +200,13 @@ means the stage that gives the figure was not reached.
      - 0 on the 190 changed nets
      - 0.09% of cells disturbed
      - `r18 <r18_eco_and_views_trial.rst>`_
+   * - r19
+     - the database of r11 (d3bf934), grid of fb48e0f
+     - power grid rebuilt and static drop reproduced
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.43% VDD, 1.48% VSS (own reproduction)
+     - `r19 <r19_grid_drop_reproduction.rst>`_

@@ -23,8 +23,10 @@ in a clean clone of main, finished at commit 1126391 of that clone, whose conten
 main's ad7f218 for every file of the flow, on the RTL of the first freeze (d3bf934), with its
 detailed route bounded at two iterations. No sign-off run has been made since, so each sign-off
 figure below is r11's. Figures marked "dev" come from development builds of later commits and
-are not sign-off figures: run r16 (commits 3b8094a, 8fe2ece, d3c7489; placement parasitics up to
-the tree stage, global-route parasitics after it) and run r17 (commit 35a8659 for the scan swap).
+are not sign-off figures: run r16 (commits 3b8094a, 8fe2ece, d3c7489, and 9b3f95f for its
+global-route stage; placement parasitics up to the tree stage, global-route parasitics after it),
+run r17 (commit 35a8659 for the scan swap), and runs r18 and r19 on r11's routed database (ECO
+revision of f4ee689 and hand-off views of 8fd45c7; grid of fb48e0f).
 The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL
 of commit 3b8094a. Setup is at SS and hold at FF, with 5% derates and the specification's
 uncertainty. The design is **not signed off**: `signoff run` ended SIGNOFF FAIL in r11, with rtl,
@@ -42,7 +44,7 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 | electrical | Liberty's limits | 3,237 pins over the slew limit at SS, 11 over capacitance | r11 |
 | routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations (r11); dev: global route 13 overflow at 43.2% use (r16) | r11; r16 |
 | DRC, LVS | clean | 515 DRC markers on 90 of 450 windows; 727 shorts | r11 |
-| static IR drop | within 2% per rail | 2.17% VDD, 3.02% VSS (r11); the grid of fb48e0f gives 1.43% and 1.48% on r11's routed database in an own reproduction of the analysis | r11; fb48e0f |
+| static IR drop | within 2% per rail | 2.17% VDD, 3.02% VSS (r11); the grid of fb48e0f gives 1.43% and 1.48% on r11's routed database in an own reproduction of the analysis | r11; r19 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
 | starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
@@ -57,7 +59,7 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | 3b8094a |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
-| ECO revision | moved read-request bus, 550 and 500 ps | dev, tried on run r11's routed database: 0.09% of standard cells disturbed (limit 3%), worst completion-input slack at 550 ps 16.2 ps at SS, 115.6 ps at TT, 169.1 ps at FF (own scripts); not yet run on a base of the current commit, and its sign-off not run | r11 (development) |
+| ECO revision | moved read-request bus, 550 and 500 ps | dev, tried on run r11's routed database: 0.09% of standard cells disturbed (limit 3%), worst completion-input slack at 550 ps 16.2 ps at SS, 115.6 ps at TT, 169.1 ps at FF (own scripts); not yet run on a base of the current commit, and its sign-off not run | r18 (f4ee689 on r11's database) |
 
 ## Status
 
