@@ -13,14 +13,15 @@ include flow/checks.mk
 .PHONY: ci function early cases signoff
 
 # Landing checks (the README's test command)
-# The function checks need no layout, so they run beside the flow, and the early run beside the
-# flow's own checks. Two jobs at these thread counts fit 15 cores, and -k lets every check report
+# The function checks need no layout, so they run beside the flow. Once the flow has stitched, its own
+# checks and the early runs of both revisions run together. That asks for more threads than the 15
+# cores, but keeps the second early run from queueing behind the first. -k lets every check report
 # when one fails.
 CI_FLOW_THREADS ?= 8
 CI_CHECK_THREADS ?= 7
 
 ci:
-	$(MAKE) --no-print-directory -j2 -k --output-sync=target function ci-flow early \
+	$(MAKE) --no-print-directory -j3 -k --output-sync=target function ci-flow early eco-early \
 		FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_THREADS=$(CI_CHECK_THREADS)
 
 # Lock, design, bench, mutants and coverage on the RTL
@@ -37,16 +38,27 @@ early: $(flow_build)/scan_stitch.odb
 cases:
 	python3 tests/cases/gen_cases.py
 
-# Whole sign-off: the level from a clean checkout to GDS, every check of the command in both modes,
-# and beside it the project's own scripts on their own threads. Both verdicts are printed.
+# Whole sign-off of both revisions
+# Once the base's GDS exists, one make runs the base's `signoff run` in both modes, its own scripts on
+# CHECK_THREADS, and the ECO revision (make eco, its GDS, its run and its own scripts) on ECO_THREADS.
+# Two makes at once would race on the content stamps, so the three share one. -k lets each finish and
+# print its verdict.
 CHECK_THREADS ?= 4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?=
 
+.PHONY: signoff-base
+
+signoff_outs = $(SIGNOFF_OUT)/full $(eco_signoff_out)
+
 signoff: gds
-	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory -k own-checks FLOW_THREADS=$(CHECK_THREADS) > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks_pid=$$!; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	wait $$checks_pid; checks=$$?; \
-	tail -q -n 1 $(checks_dir)/*.rpt; echo "own checks exit $$checks"; \
-	test $$status -eq 0 -a $$checks -eq 0
+	@mkdir -p $(SIGNOFF_OUT) $(checks_dir)
+	rm -f $(checks_dir)/*.rpt $(checks_dir)/*.exit $(addsuffix /report.json,$(signoff_outs))
+	$(MAKE) --no-print-directory -j3 -k --output-sync=target signoff-base own-checks eco-signoff \
+		FLOW_THREADS=$(CHECK_THREADS); echo $$? > $(checks_dir)/signoff.exit
+	-tail -q -n 1 $(checks_dir)/*.rpt
+	for out in $(signoff_outs); do echo "$$out $$(grep -m1 -o '"verdict": *"[A-Z]*"' $$out/report.json || echo no report)"; done
+	test $$(cat $(checks_dir)/signoff.exit) -eq 0
+
+signoff-base: $(flow_build)/final.gds
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full

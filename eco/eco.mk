@@ -5,8 +5,10 @@ eco_build := $(flow_build)/eco
 eco_signoff_config := signoff/quinault_sqp_eco.toml
 eco_signoff_out = $(SIGNOFF_OUT)/eco
 eco_corners := SS TT FF
+ECO_THREADS ?= 4
 
-.PHONY: eco eco-signoff eco-checks eco-disturbed eco-checks-bad-inputs $(addprefix eco-budgets-,$(eco_corners))
+.PHONY: eco eco-early eco-signoff eco-checks eco-disturbed check-floorplan-eco eco-checks-bad-inputs \
+	$(addprefix eco-budgets-,$(eco_corners))
 
 eco: $(eco_build)/final.gds
 
@@ -18,8 +20,8 @@ hash_inputs_eco := $(flow_build)/final.odb eco/eco.tcl eco/constraints/func.sdc 
 $(flow_stamps)/eco.hash: $(flow_build)/final.odb
 $(eco_build)/final.odb: $(flow_stamps)/eco.hash
 	@mkdir -p $(eco_build)/logs
-	ECO_BASE=$(flow_build)/final.odb FLOW_BUILD=$(eco_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
-		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(eco_build)/logs/eco.log eco/eco.tcl
+	ECO_BASE=$(flow_build)/final.odb FLOW_BUILD=$(eco_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(ECO_THREADS) \
+		openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(eco_build)/logs/eco.log eco/eco.tcl
 
 $(eco_build)/final.def $(eco_build)/final.v: $(eco_build)/final.odb ;
 
@@ -33,19 +35,24 @@ $(eco_build)/final.gds: $(eco_build)/final.odb
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(eco_build)/logs/gds.log 2>&1 || { tail -20 $(eco_build)/logs/gds.log; exit 1; }
 	mv -f $(eco_build)/final.tmp.gds $@
 
+# Constraints and taps of the revision on the base's placed and stitched database
+eco-early: $(flow_build)/scan_stitch.odb
+	signoff run $(eco_signoff_config) -j $(SIGNOFF_THREADS) -D flow=$(FLOW_BUILD) -D eco=$(FLOW_BUILD)/eco \
+		--early $(FLOW_BUILD)/scan_stitch.odb --out $(SIGNOFF_OUT)/eco_early
+
 # Sign-off of the revision, then its own checks on the parasitics that the run extracted. Each exit
 # status is kept so that both verdicts are printed. The sub-make has a line of its own, since make -n
 # runs every line that holds $(MAKE).
 eco-signoff: $(eco_build)/final.gds
 	@mkdir -p $(SIGNOFF_OUT) $(checks_dir)
-	signoff run $(eco_signoff_config) $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) -D eco=$(FLOW_BUILD)/eco \
+	signoff run $(eco_signoff_config) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) -D eco=$(FLOW_BUILD)/eco \
 		--out $(eco_signoff_out); echo $$? > $(checks_dir)/eco_signoff.exit
 	$(MAKE) --no-print-directory -k eco-checks; echo $$? > $(checks_dir)/eco_checks.exit
 	tail -q -n 1 $(checks_dir)/eco_*.rpt
 	test $$(cat $(checks_dir)/eco_signoff.exit) -eq 0 -a $$(cat $(checks_dir)/eco_checks.exit) -eq 0
 
-# Disturbed share, and the tightened budgets at each corner
-eco-checks: eco-disturbed $(addprefix eco-budgets-,$(eco_corners))
+# Disturbed share, the tightened budgets at each corner, and the moved pins
+eco-checks: eco-disturbed $(addprefix eco-budgets-,$(eco_corners)) check-floorplan-eco
 
 eco-disturbed: $(eco_build)/final.odb
 	@mkdir -p $(checks_dir)
@@ -59,6 +66,13 @@ $(addprefix eco-budgets-,$(eco_corners)): eco-budgets-%: $(eco_build)/final.odb
 	CHECK_DESIGN=$< CHECK_SPEF=$(eco_signoff_out)/parasitics/$*.spef CHECK_CORNER=$* CHECK_SDC=eco/constraints/func.sdc \
 		CHECK_REPORT=$(checks_dir)/eco_budgets_$*.rpt FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -exit -threads 1 flow/checks/eco_budgets.tcl
+
+check-floorplan-eco: $(eco_build)/final.odb $(flow_build)/floorplan.odb
+	@mkdir -p $(checks_dir)
+	rm -f $(checks_dir)/eco_floorplan.rpt
+	CHECK_DESIGN=$< CHECK_FLOORPLAN=$(flow_build)/floorplan.odb CHECK_REVISION=quinault_sqp_eco \
+		CHECK_REPORT=$(checks_dir)/eco_floorplan.rpt \
+		openroad -no_init -no_splash -exit -threads 1 flow/checks/floorplan_final.tcl
 
 # Each check seen to fail on a bad input: the placed base, from which the tree and repair differ by
 # far more than 3%, and the base's own budgets in place of the revision's

@@ -1,5 +1,6 @@
 # Outline, starting utilisation and pin edges of the final database
-# Usage: CHECK_DESIGN=final.odb CHECK_FLOORPLAN=floorplan.odb CHECK_REPORT=floorplan.rpt openroad -exit floorplan_final.tcl
+# Usage: CHECK_DESIGN=final.odb CHECK_FLOORPLAN=floorplan.odb CHECK_REPORT=floorplan.rpt [CHECK_REVISION=quinault_sqp_eco]
+#        openroad -exit floorplan_final.tcl
 
 set lines {}
 set failures 0
@@ -33,6 +34,26 @@ if {![info exists ::env(CHECK_REPORT)]} {
     exit 1
 }
 file mkdir [file dirname $::env(CHECK_REPORT)]
+
+# Pin edges of each revision
+# The ECO revision moves rdreq_* to the west edge, below a third of the die height.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "quinault_sqp"}]
+switch -- $revision {
+    quinault_sqp {
+        set wanted {cmd_* west rdreq_* south cpl_* south cap_* east db_* east}
+        set lower_third {}
+    }
+    quinault_sqp_eco {
+        set wanted {cmd_* west rdreq_* west cpl_* south cap_* east db_* east}
+        set lower_third {rdreq_*}
+    }
+    default {
+        miss "revision $revision is neither quinault_sqp nor quinault_sqp_eco"
+        finish "unknown revision"
+    }
+}
+note "revision $revision"
+
 foreach variable {CHECK_DESIGN CHECK_FLOORPLAN} {
     if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
         miss "input $variable is missing or unreadable"
@@ -112,7 +133,7 @@ proc edge_of {box} {
     return $nearest
 }
 
-set wanted {cmd_* west rdreq_* south cpl_* south cap_* east db_* east}
+set third_top [expr {$die_y0 + ($die_y1 - $die_y0) / 3.0}]
 set judged 0
 set off_edge 0
 set other_ports {}
@@ -127,10 +148,12 @@ foreach term [$block getBTerms] {
         }
     }
     set edges {}
+    set top $die_y0
     foreach pin [$term getBPins] {
         if {[$pin getPlacementStatus] eq "NONE"} continue
         foreach box [$pin getBoxes] {
             lappend edges [edge_of $box]
+            set top [expr {max($top, [$box yMax])}]
         }
     }
     set edges [lsort -unique $edges]
@@ -139,17 +162,29 @@ foreach term [$block getBTerms] {
         continue
     }
     incr judged
-    if {$edges ne [list $edge]} {
+    set high 0
+    foreach pattern $lower_third {
+        if {[string match $pattern $name] && $top > $third_top} {
+            set high 1
+        }
+    }
+    if {$edges ne [list $edge] || $high} {
         incr off_edge
-        if {$off_edge <= 20} {
-            miss "port $name is on [expr {[llength $edges] ? [join $edges /] : {no edge, unplaced}}], wanted $edge"
+        if {$off_edge > 20} continue
+        set place [expr {[llength $edges] ? [join $edges /] : {no edge, unplaced}}]
+        if {$high} {
+            miss [format "port %s is on %s up to y %.3f um, wanted %s below %.3f um" \
+                $name $place [expr {double($top - $die_y0) / $dbu}] $edge [expr {($third_top - $die_y0) / $dbu}]]
+        } else {
+            miss "port $name is on $place, wanted $edge"
         }
     }
 }
 dict for {edges names} $other_ports {
     note "not judged, on $edges: [join $names { }]"
 }
-set line "pin edges: $off_edge of $judged interface ports off their edge (cmd_* west, rdreq_* and cpl_* south, cap_* and db_* east)"
+set rule [join [lmap {pattern side} $wanted { expr {$pattern in $lower_third ? "$pattern $side, lower third" : "$pattern $side"} }] ", "]
+set line "pin edges: $off_edge of $judged interface ports off their edge ($rule)"
 if {!$judged || $off_edge} { miss $line } else { note $line }
 
-finish [format "utilisation %.2f%%, outline %.4f:1, %d of %d ports off their edge" $utilisation $ratio $off_edge $judged]
+finish [format "%s, utilisation %.2f%%, outline %.4f:1, %d of %d ports off their edge" $revision $utilisation $ratio $off_edge $judged]

@@ -123,9 +123,9 @@ Open (each stands in signoff/pending or below):
   script has not run end to end. The completion inputs keep the base's hold misses (-15.5 ps at SS,
   -39.9 ps at FF on r11). The sign-off command takes the first matching port entry, so the locked
   450 and 400 ps entries bind before the revision's 550 and 500 ps ones (read from its code, not
-  tested); the own budget check holds every port to the revision's budgets. `make signoff` does not yet run
-  the revision's sign-off beside the base's, CI does not yet run its early check, and no release
-  has been made.
+  tested); the own budget check holds every port to the revision's budgets. `make signoff` now runs
+  the revision's sign-off beside the base's and CI its early check, but neither has run as a whole
+  yet, and no release has been made.
 - The design is one flat level, so no flat timing across a hierarchy applies.
 
 ## Tools
@@ -139,10 +139,10 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on the stitched database |
+| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database |
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
 | `make route`, `make gds` | the clock tree, repair, routing and fill stages, then the GDS |
-| `make signoff` | the level from a clean checkout to GDS, the whole `signoff run` in both modes, and beside it the project's own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | both revisions: the base from a clean checkout to GDS, then its whole `signoff run` in both modes and the project's own scripts, and beside them the ECO revision's GDS, `signoff run` and own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make eco` | the ECO revision as a script on the base's routed database, into build/flow/eco (eco/) |
 | `make handoff` | the hand-off views of both revisions into build/: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, the netlists and the SDC of each mode (doc/integration.rst) |
 | `make pin-orders` | regenerates the committed pin orders of both revisions (flow/pins) from the placement rules |
