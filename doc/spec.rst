@@ -779,6 +779,13 @@ the macro.
      - 120 ps
      - Written only under configuration, with setup to spare.
 
+Clock nets are routed on M4 to M7 at the default width and spacing. The tree
+builder gives the root net of each tree a double-spacing rule, and with about
+1,000 gated trees that rule covered 2,195 nets, with which global routing did
+not converge (run r20). The global-route stage removes the rules before it
+routes. The clock's coupling is then that of any signal on its layers, which
+the extracted parasitics of sign-off include.
+
 Port registers must see the clock within 50 ps of the mean arrival, because
 the port budgets count from it. The balance at SS holds them there at every
 corner: in the trial of run r13 the worst of the 1,765 port registers was
@@ -970,6 +977,14 @@ ECO's order differs from the base's only in the 80 read-request pins, which
 keep their order on the west edge from 2 µm up to a third of the die height. The macros
 keep a halo of about 2 µm for tap cells and hold buffers, and the channels get
 soft placement blockages where global routing shows crowding.
+
+Global routing routes the tenth of the nets with the least slack first and
+keeps them on the low-resistance layers. Without that, setup on the placed
+database fell by about 240 ps from placement to global-route parasitics,
+while wire length and layer use hardly changed (run r20). The west column of
+macros (rings, contexts, region table) blocks M1 to M4, so routes across it
+cross horizontally only on M6, and the first detailed-route iteration has its
+densest violations in the ring channel and below it (run r20).
 
 Power grid
 ----------

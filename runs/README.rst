@@ -210,3 +210,13 @@ means the stage that gives the figure was not reached.
      - -
      - 1.43% VDD, 1.48% VSS (own reproduction)
      - `r19 <r19_grid_drop_reproduction.rst>`_
+   * - r20
+     - 4a3a96a, global-route stage of the commit that adds this record
+     - global route with repair; probes of the first detailed-route iterations
+     - -63.7 ps after the global-route stage (SS)
+     - -1.9 ns
+     - +11.3 ps
+     - 0
+     - 45,703 after the first iteration (probe, no repair)
+     - 123,845 cells; idle power 13.90% (placement parasitics)
+     - `r20 <r20_global_route_timing_and_congestion.rst>`_

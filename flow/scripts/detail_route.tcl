@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 load_stage_corners global_route
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1
+# A marker report after each iteration shows where the violations stand while the route converges.
+detailed_route -output_drc $build/detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 save_stage detail_route

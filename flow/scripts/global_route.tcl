@@ -6,11 +6,23 @@ load_stage_corners cts_repair
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# The tree builder gives the root net of each of its trees a double-spacing rule, 2,195 nets over
+# the 1,000 gated trees here. With them the router still had overflow after 60 extra iterations and
+# 70 minutes; without them it ended clean in 14 minutes.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # Congestion is bounded and reported, so that a route with overflow still reaches detailed routing.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose
+# The most critical nets are routed first and kept on the low-resistance layers. Routed without
+# that, setup on the placed database read -238.8 ps at global route against -33.2 ps with it.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose \
+    -critical_nets_percentage 10 -resistance_aware
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -28,7 +40,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
 set_dont_use [get_lib_cells $hold_delay_cells]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/global_route_incremental.rpt
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/global_route_incremental.rpt
 estimate_parasitics -global_routing
 report_slack "after repair"
 check_placement

@@ -25,8 +25,9 @@ detailed route bounded at two iterations. No sign-off run has been made since, s
 figure below is r11's. Figures marked "dev" come from development builds of later commits and
 are not sign-off figures: run r16 (commits 3b8094a, 8fe2ece, d3c7489, and 9b3f95f for its
 global-route stage; placement parasitics up to the tree stage, global-route parasitics after it),
-run r17 (commit 35a8659 for the scan swap), and runs r18 and r19 on r11's routed database (ECO
-revision of f4ee689 and hand-off views of 8fd45c7; grid of fb48e0f).
+run r17 (commit 35a8659 for the scan swap), runs r18 and r19 on r11's routed database (ECO
+revision of f4ee689 and hand-off views of 8fd45c7; grid of fb48e0f), and run r20 (commit 4a3a96a
+with the global-route stage of the commit that adds runs/r20, rebuilt on a new machine).
 The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL
 of commit 3b8094a. Setup is at SS and hold at FF, with 5% derates and the specification's
 uncertainty. The design is **not signed off**: `signoff run` ended SIGNOFF FAIL in r11, with rtl,
@@ -37,12 +38,12 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF (r11); dev: placed +1.82 ps, -57.8 ps after the tree, -248.6 ps (-52.8 ns) after the global-route stage's repair (r16) | r11; r16 |
-| hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps (r11); dev: +10.1 ps after the tree with 9,462 delay cells, -91.8 ps (-3.4 ns) after the global-route stage, input ports of review U1 (r16) | r11; r16 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF (r11); dev: placed +1.82 ps, -57.8 ps after the tree, -248.6 ps (-52.8 ns) after the global-route stage's repair (r16); -123.3 ps (-31.3 ns) on global-route parasitics before repair and -63.7 ps (-1.9 ns) after it (r20) | r11; r16; r20 |
+| hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps (r11); dev: +10.1 ps after the tree with 9,462 delay cells, -91.8 ps (-3.4 ns) after the global-route stage, input ports of review U1 (r16); +11.3 ps after the global-route stage (r20) | r11; r16; r20 |
 | port registers | within 50 ps of the mean clock arrival at every corner | up to 304 ps at SS (1,146 of 1,767 over) (r11); dev: 39 of 1,815 over at SS, worst 62.8 ps (r16, review V1) | r11; r16 |
 | clock-pin slew | at most 60 ps at TT | up to 234 ps (86 of 26,486 pins over) (r11); dev: 72 clock-network pins over, 13 sink pins (r16 tree) | r11; r16 |
 | electrical | Liberty's limits | 3,237 pins over the slew limit at SS, 11 over capacitance | r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations (r11); dev: global route 13 overflow at 43.2% use (r16) | r11; r16 |
+| routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations (r11); dev: global route 13 overflow at 43.2% use (r16); no overflow at 40.3% use, 1,548 mm (r20); first detailed-route iteration 45,703 violations in 67 min at 7 threads, 43.7 GB peak (r20 probe, no repair) | r11; r16; r20 |
 | DRC, LVS | clean | 515 DRC markers on 90 of 450 windows; 727 shorts | r11 |
 | static IR drop | within 2% per rail | 2.17% VDD, 3.02% VSS (r11); the grid of fb48e0f gives 1.43% and 1.48% on r11's routed database in an own reproduction of the analysis | r11; r19 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
@@ -50,9 +51,9 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 | starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
 | pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge (r11); every port on its side and segment (r16, r17) | r11; r16 |
 | SLVT share | at most 28% of cells | 9.80% (r11); 13.0% at synthesis (3b8094a) | r11 |
-| idle power | at most 15% of full load | 18.00% (5.309 of 29.499 mW of standard-cell power at TT); 45% of it in the always-clocked tree, 23% in the capsule output register's gate, which the change of review T2 no longer opens in idle | r11 |
+| idle power | at most 15% of full load | 18.00% (5.309 of 29.499 mW of standard-cell power at TT) (r11); dev: 13.90% (4.883 of 35.130 mW) on the repaired tree database of the current RTL, placement parasitics (r20) | r11; r20 |
 | power | reported | 113.3 mW at TT on the workload, 84.9 mW of it in the macros | r11 |
-| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 122,908 after the tree and hold repair | 3b8094a; r16 (see runs/r02) |
+| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 122,908 after the tree and hold repair (r16), 123,845 (r20) | 3b8094a; r16, r20 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of up to 1,656 flops, all shift correctly on the final netlist (r11); SE of all 615 gates on scan_en (r17) | r11; r17 |
 | equivalence, gate-level simulation | pass | equiv passes, the bench passes on both netlists from four starts | r11 |
 | RTL match | pass | 3,201 of 24,438 registers not proved, 2,268 RTL registers without a partner (r11); passes on the floorplan database since 2e26247 | r11 |
@@ -90,26 +91,27 @@ followed it, each citing its review row: S16 (the freed-slot case) and T2 (commi
 
 Open (each stands in signoff/pending or below):
 - No sign-off run has been made on the current commit. The next is a clean-checkout `make signoff`.
-- Setup: -248.6 ps after the global-route stage in r16, whose database the stage now saves (review U2). Setup reads about 540 ps worse on
-  global-route parasitics than on placement parasitics (r14 and r16), which is the largest loss of
-  the flow. On global-route parasitics before repair, the worst path (-596.4 ps, in the scatter-list
-  walker) runs through two gates of 381 and 322 ps that drive long nets, and the register clock
-  spread widens from 69 to 106 ps (5th to 95th percentile at SS); the repair after global routing
-  recovers part of it. Clock-gate enables of cloned leaf gates (review T1, 93
-  endpoints after the tree in r16) and the latest port registers are among the misses.
+- Setup: -63.7 ps (-1.9 ns) after the global-route stage in r20. The loss of about 540 ps from
+  placement to global-route parasitics of runs r14 and r16 is gone: critical nets are now routed
+  first on the low-resistance layers, and the tree's 2,195 double-spacing rules, with which the
+  global route did not converge, are removed before it (r20). Clock-gate enables of cloned leaf
+  gates (review T1) and the latest port registers were among the misses in r16; the misses of
+  r20 have not yet been sorted.
 - Clocks: the port-register band (review V1, 39 of 1,815 over 50 ps at SS on r16's tree) and the
   clock-pin slew at TT. The tree's spread (520 to 589 ps at SS, 289 to 337 ps at FF from the 5th
   to the 95th percentile) is that of its leaf level, and none of the balance trials of run r15
   narrowed it. Hold at FF is met by delay cells, 9,462 of them (7.7% of the cells, review T4's
   leaf changes among their causes).
-- Routing, DRC and LVS: no detailed route has run to its end. Global routing of r16 left 13
-  overflow at 43.2% use; the route's time and memory (about an hour an iteration at 47 GB in r11)
-  are not yet brought down.
+- Routing, DRC and LVS: no detailed route has run to its end. Global routing now ends with no
+  overflow (r20). The detailed route's time and memory are still too large: on the tree's
+  database its first iteration took 67 minutes at seven threads and 43.7 GB, against 19 minutes
+  and 18 GB on the placed database without the tree, with 15% more nets. Its densest violations
+  lie in the ring macros' channel and below it, in the west column of macros, which blocks M1 to
+  M4 (r20). The cause of the memory is not found.
 - Electrical rules, IR drop and the `rtl` check: not yet measured on a layout of the current
   commit.
-- Idle power is 18.00% of full load against 15% (r11). The T2 change and the tree without dummy
-  loads remove about a quarter of it by estimate; the largest share left is the always-clocked
-  tree (units without a root gate: region, order, config, capsule, command input).
+- Idle power: 13.90% of full load on the repaired tree database of the current RTL (r20, placement
+  parasitics), within the 15% limit, against 18.00% in r11; not yet measured on a final database.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
   every generation compare is within one slot and every compared copy is taken after the reset.
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
