@@ -155,6 +155,18 @@ from each other, is the next floorplan change to judge at global route and
 the first iteration. Both runs hold the grid's 3.8 million V1 cuts of the rails
 in the router's shape query.
 
+The placement of the tree's database after the first iteration, coloured by
+unit as in run r16's picture, with each marker of the report as a black dot,
+drawn by flow/scripts/layout_picture.py with the report given:
+
+.. image:: ../doc/images/r20_first_iteration.png
+
+The dots line up in columns about 4 µm apart. That is the width of the
+router's work regions (seven global-route cells of 0.57 µm), whose borders
+collect the first iteration's conflicts, not a column of the grid: the
+markers' x positions repeat every 3.99 µm and show no peak at the 8 µm M7
+straps.
+
 Idle power
 ----------
 

@@ -30,6 +30,15 @@ with open(os.environ["PICTURE_LIST"]) as listing:
             unit = "other"
         top.shapes(layers[unit]).insert(box)
 
+# Detailed-route markers, when a report is given, as small black squares on top
+if os.environ.get("PICTURE_MARKERS"):
+    colours["marker"] = 0x000000
+    layers["marker"] = layout.layer(len(colours) - 1, 0)
+    with open(os.environ["PICTURE_MARKERS"]) as report:
+        for match in re.finditer(r"bbox = \(([\d.]+), ([\d.]+)\)", report.read()):
+            x, y = (int(float(v) * 1000.0) for v in match.groups())
+            top.shapes(layers["marker"]).insert(db.Box(x - 150, y - 150, x + 150, y + 150))
+
 outline = layout.layer(len(colours), 0)
 top.shapes(outline).insert(db.Path([db.Point(die.left, die.bottom), db.Point(die.left, die.top),
                                     db.Point(die.right, die.top), db.Point(die.right, die.bottom),
