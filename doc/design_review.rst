@@ -702,6 +702,91 @@ with delay cells and the route repair stage, added U1 to U6.
        arrays are 78 nm, as the section says.
      - Write 114 nm
      - None, since this is documentation
+   * - W1
+     - high
+     - The route repair stage crashes at its first resize, so the fix of
+       row U3 (setup repair by ``-sequence sizeup`` only) does not hold. The
+       tool's ``gcd`` (ASAP7, ORFS to ``4_cts.odb``, clock set to 800 ps)
+       was taken through the block's own ``global_route.tcl``,
+       ``detail_route.tcl`` and ``route_repair.tcl`` (copies with the R-VT
+       libraries added, 2 threads). The detailed route ended with
+       ``Number of violations = 0``. The repair stage then printed
+       ``Repair move sequence: SizeUpMove``, ``Found 40 endpoints with setup
+       violations``, the iteration 0 line at -306.157 ps, and ``Signal 11
+       received`` in ``grt::GlobalRouter::addDirtyNet`` from
+       ``grt::GRouteDbCbk::instItermsDirty`` from ``odb::dbInst::swapMaster``
+       from ``rsz::SizeUpMove::doMove``. The same crash happens with the
+       global- and detailed-route scripts of 4a3a96a (before this change), so
+       the change does not cause it. A bare ``swapMaster`` on the same
+       database, with or without ``extract_parasitics`` first, does not
+       crash, so the router's callback is armed inside ``repair_timing``. In
+       U3's trial the repair probably resized nothing. On the block, setup is
+       negative after the global-route stage (-63.7 ps), so the repair will
+       resize. The stage has never saved a database, and ``final.odb`` in
+       ``make signoff`` depends on it.
+     - None tested. The route repair stage must get a small routed test in
+       the flow's own tests that resizes at least one cell. Options to
+       try: load the stored guides into the router before the repair
+       (``read_guides``, or a ``global_route`` in the session), or do the
+       post-route sizing outside the resizer's move loop. Open; the README
+       lists the stage as not working.
+     - ``route_repair.tcl`` on a routed gcd with failing setup runs to
+       ``save_stage``. The route repair stage of ``make signoff``.
+   * - W2
+     - medium
+     - With the double-spacing rules removed, the clock's wire capacitance
+       rises, and the new paragraph in the Clocking section says that sign-off's
+       extracted parasitics take care of it. They do not fully, because the
+       flow's STA counts coupling only as grounded capacitance and nothing
+       in the flow analyses crosstalk on the clock. On gcd, built
+       the same way as in W1 once with the change and once with the scripts of
+       4a3a96a (rules kept), ``extract_parasitics`` and ``report_net`` after
+       the detailed route gave ``clk`` 0.87 fF of wire with the rule and 1.09
+       fF without it (+25%), and ``clknet_0_clk`` 0.88 and 0.99 fF (+12%).
+       On the block, ``cts_repair.odb`` has 2,195 nets with a rule (all
+       ``CLOCK``). Their drivers are 1,077 ``BUFx12f``, 1,053 ``ICGx1``
+       (two sinks each), 61 ``HB4xp67``, 3 others and the ``clk`` port. Their
+       rules double the spacing on M1 to M9 and keep the width. Together they
+       come to 20.6 mm of half-perimeter, 1.3% of the 1,548 mm routed, and
+       only 12 are over 50 µm (``clknet_0_clk`` 70.7 µm, the others gated
+       roots of 55 to 62 µm). ``global_route.odb`` has no net with a rule,
+       but it still holds 1,054 unused ``CTS_NDR`` rules. Neither the 60 ps
+       clock-pin slew at TT (whose margin review T5 showed to be thin) nor
+       the 50 ps port-register band has been measured with the higher
+       capacitance.
+     - Keep the rule on the long trunks (the ungated trunk and any root net
+       over about 50 µm, a dozen nets) and drop it from the rest. Or build
+       the tree with ``clock_tree_synthesis -apply_ndr none`` so that no
+       rule is created. Correct the sentence to say that coupling is counted
+       as grounded capacitance and that crosstalk is not analysed. Measure the TT slew and the
+       port band on the routed database before the paragraph claims the
+       change is covered. The sentence is corrected; the rest is open.
+     - Sign-off ``clocks`` (slew at TT, ``port_skew`` at every corner) on the
+       routed database. A global route of the block that keeps the rule on
+       only the long trunks should still end without overflow.
+   * - W3
+     - low
+     - The resistance-aware layer assignment is made in the global-route
+       stage, but the two later incremental routes drop it. Those routes
+       are ``global_route -end_incremental`` in ``route_repair.tcl`` and in
+       ``eco/eco.tcl``. The ``global_route`` command sets the flag from the
+       call in every call (``grt::set_resistance_aware [info exists
+       flags(-resistance_aware)]``), so a call without the flag turns it
+       off. On gcd, the incremental route honours it. The global-route stage
+       as changed ends with ``after repair: max worst -361.3 ps, total
+       -9833.9 ps``. The same stage with the flag left off ``-end_incremental``
+       ends with -364.2 ps and -9917.2 ps. In a new session, plain
+       ``global_route`` gives -359.9 ps. ``-resistance_aware`` alone gives
+       -358.9 ps, the same as with ``-critical_nets_percentage 10`` added.
+       The nets that these two stages route again are the repaired paths
+       and the ECO's ``rdreq`` and ``cpl`` cones, which run at the tightened
+       budgets, so these are the nets that most need the assignment.
+       Estimating parasitics before the first route does not change the
+       choice (-358.9 ps either way).
+     - Added ``-resistance_aware`` to the ``-end_incremental`` calls of the
+       route repair stage and the ECO script.
+     - ECO sign-off ``slack`` on the completion and read-request budgets.
+       The route repair stage's report after its route.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the
@@ -816,3 +901,17 @@ stand for it), and power and IR drop. The timing figures come from
 the databases of run r16 (flow of 8fe2ece on the frozen RTL), read with the
 flow's own constraints and corners after the tree. U2 and U3 were run again
 with the scripts of 5a0b1e0 and fail in the same way.
+
+A sixth review, of the global-route stage of run r20 (critical nets first on
+the low-resistance layers, and the tree's double-spacing rules removed before
+routing), added W1 to W3. It took ORFS's ``gcd`` for ASAP7 to its clock tree
+and through copies of the block's global-route, detailed-route and route
+repair scripts, with the R-VT libraries and cells added and gcd's constraints
+at 800 ps, once with the change and once with the scripts of 4a3a96a. On the
+block it only queried copies of the tree and global-route databases, with no
+detailed route. It found the removal of the rules written to the saved
+database (2,195 nets before, none after), no later script that creates rules
+again, the fix of U2 still holding, and one extra marker file per iteration
+from the new report option. Not checked: anything that needs a detailed route
+of the block, the clock slew at TT and the port band, and whether route repair
+still reroutes unchanged clock nets, since the stage crashes first (W1).

@@ -783,8 +783,10 @@ Clock nets are routed on M4 to M7 at the default width and spacing. The tree
 builder gives the root net of each tree a double-spacing rule, and with about
 1,000 gated trees that rule covered 2,195 nets, with which global routing did
 not converge (run r20). The global-route stage removes the rules before it
-routes. The clock's coupling is then that of any signal on its layers, which
-the extracted parasitics of sign-off include.
+routes. The clock's coupling is then that of any signal on its layers. Timing
+counts it as capacitance to ground, and no crosstalk analysis is made, so the
+clock-pin slew at TT and the port-register band must be measured on the
+routed database (review row W2).
 
 Port registers must see the clock within 50 ps of the mean arrival, because
 the port budgets count from it. The balance at SS holds them there at every

@@ -247,7 +247,7 @@ dict for {name net} $rerouted {
     }
 }
 puts "Rerouted nets: [dict size $rerouted]"
-global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build/global_route_incremental.rpt
 
 # Detailed routing
 detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1

@@ -81,7 +81,7 @@ foreach net [$block getNets] {
     }
 }
 puts "route repair: $rerouted nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/route_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_repair_congestion.rpt
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $build/route_repair_drc.rpt -verbose 1

@@ -66,7 +66,7 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S16, T1 to T6, V1 to V4), the Python reference model, the directed cases and the
+  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3), the Python reference model, the directed cases and the
   Murphi models (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
   twelve-run testbench, every run of which passes. Coverage and mutants pass and CI runs them.
@@ -110,6 +110,11 @@ Open (each stands in signoff/pending or below):
   M4 (r20). The cause of the memory is not found.
 - Electrical rules, IR drop and the `rtl` check: not yet measured on a layout of the current
   commit.
+- The route repair stage crashes in the resizer at its first resize (signal 11 in the global
+  router's callback), seen on a routed `gcd` with the block's scripts before and after the change
+  of r20 (review W1), so `make route` and `make signoff` cannot yet pass that stage. Without the
+  tree's spacing rules the clock carries more wire capacitance, and its slew at TT and the
+  port-register band have not been measured on a routed database (review W2).
 - Idle power: 13.90% of full load on the repaired tree database of the current RTL (r20, placement
   parasitics), within the 15% limit, against 18.00% in r11; not yet measured on a final database.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
