@@ -728,8 +728,17 @@ with delay cells and the route repair stage, added U1 to U6.
        the flow's own tests that resizes at least one cell. Options to
        try: load the stored guides into the router before the repair
        (``read_guides``, or a ``global_route`` in the session), or do the
-       post-route sizing outside the resizer's move loop. Open; the README
-       lists the stage as not working.
+       post-route sizing outside the resizer's move loop. Fixed: on a routed
+       database the resizer reports each net it changes to the global router,
+       so the incremental route now opens before the repair. That exposed a
+       second fault: ``extract_parasitics`` rewrites the stored wires in path
+       order, and a detailed route on them then stops with ``pin not
+       visited`` and signal 11 whatever the repair did. The detailed-route
+       stage now extracts after it has saved its database, and route repair
+       reads that SPEF. On gcd the stage then resized one cell, routed the 38
+       nets whose wires the resizer had dropped (it drops the wire of every
+       net it tries, undone moves included), ended with 0 violations and
+       saved its database (-306.2 to -301.7 ps). Not yet run on the block.
      - ``route_repair.tcl`` on a routed gcd with failing setup runs to
        ``save_stage``. The route repair stage of ``make signoff``.
    * - W2

@@ -5,13 +5,13 @@ source [file join [file dirname [info script]] corners.tcl]
 load_stage_corners detail_route
 set_propagated_clock [all_clocks]
 
-# Extraction
-# Wire resistance and capacitance do not change between the corners here, so one extraction serves both.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route_repair_before.spef
+# Parasitics of the detailed route
+# They are extracted by the detailed-route stage after it has saved its database. Extraction here
+# would rewrite the stored wires in path order, and the detailed route below then fails on the
+# nets that it keeps. Wire resistance and capacitance do not change between the corners here, so
+# one extraction serves both.
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/route_repair_before.spef
+    read_spef -corner $corner $build/detail_route.spef
 }
 read_sdc $flow_dir/constraints/func.sdc
 report_slack "after detailed route"
@@ -22,9 +22,13 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 set pins_before [dict create]
+set wired_before [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set pins_before [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+        dict set wired_before [$net getName] 1
+    }
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -35,13 +39,17 @@ foreach inst [$block getInsts] {
 # Setup repair only resizes here. Its buffering moves build buffer trees from the stored guides,
 # which a detailed route no longer matches (RSZ-0074 on a small routed design, and crashes with
 # pin swaps and rebuffering; review row U3).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# The incremental route opens before the repair. On a routed database the resizer reports every
+# net that it changes to the global router, which crashes in addDirtyNet unless an incremental
+# route is already open.
+global_route -start_incremental
 repair_timing -setup -sequence sizeup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 unset_dont_use [get_lib_cells $hold_delay_cells]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
     puts "hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells $hold_delay_cells]
-global_route -start_incremental
 
 # Only new and resized cells move
 set locked {}
@@ -60,6 +68,8 @@ foreach inst $locked {
 }
 
 # Nets whose pins changed lose their wires and are routed again
+# The resizer has already removed the wire of every net that it touched on the routed database,
+# including nets of moves that it undid, so those are routed again as well.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -77,18 +87,20 @@ foreach net [$block getNets] {
     }
     if {$changed && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+    if {[dict exists $wired_before $name] && [$net getWire] eq "NULL"} {
         incr rerouted
     }
 }
 puts "route repair: $rerouted nets routed again"
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_repair_congestion.rpt
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $build/route_repair_drc.rpt -verbose 1
 check_placement
 global_connect
 
 # Timing after the repair
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route_repair.spef
 foreach corner {SS FF} {

@@ -110,9 +110,9 @@ Open (each stands in signoff/pending or below):
   M4 (r20). The cause of the memory is not found.
 - Electrical rules, IR drop and the `rtl` check: not yet measured on a layout of the current
   commit.
-- The route repair stage crashes in the resizer at its first resize (signal 11 in the global
-  router's callback), seen on a routed `gcd` with the block's scripts before and after the change
-  of r20 (review W1), so `make route` and `make signoff` cannot yet pass that stage. Without the
+- The route repair stage crashed at its first resize and, behind that, in its detailed route
+  after extraction (review W1). Both are fixed and the stage runs to its end on a routed `gcd`
+  with the block's scripts, but it has not yet run on the block. Without the
   tree's spacing rules the clock carries more wire capacitance, and its slew at TT and the
   port-register band have not been measured on a routed database (review W2).
 - Idle power: 13.90% of full load on the repaired tree database of the current RTL (r20, placement
