@@ -217,6 +217,6 @@ means the stage that gives the figure was not reached.
      - -1.9 ns
      - +11.3 ps
      - 0
-     - 45,703 after the first iteration (probe, no repair)
+     - 45,223 after the first iteration
      - 123,845 cells; idle power 13.90% (placement parasitics)
      - `r20 <r20_global_route_timing_and_congestion.rst>`_

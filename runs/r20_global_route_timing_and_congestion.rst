@@ -167,6 +167,23 @@ collect the first iteration's conflicts, not a column of the grid: the
 markers' x positions repeat every 3.99 µm and show no peak at the 8 µm M7
 straps.
 
+The committed detailed-route stage then ran on the global-route stage's
+database at 14 threads::
+
+    [INFO DRT-0267] cpu time = 02:00:22, elapsed time = 00:08:48, memory = 2226.88 (MB), peak = 2331.63 (MB)
+    [INFO DRT-0157] Number of guides:     1566411
+    [INFO DRT-0199]   Number of violations = 45223.
+    [INFO DRT-0267] cpu time = 06:05:32, elapsed time = 00:29:07, memory = 41744.25 (MB), peak = 44026.25 (MB)
+
+so the thread count shortens the iteration (29 minutes at 14 threads against
+67 at 7) but not its memory, which passed 47 GB in the second iteration and
+went into swap. The second iteration had not ended 34 minutes in, when this record was
+written, and its figures are not known. In the probe's report of the first
+iteration, the upper layers' markers are mostly on clock nets: on M6, 526
+shorts between a clock net and the grid and 514 between clock nets, and 430
+V6 and 262 V5 cut-spacing markers between clock vias. The roots of the
+1,000 gated trees run side by side from the ungated trunk on M6 and M7.
+
 Idle power
 ----------
 

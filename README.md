@@ -43,7 +43,7 @@ routing, ir, drc, lvs, slack, clocks and electrical failing.
 | port registers | within 50 ps of the mean clock arrival at every corner | up to 304 ps at SS (1,146 of 1,767 over) (r11); dev: 39 of 1,815 over at SS, worst 62.8 ps (r16, review V1) | r11; r16 |
 | clock-pin slew | at most 60 ps at TT | up to 234 ps (86 of 26,486 pins over) (r11); dev: 72 clock-network pins over, 13 sink pins (r16 tree) | r11; r16 |
 | electrical | Liberty's limits | 3,237 pins over the slew limit at SS, 11 over capacitance | r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations (r11); dev: global route 13 overflow at 43.2% use (r16); no overflow at 40.3% use, 1,548 mm (r20); first detailed-route iteration 45,703 violations in 67 min at 7 threads, 43.7 GB peak (r20 probe, no repair) | r11; r16; r20 |
+| routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations (r11); dev: global route 13 overflow at 43.2% use (r16); no overflow at 40.3% use, 1,548 mm (r20); first detailed-route iteration 45,223 violations in 29 min at 14 threads, 44.0 GB peak, over 47 GB in the second (r20) | r11; r16; r20 |
 | DRC, LVS | clean | 515 DRC markers on 90 of 450 windows; 727 shorts | r11 |
 | static IR drop | within 2% per rail | 2.17% VDD, 3.02% VSS (r11); the grid of fb48e0f gives 1.43% and 1.48% on r11's routed database in an own reproduction of the analysis | r11; r19 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
