@@ -3,7 +3,8 @@ r20: global-route timing, tree congestion and the detailed route's load
 
 This pass rebuilt the flow of commit 4a3a96a from an empty build folder on a
 new machine, at eight threads, up to the repaired tree, and then judged
-changes of the global-route stage on it. It is a development build, not a
+changes of the global-route stage on it. The global-route and detailed-route
+stages that it ran are those of commit d926934. It is a development build, not a
 clean-checkout sign-off run. Its aim was to find why setup fell by about
 540 ps between the tree and global route in runs r14 and r16, why the global
 route of the tree ended with overflow, and what makes the detailed route of
@@ -177,8 +178,8 @@ database at 14 threads::
 
 so the thread count shortens the iteration (29 minutes at 14 threads against
 67 at 7) but not its memory, which passed 47 GB in the second iteration and
-went into swap. The second iteration had not ended 34 minutes in, when this record was
-written, and its figures are not known. In the probe's report of the first
+went into swap. The second iteration had not ended 43 minutes in and was stopped at the end
+of the session, so its figures are not known and the stage saved no database. In the probe's report of the first
 iteration, the upper layers' markers are mostly on clock nets: on M6, 526
 shorts between a clock net and the grid and 514 between clock nets, and 430
 V6 and 262 V5 cut-spacing markers between clock vias. The roots of the

@@ -26,8 +26,9 @@ figure below is r11's. Figures marked "dev" come from development builds of late
 are not sign-off figures: run r16 (commits 3b8094a, 8fe2ece, d3c7489, and 9b3f95f for its
 global-route stage; placement parasitics up to the tree stage, global-route parasitics after it),
 run r17 (commit 35a8659 for the scan swap), runs r18 and r19 on r11's routed database (ECO
-revision of f4ee689 and hand-off views of 8fd45c7; grid of fb48e0f), and run r20 (commit 4a3a96a
-with the global-route stage of the commit that adds runs/r20, rebuilt on a new machine).
+revision of f4ee689 and hand-off views of 8fd45c7; grid of fb48e0f), and run r20 (stages up to the tree from commit 4a3a96a, the global-route
+and detailed-route stages of d926934, rebuilt from an empty build folder on a new machine; a
+development build, not signed off).
 The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL
 of commit 3b8094a. Setup is at SS and hold at FF, with 5% derates and the specification's
 uncertainty. The design is **not signed off**: `signoff run` ended SIGNOFF FAIL in r11, with rtl,
