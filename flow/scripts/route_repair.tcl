@@ -99,6 +99,10 @@ detailed_route -output_drc $build/route_repair_drc.rpt -verbose 1
 check_placement
 global_connect
 
+# The database is saved before extraction, which rewrites the stored wires in path order; a later
+# detailed route on them (the ECO script's) would fail its connectivity check.
+save_stage route_repair
+
 # Timing after the repair
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -107,5 +111,3 @@ foreach corner {SS FF} {
     read_spef -corner $corner $build/route_repair.spef
 }
 report_slack "after route repair"
-
-save_stage route_repair
