@@ -250,7 +250,7 @@ puts "Rerouted nets: [dict size $rerouted]"
 global_route -end_incremental -resistance_aware -congestion_report_file $build/global_route_incremental.rpt
 
 # Detailed routing
-detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1
+detailed_route_change $build/detail_route_drc.rpt
 save_stage detail_route
 
 # Fill, then the final database, DEF and netlist

@@ -69,6 +69,13 @@ set clock_group_loads 8
 # Repair after the tree
 # Setup repair is bounded, because each iteration takes about 6 s at 107,000 cells.
 set setup_margin 0.0
+# The detailed route took 33 ps from the worst setup slack of the global-route stage and 7.6 ns from
+# its total in run r21 (-63.7 to -96.6 ps), so the global-route stage repairs to this margin.
+set setup_route_margin 35.0
+# Electrical repair after the tree keeps this share (percent) of each slew and capacitance limit in
+# hand for the routed wires.
+set design_slew_margin 25
+set design_cap_margin 20
 set hold_margin 12.0
 set repair_iterations 60
 # Hold repair takes the delay cells, which the platform bars elsewhere. An HB4xp67 gives about

@@ -15,7 +15,11 @@ source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 report_slack "after scan order"
 
-repair_design
+# Slew and capacitance are repaired with margins, since routed wires add to the estimates: the
+# routed database of run r21 had 440 data pins over the slew limit at SS, most by under 30%.
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+# The gate copies of the tree stage hang on the scan enable tree (setup.tcl).
+repair_test_nets -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 
 # The cap only guards against a runaway repair. Reaching it is an error (RSZ-0060) that keeps the

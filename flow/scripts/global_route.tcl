@@ -31,8 +31,10 @@ report_slack "after global route"
 
 # The incremental route opens after the repair. Opened before it, the buffers that setup repair
 # removes left the router's edge usage negative (GRT-0228 on a small design; review row U2).
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+repair_test_nets -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+# Setup is repaired here with the margin that the detailed route takes from it (setup_route_margin).
+repair_timing -setup -setup_margin $setup_route_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 unset_dont_use [get_lib_cells $hold_delay_cells]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
     puts "hold repair stopped: $message"

@@ -17,13 +17,8 @@ foreach port {scan_en test_mode} {
 # Electrical repair
 repair_design
 
-# Scan enable and test mode trees
-# Both ports are constant under case analysis in every mode, and the resizer then leaves their nets alone, so their trees are repaired with the case lifted for a moment.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan enable and test mode trees (setup.tcl)
+repair_test_nets
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 

@@ -95,7 +95,7 @@ foreach net [$block getNets] {
 puts "route repair: $rerouted nets routed again"
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_repair_congestion.rpt
 
-detailed_route -output_drc $build/route_repair_drc.rpt -verbose 1
+detailed_route_change $build/route_repair_drc.rpt
 check_placement
 global_connect
 

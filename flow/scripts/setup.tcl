@@ -46,6 +46,67 @@ proc load_stage {previous {corner SS}} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
 }
 
+# Electrical repair of the scan enable and test mode trees
+# Both ports are constant under case analysis in every mode, and the resizer then leaves their nets
+# alone, so their trees are repaired with the case lifted for a moment. Every stage that adds loads
+# to them runs it: the tree stage's gate copies take their original's SE net, which left 610 gate SE
+# pins at up to 1.26 ns of slew at SS on the routed database of run r21.
+proc repair_test_nets {args} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Detailed route of a change on a routed database
+# The router finds pin access only for the instances that it has to route. A worker that rips up an
+# untouched routed net beside the change can then meet a pin without an access point and stop
+# (DRT-1231; route repair on the routed database of run r21 stopped so at 20% of its first
+# iteration). The nets of the pins that it names lose their wires and the route runs again, each
+# run from the stored database, which the router writes only at its end. After two such runs every
+# signal wire is removed and the route runs once more from the kept guides.
+proc detailed_route_change {report} {
+    set block [ord::get_db_block]
+    for {set run 1} {1} {incr run} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [lsort -unique [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {string map {\\ {}} $pin}]]
+        if {![llength $pins] || $run > 3} {
+            error "detailed route stopped: $message"
+        }
+        if {$run == 3} {
+            set nets 0
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr nets
+                }
+            }
+            puts "detailed route run $run: DRT-1231 on [llength $pins] pins, every wire removed ($nets nets)"
+            continue
+        }
+        set nets 0
+        foreach pin $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "detailed route stopped on $pin, which the database does not have"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr nets
+            }
+        }
+        puts "detailed route run $run: DRT-1231 on [llength $pins] pins, $nets nets routed again"
+    }
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb
