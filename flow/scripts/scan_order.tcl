@@ -102,9 +102,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend flops $inst
     }
 
-    # The chain ends on the input of the output buffer nearest the last flop
-    set out_net [[$scan_block findBTerm "scan_out\[$chain\]"] getNet]
+    # The chain ends on the scan-out path's own pin nearest the last flop: the input of the buffer
+    # nearest the flop whose output drives only the path, or the port. A buffer whose output also
+    # drives functional loads is not the path's own. Moving its input to the new last flop (as this
+    # script did before) changed a functional net, u_sgl.walk_sgl[16] (sign-off equiv, run r21).
     set out_load [$scan_block findBTerm "scan_out\[$chain\]"]
+    set out_net [$out_load getNet]
     while {1} {
         set driver [scan_order_driver $out_net]
         if {$driver eq "NULL"} {
@@ -115,10 +118,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             error "scan order: scan_out\[$chain\] driven by [$inst getName]"
         }
+        if {[llength [$out_net getITerms]] - 1 + [llength [$out_net getBTerms]] > 1} break
         set out_load [$inst findITerm A]
         set out_net [$out_load getNet]
     }
-    if {$inst ne [lindex $flops end]} {
+    if {[scan_order_source $out_net] ne [lindex $flops end]} {
         error "scan order: chain $chain does not end on scan_out\[$chain\]"
     }
 
