@@ -39,8 +39,10 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 # Whole sign-off of both revisions
-# Once the base's GDS exists, one make runs the base's `signoff run` in both modes, its own scripts on
-# CHECK_THREADS, and the ECO revision (make eco, its GDS, its run and its own scripts) on ECO_THREADS.
+# Once the base's GDS exists, the ECO revision's script and GDS (make eco) run first on FLOW_THREADS:
+# its detailed route holds the whole die's router data (about 45 GB in run r21's base route), which
+# does not fit beside a sign-off run on this machine. One make then runs the base's `signoff run` in
+# both modes, its own scripts on CHECK_THREADS, and the revision's run and own scripts on ECO_THREADS.
 # Two makes at once would race on the content stamps, so the three share one. -k lets each finish and
 # print its verdict.
 CHECK_THREADS ?= 4
@@ -54,6 +56,7 @@ signoff_outs = $(SIGNOFF_OUT)/full $(eco_signoff_out)
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT) $(checks_dir)
 	rm -f $(checks_dir)/*.rpt $(checks_dir)/*.exit $(addsuffix /report.json,$(signoff_outs))
+	$(MAKE) --no-print-directory eco ECO_THREADS=$(FLOW_THREADS)
 	$(MAKE) --no-print-directory -j3 -k --output-sync=target signoff-base own-checks eco-signoff \
 		FLOW_THREADS=$(CHECK_THREADS); echo $$? > $(checks_dir)/signoff.exit
 	-tail -q -n 1 $(checks_dir)/*.rpt
