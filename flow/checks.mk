@@ -51,3 +51,8 @@ scan-shift-bad-input: $(flow_build)/final.v
 idle-power-bad-input: $(flow_build)/final.v $(flow_build)/final.odb
 	@mkdir -p $(checks_dir)
 	flow/tests/idle_power_bad_input.sh $< $(flow_build)/final.odb $(checks_dir)/idle_power $(checks_dir)/idle_power_bad
+
+# The scan order guard on the tree database: the script passes, a copy with the old walk must fail
+.PHONY: scan-order-bad-input
+scan-order-bad-input: $(flow_build)/cts.odb
+	flow/tests/scan_order_bad_input.sh $< $(checks_dir)/scan_order_bad

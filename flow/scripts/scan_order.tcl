@@ -75,6 +75,25 @@ if {[llength $sync_first] != 1} {
     error "scan order: expected one synchroniser first stage, found [llength $sync_first]"
 }
 
+# Every input pin but the scan-in pins keeps its net, except the pin that each chain's end moves:
+# the drivers of all others are kept here and compared after the restitch.
+proc scan_order_drivers {block} {
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver [scan_order_driver $net]
+            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" \
+                [expr {$driver eq "NULL" ? [$net getName] : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+        }
+    }
+    return $drivers
+}
+set drivers_before [scan_order_drivers $scan_block]
+set chain_ends {}
+
 set moved 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # The chain starts on the net that the scan_in port reaches through its input buffer.
@@ -107,6 +126,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # drives functional loads is not the path's own. Moving its input to the new last flop (as this
     # script did before) changed a functional net, u_sgl.walk_sgl[16] (sign-off equiv, run r21).
     set out_load [$scan_block findBTerm "scan_out\[$chain\]"]
+    set out_pin ""
     set out_net [$out_load getNet]
     while {1} {
         set driver [scan_order_driver $out_net]
@@ -120,6 +140,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         if {[llength [$out_net getITerms]] - 1 + [llength [$out_net getBTerms]] > 1} break
         set out_load [$inst findITerm A]
+        set out_pin "[$inst getName]/A"
         set out_net [$out_load getNet]
     }
     if {[scan_order_source $out_net] ne [lindex $flops end]} {
@@ -160,9 +181,36 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$net ne $out_net} {
         $out_load disconnect
         $out_load connect $net
+        if {$out_pin ne ""} {
+            lappend chain_ends $out_pin
+        }
     }
 }
 puts "Scan order: $moved scan-in pins moved"
+set changed {}
+dict for {pin driver} [scan_order_drivers $scan_block] {
+    if {$pin ni $chain_ends && (![dict exists $drivers_before $pin] || [dict get $drivers_before $pin] ne $driver)} {
+        lappend changed $pin
+    }
+}
+# A moved chain end must lead to its scan_out port through buffers that drive nothing else.
+foreach pin $chain_ends {
+    set inst [$scan_block findInst [string range $pin 0 end-2]]
+    while {1} {
+        set net [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] + [llength [$net getBTerms]] != 1} {
+            lappend changed "$pin (its buffer [$inst getName] also drives other loads)"
+            break
+        }
+        if {[llength [$net getBTerms]]} break
+        set inst [[lindex $loads 0] getInst]
+    }
+}
+if {[llength $changed]} {
+    error "scan order: [llength $changed] pins off the scan paths changed their driver: [lrange $changed 0 9]"
+}
+puts "Scan order: no other input pin changed its driver ([llength $chain_ends] chain ends moved)"
 
 # Buffers left without loads by the restitch
 set removed 1
