@@ -220,3 +220,13 @@ means the stage that gives the figure was not reached.
      - 45,223 after the first iteration
      - 123,845 cells; idle power 13.90% (placement parasitics)
      - `r20 <r20_global_route_timing_and_congestion.rst>`_
+   * - r21
+     - r20's database to global route; detailed route of 8b84b79, final stage of 3d73eef
+     - detailed route to 0 violations, final, GDS, development ``signoff run``
+     - -96.6 ps (sign-off, SS)
+     - -9.5 ns
+     - met at every corner (sign-off)
+     - 0
+     - 0 router violations; sign-off drc and lvs pass
+     - 124,440 cells; idle power in the record
+     - `r21 <r21_first_routed_layout.rst>`_

@@ -9,56 +9,55 @@ registered regions per queue pair. Capsules leave in command order within each q
 doorbell announces every eight work requests or an idle queue pair. The block is one flat level
 in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
-![Routed layout of the first full pass](doc/images/routed.png)
+![Routed layout of run r21](doc/images/r21_routed.png)
 
-The picture is drawn from the routed GDS of the first full pass (run r11) by
-flow/scripts/routed_picture.py: the eight reorder-buffer macros along the south edge, the region
-table in the north-west, the ring and context macros on the west, the standard-cell density in
-shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
+The picture is drawn from the routed GDS of run r21, the first detailed route of the current RTL
+to reach no violation, by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the
+south edge, the region table in the north-west, the ring and context macros on the west, the
+standard-cell density in shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
 ## Targets and results
 
-The sign-off figures still come from the first full pass, run r11: `make place` and `make signoff`
-in a clean clone of main, finished at commit 1126391 of that clone, whose content is that of
-main's ad7f218 for every file of the flow, on the RTL of the first freeze (d3bf934), with its
-detailed route bounded at two iterations. No sign-off run has been made since, so each sign-off
-figure below is r11's. Figures marked "dev" come from development builds of later commits and
-are not sign-off figures: run r16 (commits 3b8094a, 8fe2ece, d3c7489, and 9b3f95f for its
-global-route stage; placement parasitics up to the tree stage, global-route parasitics after it),
-run r17 (commit 35a8659 for the scan swap), runs r18 and r19 on r11's routed database (ECO
-revision of f4ee689 and hand-off views of 8fd45c7; grid of fb48e0f), and run r20 (stages up to the tree from commit 4a3a96a, the global-route
-and detailed-route stages of d926934, rebuilt from an empty build folder on a new machine; a
-development build, not signed off).
-The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL
-of commit 3b8094a. Setup is at SS and hold at FF, with 5% derates and the specification's
-uncertainty. The design is **not signed off**: `signoff run` ended SIGNOFF FAIL in r11, with rtl,
-routing, ir, drc, lvs, slack, clocks and electrical failing.
+The latest sign-off figures come from run r21, a development build on this machine and not a
+clean-checkout sign-off run, so none of them signs anything off. Its stages up to the tree are those
+of commit 4a3a96a, its global route that of d926934 (both run r20), its detailed route that of
+8b84b79, and the final stage of 3d73eef, run by hand on the detailed route's database because route
+repair stopped (Status below). `signoff run` (1.6d) then judged that layout in both modes at SS,
+TT and FF. The only earlier whole sign-off run is the first full pass, run r11 (`make place` and
+`make signoff` in a clean clone, commit 1126391 with the content of main's ad7f218, RTL of the
+first freeze d3bf934, detailed route bounded at two iterations). Figures marked "dev" come from the
+flow's own reports in development builds: runs r16 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17
+(35a8659), r18 and r19 on r11's routed database (ECO of f4ee689, views of 8fd45c7, grid of
+fb48e0f), r20 (see above) and r21. The function figures come from `signoff run --only
+lock,design,bench,mutants,coverage` on the RTL of commit 3b8094a, and again from r21's run. Setup
+is at SS and hold at FF, with 5% derates and the specification's uncertainty. The design is **not
+signed off**: r21's run ended SIGNOFF FAIL (see the table and runs/r21).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off -536.5 ps (-1,185 ns) at SS, -253.7 ps at TT, -97.1 ps at FF (r11); dev: placed +1.82 ps, -57.8 ps after the tree, -248.6 ps (-52.8 ns) after the global-route stage's repair (r16); -123.3 ps (-31.3 ns) on global-route parasitics before repair and -63.7 ps (-1.9 ns) after it (r20) | r11; r16; r20 |
-| hold | no negative slack | sign-off -313 ps at FF (-380 ns), output hold -99.4 ps (r11); dev: +10.1 ps after the tree with 9,462 delay cells, -91.8 ps (-3.4 ns) after the global-route stage, input ports of review U1 (r16); +11.3 ps after the global-route stage (r20) | r11; r16; r20 |
-| port registers | within 50 ps of the mean clock arrival at every corner | up to 304 ps at SS (1,146 of 1,767 over) (r11); dev: 39 of 1,815 over at SS, worst 62.8 ps (r16, review V1) | r11; r16 |
-| clock-pin slew | at most 60 ps at TT | up to 234 ps (86 of 26,486 pins over) (r11); dev: 72 clock-network pins over, 13 sink pins (r16 tree) | r11; r16 |
-| electrical | Liberty's limits | 3,237 pins over the slew limit at SS, 11 over capacitance | r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | no open net, 12,110 rule violations and 1,532 shorts after two iterations (r11); dev: global route 13 overflow at 43.2% use (r16); no overflow at 40.3% use, 1,548 mm (r20); first detailed-route iteration 45,223 violations in 29 min at 14 threads, 44.0 GB peak, over 47 GB in the second (r20) | r11; r16; r20 |
-| DRC, LVS | clean | 515 DRC markers on 90 of 450 windows; 727 shorts | r11 |
-| static IR drop | within 2% per rail | 2.17% VDD, 3.02% VSS (r11); the grid of fb48e0f gives 1.43% and 1.48% on r11's routed database in an own reproduction of the analysis | r11; r19 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout) -96.6 ps at SS in func, 452 of 55,356 endpoints, -9.524 ns; TT and FF and scan shift met (r21); first pass -536.5 ps at SS (r11); dev: -63.7 ps (-1.9 ns) after the global-route stage (r20), -64.7 ps (-3.5 ns) on the route repair's estimate before its detailed route stopped (r21) | r21; r11; r20 |
+| hold | no negative slack | sign-off (dev layout): met at SS, TT and FF in both modes, output hold included (r21); first pass -313 ps at FF (r11) | r21; r11 |
+| port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): up to 86.5 ps at SS (275 of 1,845 over), 65.4 ps at TT and 54.3 ps at FF (3 over each), worst `u_capsule.read_q[2]` (r21); 304 ps in r11 | r21; r11 |
+| clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 49.2 ps, 0 of 26,472 pins over, with the tree's spacing rules removed (r21, review W2); 234 ps in r11 | r21; r11 |
+| electrical | Liberty's limits | sign-off (dev layout): 1,012 pins over the slew limit at SS in func, worst 1.261 ns at a clock gate's SE (610 of them on the scan enable, fixed in the flow since), 555 at TT, 569 at FF (r21); 3,237 pins in r11 | r21; r11 |
+| routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 40 min at 14 threads, 47.8 GB peak (r21); global route no overflow at 40.3% use, 1,548 mm (r20); sign-off `routing` passes: no open, no short (r21) | r21; r20 |
+| DRC, LVS | clean | sign-off (dev layout): drc passes on 90 of 450 windows (114,046 markers in 17 rules that stock blocks break too, not judged), lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r21); 515 markers and 727 shorts in r11 | r21; r11 |
+| static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD, 1.33% VSS with each SRAM at 2 mW (r21); 2.17% and 3.02% in r11 | r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
 | starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
-| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge (r11); every port on its side and segment (r16, r17) | r11; r16 |
-| SLVT share | at most 28% of cells | 9.80% (r11); 13.0% at synthesis (3b8094a) | r11 |
-| idle power | at most 15% of full load | 18.00% (5.309 of 29.499 mW of standard-cell power at TT) (r11); dev: 13.90% (4.883 of 35.130 mW) on the repaired tree database of the current RTL, placement parasitics (r20) | r11; r20 |
-| power | reported | 113.3 mW at TT on the workload, 84.9 mW of it in the macros | r11 |
-| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 122,908 after the tree and hold repair (r16), 123,845 (r20) | 3b8094a; r16, r20 (see runs/r02) |
-| scan | full scan, 16 chains, every ICG's SE on scan_en | 16 chains of up to 1,656 flops, all shift correctly on the final netlist (r11); SE of all 615 gates on scan_en (r17) | r11; r17 |
-| equivalence, gate-level simulation | pass | equiv passes, the bench passes on both netlists from four starts | r11 |
-| RTL match | pass | 3,201 of 24,438 registers not proved, 2,268 RTL registers without a partner (r11); passes on the floorplan database since 2e26247 | r11 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | 3b8094a |
+| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge, own script on the final database (r21) | r21 |
+| SLVT share | at most 28% of cells | 12.52% of 124,440 standard cells (own script, r21); 9.80% (r11) | r21; r11 |
+| idle power | at most 15% of full load | own script on the final database: 13.93% (4.904 of 35.209 mW of standard-cell power at TT) (r21, dev layout); 18.00% in r11 | r21; r11 |
+| power | reported | 118.0 mW at TT on the workload (r21, dev layout); 113.3 mW in r11, 84.9 mW of it in the macros | r21; r11 |
+| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 124,440 standard cells in the final database (r21) | 3b8094a; r21 (see runs/r02) |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r21, dev layout); SE of all 615 gates on scan_en (r17) | r21; r17 |
+| equivalence, gate-level simulation | pass | dev layout: equiv finds 1 register and 1 macro input changed, and five of the bench's twelve runs fail on the final netlist from every start, both from a fault of the scan order script after the tree (fixed in the flow since, not yet run) (r21); both passed in r11 | r21; r11 |
+| RTL match | pass | dev layout: 8 of 26,708 registers and 1 macro input differ or have no partner: the scan order fault's register and `u_packer.b_row_q[0..6]`, whose RTL partners `u_packer.open_q[504..510]` synthesis no longer keeps; 63 undecided (r21) | r21 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
 | ECO revision | moved read-request bus, 550 and 500 ps | dev, tried on run r11's routed database: 0.09% of standard cells disturbed (limit 3%), worst completion-input slack at 550 ps 16.2 ps at SS, 115.6 ps at TT, 169.1 ps at FF (own scripts); not yet run on a base of the current commit, and its sign-off not run | r18 (f4ee689 on r11's database) |
@@ -90,34 +89,42 @@ Closed:
 RTL freeze is declared at commit 15d42e2 (section RTL freeze of the specification). Two changes
 followed it, each citing its review row: S16 (the freed-slot case) and T2 (commit 3b8094a).
 
+Closed in run r21 (development layout, sign-off command's figures): the detailed route reaches no
+violation (1 h 40 min at 14 threads, 47.8 GB peak on a machine of 47 GB with 40 GB of swap); hold
+is met at every corner in both modes; the clock-pin slew at TT is met; `routing`, `drc`, `lvs`
+and `ir` (1.20% VDD, 1.33% VSS) pass on the layout, and their pending rows are removed, as is
+the idle-power row (13.93% on the final database). The sign-off run took 1 h 48 min at nine
+threads, most of it in the SDC audits of the 1,753 ports.
+
 Open (each stands in signoff/pending or below):
-- No sign-off run has been made on the current commit. The next is a clean-checkout `make signoff`.
-- Setup: -63.7 ps (-1.9 ns) after the global-route stage in r20. The loss of about 540 ps from
-  placement to global-route parasitics of runs r14 and r16 is gone: critical nets are now routed
-  first on the low-resistance layers, and the tree's 2,195 double-spacing rules, with which the
-  global route did not converge, are removed before it (r20). Clock-gate enables of cloned leaf
-  gates (review T1) and the latest port registers were among the misses in r16; the misses of
-  r20 have not yet been sorted.
-- Clocks: the port-register band (review V1, 39 of 1,815 over 50 ps at SS on r16's tree) and the
-  clock-pin slew at TT. The tree's spread (520 to 589 ps at SS, 289 to 337 ps at FF from the 5th
-  to the 95th percentile) is that of its leaf level, and none of the balance trials of run r15
-  narrowed it. Hold at FF is met by delay cells, 9,462 of them (7.7% of the cells, review T4's
-  leaf changes among their causes).
-- Routing, DRC and LVS: no detailed route has run to its end. Global routing now ends with no
-  overflow (r20). The detailed route's time and memory are still too large: on the tree's
-  database its first iteration took 67 minutes at seven threads and 43.7 GB, against 19 minutes
-  and 18 GB on the placed database without the tree, with 15% more nets. Its densest violations
-  lie in the ring macros' channel and below it, in the west column of macros, which blocks M1 to
-  M4 (r20). The cause of the memory is not found.
-- Electrical rules, IR drop and the `rtl` check: not yet measured on a layout of the current
-  commit.
-- The route repair stage crashed at its first resize and, behind that, in its detailed route
-  after extraction (review W1). Both are fixed and the stage runs to its end on a routed `gcd`
-  with the block's scripts, but it has not yet run on the block. Without the
-  tree's spacing rules the clock carries more wire capacitance, and its slew at TT and the
-  port-register band have not been measured on a routed database (review W2).
-- Idle power: 13.90% of full load on the repaired tree database of the current RTL (r20, placement
-  parasitics), within the 15% limit, against 18.00% in r11; not yet measured on a final database.
+- No clean-checkout `make signoff` has been made on the current commit; r21 is a development build
+  whose final database skipped route repair. Its stages took about 4 h 25 min before route repair
+  and the sign-off run (placement 36 min and tree 50 at 8 threads, global route 64, detailed route
+  110 at 14; runs/r21); with the sign-off run's 1 h 48 min that is over 6 hours, against the 5
+  hours that the whole clean-checkout run has to fit.
+- Flow faults that r21 found, fixed in the flow since and not yet run on the block: the scan
+  order script after the tree moved a buffer shared with functional loads, which changed
+  `u_sgl.walk_sgl[16]` (equiv, gatesim and rtl fail on r21's layout); the tree's gate copies left
+  610 gate SE pins unrepaired (up to 1.261 ns of slew); route repair's detailed route stopped on
+  pins without an access point (DRT-1231), after its resizing, hold repair and wire removal had
+  run on the block for the first time (review W1's fixes hold there); electrical repair had no
+  margin for routed wires, and the global-route stage repaired setup to 0 ps where the detailed
+  route takes about 33. The scan order script now checks its own restitch, and that check is seen
+  to stop the old walk (`make scan-order-bad-input`).
+- Setup: -96.6 ps at SS in func after the detailed route (452 endpoints, -9.524 ns), -64.7 ps on
+  route repair's estimate. The worst are clock-gate enables (review T1: a gate's clock arrives
+  about 190 ps before its launching registers') and the reorder macros' read enables (macros 5 to
+  7 are clocked about 60 ps earlier than the tree stage aims at, once routed).
+- `rtl`: besides the scan order fault, `u_packer.b_row_q[0..6]` have no proved partner, since
+  synthesis no longer keeps `u_packer.open_q[504..510]`; not yet analysed.
+- Clocks: the port-register band (review V1) misses at every corner in r21: 86.5 ps at SS (275 of
+  1,845 port registers over 50 ps), 65.4 ps at TT and 54.3 ps at FF (3 over each). The clock-pin
+  slew at TT passes (49.2 ps) without the tree's spacing rules (review W2). Hold at FF is met by
+  delay cells (10,717 `HB` cells in r20's tree database).
+- Electrical: 1,012 pins over the slew limit at SS in r21, 610 of them the gate SE pins above.
+- The own scripts passed on r21's final database (floorplan and pin edges, SLVT share 12.52%,
+  four-state reset, scan shift through all 16 chains, idle power 13.93%), but that database is a
+  development one with the scan order fault, so they stand to be run on a clean-checkout sign-off.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
   every generation compare is within one slot and every compared copy is taken after the reset.
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
@@ -133,7 +140,11 @@ Open (each stands in signoff/pending or below):
   450 and 400 ps entries bind before the revision's 550 and 500 ps ones (read from its code, not
   tested); the own budget check holds every port to the revision's budgets. `make signoff` now runs
   the revision's sign-off beside the base's and CI its early check, but neither has run as a whole
-  yet, and no release has been made.
+  yet, and no release has been made. The revision's detailed route holds the whole die's router
+  data (about 45 GB, as the base's in r21), so `make signoff` now builds it before the sign-off
+  runs. r11's base, on which it rerouted the whole die, still had 12,783 router violations for it to
+  repair; r21's base has none, but an ECO route on it has not been run. A DRT-1231 stop, seen in
+  r21's route repair, is handled as there.
 - The design is one flat level, so no flat timing across a hierarchy applies.
 
 ## Tools
