@@ -47,7 +47,7 @@ $(flow_build)/synth.v: $(flow_stamps)/synth.hash
 	rm -rf $(orfs_work)/results $(orfs_work)/logs $(orfs_work)/reports $(orfs_work)/objects
 	$(orfs_make) synth
 	cp $(orfs_results)/1_2_yosys.v $@.tmp
-	FLOW_BUILD=$(flow_build) FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	FLOW_BUILD=$(flow_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 		-log $(flow_logs)/cell_count.log $(flow_scripts)/cell_count.tcl
 	mv -f $@.tmp $@
 
