@@ -274,6 +274,10 @@ Flow faults found
   tree now keeps 25% of the slew and 20% of the capacitance limit in hand.
 - The global-route stage now repairs setup to a margin of 35 ps, the loss
   seen in the detailed route. These three are in 3dacdfb.
+- A trial of the tree's repair stage with these fixes (from the tree database,
+  eight threads) was stopped in its hold repair after 48 minutes to free the
+  machine at the end of the session; it gave no figure, so the fixes have not
+  been shown on the block.
 - ``make signoff`` ran the ECO revision's script, whose detailed route holds
   the whole die's router data as the base's does, beside the base's sign-off
   run; this run's sign-off and own scripts alone used 46 GB and 20 GB of

@@ -125,6 +125,8 @@ Open (each stands in signoff/pending or below):
 - The own scripts passed on r21's final database (floorplan and pin edges, SLVT share 12.52%,
   four-state reset, scan shift through all 16 chains, idle power 13.93%), but that database is a
   development one with the scan order fault, so they stand to be run on a clean-checkout sign-off.
+- `record`: r21 was run without `--record`, and its figures differ from r11's in runs/signoff.csv,
+  which only a clean-checkout sign-off run with `--record` renews.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
   every generation compare is within one slot and every compared copy is taken after the reset.
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
