@@ -11,7 +11,9 @@ the testbench later is kept as S13, and a fourth review, of the balanced
 clock tree and the scan order by clock leaf, added six (T1 to T6). A fifth, of
 the power grid at 8 µm and the tree without the builder's dummy loads, added
 V1 to V4, and a sixth, of the change of T2, the fixed outline, hold repair
-with delay cells and the route repair stage, added U1 to U6.
+with delay cells and the route repair stage, added U1 to U6. A seventh, of
+the global-route stage, added W1 to W3, and an eighth, of the useful skew on
+the routed tree, added X1 to X7.
 
 .. list-table::
    :header-rows: 1
@@ -796,6 +798,101 @@ with delay cells and the route repair stage, added U1 to U6.
        route repair stage and the ECO script.
      - ECO sign-off ``slack`` on the completion and read-request budgets.
        The route repair stage's report after its route.
+   * - X1
+     - high
+     - The useful-skew step of route repair takes its figures before the
+       route that follows it and nothing measured them again. Every cell
+       changes the pin list of the routed net that drives the element's
+       input, a trunk or leaf net with other sinks, so route repair routes
+       that whole net again and the siblings' arrivals move; a trial on run
+       r21's routed database made 249 such insertions. ``insert_buffer``
+       places each cell on its load's origin, and legalization moves it only
+       after it has been measured. If DRT-1231 repeats, the third run of
+       ``detailed_route_change`` removes every signal wire, the clock's
+       included. Reasoned from the code; no route was run.
+     - The step prints the port-register band at SS and FF before and after
+       itself, and route repair reports setup and hold after its final
+       extraction. A stop on a band over 50 ps is not added; the sign-off
+       run judges it.
+     - The route repair stage's report after its route, and the ``clocks``
+       item of the next sign-off run on a routed database.
+   * - X2
+     - medium
+     - The -70 ps hold floor for macros rests on write data with most of a
+       cycle of setup. That holds for the reorder buffer (``wdata_in`` setup
+       571.6 ps, hold 32.6 ps) but not for the ring: on run r21 ring 0's
+       ``addr_in`` has -28.5 ps of setup and 24.6 ps of hold, and ``wd_in``
+       -15.8 and 22.5 ps. One ``HB4xp67`` there (+60.7 ps at SS, +31.3 ps
+       at FF) leaves ``addr_in`` at about +32 ps of setup and -6.7 ps of
+       hold, and the hold buffers then take the setup back to about -8 ps.
+     - The floor is judged by pin group: only a macro input with at least
+       200 ps of setup at SS may go down to -70 ps; every other input keeps
+       the -25 ps of the registers.
+     - The step's log on run r21's database: the ring takes at most one cell.
+   * - X3
+     - medium
+     - The guards were checked on a per-cell estimate before the cell went
+       in and never afterwards. In the first trial a cell estimated at 60 ps
+       added 362.3 ps at SS and 161.8 ps at FF at each macro, and hold went
+       to -248.2 ps. The macro case was fixed (the cells go ahead of the
+       macro's own clock buffer), but not the mechanism: ``BUFx2`` cells
+       added 6.4 to 22.5 ps at SS against an estimate of 9.2 ps, and
+       ``HB4xp67`` up to 31.7 ps at FF against 27.0 ps.
+     - Each cell goes in first and the guards are then read from timing;
+       a cell that breaks one is taken out again.
+     - The step's log: every element ends with its launch, hold and band
+       guards met, or with the guard that stopped it.
+   * - X4
+     - medium
+     - The cell choice differed from the specification. A miss of up to 30 ps
+       was to take a ``BUFx2``, but the threshold was 1.5 times the measured
+       ``BUFx2`` delay (13.8 ps), so 61 ``HB4xp67`` cells went to misses of
+       30 ps or less (``_182937_``: -17.4 ps, +52.7 ps). A refused
+       ``HB4xp67`` ended the element without trying a ``BUFx2``, and no reason
+       was printed. On a small case (an outer gate whose enable misses by
+       38.1 ps with 52.6 ps of launch slack) no cell went in, where a
+       ``BUFx2`` gives -21.6 ps with 31.8 ps of launch slack. On the block the
+       worst endpoint ``_182981_/ENA`` (-86.15 ps) got no cell.
+     - The miss is compared with 30 ps, a refused ``HB4xp67`` is tried once
+       as a ``BUFx2``, and the guard that stops an element is printed. A
+       miss whose own launch is bound, as at ``_182981_``, is taken by the
+       second pass, which swaps the nearest tree delay cell above the
+       launching register for a buffer.
+     - The step's log on run r21's database.
+   * - X5
+     - medium
+     - The band was measured against the wrong mean. The step took the mean
+       of the port registers' late arrivals at SS once, before any cell;
+       sign-off takes the mean of every register, midway between early and
+       late, at SS, TT and FF. The step only adds delay, so the sign-off mean
+       rises while the step keeps its old edges, and TT and FF are not looked
+       at (54.3 ps at FF and 65.4 ps at TT in run r21). Reasoned from the
+       code.
+     - The mean is that of every register's late arrival at SS, taken again
+       before each pass, and the band is printed at SS and FF. TT is not
+       read by the flow.
+     - The ``clocks`` item of the next routed sign-off run at SS, TT and FF.
+   * - X6
+     - medium
+     - The ECO revision keeps the step's cells but not its margins. The step
+       guards against the base budgets, while the ECO tightens the
+       read-request outputs and ``cpl_ready`` by 100 ps and freezes the clock
+       tree, so a read-request register delayed to 25 ps of launch slack at
+       400 ps misses by 75 ps at 500 ps, and the ECO cannot take the cell out.
+       The trial moved no ``u_fetch`` element, so this is reasoned only.
+     - Paths from an element to ``rdreq_valid``, ``rdreq_addr``,
+       ``rdreq_len``, ``rdreq_tag`` and ``cpl_ready`` keep 125 ps.
+     - The step's log, and the ECO's ``slack`` on the read-request outputs.
+   * - X7
+     - low
+     - The hold guard read the data pins of registers only. A gate below the
+       element, nested or among a leaf's sinks, is delayed with it, but its
+       ``ENA`` was not checked. On a small case three ``HB4xp67`` cells at an
+       outer gate took the inner gate's ``ENA`` hold from +24.9 to -75.1 ps at
+       FF while the guarded pins stayed at +7.9 ps.
+     - The gates below an element are among its sinks, so their ``ENA`` and
+       ``SE`` count as captures.
+     - The small case stops at one cell.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the
@@ -911,7 +1008,7 @@ the databases of run r16 (flow of 8fe2ece on the frozen RTL), read with the
 flow's own constraints and corners after the tree. U2 and U3 were run again
 with the scripts of 5a0b1e0 and fail in the same way.
 
-A sixth review, of the global-route stage of run r20 (critical nets first on
+A seventh review, of the global-route stage of run r20 (critical nets first on
 the low-resistance layers, and the tree's double-spacing rules removed before
 routing), added W1 to W3. It took ORFS's ``gcd`` for ASAP7 to its clock tree
 and through copies of the block's global-route, detailed-route and route
@@ -924,3 +1021,22 @@ again, the fix of U2 still holding, and one extra marker file per iteration
 from the new report option. Not checked: anything that needs a detailed route
 of the block, the clock slew at TT and the port band, and whether route repair
 still reroutes unchanged clock nets, since the stage crashes first (W1).
+
+An eighth review, of the useful skew that route repair adds on the routed
+tree, added X1 to X7. It read the step's trials on run r21's routed database
+(timing only, no route of the new cells) and built small cases of nested
+gates in OpenROAD at SS, TT and FF. With no wire, an ``HB4xp67`` ahead of a
+gate's clock pin adds 58.3, 43.0 and 34.9 ps at SS, TT and FF, a ``BUFx2``
+17.7, 13.2 and 10.7 ps and a ``BUFx12f`` 14.7, 11.3 and 9.5 ps, so a move of
+60 ps at SS keeps to within about 3 ps of the tree's own proportions at TT
+and FF. The clock-pin slew behind an ``HB4xp67`` is 43.9 ps at SS and 31.0 ps
+at TT, under the 60 ps limit at TT. Behind the macro's own buffer a cell adds
+about 60 ps at a macro, not 360. The step's 1,845 port registers are the
+sign-off count. Negative hold is about 1.5 times worse at SS than at FF in
+the small case, with TT between, so the same hold repair mends every corner.
+The scan cell's SI has a hold arc without a condition, so the functional
+hold repair covers the shift paths (read from the Liberty, not run). The step
+took 772 to 989 s on one thread. Not checked: the route of the new cells,
+DRT-1231 on the block, how far the rerouted nets move, the ECO run, the
+sign-off run, and which guard refused ``_182981_`` before the guard reasons
+were printed.

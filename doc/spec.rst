@@ -793,6 +793,43 @@ the port budgets count from it. The balance at SS holds them there at every
 corner: in the trial of run r13 the worst of the 1,765 port registers was
 43.2 ps from the mean at SS, FF and TT.
 
+Once routed, the arrivals no longer match the placement estimate that the
+balance used. In run r21 reorder macros 5 to 7 were clocked about 60 ps
+early, 275 port registers lay more than 50 ps from their mean at SS, and
+every leaf gate still saw its clock by the depth of the tree below it before
+its registers. So the route repair stage adds useful skew on the routed
+tree, with the extracted parasitics, before it resizes.
+
+1. Each clock input behind a setup miss at SS is taken worst first: a macro
+   (ahead of its own clock buffer, since a delay cell at the macro's clock
+   pins adds about 360 ps), a leaf gate, reached by its enable or by its
+   registers, or a leaf buffer. Root gates are left alone.
+2. It gets delay cells at that input one at a time until its captures have
+   10 ps of slack. A miss of up to 30 ps takes a ``BUFx2`` (about 20 ps), a
+   larger one an ``HB4xp67`` (about 60 ps), at most three cells an input.
+   Each cell is timed once it is in, and taken out again, or tried once more
+   as a ``BUFx2``, where it breaks a guard: the paths launched below the
+   input keep 25 ps, and 125 ps to the outputs that the ECO revision tightens
+   by 100 ps (``rdreq_valid``, ``rdreq_addr``, ``rdreq_len``, ``rdreq_tag``
+   and ``cpl_ready``); its captures, the enables of gates below it included,
+   keep at least -25 ps of hold at FF for the hold repair to mend, or -70 ps
+   at a macro input with 200 ps of setup to spare (the reorder macros' write
+   data); and no port register below it moves more than 40 ps after the mean
+   late arrival of all registers at SS.
+3. Port registers more than 40 ps before that mean then get cells at their
+   leaf buffer or gate in the same way.
+4. A miss that the cells could not mend, because its own launch is bound,
+   can take its launch earlier: the nearest tree delay cell above the
+   launching register is swapped for a ``BUFx2`` where the miss gains at
+   least 10 ps, every capture below that cell keeps 10 ps, the paths
+   launched below it keep -25 ps of hold at FF, and no port register below
+   it moves before the band.
+
+Hold repair and the incremental route follow. The new nets carry no
+parasitics until that route, and the band is printed at SS and FF before
+and after the step, and route repair times setup and hold again on its
+final extraction.
+
 Reset
 -----
 

@@ -52,6 +52,11 @@ idle-power-bad-input: $(flow_build)/final.v $(flow_build)/final.odb
 	@mkdir -p $(checks_dir)
 	flow/tests/idle_power_bad_input.sh $< $(flow_build)/final.odb $(checks_dir)/idle_power $(checks_dir)/idle_power_bad
 
+# Useful skew on two small gated trees: both pass, and the hold-bound one fails with its guard opened
+.PHONY: useful-skew-cases
+useful-skew-cases:
+	FLOW_HOME=$(FLOW_HOME) flow/tests/useful_skew_cases.sh $(checks_dir)/useful_skew_cases
+
 # The scan order guard on the tree database: the script passes, a copy with the old walk must fail
 .PHONY: scan-order-bad-input
 scan-order-bad-input: $(flow_build)/cts.odb

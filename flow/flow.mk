@@ -73,7 +73,7 @@ $(eval $(call flow_stage,cts,$(flow_build)/detail_place.odb,$(flow_scripts)/corn
 $(eval $(call flow_stage,cts_repair,$(flow_build)/cts.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/scan_order.tcl))
 $(eval $(call flow_stage,global_route,$(flow_build)/cts_repair.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,detail_route,$(flow_build)/global_route.odb,$(flow_scripts)/corners.tcl))
-$(eval $(call flow_stage,route_repair,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,route_repair,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl))
 $(eval $(call flow_stage,final,$(flow_build)/route_repair.odb,$(flow_scripts)/corners.tcl))
 
 floorplan: $(flow_build)/floorplan.odb

@@ -83,5 +83,21 @@ set repair_iterations 60
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 15
 
+# Useful skew on the routed tree (ps)
+set useful_skew_cell HB4xp67_ASAP7_75t_SL
+set useful_skew_fine_cell BUFx2_ASAP7_75t_SL
+set useful_skew_fine_limit 30.0
+set useful_skew_max_cells 3
+set useful_skew_capture_margin 10.0
+set useful_skew_launch_margin 25.0
+set useful_skew_hold_floor -25.0
+# A macro input with this much setup takes hold buffers at no cost, down to the macro floor.
+set useful_skew_rich_setup 200.0
+set useful_skew_macro_hold_floor -70.0
+set useful_skew_port_band 40.0
+# The ECO revision's tighter outputs (100 ps) keep the launch margin on top.
+set useful_skew_eco_outputs {rdreq_valid rdreq_addr* rdreq_len* rdreq_tag* cpl_ready}
+set useful_skew_eco_margin 125.0
+
 # Filling
 set fill_cells {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

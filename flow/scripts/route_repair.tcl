@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] useful_skew.tcl]
 load_stage_corners detail_route
 set_propagated_clock [all_clocks]
 
@@ -44,6 +45,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # net that it changes to the global router, which crashes in addDirtyNet unless an incremental
 # route is already open.
 global_route -start_incremental
+useful_skew
+skew_advance
+report_slack "after useful skew, before the new nets are routed"
 repair_timing -setup -sequence sizeup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 unset_dont_use [get_lib_cells $hold_delay_cells]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
