@@ -230,3 +230,13 @@ means the stage that gives the figure was not reached.
      - 0 router violations; sign-off drc and lvs pass
      - 124,440 cells; idle power in the record
      - `r21 <r21_first_routed_layout.rst>`_
+   * - r22
+     - 5107c4d from the floorplan to the detailed route; route repair of 3fe0244 by hand
+     - flow with r21's fixes, detailed route, useful skew in route repair, ``signoff run --only`` on the detailed route's layout
+     - -175.6 ps (sign-off, SS, detailed route); -103.3 ps after the useful skew, before its route
+     - -6.9 ns
+     - met at every corner (sign-off)
+     - 0
+     - 0 router violations
+     - 125,394 cells after the detailed route; equiv, gatesim and electrical pass (sign-off)
+     - `r22 <r22_flow_with_fixes_and_useful_skew.rst>`_

@@ -141,7 +141,7 @@ proc skew_cell_element {cell} {
     list leaf $name [list [sta::find_pin $name/A]] $data_pins {} $sinks
 }
 
-# Registers on port paths, and the mean late clock arrival of every register at SS
+# Registers on port paths (the gates on them are no sinks of the tree's band)
 proc skew_port_registers {} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
@@ -158,18 +158,20 @@ proc skew_port_registers {} {
     set registers [dict create]
     foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
             [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
-        set name [[sta::sta_to_db_inst $cell] getName]
-        if {[sta::find_pin $name/CLK] ne "NULL"} {
-            dict set registers $name 1
+        set inst [sta::sta_to_db_inst $cell]
+        if {![skew_gate $inst] && [$inst findITerm CLK] ne "NULL"} {
+            dict set registers [$inst getName] 1
         }
     }
     return $registers
 }
 
+# Mean clock arrival of every register, late at SS or early at FF
 proc skew_mean {side} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
+        if {[skew_gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} continue
         set total [expr {$total + [skew_arrival $pin $side]}]
         incr count
     }

@@ -18,32 +18,33 @@ standard-cell density in shades of grey, and the M7 to M9 supply straps. Signal 
 
 ## Targets and results
 
-The latest sign-off figures come from run r21, a development build on this machine and not a
-clean-checkout sign-off run, so none of them signs anything off. Its stages up to the tree are those
-of commit 4a3a96a, its global route that of d926934 (both run r20), its detailed route that of
-8b84b79, and the final stage of 3d73eef, run by hand on the detailed route's database because route
-repair stopped (Status below). `signoff run` (1.6d) then judged that layout in both modes at SS,
-TT and FF. The only earlier whole sign-off run is the first full pass, run r11 (`make place` and
-`make signoff` in a clean clone, commit 1126391 with the content of main's ad7f218, RTL of the
-first freeze d3bf934, detailed route bounded at two iterations). Figures marked "dev" come from the
-flow's own reports in development builds: runs r16 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17
-(35a8659), r18 and r19 on r11's routed database (ECO of f4ee689, views of 8fd45c7, grid of
-fb48e0f), r20 (see above) and r21. The function figures come from `signoff run --only
-lock,design,bench,mutants,coverage` on the RTL of commit 3b8094a, and again from r21's run. Setup
-is at SS and hold at FF, with 5% derates and the specification's uncertainty. The design is **not
-signed off**: r21's run ended SIGNOFF FAIL (see the table and runs/r21).
+The latest sign-off figures come from run r22, a development build on this machine and not a
+clean-checkout sign-off run, so none of them signs anything off. Its stages from the floorplan to
+the detailed route are those of commit 5107c4d, run by `make` at 14 threads, and its final stage
+was run by hand on the detailed route's database. `signoff run --only slack,electrical,equiv,gatesim,rtl`
+(1.6d) judged that layout in both modes at SS, TT and FF. Every other sign-off figure comes from run
+r21 (stages to the tree of 4a3a96a, global route of d926934, detailed route of 8b84b79, final stage
+of 3d73eef, whole `signoff run`), and the only clean-checkout sign-off run is the first full pass,
+run r11 (commit 1126391 with the content of ad7f218, RTL of the first freeze d3bf934). Figures
+marked "dev" come from the flow's own reports in development builds: runs r16 (3b8094a, 8fe2ece,
+d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on r11's routed database (ECO of f4ee689, views of
+8fd45c7, grid of fb48e0f), r20, r21 and r22 (route repair of 3fe0244 by hand). The function figures
+come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit 3b8094a,
+and again from r21's run. Setup is at SS and hold at FF, with 5% derates and the specification's
+uncertainty. The design is **not signed off**: r22's checks left setup open, and r21's whole run
+ended SIGNOFF FAIL (see the table and runs/r21, runs/r22).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout) -96.6 ps at SS in func, 452 of 55,356 endpoints, -9.524 ns; TT and FF and scan shift met (r21); first pass -536.5 ps at SS (r11); dev: -63.7 ps (-1.9 ns) after the global-route stage (r20), -64.7 ps (-3.5 ns) on the route repair's estimate before its detailed route stopped (r21) | r21; r11; r20 |
-| hold | no negative slack | sign-off (dev layout): met at SS, TT and FF in both modes, output hold included (r21); first pass -313 ps at FF (r11) | r21; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): -175.6 ps at SS in func, 277 of 55,356 endpoints, -6.911 ns, worst through a global-route hold buffer; TT, FF and scan shift met (r22); -96.6 ps, 452 endpoints, -9.524 ns (r21); -536.5 ps in the first pass (r11); dev: -96.0 ps (-4.0 ns) after the global-route stage, -103.3 ps (-2.5 ns) after the useful skew before its cells are routed (r22) | r22; r21; r11 |
+| hold | no negative slack | sign-off (dev layout): met at SS, TT and FF in both modes, output hold included (r22 and r21); first pass -313 ps at FF (r11) | r22; r21; r11 |
 | port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): up to 86.5 ps at SS (275 of 1,845 over), 65.4 ps at TT and 54.3 ps at FF (3 over each), worst `u_capsule.read_q[2]` (r21); 304 ps in r11 | r21; r11 |
 | clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 49.2 ps, 0 of 26,472 pins over, with the tree's spacing rules removed (r21, review W2); 234 ps in r11 | r21; r11 |
-| electrical | Liberty's limits | sign-off (dev layout): 1,012 pins over the slew limit at SS in func, worst 1.261 ns at a clock gate's SE (610 of them on the scan enable, fixed in the flow since), 555 at TT, 569 at FF (r21); 3,237 pins in r11 | r21; r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 40 min at 14 threads, 47.8 GB peak (r21); global route no overflow at 40.3% use, 1,548 mm (r20); sign-off `routing` passes: no open, no short (r21) | r21; r20 |
+| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r22; r21; r11 |
+| routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22; 1 h 40 min in r21); sign-off `routing` passes: no open, no short (r21) | r22; r21 |
 | DRC, LVS | clean | sign-off (dev layout): drc passes on 90 of 450 windows (114,046 markers in 17 rules that stock blocks break too, not judged), lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r21); 515 markers and 727 shorts in r11 | r21; r11 |
 | static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD, 1.33% VSS with each SRAM at 2 mW (r21); 2.17% and 3.02% in r11 | r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
@@ -55,7 +56,7 @@ signed off**: r21's run ended SIGNOFF FAIL (see the table and runs/r21).
 | power | reported | 118.0 mW at TT on the workload (r21, dev layout); 113.3 mW in r11, 84.9 mW of it in the macros | r21; r11 |
 | size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 124,440 standard cells in the final database (r21) | 3b8094a; r21 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r21, dev layout); SE of all 615 gates on scan_en (r17) | r21; r17 |
-| equivalence, gate-level simulation | pass | dev layout: equiv finds 1 register and 1 macro input changed, and five of the bench's twelve runs fail on the final netlist from every start, both from a fault of the scan order script after the tree (fixed in the flow since, not yet run) (r21); both passed in r11 | r21; r11 |
+| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist (r22); both failed in r21 from the scan order fault fixed since | r22; r21 |
 | RTL match | pass | dev layout: 8 of 26,708 registers and 1 macro input differ or have no partner: the scan order fault's register and `u_packer.b_row_q[0..6]`, whose RTL partners `u_packer.open_q[504..510]` synthesis no longer keeps; 63 undecided (r21) | r21 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
@@ -66,7 +67,7 @@ signed off**: r21's run ended SIGNOFF FAIL (see the table and runs/r21).
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3), the Python reference model, the directed cases and the
+  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3, X1 to X7), the Python reference model, the directed cases and the
   Murphi models (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
   twelve-run testbench, every run of which passes. Coverage and mutants pass and CI runs them.
@@ -96,32 +97,40 @@ and `ir` (1.20% VDD, 1.33% VSS) pass on the layout, and their pending rows are r
 the idle-power row (13.93% on the final database). The sign-off run took 1 h 48 min at nine
 threads, most of it in the SDC audits of the 1,753 ports.
 
+Closed in run r22 (development layout to the detailed route, sign-off command's figures): the
+scan order fix holds on the block, so `equiv` and `gatesim` pass again (every bench run on the final
+netlist); the scan-enable repair after the tree and the electrical margins clear every slew,
+capacitance and fanout miss, so `electrical` passes at every corner in both modes; hold stays met.
+Their pending rows are removed. The detailed route again ends with no violation (1 h 51 min, 47.8 GB
+peak).
+
 Open (each stands in signoff/pending or below):
-- No clean-checkout `make signoff` has been made on the current commit; r21 is a development build
-  whose final database skipped route repair. Its stages took about 4 h 25 min before route repair
-  and the sign-off run (placement 36 min and tree 50 at 8 threads, global route 64, detailed route
-  110 at 14; runs/r21); with the sign-off run's 1 h 48 min that is over 6 hours, against the 5
-  hours that the whole clean-checkout run has to fit.
-- Flow faults that r21 found, fixed in the flow since and not yet run on the block: the scan
-  order script after the tree moved a buffer shared with functional loads, which changed
-  `u_sgl.walk_sgl[16]` (equiv, gatesim and rtl fail on r21's layout); the tree's gate copies left
-  610 gate SE pins unrepaired (up to 1.261 ns of slew); route repair's detailed route stopped on
-  pins without an access point (DRT-1231), after its resizing, hold repair and wire removal had
-  run on the block for the first time (review W1's fixes hold there); electrical repair had no
-  margin for routed wires, and the global-route stage repaired setup to 0 ps where the detailed
-  route takes about 33. The scan order script now checks its own restitch, and that check is seen
-  to stop the old walk (`make scan-order-bad-input`).
-- Setup: -96.6 ps at SS in func after the detailed route (452 endpoints, -9.524 ns), -64.7 ps on
-  route repair's estimate. The worst are clock-gate enables (review T1: a gate's clock arrives
-  about 190 ps before its launching registers') and the reorder macros' read enables (macros 5 to
-  7 are clocked about 60 ps earlier than the tree stage aims at, once routed).
-- `rtl`: besides the scan order fault, `u_packer.b_row_q[0..6]` have no proved partner, since
-  synthesis no longer keeps `u_packer.open_q[504..510]`; not yet analysed.
-- Clocks: the port-register band (review V1) misses at every corner in r21: 86.5 ps at SS (275 of
-  1,845 port registers over 50 ps), 65.4 ps at TT and 54.3 ps at FF (3 over each). The clock-pin
-  slew at TT passes (49.2 ps) without the tree's spacing rules (review W2). Hold at FF is met by
-  delay cells (10,717 `HB` cells in r20's tree database).
-- Electrical: 1,012 pins over the slew limit at SS in r21, 610 of them the gate SE pins above.
+- No clean-checkout `make signoff` has been made on the current commit. In r22 the stages took
+  4 h 35 min to the detailed route at 14 threads (placement 35 min, tree and its repair 48, global
+  route 69, detailed route with extraction 123), before route repair (about an hour) and the
+  sign-off run (1 h 48 min in r21, most of it in the SDC audits of the 1,753 ports), against the 5
+  hours that the whole clean-checkout run has to fit. The tree repair and the global-route stage
+  are mostly serial; the detailed route is the largest single stage.
+- Setup: -175.6 ps at SS in func on r22's detailed route (277 endpoints, -6.911 ns). The worst path
+  runs through a hold buffer of the global-route stage (an `HB4xp67` that the route left driving
+  8.1 fF, 162.6 ps); then come clock-gate enables (review T1: a leaf gate's clock arrives about
+  190 ps before its launching registers') and the reorder macros' read enables. The global-route
+  stage's new 35 ps margin did not help (-96.0 ps after it, against -63.7 in r20). Route repair now
+  adds useful skew on the routed tree first (3fe0244, review X1 to X7): on r22's database it put
+  268 cells at 187 clock inputs and swapped two tree delay cells, which took setup from -175.6 to
+  -103.3 ps and TNS from -6.9 to -2.5 ns before its cells were routed; the stage's own route and
+  sign-off on its result are in runs/r22.
+- `rtl` (r21's figures; not yet rerun on r22): besides the scan order fault, now fixed,
+  `u_packer.b_row_q[0..6]` have no partner. Their RTL loads `response_beat[6:0]`, a register
+  without reset in the configuration unit that is only ever loaded with ones, which synthesis
+  replaces by constants (listed as retimed); the netlist loads the constant there. The RTL's
+  `u_packer.open_q[504..511]` and `b_wrap_mask_q[63]` are dead (byte 63 of the open beat is never
+  held) and removed by synthesis, which is sound. Driving `response_beat[7:0]` from a constant in the
+  RTL would remove the mismatch; that is an RTL change after freeze and has not been made.
+- Clocks: the port-register band (review V1) missed at every corner in r21: 86.5 ps at SS (275 of
+  1,845 port registers over 50 ps), 65.4 ps at TT and 54.3 ps at FF (3 over each). Route repair's
+  useful skew now delays the port registers more than 40 ps before the mean; `clocks` has not been
+  run on a layout with it. The clock-pin slew at TT passed in r21 (49.2 ps).
 - The own scripts passed on r21's final database (floorplan and pin edges, SLVT share 12.52%,
   four-state reset, scan shift through all 16 chains, idle power 13.93%), but that database is a
   development one with the scan order fault, so they stand to be run on a clean-checkout sign-off.
@@ -160,7 +169,7 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database |
+| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database, and the useful-skew cases on two small gated trees (`make useful-skew-cases`) |
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
 | `make route`, `make gds` | the clock tree, repair, routing and fill stages, then the GDS |
 | `make signoff` | both revisions: the base from a clean checkout to GDS, then its whole `signoff run` in both modes and the project's own scripts, and beside them the ECO revision's GDS, `signoff run` and own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
