@@ -232,7 +232,7 @@ means the stage that gives the figure was not reached.
      - `r21 <r21_first_routed_layout.rst>`_
    * - r22
      - 5107c4d from the floorplan to the detailed route; route repair of 3fe0244 by hand
-     - flow with r21's fixes, detailed route, useful skew in route repair, ``signoff run --only`` on the detailed route's layout
+     - flow with r21's fixes to the detailed route, ``signoff run --only`` on its layout; route repair with useful skew stopped in its detailed route
      - -175.6 ps (sign-off, SS, detailed route); -103.3 ps after the useful skew, before its route
      - -6.9 ns
      - met at every corner (sign-off)

@@ -37,8 +37,8 @@ Stage times
      - 14
      - 2 h 02 min 51 s (the route 1 h 50 min 32 s)
    * - route repair (useful skew, sizing, hold, incremental route)
-     - 14
-     - RR_TIME
+     - 12
+     - stopped after 1 h 19 min, in its detailed route
 
 The stages to the detailed route took 4 h 35 min, against about 4 h 25 min
 in runs r20 and r21, which ran placement and the tree at eight threads. The
@@ -101,9 +101,9 @@ global route, then global-route and extracted parasitics):
      - -2.5 ns
      - -32.6 ps
    * - route repair, extracted
-     - RR_SETUP
-     - RR_TNS
-     - RR_HOLD
+     - not reached
+     - not reached
+     - not reached
 
 The global-route stage repaired to the new 35 ps margin and still ended at
 -96.0 ps, worse than the -63.7 ps of run r20, whose tree repair lacked the
@@ -135,7 +135,39 @@ cases and at the launch guard in the rest. The step's band figures of this
 run counted the clock gates on port paths as port registers, which the
 sign-off check does not, so they are not comparable with its band (617 of
 1,845 over 50 ps at SS before the step, 89 after); the script has left the
-gates out since. RR_REST
+gates out since.
+
+After the step the stage resized 436 cells (125 up, 311 to another threshold
+voltage) for 145 setup endpoints, added 691 hold buffers for 1,079 hold
+endpoints, and removed the wires of 1,919 nets. Its detailed route then
+found access for every pin (no DRT-1231 this time, so the new fallback of
+``detailed_route_change`` did not run), but it rerouted much of the die::
+
+    pin access                       10 min 15 s
+    iteration 0    7,130 violations  29 min 56 s   44.7 GB peak
+    iteration 1    5,287 at 50%      stopped
+
+It was stopped at half of its second iteration, 1 h 19 min into the stage,
+to land this record within the session, so the stage saved no database and
+the useful skew has no routed or sign-off figure yet. Its first iteration
+alone took as long as the full route's, because the cells at 187 clock
+inputs and the 691 hold buffers touch nets all over the die; an hour of
+route repair does not fit the five hours either.
+
+Before the block, the step was tried on run r21's routed database with
+timing only (no route of its cells), one thread. The first version put its
+cells at the macros' clock pins, where an ``HB4xp67`` added 362 ps at SS and
+161.8 ps at FF, and hold fell to -248.2 ps; it now goes ahead of the macro's
+own clock buffer (about 60 ps). With that fix and before the review's fixes
+the delays took setup from -96.6 to -86.2 ps and TNS from -9.5 to -2.7 ns in
+16 minutes. A version that also swapped tree delay cells crashed in OpenSTA
+(signal 11 in ``Properties::getProperty``), because path objects die at the
+next search; the endpoints are now taken out of the path list first, and the
+swap pass runs on two small cases (``make useful-skew-cases``), not yet on
+r21's database.
+
+The layout picture of this run (doc/images/r22_routed.png) is drawn from the
+detailed route's GDS.
 
 Sign-off on the detailed route's layout
 ---------------------------------------
@@ -151,7 +183,7 @@ the route repair::
           fail setup/func/SS: -0.17561 ns, u_sgl.walk_fill_q[3]$_SDFF_PP0_/QN to
           u_fetch.data_ones_q[1]$_DFF_P_/D; 277 of 55356 endpoints miss, by 6.911 ns in all
     FAIL  gatesim      24 of 25 items passed, 1706 s (only: nothing fails under its pending row)
-    RTL_LINE
+    rtl          stopped after 49 minutes, no figure
 
 So the scan order fix holds on the block: ``equiv`` and ``gatesim`` pass
 (every one of the bench's twelve runs on the final netlist), and their
@@ -159,9 +191,11 @@ pending rows are removed. ``electrical`` passes at every corner in both
 modes: the scan-enable repair and the margins cleared the 1,012 slew misses
 of run r21, and its row is removed. Hold passes at SS, TT and FF in both
 modes, output hold included. Setup at TT and FF and in scan shift passes.
-``clocks`` (with the SDC audits, about 1 h 45 min) was not run on this
-layout, so the port-register band after the route has no sign-off figure
-in this run.
+``rtl`` was stopped after 49 minutes, with no figure, because the machine
+had put 15 GB in swap beside route repair's detailed route and that route had
+almost stalled. ``clocks`` (with the SDC audits, about 1 h 45 min) was not
+run on this layout, so the port-register band after the route has no
+sign-off figure in this run.
 
 Not run or not checked
 ----------------------

@@ -9,10 +9,10 @@ registered regions per queue pair. Capsules leave in command order within each q
 doorbell announces every eight work requests or an idle queue pair. The block is one flat level
 in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
-![Routed layout of run r21](doc/images/r21_routed.png)
+![Routed layout of run r22](doc/images/r22_routed.png)
 
-The picture is drawn from the routed GDS of run r21, the first detailed route of the current RTL
-to reach no violation, by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the
+The picture is drawn from the GDS of run r22's detailed route (final stage by hand, before route
+repair) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the
 south edge, the region table in the north-west, the ring and context macros on the west, the
 standard-cell density in shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
@@ -118,8 +118,9 @@ Open (each stands in signoff/pending or below):
   stage's new 35 ps margin did not help (-96.0 ps after it, against -63.7 in r20). Route repair now
   adds useful skew on the routed tree first (3fe0244, review X1 to X7): on r22's database it put
   268 cells at 187 clock inputs and swapped two tree delay cells, which took setup from -175.6 to
-  -103.3 ps and TNS from -6.9 to -2.5 ns before its cells were routed; the stage's own route and
-  sign-off on its result are in runs/r22.
+  -103.3 ps and TNS from -6.9 to -2.5 ns before its cells were routed. The stage's detailed route
+  was stopped in its second iteration at the end of the session (7,130 violations after the first,
+  30 min), so there is no routed or sign-off figure of it yet (runs/r22).
 - `rtl` (r21's figures; not yet rerun on r22): besides the scan order fault, now fixed,
   `u_packer.b_row_q[0..6]` have no partner. Their RTL loads `response_beat[6:0]`, a register
   without reset in the configuration unit that is only ever loaded with ones, which synthesis
