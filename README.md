@@ -54,10 +54,10 @@ ended SIGNOFF FAIL (see the table and runs/r21, runs/r22).
 | SLVT share | at most 28% of cells | 12.52% of 124,440 standard cells (own script, r21); 9.80% (r11) | r21; r11 |
 | idle power | at most 15% of full load | own script on the final database: 13.93% (4.904 of 35.209 mW of standard-cell power at TT) (r21, dev layout); 18.00% in r11 | r21; r11 |
 | power | reported | 118.0 mW at TT on the workload (r21, dev layout); 113.3 mW in r11, 84.9 mW of it in the macros | r21; r11 |
-| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 124,440 standard cells in the final database (r21) | 3b8094a; r21 (see runs/r02) |
+| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22; 124,440 in r21's final database) | 3b8094a; r22; r21 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r21, dev layout); SE of all 615 gates on scan_en (r17) | r21; r17 |
 | equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist (r22); both failed in r21 from the scan order fault fixed since | r22; r21 |
-| RTL match | pass | dev layout: 8 of 26,708 registers and 1 macro input differ or have no partner: the scan order fault's register and `u_packer.b_row_q[0..6]`, whose RTL partners `u_packer.open_q[504..510]` synthesis no longer keeps; 63 undecided (r21) | r21 |
+| RTL match | pass | sign-off (dev layout): 8 of 26,708 registers and 1 macro input differ or have no partner: the scan order fault's register and macro input (fixed since; equiv passes in r22), and `u_packer.b_row_q[0..6]`, whose RTL loads `response_beat[6:0]`, a register only ever loaded with ones that synthesis replaces by constants; 63 undecided (r21). The rerun on r22 was stopped after 49 minutes with no figure | r21; r22 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
@@ -121,7 +121,7 @@ Open (each stands in signoff/pending or below):
   -103.3 ps and TNS from -6.9 to -2.5 ns before its cells were routed. The stage's detailed route
   was stopped in its second iteration at the end of the session (7,130 violations after the first,
   30 min), so there is no routed or sign-off figure of it yet (runs/r22).
-- `rtl` (r21's figures; not yet rerun on r22): besides the scan order fault, now fixed,
+- `rtl` (r21's figures; the rerun on r22 was stopped after 49 minutes with no figure, to free memory for route repair): besides the scan order fault, now fixed,
   `u_packer.b_row_q[0..6]` have no partner. Their RTL loads `response_beat[6:0]`, a register
   without reset in the configuration unit that is only ever loaded with ones, which synthesis
   replaces by constants (listed as retimed); the netlist loads the constant there. The RTL's
