@@ -75,7 +75,8 @@ proc detailed_route_change {report} {
         if {!$failed} {
             return
         }
-        set pins [lsort -unique [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {string map {\\ {}} $pin}]]
+        # The names keep the database's escapes (u_x.q\[3\]$_DFF_P_); an unescaped form is tried as well
+        set pins [lsort -unique [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
         if {![llength $pins] || $run > 3} {
             error "detailed route stopped: $message"
         }
@@ -93,7 +94,11 @@ proc detailed_route_change {report} {
         set nets 0
         foreach pin $pins {
             set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set inst_name [string range $pin 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
             if {$inst eq "NULL"} {
                 error "detailed route stopped on $pin, which the database does not have"
             }
