@@ -240,3 +240,13 @@ means the stage that gives the figure was not reached.
      - 0 router violations
      - 125,394 cells after the detailed route; equiv, gatesim and electrical pass (sign-off)
      - `r22 <r22_flow_with_fixes_and_useful_skew.rst>`_
+   * - r23
+     - r22's detailed route; route repair of 3fe0244 by hand (its route after fc9f46a's fix)
+     - route repair with useful skew to 0 router violations, final, GDS, ``signoff run --only`` on its layout
+     - -137.2 ps (sign-off, SS); -41.6 ps in a timing-only probe with 15 hold buffers swapped
+     - -1.35 ns
+     - met at every corner (sign-off)
+     - 0
+     - 0 router violations; sign-off lvs passes
+     - 126,517 cells; equiv, gatesim and electrical pass (sign-off)
+     - `r23 <r23_route_repair_with_useful_skew.rst>`_

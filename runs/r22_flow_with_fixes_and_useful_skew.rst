@@ -205,5 +205,5 @@ Not run or not checked
 - The own scripts on either final database.
 - A clean-checkout ``make signoff``; the run would take about 4 h 35 min to
   the detailed route, about an hour of route repair and 1 h 48 min of
-  sign-off, against the 5 hours that the issue allows.
+  sign-off, against the 5 hours that the whole clean-checkout run has to fit.
 - The ECO revision on this base.

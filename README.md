@@ -9,54 +9,56 @@ registered regions per queue pair. Capsules leave in command order within each q
 doorbell announces every eight work requests or an idle queue pair. The block is one flat level
 in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
-![Routed layout of run r22](doc/images/r22_routed.png)
+![Routed layout of run r23](doc/images/r23_routed.png)
 
-The picture is drawn from the GDS of run r22's detailed route (final stage by hand, before route
-repair) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the
+The picture is drawn from the GDS of run r23 (r22's detailed route after route repair with useful
+skew, final stage by hand) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the
 south edge, the region table in the north-west, the ring and context macros on the west, the
 standard-cell density in shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
 ## Targets and results
 
-The latest sign-off figures come from run r22, a development build on this machine and not a
-clean-checkout sign-off run, so none of them signs anything off. Its stages from the floorplan to
-the detailed route are those of commit 5107c4d, run by `make` at 14 threads, and its final stage
-was run by hand on the detailed route's database. `signoff run --only slack,electrical,equiv,gatesim,rtl`
-(1.6d) judged that layout in both modes at SS, TT and FF. Every other sign-off figure comes from run
+The latest sign-off figures come from run r23, a development build on this machine and not a
+clean-checkout sign-off run, so none of them signs anything off. It took run r22's detailed route
+(stages of commit 5107c4d from the floorplan, run by `make` at 14 threads) through the route repair
+stage of 3fe0244 by hand, its route with the fallback fix of fc9f46a, and the final stage by hand;
+`signoff run --only slack,electrical,equiv,lvs,gatesim` (1.6d) judged that layout in both modes at
+SS, TT and FF. Run r22's `signoff run --only` judged the detailed route before route repair. Every
+other sign-off figure comes from run
 r21 (stages to the tree of 4a3a96a, global route of d926934, detailed route of 8b84b79, final stage
 of 3d73eef, whole `signoff run`), and the only clean-checkout sign-off run is the first full pass,
 run r11 (commit 1126391 with the content of ad7f218, RTL of the first freeze d3bf934). Figures
 marked "dev" come from the flow's own reports in development builds: runs r16 (3b8094a, 8fe2ece,
 d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on r11's routed database (ECO of f4ee689, views of
-8fd45c7, grid of fb48e0f), r20, r21 and r22 (route repair of 3fe0244 by hand). The function figures
+8fd45c7, grid of fb48e0f), r20, r21, r22 and r23 (route repair of 3fe0244 by hand). The function figures
 come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit 3b8094a,
 and again from r21's run. Setup is at SS and hold at FF, with 5% derates and the specification's
-uncertainty. The design is **not signed off**: r22's checks left setup open, and r21's whole run
-ended SIGNOFF FAIL (see the table and runs/r21, runs/r22).
+uncertainty. The design is **not signed off**: r23's checks left setup open, and r21's whole run
+ended SIGNOFF FAIL (see the table and runs/r21, runs/r22, runs/r23).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): -175.6 ps at SS in func, 277 of 55,356 endpoints, -6.911 ns, worst through a global-route hold buffer; TT, FF and scan shift met (r22); -96.6 ps, 452 endpoints, -9.524 ns (r21); -536.5 ps in the first pass (r11); dev: -96.0 ps (-4.0 ns) after the global-route stage, -103.3 ps (-2.5 ns) after the useful skew before its cells are routed (r22) | r22; r21; r11 |
-| hold | no negative slack | sign-off (dev layout): met at SS, TT and FF in both modes, output hold included (r22 and r21); first pass -313 ps at FF (r11) | r22; r21; r11 |
-| port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): up to 86.5 ps at SS (275 of 1,845 over), 65.4 ps at TT and 54.3 ps at FF (3 over each), worst `u_capsule.read_q[2]` (r21); 304 ps in r11 | r21; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): -137.2 ps at SS in func after route repair, 35 of 55,356 endpoints, -1.343 ns, worst through a hold buffer of route repair's own hold repair; TT, FF and scan shift met (r23); -175.6 ps, 277 endpoints, -6.911 ns on the detailed route before it (r22); -536.5 ps in the first pass (r11); dev: -41.6 ps (-0.18 ns) in a timing-only probe on r23 with 15 of those hold buffers swapped for `BUFx2`, hold still met (r23) | r23; r22; r11 |
+| hold | no negative slack | sign-off (dev layout): met at SS, TT and FF in both modes, output hold included (r23, r22 and r21); first pass -313 ps at FF (r11) | r23; r22; r11 |
+| port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): up to 86.5 ps at SS (275 of 1,845 over), 65.4 ps at TT and 54.3 ps at FF (3 over each), worst `u_capsule.read_q[2]` (r21); 304 ps in r11; dev probe after route repair (the useful-skew step's measure, not the sign-off check): 116.3 ps at SS (57 of 1,815 over), 61.3 ps at FF (24 over), worst `accept_valid` early (r23) | r21; r11; r23 |
 | clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 49.2 ps, 0 of 26,472 pins over, with the tree's spacing rules removed (r21, review W2); 234 ps in r11 | r21; r11 |
-| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r22; r21; r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22; 1 h 40 min in r21); sign-off `routing` passes: no open, no short (r21) | r22; r21 |
-| DRC, LVS | clean | sign-off (dev layout): drc passes on 90 of 450 windows (114,046 markers in 17 rules that stock blocks break too, not judged), lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r21); 515 markers and 727 shorts in r11 | r21; r11 |
+| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r23; r22; r11 |
+| routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22; 1 h 40 min in r21); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23); sign-off `routing` passes: no open, no short (r21; not run on r22 or r23) | r22; r23; r21 |
+| DRC, LVS | clean | sign-off (dev layout): lvs passes after route repair (metal and vias traced to the cells' pins; the kit has no LVS deck) (r23); drc passes on 90 of 450 windows (114,046 markers in 17 rules that stock blocks break too, not judged) and lvs passes (r21); drc not run on r22 or r23; 515 markers and 727 shorts in r11 | r23; r21; r11 |
 | static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD, 1.33% VSS with each SRAM at 2 mW (r21); 2.17% and 3.02% in r11 | r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
 | starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
-| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge, own script on the final database (r21) | r21 |
-| SLVT share | at most 28% of cells | 12.52% of 124,440 standard cells (own script, r21); 9.80% (r11) | r21; r11 |
-| idle power | at most 15% of full load | own script on the final database: 13.93% (4.904 of 35.209 mW of standard-cell power at TT) (r21, dev layout); 18.00% in r11 | r21; r11 |
+| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge, own script on the final database (r23 and r21) | r23; r21 |
+| SLVT share | at most 28% of cells | 13.51% of 126,517 standard cells (own script, r23); 12.52% (r21); 9.80% (r11) | r23; r21; r11 |
+| idle power | at most 15% of full load | own script on the final database: 14.06% (5.031 of 35.771 mW of standard-cell power at TT) (r23, dev layout); 13.93% (r21); 18.00% in r11 | r23; r21; r11 |
 | power | reported | 118.0 mW at TT on the workload (r21, dev layout); 113.3 mW in r11, 84.9 mW of it in the macros | r21; r11 |
-| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22; 124,440 in r21's final database) | 3b8094a; r22; r21 (see runs/r02) |
-| scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r21, dev layout); SE of all 615 gates on scan_en (r17) | r21; r17 |
-| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist (r22); both failed in r21 from the scan order fault fixed since | r22; r21 |
+| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database) | 3b8094a; r22; r23 (see runs/r02) |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r23; r21; r17 |
+| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r23; r22; r21 |
 | RTL match | pass | sign-off (dev layout): 8 of 26,708 registers and 1 macro input differ or have no partner: the scan order fault's register and macro input (fixed since; equiv passes in r22), and `u_packer.b_row_q[0..6]`, whose RTL loads `response_beat[6:0]`, a register only ever loaded with ones that synthesis replaces by constants; 63 undecided (r21). The rerun on r22 was stopped after 49 minutes with no figure | r21; r22 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
@@ -104,23 +106,34 @@ capacitance and fanout miss, so `electrical` passes at every corner in both mode
 Their pending rows are removed. The detailed route again ends with no violation (1 h 51 min, 47.8 GB
 peak).
 
+Closed in run r23 (development layout, sign-off command's figures): route repair with the useful
+skew routes to no violation (its route 1 h 00 min, 47.8 GB peak) and keeps `equiv`, `gatesim`,
+`electrical` and `lvs` passing and hold met at every corner; setup went from -175.6 to -137.2 ps
+and TNS from -6.9 to -1.34 ns (35 endpoints). The stage's DRT-1231 fallback, which failed on
+escaped instance names, is fixed (fc9f46a).
+
 Open (each stands in signoff/pending or below):
 - No clean-checkout `make signoff` has been made on the current commit. In r22 the stages took
   4 h 35 min to the detailed route at 14 threads (placement 35 min, tree and its repair 48, global
-  route 69, detailed route with extraction 123), before route repair (about an hour) and the
-  sign-off run (1 h 48 min in r21, most of it in the SDC audits of the 1,753 ports), against the 5
-  hours that the whole clean-checkout run has to fit. The tree repair and the global-route stage
-  are mostly serial; the detailed route is the largest single stage.
-- Setup: -175.6 ps at SS in func on r22's detailed route (277 endpoints, -6.911 ns). The worst path
-  runs through a hold buffer of the global-route stage (an `HB4xp67` that the route left driving
-  8.1 fF, 162.6 ps); then come clock-gate enables (review T1: a leaf gate's clock arrives about
-  190 ps before its launching registers') and the reorder macros' read enables. The global-route
-  stage's new 35 ps margin did not help (-96.0 ps after it, against -63.7 in r20). Route repair now
-  adds useful skew on the routed tree first (3fe0244, review X1 to X7): on r22's database it put
-  268 cells at 187 clock inputs and swapped two tree delay cells, which took setup from -175.6 to
-  -103.3 ps and TNS from -6.9 to -2.5 ns before its cells were routed. The stage's detailed route
-  was stopped in its second iteration at the end of the session (7,130 violations after the first,
-  30 min), so there is no routed or sign-off figure of it yet (runs/r22).
+  route 69, detailed route with extraction 123), and in r23 route repair took about 1 h 31 min
+  (repair 25 min, route 60 min, extraction 6 min), before the sign-off run (1 h 48 min in r21, most
+  of it in the SDC audits of the 1,753 ports), against the 5 hours that the whole clean-checkout
+  run has to fit. The tree repair and the global-route stage are mostly serial; the detailed route
+  is the largest single stage, and the router visits the whole die in its first two iterations
+  however few nets changed, so a repair round costs nearly a route. Holding the unchanged nets as
+  fixed wiring served the ECO's 190 nets (r18) but stalled at about 100 violations for route
+  repair's 2,932 (r23); for 88 nets it routed clean in 9 minutes but crashed writing its result
+  back into the database (r23), so it needs the scratch-session form that reads a DEF.
+- Setup: -137.2 ps at SS in func after route repair (r23, 35 endpoints, -1.343 ns). The worst nine
+  endpoints, in the fetch unit, run through `HB4xp67` delay cells that route repair's own hold
+  repair added: the stage reads the detailed route's SPEF and sets no estimate, so the nets that it
+  creates or changes are timed with no wire (EST-0027; the Liberty files have no wire-load model),
+  and each such cell then drove about 10 fF of routed wire for 160 to 200 ps. Swapping 15 of them
+  for `BUFx2` gave -41.6 ps (-0.18 ns) with hold still met in a timing-only probe; the next paths
+  (`u_order.held_q`, clock-gate enables, review T1) have no hold buffer. The fix at the cause, an
+  estimate for the changed nets in route repair and a swap of such cells as a scripted ECO stage,
+  is not yet made; a development swap of 21 of them routed clean with the other nets held but
+  crashed on writing back, so it has no routed figure (runs/r23).
 - `rtl` (r21's figures; the rerun on r22 was stopped after 49 minutes with no figure, to free memory for route repair): besides the scan order fault, now fixed,
   `u_packer.b_row_q[0..6]` have no partner. Their RTL loads `response_beat[6:0]`, a register
   without reset in the configuration unit that is only ever loaded with ones, which synthesis
@@ -130,11 +143,14 @@ Open (each stands in signoff/pending or below):
   RTL would remove the mismatch; that is an RTL change after freeze and has not been made.
 - Clocks: the port-register band (review V1) missed at every corner in r21: 86.5 ps at SS (275 of
   1,845 port registers over 50 ps), 65.4 ps at TT and 54.3 ps at FF (3 over each). Route repair's
-  useful skew now delays the port registers more than 40 ps before the mean; `clocks` has not been
-  run on a layout with it. The clock-pin slew at TT passed in r21 (49.2 ps).
-- The own scripts passed on r21's final database (floorplan and pin edges, SLVT share 12.52%,
-  four-state reset, scan shift through all 16 chains, idle power 13.93%), but that database is a
-  development one with the scan order fault, so they stand to be run on a clean-checkout sign-off.
+  useful skew delays the port registers more than 40 ps before the mean, but a development probe on
+  r23 (not the sign-off check) still finds 116.3 ps at SS and 61.3 ps at FF: 23 registers of the
+  batcher's port gate and `accept_valid` are about 110 ps early, and the step leaves them because
+  the paths they launch miss setup. `clocks` has not been run on r22 or r23. The clock-pin slew at
+  TT passed in r21 (49.2 ps).
+- The own scripts pass on r23's final database (floorplan and pin edges, SLVT share 13.51%,
+  four-state reset, scan shift through all 16 chains, idle power 14.06%), but that database is a
+  development one, so they stand to be run on a clean-checkout sign-off.
 - `record`: r21 was run without `--record`, and its figures differ from r11's in runs/signoff.csv,
   which only a clean-checkout sign-off run with `--record` renews.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
