@@ -147,6 +147,16 @@ a ``BUFx2`` of the same threshold voltage, one at a time, timing only::
     the 16th to 24th swaps: setup worst -41.6, hold worst -5.1 to -5.4
     after swaps: max worst -41.6 ps, total -182.4 ps
 
+The stage's own setup sizing does the same swap once it may: a second probe
+ran ``repair_timing -setup -sequence sizeup`` (three iterations) on this
+database with only ``BUFx2_ASAP7_75t_L`` allowed, and it resized 18 cells up
+(the hold buffers), to -41.6 ps and -0.19 ns, but left hold at -5.4 ps,
+since sizing does not guard hold. In the stage, sizing runs before hold
+repair, so it never sees the hold buffers; a sizing pass after hold repair,
+held to hold, is the stage's fix. The same probe with placement estimates set
+before the SPEF gave identical figures (the SPEF stands for every unchanged
+net), so setting an estimate for the changed nets does not disturb the rest.
+
 Fifteen swaps would take setup to -41.6 ps with hold still met; the next
 worst endpoint, ``u_order.held_q[4]``, has no hold buffer on its path. A
 ``BUFx2`` is narrower than an ``HB4xp67`` (0.27 against 0.378 um), so each
