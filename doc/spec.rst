@@ -830,6 +830,50 @@ parasitics until that route, and the band is printed at SS and FF before
 and after the step, and route repair times setup and hold again on its
 final extraction.
 
+The route repair stage still leaves misses, because the nets that its own
+hold repair creates are timed with no wire until they are routed (run r23:
+-137.2 ps at SS, through ``HB4xp67`` hold buffers that drive about 10 fF for
+up to 200 ps, and port registers up to 116.3 ps from the mean). A closing
+ECO stage therefore follows on the routed database, with the extracted
+parasitics of route repair:
+
+1. Port registers more than 35 ps before the mean late arrival at SS, or the
+   mean early arrival at FF, get a cell at their clock pins, one for the
+   registers of each clock net, and a second ahead of it where one is not
+   enough. The cell is chosen from ``BUFx2``, ``BUFx4`` and ``HB1xp67`` to
+   ``HB4xp67`` in both flavours, as the one that leaves the group nearest
+   the mean while the clock pins keep 60 ps of slew at SS (or their slew
+   before the ECO, where that is higher). A delay cell is a weak driver: an
+   ``HB3xp67`` at 13 clock pins gave them 150 ps at SS in run r24, which
+   would break the 60 ps limit at TT, so a large delay takes a delay cell
+   ahead of a buffer. Hold at the group's inputs may fall to -25 ps, and
+   hold repair (0 ps margin, at most 0.1% of the cells) mends it, because
+   those inputs gain setup by the same delay.
+2. Port registers more than 35 ps after the mean get the clock cells above
+   them, nearest first, swapped from LVT to SLVT where the group moves
+   towards the mean and no other port register moves further out.
+3. On the failing paths at SS, hold buffers become ``BUFx2`` cells or
+   shorter delay cells, then cells go from LVT to SLVT, and last to a
+   stronger size of the same function (registers and clock gates keep
+   theirs). A swap stays only where it raises the total negative slack,
+   keeps the worst slack, and keeps hold at or above zero (or at its worst
+   figure, where that is already negative), and of several candidates the
+   one that gains most stays. A flavour swap keeps the cell's footprint,
+   place and wires.
+4. New and resized cells are legalized with every other cell locked. Their
+   nets lose their wires, and they are routed in a session read from the
+   stage's DEF, in which every other routed net is held as special wiring,
+   so that the router cannot move it. Their wiring is then spliced into that
+   DEF, the stage's database is read from it, and it is extracted again.
+   The incremental global route also takes the wires off every net on a
+   swapped cell, swaps that were tried and undone included (682 nets in run
+   r24), so nets whose pins and cells did not change get their wiring back
+   from a DEF written before the ECO.
+
+The held route serves only a small change: with the 2,932 nets of route
+repair it stalled at about 100 violations against the held wires, while a
+few tens of nets route clean in minutes.
+
 Reset
 -----
 

@@ -57,6 +57,11 @@ idle-power-bad-input: $(flow_build)/final.v $(flow_build)/final.odb
 useful-skew-cases:
 	FLOW_HOME=$(FLOW_HOME) flow/tests/useful_skew_cases.sh $(checks_dir)/useful_skew_cases
 
+# The closing ECO's DEF patch list and splice on small DEFs, bad inputs included
+.PHONY: def-routing-cases
+def-routing-cases:
+	PYTHON_EXE=$(PYTHON_EXE) flow/tests/def_routing_cases.sh $(checks_dir)/def_routing_cases
+
 # The scan order guard on the tree database: the script passes, a copy with the old walk must fail
 .PHONY: scan-order-bad-input
 scan-order-bad-input: $(flow_build)/cts.odb

@@ -74,7 +74,26 @@ $(eval $(call flow_stage,cts_repair,$(flow_build)/cts.odb,$(flow_scripts)/corner
 $(eval $(call flow_stage,global_route,$(flow_build)/cts_repair.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,detail_route,$(flow_build)/global_route.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,route_repair,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl))
-$(eval $(call flow_stage,final,$(flow_build)/route_repair.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,final,$(flow_build)/route_eco.odb,$(flow_scripts)/corners.tcl))
+
+# Closing ECO on the routed database. Where it changes footprints, the unchanged nets that the
+# incremental route unwired get their wiring back from the DEF written before the ECO, the nets of
+# the changed cells are routed in a session of their own from that DEF with every other net held,
+# and their wiring is spliced in. The stage's database is then read from the spliced DEF.
+hash_inputs_route_eco := $(flow_build)/route_repair.odb $(addprefix $(flow_scripts)/,route_eco.tcl \
+	route_eco_route.tcl route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl) $(flow_common)
+$(flow_stamps)/route_eco.hash: $(flow_build)/route_repair.odb
+$(flow_build)/route_eco.odb: $(flow_stamps)/route_eco.hash
+	rm -f $@ $(flow_build)/route_eco_patch.def
+	$(call openroad_run,route_eco)
+	if [ -f $(flow_build)/route_eco_patch.def ]; then \
+		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_eco_patch.def \
+			$(flow_build)/route_eco_base.def $(flow_build)/route_eco_restore.txt $(flow_build)/route_eco_held.def && \
+		PYTHON_EXE=$(PYTHON_EXE) $(call openroad_run,route_eco_route) && \
+		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_eco_held.def \
+			$(flow_build)/route_eco_routed.def $(flow_build)/route_eco_nets.txt $(flow_build)/route_eco.def && \
+		$(call openroad_run,route_eco_load); fi
+	test -f $@
 
 floorplan: $(flow_build)/floorplan.odb
 

@@ -99,5 +99,15 @@ set useful_skew_port_band 40.0
 set useful_skew_eco_outputs {rdreq_valid rdreq_addr* rdreq_len* rdreq_tag* cpl_ready}
 set useful_skew_eco_margin 125.0
 
+# Closing ECO on the routed database (ps)
+# Early port registers get a delay cell at their clock pins until they lie this close to the mean.
+set eco_band_target 35.0
+set eco_band_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L}
+set eco_band_hold_floor -25.0
+# Clock-pin slew at SS behind a delay cell, which keeps TT well under its 60 ps limit
+set eco_band_slew 60.0
+set eco_passes 4
+set eco_paths 400
+
 # Filling
 set fill_cells {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

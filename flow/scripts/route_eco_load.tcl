@@ -1,0 +1,40 @@
+# Database of the closing ECO from the spliced DEF, with its parasitics
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach vt {L SL} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
+                read_liberty -corner $corner $file
+            }
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+}
+read_abstracts
+read_def $build/route_eco.def
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/func.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# The DEF keeps the supply nets but not the rules that tie the cells to them, which the final
+# stage's fill needs too.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+save_stage route_eco
+
+# Timing after the ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_eco.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/route_eco.spef
+}
+report_slack "after the closing ECO"
