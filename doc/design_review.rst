@@ -13,7 +13,9 @@ the power grid at 8 µm and the tree without the builder's dummy loads, added
 V1 to V4, and a sixth, of the change of T2, the fixed outline, hold repair
 with delay cells and the route repair stage, added U1 to U6. A seventh, of
 the global-route stage, added W1 to W3, and an eighth, of the useful skew on
-the routed tree, added X1 to X7.
+the routed tree, added X1 to X7. A ninth, of the closing ECO stage after
+route repair, added Y1 to Y4, and the first sign-off run on that stage's
+layout Y5.
 
 .. list-table::
    :header-rows: 1
@@ -893,6 +895,61 @@ the routed tree, added X1 to X7.
      - The gates below an element are among its sinks, so their ``ENA`` and
        ``SE`` count as captures.
      - The small case stops at one cell.
+   * - Y1
+     - high
+     - The closing ECO's clock delay at early port registers took no guard on
+       the paths that they launch. On run r23's routed database, the 13
+       batcher port-gate registers on one leaf went from 20.3 to -80.6 ps of
+       launch slack at SS, ``clkgrp_153_net15511`` from -4.6 to -74.3 ps and
+       the other batcher leaf from 65.2 to -36.6 ps, all into
+       ``u_order.held_q[4]``; TNS went from -1,342.7 to -1,746.1 ps. The later
+       swaps keep the worst slack but do not restore these paths, and run
+       r25's worst endpoint after the stage is such a path.
+     - Not fixed. The band and those launches conflict: the registers sit
+       about 114 ps early with 20 ps to spare. The fix is a delay at the
+       capture (``u_order.held_q``) as well, under route repair's guards, or
+       a launch guard that leaves the band open; either needs a run.
+     - The stage's band lines and its slack report after the route; the
+       ``slack`` check.
+   * - Y2
+     - medium
+     - The database read back from the spliced DEF has no routing guides
+       (1,619,228 on 128,755 nets in route repair's, 0 after the round trip),
+       so the ECO revision's incremental global route on the final database
+       starts without the base's routes.
+     - The guides written after the stage's incremental route are read back
+       with the DEF.
+     - The guide count of the stage's database (not yet counted); ``make eco``
+       on the new base (not yet run).
+   * - Y3
+     - medium
+     - The held route checked only that each net got a wire. The router
+       returns normally with violations left, and against held wiring it
+       cannot mend them, so a stalled route (about 100 violations in the
+       2,932-net trial of run r23) would have gone on to the final database.
+     - The stage stops when the router's violation report is not empty.
+       Run r25's held route then stalled at 2 to 9 violations for 25
+       iterations; it was stopped by hand with the old script, so the check
+       has not yet been seen to stop a run.
+   * - Y4
+     - low
+     - The plan said that hold at the delayed group's inputs may fall to
+       -25 ps, but the code compares the worst hold of the whole design with
+       that floor.
+     - The plan now says the whole design's hold, which hold repair then
+       mends (run r25: -22.9 ps, mended to +0.3 ps).
+     - The stage's log.
+   * - Y5
+     - high
+     - The router does not check every spacing rule against held special
+       wiring: on run r24's layout sign-off ``drc`` found three M3.S.6
+       corner-to-corner markers, each between a line end of a newly routed
+       net and one of a held net.
+     - Keeping the nets near the new ones as routed nets (14,369 in run r25)
+       slowed the route to about 4 minutes for each tenth of the die and was
+       stopped. The stage now holds no net by default, so the router checks
+       every rule as in a normal incremental route.
+     - Run r25's route with no net held; sign-off ``drc`` on its layout.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the
@@ -1040,3 +1097,16 @@ took 772 to 989 s on one thread. Not checked: the route of the new cells,
 DRT-1231 on the block, how far the rerouted nets move, the ECO run, the
 sign-off run, and which guard refused ``_182981_`` before the guard reasons
 were printed.
+
+A ninth review, of the closing ECO stage after route repair, added Y1 to Y4.
+It ran the stage's band step and its hold repair twice on route repair's
+database of run r23 in OpenROAD with SS, TT and FF loaded, tried a DEF round
+trip of that database, fill on the result and an incremental global route
+from it, swapped six cells and back to see that the SPEF's figures stay,
+and ran the stage's DEF tool on small DEFs and on route repair's 295,426
+patch rectangles. The slew guard keeps the delayed groups' clock-pin slew
+at or below 36.0 ps at TT, against 106.1 ps before it, and the band after
+the step is 45.8 ps at SS and 23.5 ps at FF. The L and SL cell views differ
+only in their threshold layers, so a flavour swap keeps the wires. Not
+checked: the swap passes, the route and extraction of the changed nets, the
+band at TT, and scan shift for most of the delayed registers.

@@ -846,9 +846,11 @@ parasitics of route repair:
    before the ECO, where that is higher). A delay cell is a weak driver: an
    ``HB3xp67`` at 13 clock pins gave them 150 ps at SS in run r24, which
    would break the 60 ps limit at TT, so a large delay takes a delay cell
-   ahead of a buffer. Hold at the group's inputs may fall to -25 ps, and
-   hold repair (0 ps margin, at most 0.1% of the cells) mends it, because
-   those inputs gain setup by the same delay.
+   ahead of a buffer. The worst hold of the design may fall to -25 ps while
+   the cells go in, and hold repair (0 ps margin, at most 0.1% of the cells)
+   then mends it, because the delayed registers' inputs gain setup by the
+   same delay. The paths that the delayed registers launch lose that delay,
+   and no guard holds them yet (review Y1).
 2. Port registers more than 35 ps after the mean get the clock cells above
    them, nearest first, swapped from LVT to SLVT where the group moves
    towards the mean and no other port register moves further out.
@@ -860,19 +862,28 @@ parasitics of route repair:
    figure, where that is already negative), and of several candidates the
    one that gains most stays. A flavour swap keeps the cell's footprint,
    place and wires.
-4. New and resized cells are legalized with every other cell locked. Their
-   nets lose their wires, and they are routed in a session read from the
-   stage's DEF, in which every other routed net is held as special wiring,
-   so that the router cannot move it. Their wiring is then spliced into that
-   DEF, the stage's database is read from it, and it is extracted again.
-   The incremental global route also takes the wires off every net on a
-   swapped cell, swaps that were tried and undone included (682 nets in run
-   r24), so nets whose pins and cells did not change get their wiring back
-   from a DEF written before the ECO.
+4. New and resized cells are legalized with every other cell locked, and
+   their nets lose their wires. The incremental global route also takes the
+   wires off every net on a swapped cell, swaps that were tried and undone
+   included (682 nets in run r24), so nets whose pins and cells did not
+   change get their wiring back from a DEF written before the ECO. The
+   changed nets are then routed in a session read from the stage's DEF
+   (read from the database, the router crashed writing its result back),
+   their wiring is spliced into that DEF, the stage's database is read from
+   it with the incremental route's guides, and it is extracted again. The
+   stage stops if the router leaves any violation.
 
-The held route serves only a small change: with the 2,932 nets of route
-repair it stalled at about 100 violations against the held wires, while a
-few tens of nets route clean in minutes.
+The route can hold every other net as special wiring, so that the router
+touches nothing else, but the router does not check every rule against
+held wiring. In run r24 that left three M3 corner-to-corner markers
+(M3.S.6) between new and held line ends (review Y5), and in run r25 it
+stalled at 2 to 9 M2 violations against held wires for 25 iterations.
+Keeping the nets that share a 1 um square with a new net's guides as
+routed nets (14,369 of them) slowed the router's first iteration to about
+4 minutes for each tenth of the die, with 3,211 violations after three
+tenths, and that route was stopped. The stage therefore holds nothing by default
+(``eco_route_hold``), like a normal incremental route, and the router
+checks every net.
 
 Reset
 -----

@@ -106,6 +106,11 @@ set eco_band_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx
 set eco_band_hold_floor -25.0
 # Clock-pin slew at SS behind a delay cell, which keeps TT well under its 60 ps limit
 set eco_band_slew 60.0
+# The held route keeps every net as special wiring but those with a guide in the same square of
+# this grid (um) as a net to route. Off, the router checks every net, as in a normal incremental
+# route, because held wiring stalled at 2 to 9 violations in run r25 and kept 14,369 near nets busy.
+set eco_route_hold 0
+set eco_neighbour_square 1.0
 set eco_passes 4
 set eco_paths 400
 

@@ -17,6 +17,8 @@ foreach corner {SS FF} {
 }
 read_abstracts
 read_def $build/route_eco.def
+# The DEF has no routing guides, which the ECO revision's incremental route starts from
+read_guides $build/route_eco_patch.guide
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
 source $platform/setRC.tcl

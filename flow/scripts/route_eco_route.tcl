@@ -1,4 +1,4 @@
-# Held route of the closing ECO, in a session read from the patched DEF
+# Route of the closing ECO, in a session read from its DEF
 
 source [file join [file dirname [info script]] setup.tcl]
 read_abstracts
@@ -68,18 +68,55 @@ proc hold_net {net} {
     $net clearGuides
 }
 
-set held 0
+# Nets near the ones to route stay as they are, since the router leaves some spacing rules
+# unchecked against held wiring: in run r24 three new M3 line ends stood corner to corner with held
+# ones (M3.S.6 at sign-off). A net is near where one of its guides falls in a square of the grid
+# below that a guide of a net to route touches.
 set open {}
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-        hold_net $net
-        incr held
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         lappend open $net
     }
 }
-puts "Held route: $held nets held, [llength $open] to route"
+# With holding off, every routed net stays as it is and the router checks every rule among them.
+set square [expr {round($eco_neighbour_square * [$block getDbUnitsPerMicron])}]
+proc guide_squares {net square} {
+    set keys {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set x [expr {[$box xMin] / $square}]} {$x <= [$box xMax] / $square} {incr x} {
+            for {set y [expr {[$box yMin] / $square}]} {$y <= [$box yMax] / $square} {incr y} {
+                lappend keys $x,$y
+            }
+        }
+    }
+    return $keys
+}
+set near_squares [dict create]
+foreach net [expr {$eco_route_hold ? $open : {}}] {
+    foreach key [guide_squares $net $square] {
+        dict set near_squares $key 1
+    }
+}
+set held 0
+set neighbours {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set near [expr {!$eco_route_hold}]
+    foreach key [expr {$eco_route_hold ? [guide_squares $net $square] : {}}] {
+        if {[dict exists $near_squares $key]} {
+            set near 1
+            break
+        }
+    }
+    if {$near} {
+        lappend neighbours $net
+    } else {
+        hold_net $net
+        incr held
+    }
+}
+puts "ECO route: $held nets held, [llength $neighbours] kept as routed nets, [llength $open] to route"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $build/route_eco_drc.rpt -verbose 1
@@ -88,8 +125,14 @@ set unrouted [lmap net $open { if {[$net getWire] eq "NULL"} { $net getName } el
 if {[llength $unrouted]} {
     error "held route left [llength $unrouted] nets without wires, such as [lindex $unrouted 0]"
 }
+# The router returns normally with violations left, and against held wiring it cannot mend them.
+if {[file size $build/route_eco_drc.rpt] > 0} {
+    error "held route left violations, listed in $build/route_eco_drc.rpt"
+}
+
+# The routed and the near nets are spliced back, since the router may have changed either
 set file [open $build/route_eco_nets.txt w]
-foreach net $open {
+foreach net [concat $open $neighbours] {
     puts $file [$net getName]
 }
 close $file
