@@ -250,3 +250,13 @@ means the stage that gives the figure was not reached.
      - 0 router violations; sign-off lvs passes
      - 126,517 cells; equiv, gatesim and electrical pass (sign-off)
      - `r23 <r23_route_repair_with_useful_skew.rst>`_
+   * - r24
+     - r23's route repair; closing ECO stage of a6d1411 (before its supply-rule fix) by hand
+     - closing ECO with its held route to 0 router violations, final, GDS, ``signoff run`` stopped after 1 h 04 min
+     - -30.5 ps (sign-off, SS)
+     - -0.124 ns
+     - met at every corner (sign-off)
+     - 0
+     - 0 router violations; sign-off drc 3 M3.S.6 markers, lvs passes
+     - 126,535 cells besides fill, decap and taps; equiv, gatesim and electrical pass, grid and ir fail on lost supply rules (sign-off)
+     - `r24 <r24_closing_eco.rst>`_

@@ -9,46 +9,47 @@ registered regions per queue pair. Capsules leave in command order within each q
 doorbell announces every eight work requests or an idle queue pair. The block is one flat level
 in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
-![Routed layout of run r23](doc/images/r23_routed.png)
+![Routed layout of run r24](doc/images/r24_routed.png)
 
-The picture is drawn from the GDS of run r23 (r22's detailed route after route repair with useful
-skew, final stage by hand) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the
+The picture is drawn from the GDS of run r24 (r23's route repair after the closing ECO stage,
+final stage by hand) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the
 south edge, the region table in the north-west, the ring and context macros on the west, the
 standard-cell density in shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
 ## Targets and results
 
-The latest sign-off figures come from run r23, a development build on this machine and not a
-clean-checkout sign-off run, so none of them signs anything off. It took run r22's detailed route
-(stages of commit 5107c4d from the floorplan, run by `make` at 14 threads) through the route repair
-stage of 3fe0244 by hand, its route with the fallback fix of fc9f46a, and the final stage by hand;
-`signoff run --only slack,electrical,equiv,lvs,gatesim` (1.6d) judged that layout in both modes at
-SS, TT and FF. Run r22's `signoff run --only` judged the detailed route before route repair. Every
-other sign-off figure comes from run
-r21 (stages to the tree of 4a3a96a, global route of d926934, detailed route of 8b84b79, final stage
-of 3d73eef, whole `signoff run`), and the only clean-checkout sign-off run is the first full pass,
-run r11 (commit 1126391 with the content of ad7f218, RTL of the first freeze d3bf934). Figures
-marked "dev" come from the flow's own reports in development builds: runs r16 (3b8094a, 8fe2ece,
-d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on r11's routed database (ECO of f4ee689, views of
-8fd45c7, grid of fb48e0f), r20, r21, r22 and r23 (route repair of 3fe0244 by hand). The function figures
-come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit 3b8094a,
-and again from r21's run. Setup is at SS and hold at FF, with 5% derates and the specification's
-uncertainty. The design is **not signed off**: r23's checks left setup open, and r21's whole run
-ended SIGNOFF FAIL (see the table and runs/r21, runs/r22, runs/r23).
+The latest sign-off figures come from run r24, a development build on this machine and not a
+clean-checkout sign-off run, so none of them signs anything off. It took run r23's route repair
+database (run r22's detailed route of commit 5107c4d's stages through route repair of 3fe0244, by
+hand) through the closing ECO stage of a6d1411 and the final stage by hand, and `signoff run -j 9`
+(1.6d) judged that layout until it was stopped after 1 h 04 min, before routing, the SDC audits,
+clocks and record. Run r25 reran the stage with its later fixes (slew guard, shorter delay cells,
+supply rules, route with no net held) and is described in runs/r25. Runs r23 and r22 were judged by
+`signoff run --only`. Every other sign-off figure comes from run r21 (stages to the tree of 4a3a96a,
+global route of d926934, detailed route of 8b84b79, final stage of 3d73eef, whole `signoff run`), and
+the only clean-checkout sign-off run is the first full pass, run r11 (commit 1126391 with the
+content of ad7f218, RTL of the first freeze d3bf934). Figures marked "dev" come from the flow's own
+reports in development builds: runs r16 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17 (35a8659), r18
+and r19 on r11's routed database (ECO of f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r25.
+The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of
+commit 3b8094a, and again from r21's and r24's runs. Setup is at SS and hold at FF, with 5% derates
+and the specification's uncertainty. The design is **not signed off**: r24's checks left setup,
+drc, grid, ir and rtl failing or open, and r21's whole run ended SIGNOFF FAIL (see the table and
+runs/r21 to runs/r25).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): -137.2 ps at SS in func after route repair, 35 of 55,356 endpoints, -1.343 ns, worst through a hold buffer of route repair's own hold repair; TT, FF and scan shift met (r23); -175.6 ps, 277 endpoints, -6.911 ns on the detailed route before it (r22); -536.5 ps in the first pass (r11); dev: -41.6 ps (-0.18 ns) in a timing-only probe on r23 with 15 of those hold buffers swapped for `BUFx2`, hold still met (r23) | r23; r22; r11 |
-| hold | no negative slack | sign-off (dev layout): met at SS, TT and FF in both modes, output hold included (r23, r22 and r21); first pass -313 ps at FF (r11) | r23; r22; r11 |
-| port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): up to 86.5 ps at SS (275 of 1,845 over), 65.4 ps at TT and 54.3 ps at FF (3 over each), worst `u_capsule.read_q[2]` (r21); 304 ps in r11; dev probe after route repair (the useful-skew step's measure, not the sign-off check): 116.3 ps at SS (57 of 1,815 over), 61.3 ps at FF (24 over), worst `accept_valid` early (r23) | r21; r11; r23 |
-| clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 49.2 ps, 0 of 26,472 pins over, with the tree's spacing rules removed (r21, review W2); 234 ps in r11 | r21; r11 |
-| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r23; r22; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): -30.5 ps at SS in func after the closing ECO, 7 of 55,356 endpoints, -0.124 ns, worst from a port register that the stage delayed into the band (review Y1); TT, FF and scan shift met (r24); -137.2 ps, 35 endpoints after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r24; r23; r22; r11 |
+| hold | no negative slack | sign-off (dev layout): met at SS, TT and FF in both modes, output hold included (r24, r23, r22 and r21); first pass -313 ps at FF (r11) | r24; r23; r11 |
+| port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): up to 86.5 ps at SS (275 of 1,845 over), 65.4 ps at TT and 54.3 ps at FF (3 over each) (r21); 304 ps in r11; dev, the closing ECO stage's own measure (not the sign-off check): 116.3 ps at SS before it, 45.7 ps at SS and 23.7 ps at FF after it (0 of 1,815 over), but with 149.8 ps of clock slew at SS at 13 delayed pins (r24), and 45.8 and 23.5 ps with the slew guard (r25, before its route) | r21; r11; r24; r25 |
+| clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 49.2 ps, 0 of 26,472 pins over, with the tree's spacing rules removed (r21, review W2); 234 ps in r11; dev: the closing ECO's delay cells gave 13 pins 149.8 ps at SS (r24), which its slew guard keeps under 60 ps at SS (r25, before its route) | r21; r11; r24; r25 |
+| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r24; r23; r11 |
 | routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22; 1 h 40 min in r21); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23); sign-off `routing` passes: no open, no short (r21; not run on r22 or r23) | r22; r23; r21 |
-| DRC, LVS | clean | sign-off (dev layout): lvs passes after route repair (metal and vias traced to the cells' pins; the kit has no LVS deck) (r23); drc passes on 90 of 450 windows (114,046 markers in 17 rules that stock blocks break too, not judged) and lvs passes (r21); drc not run on r22 or r23; 515 markers and 727 shorts in r11 | r23; r21; r11 |
-| static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD, 1.33% VSS with each SRAM at 2 mW (r21); 2.17% and 3.02% in r11 | r21; r11 |
+| DRC, LVS | clean | sign-off (dev layout): lvs passes after the closing ECO (r24) and after route repair (r23) (metal and vias traced to the cells' pins; the kit has no LVS deck); drc fails after the closing ECO: 3 M3.S.6 corner-to-corner markers in 90 of 450 windows, between new and held line ends (r24, review Y5); drc passed on r21 (114,046 markers in 17 rules that stock blocks break too, not judged); 515 markers and 727 shorts in r11 | r24; r23; r21; r11 |
+| static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD, 1.33% VSS with each SRAM at 2 mW (r21); r24 could not run it, since 18 of the ECO's cells had no supply net (fixed since, not rerun); 2.17% and 3.02% in r11 | r21; r24; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
 | starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
@@ -58,8 +59,8 @@ ended SIGNOFF FAIL (see the table and runs/r21, runs/r22, runs/r23).
 | power | reported | 118.0 mW at TT on the workload (r21, dev layout); 113.3 mW in r11, 84.9 mW of it in the macros | r21; r11 |
 | size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database) | 3b8094a; r22; r23 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r23; r21; r17 |
-| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r23; r22; r21 |
-| RTL match | pass | sign-off (dev layout): 8 of 26,708 registers and 1 macro input differ or have no partner: the scan order fault's register and macro input (fixed since; equiv passes in r22), and `u_packer.b_row_q[0..6]`, whose RTL loads `response_beat[6:0]`, a register only ever loaded with ones that synthesis replaces by constants; 63 undecided (r21). The rerun on r22 was stopped after 49 minutes with no figure | r21; r22 |
+| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after the closing ECO (r24), after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r24; r23; r22; r21 |
+| RTL match | pass | sign-off (dev layout): 33 of 26,664 registers' next states differ (`u_packer.a_rotate_q[0..4]` and 28 more) and 8 macro inputs are undecided, not analysed, while equiv passes on the same netlist (r24); 8 registers in r21, among them `u_packer.b_row_q[0..6]`, whose RTL loads `response_beat[6:0]`, a register only ever loaded with ones that synthesis replaces by constants | r24; r21 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
@@ -69,7 +70,7 @@ ended SIGNOFF FAIL (see the table and runs/r21, runs/r22, runs/r23).
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3, X1 to X7), the Python reference model, the directed cases and the
+  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3, X1 to X7, Y1 to Y5), the Python reference model, the directed cases and the
   Murphi models (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
   twelve-run testbench, every run of which passes. Coverage and mutants pass and CI runs them.
@@ -112,6 +113,13 @@ skew routes to no violation (its route 1 h 00 min, 47.8 GB peak) and keeps `equi
 and TNS from -6.9 to -1.34 ns (35 endpoints). The stage's DRT-1231 fallback, which failed on
 escaped instance names, is fixed (fc9f46a).
 
+Closed in runs r24 and r25 (development layouts): a closing ECO stage after route repair
+(flow/scripts/route_eco.tcl; the specification, section Clocking; review Y1 to Y5) takes setup from -137.2 to
+-30.5 ps after its route (sign-off, 7 endpoints, -0.124 ns) and the port band from 116.3 to 45.7 ps
+at SS in its own measure, with hold, `electrical`, `equiv`, `gatesim` and `lvs` passing on its
+layout (r24). Its cells swap threshold flavour in place, so most of the fix needs no new wire; the
+nets of new and resized cells (95 in r24) are routed from the stage's DEF and spliced back.
+
 Open (each stands in signoff/pending or below):
 - No clean-checkout `make signoff` has been made on the current commit. In r22 the stages took
   4 h 35 min to the detailed route at 14 threads (placement 35 min, tree and its repair 48, global
@@ -120,37 +128,33 @@ Open (each stands in signoff/pending or below):
   of it in the SDC audits of the 1,753 ports), against the 5 hours that the whole clean-checkout
   run has to fit. The tree repair and the global-route stage are mostly serial; the detailed route
   is the largest single stage, and the router visits the whole die in its first two iterations
-  however few nets changed, so a repair round costs nearly a route. Holding the unchanged nets as
-  fixed wiring served the ECO's 190 nets (r18) but stalled at about 100 violations for route
-  repair's 2,932 (r23); for 88 nets it routed clean in 9 minutes but crashed writing its result
-  back into the database (r23), so it needs the scratch-session form that reads a DEF.
-- Setup: -137.2 ps at SS in func after route repair (r23, 35 endpoints, -1.343 ns). The worst nine
-  endpoints, in the fetch unit, run through `HB4xp67` delay cells that route repair's own hold
-  repair added: the stage reads the detailed route's SPEF and sets no estimate, so the nets that it
-  creates or changes are timed with no wire (EST-0027; the Liberty files have no wire-load model),
-  and each such cell then drove about 10 fF of routed wire for 160 to 200 ps. Swapping 15 of them
-  for `BUFx2` gave -41.6 ps (-0.18 ns) with hold still met in a timing-only probe; the next paths
-  (`u_order.held_q`, clock-gate enables, review T1) have no hold buffer. The fix at the cause, an
-  estimate for the changed nets in route repair and a swap of such cells as a scripted ECO stage,
-  is not yet made; a development swap of 21 of them routed clean with the other nets held but
-  crashed on writing back, so it has no routed figure (runs/r23).
-- `rtl` (r21's figures; the rerun on r22 was stopped after 49 minutes with no figure, to free memory for route repair): besides the scan order fault, now fixed,
-  `u_packer.b_row_q[0..6]` have no partner. Their RTL loads `response_beat[6:0]`, a register
-  without reset in the configuration unit that is only ever loaded with ones, which synthesis
-  replaces by constants (listed as retimed); the netlist loads the constant there. The RTL's
-  `u_packer.open_q[504..511]` and `b_wrap_mask_q[63]` are dead (byte 63 of the open beat is never
-  held) and removed by synthesis, which is sound. Driving `response_beat[7:0]` from a constant in the
-  RTL would remove the mismatch; that is an RTL change after freeze and has not been made.
-- Clocks: the port-register band (review V1) missed at every corner in r21: 86.5 ps at SS (275 of
-  1,845 port registers over 50 ps), 65.4 ps at TT and 54.3 ps at FF (3 over each). Route repair's
-  useful skew delays the port registers more than 40 ps before the mean, but a development probe on
-  r23 (not the sign-off check) still finds 116.3 ps at SS and 61.3 ps at FF: 23 registers of the
-  batcher's port gate and `accept_valid` are about 110 ps early, and the step leaves them because
-  the paths they launch miss setup. `clocks` has not been run on r22 or r23. The clock-pin slew at
-  TT passed in r21 (49.2 ps).
+  however few nets changed, so a repair round costs nearly a route. The closing ECO stage adds
+  about 31 to 49 minutes before its route, and its route from the DEF took 19 minutes for 95 nets
+  with every other net held (r24).
+- Setup: -30.5 ps at SS in func after the closing ECO (r24, 7 endpoints, -0.124 ns). The worst
+  paths start at port registers that the stage delayed by about 90 ps to bring them into the port
+  band, and the stage has no guard on the paths that they launch (review Y1): the band and those
+  launches conflict, and a delay at their capture (`u_order.held_q`) or a launch guard that leaves
+  the band open is the next step. Before its route the stage reached -17.8 ps; the routed nets of
+  its new cells cost the rest.
+- The closing ECO's route: holding every other net as special wiring left three M3.S.6
+  corner-to-corner markers at sign-off `drc` (r24, review Y5) and stalled at 2 to 9 violations in
+  r25, so the stage now holds no net and the router checks every rule; runs/r25 gives how far that
+  route got. `grid` and `ir` failed on r24 because the database read from the DEF had no supply
+  rules; the stage sets them again, not yet judged by sign-off.
+- `rtl`: on r24, 33 of 26,664 registers' next states differ from the RTL (`u_packer.a_rotate_q[0..4]`
+  and 28 more) and 8 macro inputs are undecided; not analysed, while `equiv` passes on the same
+  netlist. On r21, 8 registers differed, among them `u_packer.b_row_q[0..6]`, whose RTL loads
+  `response_beat[6:0]`, a register without reset in the configuration unit that is only ever
+  loaded with ones and that synthesis replaces by constants; driving `response_beat[7:0]` from a
+  constant in the RTL would remove that mismatch, an RTL change after freeze that has not been made.
+- Clocks: `clocks` last ran on r21 (86.5 ps at SS, 65.4 at TT, 54.3 at FF; clock-pin slew 49.2 ps at
+  TT). The closing ECO brings the band to 45.8 ps at SS and 23.5 ps at FF in its own measure with
+  the clock-pin slew under 60 ps at SS (r25, before its route); the band at TT and the sign-off
+  check on an ECO layout are not yet measured.
 - The own scripts pass on r23's final database (floorplan and pin edges, SLVT share 13.51%,
-  four-state reset, scan shift through all 16 chains, idle power 14.06%), but that database is a
-  development one, so they stand to be run on a clean-checkout sign-off.
+  four-state reset, scan shift through all 16 chains, idle power 14.06%); they were not run on r24
+  or r25, and every one of them stands to be run on a clean-checkout sign-off.
 - `record`: r21 was run without `--record`, and its figures differ from r11's in runs/signoff.csv,
   which only a clean-checkout sign-off run with `--record` renews.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
@@ -188,7 +192,7 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 |---|---|
 | `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database, and the useful-skew cases on two small gated trees (`make useful-skew-cases`) |
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
-| `make route`, `make gds` | the clock tree, repair, routing and fill stages, then the GDS |
+| `make route`, `make gds` | the clock tree, repair, routing, closing ECO and fill stages, then the GDS |
 | `make signoff` | both revisions: the base from a clean checkout to GDS, then its whole `signoff run` in both modes and the project's own scripts, and beside them the ECO revision's GDS, `signoff run` and own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make eco` | the ECO revision as a script on the base's routed database, into build/flow/eco (eco/) |
 | `make handoff` | the hand-off views of both revisions into build/: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, the netlists and the SDC of each mode (doc/integration.rst) |
