@@ -949,7 +949,8 @@ layout Y5.
        slowed the route to about 4 minutes for each tenth of the die and was
        stopped. The stage now holds no net by default, so the router checks
        every rule as in a normal incremental route.
-     - Run r25's route with no net held; sign-off ``drc`` on its layout.
+     - Run r25's route with no net held (0 violations); sign-off ``drc`` on
+       such a layout has not yet run.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

@@ -260,3 +260,13 @@ means the stage that gives the figure was not reached.
      - 0 router violations; sign-off drc 3 M3.S.6 markers, lvs passes
      - 126,535 cells besides fill, decap and taps; equiv, gatesim and electrical pass, grid and ir fail on lost supply rules (sign-off)
      - `r24 <r24_closing_eco.rst>`_
+   * - r25
+     - r23's route repair; closing ECO edits of a6d1411, route (no net held) and load of c450284, by hand
+     - closing ECO to 0 router violations, final, GDS, ``signoff run --only slack,grid,lvs,electrical``
+     - -17.8 ps (sign-off, SS)
+     - -0.038 ns
+     - -0.02 ps at FF, 1 endpoint (sign-off)
+     - 0
+     - 0 router violations; sign-off lvs passes, drc not run
+     - 126,538 cells besides fill, decap and taps; electrical and grid pass (sign-off)
+     - `r25 <r25_closing_eco_with_slew_guard.rst>`_

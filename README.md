@@ -9,46 +9,46 @@ registered regions per queue pair. Capsules leave in command order within each q
 doorbell announces every eight work requests or an idle queue pair. The block is one flat level
 in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
-![Routed layout of run r24](doc/images/r24_routed.png)
+![Routed layout of run r25](doc/images/r25_routed.png)
 
-The picture is drawn from the GDS of run r24 (r23's route repair after the closing ECO stage,
+The picture is drawn from the GDS of run r25 (r23's route repair after the closing ECO stage,
 final stage by hand) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the
 south edge, the region table in the north-west, the ring and context macros on the west, the
 standard-cell density in shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
 ## Targets and results
 
-The latest sign-off figures come from run r24, a development build on this machine and not a
-clean-checkout sign-off run, so none of them signs anything off. It took run r23's route repair
+The latest sign-off figures come from runs r25 and r24, development builds on this machine and not
+clean-checkout sign-off runs, so none of them signs anything off. Both took run r23's route repair
 database (run r22's detailed route of commit 5107c4d's stages through route repair of 3fe0244, by
-hand) through the closing ECO stage of a6d1411 and the final stage by hand, and `signoff run -j 9`
-(1.6d) judged that layout until it was stopped after 1 h 04 min, before routing, the SDC audits,
-clocks and record. Run r25 reran the stage with its later fixes (slew guard, shorter delay cells,
-supply rules, route with no net held) and is described in runs/r25. Runs r23 and r22 were judged by
-`signoff run --only`. Every other sign-off figure comes from run r21 (stages to the tree of 4a3a96a,
-global route of d926934, detailed route of 8b84b79, final stage of 3d73eef, whole `signoff run`), and
-the only clean-checkout sign-off run is the first full pass, run r11 (commit 1126391 with the
-content of ad7f218, RTL of the first freeze d3bf934). Figures marked "dev" come from the flow's own
-reports in development builds: runs r16 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17 (35a8659), r18
-and r19 on r11's routed database (ECO of f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r25.
-The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of
-commit 3b8094a, and again from r21's and r24's runs. Setup is at SS and hold at FF, with 5% derates
-and the specification's uncertainty. The design is **not signed off**: r24's checks left setup,
-drc, grid, ir and rtl failing or open, and r21's whole run ended SIGNOFF FAIL (see the table and
-runs/r21 to runs/r25).
+hand) through the closing ECO stage and the final stage by hand: r24 with the stage of a6d1411 and
+its route holding every other net, judged by `signoff run -j 9` (1.6d) until it was stopped after
+1 h 04 min, before routing, the SDC audits, clocks and record; r25 with the stage's later fixes and
+its route and load of c450284, judged by `signoff run --only slack,grid,lvs,electrical`. Runs r23
+and r22 were judged by `signoff run --only`. Every other sign-off figure comes from run r21 (stages
+to the tree of 4a3a96a, global route of d926934, detailed route of 8b84b79, final stage of 3d73eef,
+whole `signoff run`), and the only clean-checkout sign-off run is the first full pass, run r11
+(commit 1126391 with the content of ad7f218, RTL of the first freeze d3bf934). Figures marked "dev"
+come from the flow's own reports in development builds: runs r16 (3b8094a, 8fe2ece, d3c7489,
+9b3f95f), r17 (35a8659), r18 and r19 on r11's routed database (ECO of f4ee689, views of 8fd45c7,
+grid of fb48e0f), r20 to r25. The function figures come from `signoff run --only
+lock,design,bench,mutants,coverage` on the RTL of commit 3b8094a, and again from r21's and r24's
+runs. Setup is at SS and hold at FF, with 5% derates and the specification's uncertainty. The design
+is **not signed off**: r25's checks left setup and hold open, r24's left drc, ir and rtl failing or
+open, and r21's whole run ended SIGNOFF FAIL (see the table and runs/r21 to runs/r25).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): -30.5 ps at SS in func after the closing ECO, 7 of 55,356 endpoints, -0.124 ns, worst from a port register that the stage delayed into the band (review Y1); TT, FF and scan shift met (r24); -137.2 ps, 35 endpoints after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r24; r23; r22; r11 |
-| hold | no negative slack | sign-off (dev layout): met at SS, TT and FF in both modes, output hold included (r24, r23, r22 and r21); first pass -313 ps at FF (r11) | r24; r23; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): -17.8 ps at SS in func after the closing ECO, 4 of 55,356 endpoints, -0.038 ns, worst `slot_valid[2]` to `u_order.held_q[4]`; TT, FF and scan shift met (r25); -30.5 ps, 7 endpoints (r24); -137.2 ps, 35 endpoints after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r25; r24; r23; r22; r11 |
+| hold | no negative slack | sign-off (dev layout): -0.02 ps at FF in func and scan shift on one endpoint, output hold met (r25); met at every corner in both modes (r24, r23, r22 and r21); first pass -313 ps at FF (r11) | r25; r24; r11 |
 | port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): up to 86.5 ps at SS (275 of 1,845 over), 65.4 ps at TT and 54.3 ps at FF (3 over each) (r21); 304 ps in r11; dev, the closing ECO stage's own measure (not the sign-off check): 116.3 ps at SS before it, 45.7 ps at SS and 23.7 ps at FF after it (0 of 1,815 over), but with 149.8 ps of clock slew at SS at 13 delayed pins (r24), and 45.8 and 23.5 ps with the slew guard (r25, before its route) | r21; r11; r24; r25 |
 | clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 49.2 ps, 0 of 26,472 pins over, with the tree's spacing rules removed (r21, review W2); 234 ps in r11; dev: the closing ECO's delay cells gave 13 pins 149.8 ps at SS (r24), which its slew guard keeps under 60 ps at SS (r25, before its route) | r21; r11; r24; r25 |
-| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r24; r23; r11 |
+| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r25; r24; r11 |
 | routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22; 1 h 40 min in r21); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23); sign-off `routing` passes: no open, no short (r21; not run on r22 or r23) | r22; r23; r21 |
-| DRC, LVS | clean | sign-off (dev layout): lvs passes after the closing ECO (r24) and after route repair (r23) (metal and vias traced to the cells' pins; the kit has no LVS deck); drc fails after the closing ECO: 3 M3.S.6 corner-to-corner markers in 90 of 450 windows, between new and held line ends (r24, review Y5); drc passed on r21 (114,046 markers in 17 rules that stock blocks break too, not judged); 515 markers and 727 shorts in r11 | r24; r23; r21; r11 |
+| DRC, LVS | clean | sign-off (dev layout): lvs passes after the closing ECO (r25, r24) and after route repair (r23) (metal and vias traced to the cells' pins; the kit has no LVS deck); drc fails after the closing ECO with its held route: 3 M3.S.6 corner-to-corner markers in 90 of 450 windows, between new and held line ends (r24, review Y5), and was not run on r25, whose route held no net; drc passed on r21 (114,046 markers in 17 rules that stock blocks break too, not judged); 515 markers and 727 shorts in r11 | r25; r24; r21; r11 |
 | static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD, 1.33% VSS with each SRAM at 2 mW (r21); r24 could not run it, since 18 of the ECO's cells had no supply net (fixed since, not rerun); 2.17% and 3.02% in r11 | r21; r24; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
@@ -114,11 +114,12 @@ and TNS from -6.9 to -1.34 ns (35 endpoints). The stage's DRT-1231 fallback, whi
 escaped instance names, is fixed (fc9f46a).
 
 Closed in runs r24 and r25 (development layouts): a closing ECO stage after route repair
-(flow/scripts/route_eco.tcl; the specification, section Clocking; review Y1 to Y5) takes setup from -137.2 to
--30.5 ps after its route (sign-off, 7 endpoints, -0.124 ns) and the port band from 116.3 to 45.7 ps
-at SS in its own measure, with hold, `electrical`, `equiv`, `gatesim` and `lvs` passing on its
-layout (r24). Its cells swap threshold flavour in place, so most of the fix needs no new wire; the
-nets of new and resized cells (95 in r24) are routed from the stage's DEF and spliced back.
+(flow/scripts/route_eco.tcl; the specification, section Clocking; review Y1 to Y5) takes setup from
+-137.2 to -17.8 ps after its route (sign-off, 4 endpoints, -0.038 ns, r25) and the port band from
+116.3 to 45.8 ps at SS in its own measure, with the clock-pin slew at its delay cells under 60 ps at
+SS; `electrical`, `lvs` and `grid` pass on its layout (r25), and `equiv` and `gatesim` on r24's.
+Most of its swaps change threshold flavour in place and need no new wire; the nets of its new and
+resized cells (125 in r25) are routed in a session read from its DEF and spliced back.
 
 Open (each stands in signoff/pending or below):
 - No clean-checkout `make signoff` has been made on the current commit. In r22 the stages took
@@ -129,19 +130,20 @@ Open (each stands in signoff/pending or below):
   run has to fit. The tree repair and the global-route stage are mostly serial; the detailed route
   is the largest single stage, and the router visits the whole die in its first two iterations
   however few nets changed, so a repair round costs nearly a route. The closing ECO stage adds
-  about 31 to 49 minutes before its route, and its route from the DEF took 19 minutes for 95 nets
-  with every other net held (r24).
-- Setup: -30.5 ps at SS in func after the closing ECO (r24, 7 endpoints, -0.124 ns). The worst
-  paths start at port registers that the stage delayed by about 90 ps to bring them into the port
-  band, and the stage has no guard on the paths that they launch (review Y1): the band and those
-  launches conflict, and a delay at their capture (`u_order.held_q`) or a launch guard that leaves
-  the band open is the next step. Before its route the stage reached -17.8 ps; the routed nets of
-  its new cells cost the rest.
+  31 to 49 minutes before its route, and its route from the DEF with no net held took 1 h 05 min
+  (r25; 19 minutes for 95 nets with every other net held in r24, which left DRC markers).
+- Setup: -17.8 ps at SS in func after the closing ECO (r25, 4 endpoints, -0.038 ns; r24: -30.5 ps,
+  7 endpoints). The stage's band delay cells take launch slack from the port registers that they
+  delay by about 90 ps, which launch into `u_order.held_q`, and the stage has no guard on those
+  launches (review Y1): the band and those launches conflict, and a delay at their capture
+  (`u_order.held_q`) or a launch guard that leaves the band open is the next step. Hold on r25:
+  -0.02 ps at FF on one endpoint that the stage did not touch, timed on the new route's parasitics.
 - The closing ECO's route: holding every other net as special wiring left three M3.S.6
   corner-to-corner markers at sign-off `drc` (r24, review Y5) and stalled at 2 to 9 violations in
-  r25, so the stage now holds no net and the router checks every rule; runs/r25 gives how far that
-  route got. `grid` and `ir` failed on r24 because the database read from the DEF had no supply
-  rules; the stage sets them again, not yet judged by sign-off.
+  r25, so the stage now holds no net. That route reached 0 violations in 1 h 05 min at 14 threads
+  and 48.8 GB (r25), about as long as route repair's own route, because the router visits the whole
+  die in its first two iterations. `drc` and `ir` have not run on such a layout; `grid` passes on
+  r25 with the supply rules set again after the DEF is read.
 - `rtl`: on r24, 33 of 26,664 registers' next states differ from the RTL (`u_packer.a_rotate_q[0..4]`
   and 28 more) and 8 macro inputs are undecided; not analysed, while `equiv` passes on the same
   netlist. On r21, 8 registers differed, among them `u_packer.b_row_q[0..6]`, whose RTL loads
@@ -155,6 +157,7 @@ Open (each stands in signoff/pending or below):
 - The own scripts pass on r23's final database (floorplan and pin edges, SLVT share 13.51%,
   four-state reset, scan shift through all 16 chains, idle power 14.06%); they were not run on r24
   or r25, and every one of them stands to be run on a clean-checkout sign-off.
+- Clocks on an ECO layout, `routing`, `drc`, `ir`, `equiv`, `gatesim` and `rtl` were not run on r25.
 - `record`: r21 was run without `--record`, and its figures differ from r11's in runs/signoff.csv,
   which only a clean-checkout sign-off run with `--record` renews.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
