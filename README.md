@@ -47,7 +47,7 @@ open, and r21's whole run ended SIGNOFF FAIL (see the table and runs/r21 to runs
 | port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): up to 86.5 ps at SS (275 of 1,845 over), 65.4 ps at TT and 54.3 ps at FF (3 over each) (r21); 304 ps in r11; dev, the closing ECO stage's own measure (not the sign-off check): 116.3 ps at SS before it, 45.7 ps at SS and 23.7 ps at FF after it (0 of 1,815 over), but with 149.8 ps of clock slew at SS at 13 delayed pins (r24), and 45.8 and 23.5 ps with the slew guard (r25, before its route) | r21; r11; r24; r25 |
 | clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 49.2 ps, 0 of 26,472 pins over, with the tree's spacing rules removed (r21, review W2); 234 ps in r11; dev: the closing ECO's delay cells gave 13 pins 149.8 ps at SS (r24), which its slew guard keeps under 60 ps at SS (r25, before its route) | r21; r11; r24; r25 |
 | electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r25; r24; r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22; 1 h 40 min in r21); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23); sign-off `routing` passes: no open, no short (r21; not run on r22 or r23) | r22; r23; r21 |
+| routing | M2 to M7, M8 and M9 supply only, clean | detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22; 1 h 40 min in r21); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25); sign-off `routing` passes: no open, no short (r21; not run on r22 to r25) | r22; r23; r25; r21 |
 | DRC, LVS | clean | sign-off (dev layout): lvs passes after the closing ECO (r25, r24) and after route repair (r23) (metal and vias traced to the cells' pins; the kit has no LVS deck); drc fails after the closing ECO with its held route: 3 M3.S.6 corner-to-corner markers in 90 of 450 windows, between new and held line ends (r24, review Y5), and was not run on r25, whose route held no net; drc passed on r21 (114,046 markers in 17 rules that stock blocks break too, not judged); 515 markers and 727 shorts in r11 | r25; r24; r21; r11 |
 | static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD, 1.33% VSS with each SRAM at 2 mW (r21); r24 could not run it, since 18 of the ECO's cells had no supply net (fixed since, not rerun); 2.17% and 3.02% in r11 | r21; r24; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
@@ -57,7 +57,7 @@ open, and r21's whole run ended SIGNOFF FAIL (see the table and runs/r21 to runs
 | SLVT share | at most 28% of cells | 13.51% of 126,517 standard cells (own script, r23); 12.52% (r21); 9.80% (r11) | r23; r21; r11 |
 | idle power | at most 15% of full load | own script on the final database: 14.06% (5.031 of 35.771 mW of standard-cell power at TT) (r23, dev layout); 13.93% (r21); 18.00% in r11 | r23; r21; r11 |
 | power | reported | 118.0 mW at TT on the workload (r21, dev layout); 113.3 mW in r11, 84.9 mW of it in the macros | r21; r11 |
-| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database) | 3b8094a; r22; r23 (see runs/r02) |
+| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database), 126,538 besides fill, decap and taps after the closing ECO (r25) | 3b8094a; r22; r23; r25 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r23; r21; r17 |
 | equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after the closing ECO (r24), after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r24; r23; r22; r21 |
 | RTL match | pass | sign-off (dev layout): 33 of 26,664 registers' next states differ (`u_packer.a_rotate_q[0..4]` and 28 more) and 8 macro inputs are undecided, not analysed, while equiv passes on the same netlist (r24); 8 registers in r21, among them `u_packer.b_row_q[0..6]`, whose RTL loads `response_beat[6:0]`, a register only ever loaded with ones that synthesis replaces by constants | r24; r21 |
