@@ -15,7 +15,9 @@ with delay cells and the route repair stage, added U1 to U6. A seventh, of
 the global-route stage, added W1 to W3, and an eighth, of the useful skew on
 the routed tree, added X1 to X7. A ninth, of the closing ECO stage after
 route repair, added Y1 to Y4, and the first sign-off run on that stage's
-layout Y5.
+layout Y5. A tenth review, of a capture step in the closing ECO that was
+withdrawn after its first run (r26), added Z1 to Z5, and that run and the
+whole sign-off run of r25 added Z6 and Z7.
 
 .. list-table::
    :header-rows: 1
@@ -950,7 +952,98 @@ layout Y5.
        stopped. The stage now holds no net by default, so the router checks
        every rule as in a normal incremental route.
      - Run r25's route with no net held (0 violations); sign-off ``drc`` on
-       such a layout has not yet run.
+       such a layout passes (run r25's whole sign-off run).
+   * - Z1
+     - high
+     - A swap and its undo on a net with estimated parasitics leave the net
+       with none. On a small case annotated from a SPEF, a buffer placed by
+       ``repair_timing -hold`` was swapped to ``BUFx2_ASAP7_75t_L`` and back,
+       ``report_parasitic_annotation`` then found one unannotated driver,
+       and the endpoint's hold fell from 31.0 to 19.5 ps with the original
+       cell in place. In run r26 the closing ECO's swaps went from +3.1 to
+       -39.6 ps of hold (total -358.4 ps) although each swap is checked
+       against a floor of 0 ps, after a hold repair of 73 buffers; run r25,
+       with 5 such buffers, stayed at +0.3 ps.
+     - Not fixed in the closing ECO, whose figures after its swaps are only
+       guides (see Z6); its hold is judged after its route. The trim stage
+       swaps threshold flavours on extracted nets only, which keep their
+       annotation (run r25's layout: 40 unannotated drivers before and
+       after a swap and its undo), and reads the extraction again at its
+       end.
+     - The trim stage's annotation report; the ``slack`` check.
+   * - Z2
+     - high
+     - The last hold repair of the change came after the last setup step
+       and cost setup: run r26's swaps ended at 0.0 ps of setup, the repair
+       added 37 buffers, and the stage reported -40.6 ps (total -175.0 ps)
+       before its route, against -17.8 ps in run r25 at the same point.
+     - The change was withdrawn after run r26, so the closing ECO has one
+       hold repair with no margin, as in run r25. The last hold misses are
+       left to the trim stage, which swaps data cells on hold paths to LVT
+       only where setup does not get worse.
+     - Run r26's record; the trim stage's log.
+   * - Z3
+     - medium
+     - The capture step ran before the swaps, on misses that the swaps mend
+       without a clock change: route repair's own misses through
+       ``HB4xp67`` hold buffers took 13 of its 34 cells (47.0 to 66.5 ps at
+       SS each), hold fell from -50.9 to -608.4 ps in total, and the hold
+       repair then needed 73 buffers, against 5 in run r25.
+     - The change was withdrawn (Z2).
+     - Run r26's record.
+   * - Z4
+     - medium
+     - The capture step did not mend review Y1. ``u_order.held_q[4]``'s leaf
+       buffer drives 20 clock pins, so the launch guard read the paths of all
+       20 registers, and the leaf stopped at ``launch 14.0 ps`` after 39.2 ps
+       of delay, about 47 ps short.
+     - The change was withdrawn. The trim stage swaps the clock cells above
+       a failing capture to LVT, under the same setup and hold guard as
+       every other swap, and those above its launch to SLVT.
+     - The trim stage's log; the ``slack`` check.
+   * - Z5
+     - low
+     - The hold repair's cap is caught with one printed line. On a small case
+       with 300 endpoints at 0.2 to 2.8 ps and two at -25 ps, ``RSZ-0060``
+       came after 101 buffers and left 201 endpoints under a 3 ps margin,
+       down to 1.07 ps.
+     - The change with the 3 ps margin was withdrawn. The closing ECO's
+       single repair has no margin, and its cap stands in the specification
+       (0.1% of the cells).
+     - The stage's log.
+   * - Z6
+     - high
+     - The tool's own worst and total negative slack, which every guard of
+       the closing ECO reads, is wrong after a cell swap. On run r25's
+       extracted layout one threshold swap on the worst path
+       (``_129083_``, ``AOI211x1`` from SLVT to LVT) took that path from
+       -17.8 to -26.1 ps, and the worst slack then read -614.4 ps with a total
+       of -1,261.7 ps; after the swap was undone it still read -614.4 ps
+       while ``report_checks`` found the worst path at -17.8 ps again.
+     - Not fixed in the closing ECO, whose figures after its swaps are
+       therefore not reliable; its figures after its route come from a new
+       session and agreed with sign-off in run r25. The trim stage takes the
+       worst and total slack of both sides from the failing paths
+       themselves.
+     - The probe in run r26's record; the trim stage's log against the
+       ``slack`` check.
+   * - Z7
+     - high
+     - The closing ECO measures the port-register band differently from
+       sign-off. It leaves out the registers at the scan ports and compares
+       each register's late arrival at SS with the mean of the late
+       arrivals (509.4 ps in run r25). Sign-off counts 1,845 port registers,
+       the scan-port ones included, and takes each latency midway between
+       the early and late arrival at the corner against the mean of all
+       registers' latencies (472.6 ps at SS). On run r25 the stage read
+       45.7 ps while sign-off found 67.6 ps at SS and 50.9 ps at TT, at
+       ``u_slots.length_q[8][2]``, which drives ``scan_out[7]``.
+     - The trim stage measures the band with the same procedure that the
+       SDC's port budgets use (the mean clock arrival of the sign-off
+       command's SDC helper), counts the scan-port registers, and swaps the
+       clock cells above a register outside 45 ps. The closing ECO's band
+       step keeps its measure, not rerun since.
+     - The trim stage's band lines against the ``clocks`` check.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the
@@ -1111,3 +1204,12 @@ the step is 45.8 ps at SS and 23.5 ps at FF. The L and SL cell views differ
 only in their threshold layers, so a flavour swap keeps the wires. Not
 checked: the swap passes, the route and extraction of the changed nets, the
 band at TT, and scan shift for most of the delayed registers.
+
+A tenth review, of the capture step and the hold margin tried in the closing
+ECO, added Z1 to Z5. It read the stage's log of run r26 and ran small cases
+in OpenROAD (two threads) for the loss of estimated parasitics on a swap and
+its undo, for the hold repair's cap, and for the repair's setup check on a
+single path. It found that the step's split of route repair's useful skew
+kept route repair's behaviour (the split was withdrawn with the step) and
+that the names of inserted cells stay unique. Not checked: r26's route, the
+band at TT and scan shift.

@@ -885,6 +885,25 @@ tenths, and that route was stopped. The stage therefore holds nothing by default
 (``eco_route_hold``), like a normal incremental route, and the router
 checks every net.
 
+With no net held, every path is timed on a new route, and run r25 left
+4 setup misses of up to 17.8 ps at SS and one hold miss of 0.02 ps at FF.
+A trim stage on the closing ECO's extracted layout then changes threshold
+flavours only. An LVT cell and its SLVT twin share footprint and pins, so
+no cell moves, no wire changes and the extraction still holds.
+
+* On each setup miss at SS, the data cells go from LVT to SLVT, the clock
+  cells above the capturing register from SLVT to LVT, so that it captures
+  later, and those above the launching register from LVT to SLVT.
+* On each hold miss at FF, the data cells go from SLVT to LVT.
+
+A swap stays where it raises its own side's total negative slack and no
+other figure of setup or hold gets worse, except that a worst slack may
+fall while it stays at or above zero. A clock cell must also keep the port
+registers within 45 ps of the mean at SS and FF (or where they were) and
+the slew at its loads within 60 ps at SS. The extraction is read again at
+the end, since a swap on a net with estimated parasitics can leave it
+without any (review Z1), and the stage's figures are taken from that.
+
 Reset
 -----
 

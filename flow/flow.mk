@@ -74,7 +74,8 @@ $(eval $(call flow_stage,cts_repair,$(flow_build)/cts.odb,$(flow_scripts)/corner
 $(eval $(call flow_stage,global_route,$(flow_build)/cts_repair.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,detail_route,$(flow_build)/global_route.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,route_repair,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl))
-$(eval $(call flow_stage,final,$(flow_build)/route_eco.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,route_trim,$(flow_build)/route_eco.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl))
+$(eval $(call flow_stage,final,$(flow_build)/route_trim.odb,$(flow_scripts)/corners.tcl))
 
 # Closing ECO on the routed database. Where it changes footprints, the unchanged nets that the
 # incremental route unwired get their wiring back from the DEF written before the ECO, the nets of

@@ -114,5 +114,11 @@ set eco_neighbour_square 1.0
 set eco_passes 4
 set eco_paths 400
 
+# Threshold trim on the extracted closing ECO (ps)
+# Clock cells may move the port-register band up to this limit, 5 ps inside the 50 ps of sign-off.
+set trim_band_limit 45.0
+set trim_passes 4
+set trim_paths 400
+
 # Filling
 set fill_cells {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

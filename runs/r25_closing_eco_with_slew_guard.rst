@@ -125,3 +125,44 @@ Not run on this layout: drc, ir, routing, clocks (so the band at TT and the
 clock-pin slew at TT are unmeasured on an ECO layout), equiv, gatesim, rtl,
 the SDC audits and the own scripts, for lack of time in the session. The
 launches of the delayed port registers (review Y1) remain the worst paths.
+
+Whole sign-off run
+------------------
+
+The next session judged the same final database, netlist and GDS with a
+whole ``signoff run -j 9`` (1.6d), 1 h 49 min::
+
+    PASS  grid         7 of 7 items passed, 140 s
+    PASS  equiv        6 of 6 items passed, 306 s
+    PASS  electrical   13 of 13 items passed, 998 s
+    OPEN  slack        33 of 36 items passed, 1006 s
+    PASS  lvs          7 of 7 items passed, 1015 s
+    PASS  gatesim      24 of 24 items passed, 1857 s
+    FAIL  ir           2 of 3 items passed, 1904 s
+            fail pending/*: nothing fails under the pending row quinault_sqp:ir: remove the row
+    FAIL  drc          3 of 4 items passed, 2309 s
+            fail pending/*: nothing fails under the pending row quinault_sqp:drc: remove the row
+    PASS  routing      5 of 5 items passed, 3086 s
+    FAIL  rtl          7 of 8 items passed, 3780 s
+            fail pending/*: nothing fails under the pending row quinault_sqp:rtl: remove the row
+    OPEN  clocks       8 of 10 items passed, 6515 s
+            fail port_skew/func/SS/core_clk: 0.067621 ns (at most 0.05), u_slots.length_q[8][2]$_DFF_P_/CLK at 0.405, mean 0.4726; 5 of 1845 port registers over
+            fail port_skew/func/TT/core_clk: 0.050916 ns (at most 0.05), u_slots.length_q[8][2]$_DFF_P_/CLK at 0.3046, mean 0.3555; 1 of 1845 port registers over
+    SIGNOFF FAIL quinault_sqp (not signed off): 23 passed; failed: rtl, ir, drc; open: slack, clocks, record
+
+``drc`` (on 90 of 450 windows), ``ir`` and ``rtl`` pass on this layout, and
+fail only because their pending rows still stood, so the rows are removed.
+The route with no net held left no corner-to-corner marker (review Y5). The
+``rtl`` proof leaves 63 of 82,268 compare points to 20,000 random cycles,
+among them the ring macros' address inputs, and finds no difference, where
+run r24 reported 33 registers.
+
+The band is open at SS and TT. Its worst register, ``u_slots.length_q[8][2]``,
+drives ``scan_out[7]``: sign-off counts the registers at scan ports among
+the port registers (1,845 of them), and takes each register's latency
+midway between its early and late arrival at the corner, against the mean
+of all registers' latencies (472.6 ps at SS). The closing ECO's measure
+leaves out the scan-port registers (1,815) and compares late arrivals with
+their mean (509.4 ps), which is why it read 45.7 ps. FF passes at 44.1 ps,
+and the clock-pin slew at TT passes at 47.2 ps.
+

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners route_eco
+load_stage_corners route_trim
 
 # Fillers in both flavours, since a gap next to an SLVT cell needs an SLVT filler (DPL-0050)
 set fill_masters {}
