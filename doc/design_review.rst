@@ -17,7 +17,8 @@ the routed tree, added X1 to X7. A ninth, of the closing ECO stage after
 route repair, added Y1 to Y4, and the first sign-off run on that stage's
 layout Y5. A tenth review, of a capture step in the closing ECO that was
 withdrawn after its first run (r26), added Z1 to Z5, and that run and the
-whole sign-off run of r25 added Z6 and Z7.
+whole sign-off run of r25 added Z6 and Z7. An eleventh, of the trim stage
+on the closing ECO, added Z8 to Z13.
 
 .. list-table::
    :header-rows: 1
@@ -1044,6 +1045,80 @@ whole sign-off run of r25 added Z6 and Z7.
        clock cells above a register outside 45 ps. The closing ECO's band
        step keeps its measure, not rerun since.
      - The trim stage's band lines against the ``clocks`` check.
+   * - Z8
+     - high
+     - The trim stage cannot close the band on run r25's layout.
+       ``u_sgl.copy_select_q[1]`` lay 57.5 ps after the mean at SS, and of
+       the 19 clock cells above it only its leaf gate ``_182983_`` and the
+       unit's root gate ``u_sgl.u_gate.u_icg`` were LVT. The stage swapped
+       the leaf gate and stopped at 52.7 ps, 1 of 1,845 port registers over
+       50 ps, while setup and hold closed (run r27).
+     - Not fixed. A late register moves earlier only through LVT cells above
+       it, and none are left. The balance delay cell ``clkdly_35415755``
+       (``HB4xp67``) above it clocks 71 registers, all 57 to 99 ps late at SS
+       and none another port register. A shorter delay cell there, in the
+       closing ECO, which may resize and route, is the likely fix under that
+       stage's guards, and its band step needs sign-off's measure (Z7).
+     - The trim stage's band lines; the ``clocks`` check (run r27).
+   * - Z9
+     - medium
+     - A clock gate at the end of a failing path was swapped as a data cell,
+       without the band and slew guards, since the path's points include its
+       ``ENA``. On a small case an LVT ``ICGx1`` that missed setup at ``ENA``
+       by 3.0 ps went to SLVT, and its seven registers, one a port register,
+       moved 6.4 ps earlier at SS with neither guard checked. An ``ICGx1``
+       into one ``BUFx12f`` is 7.3 ps later as LVT at SS and its output slew
+       rises from 58.0 to 67.4 ps.
+     - A clock cell or gate on a failing path now takes the clock guards.
+       Made after run r27, whose swaps did not include such a gate.
+     - The small case; the trim stage's band lines.
+   * - Z10
+     - low
+     - Offsets were read from the timing graph, which an undone swap leaves
+       stale until the timing is updated, so after each refused trial the
+       band step read the trial's figure: it printed
+       ``u_sgl.copy_select_q[1]`` at 46.4 ps where its band line found
+       52.7 ps, and a refused trial that reached the limit ended the walk up
+       the tree.
+     - Fixed before run r27: every offset updates the timing first.
+     - The trim stage's register lines against its band line (run r27).
+   * - Z11
+     - low
+     - The band means were taken once. On run r27's layout the kept clock
+       swaps sit above 2,431 sinks and move the mean at SS about 0.65 ps
+       later (estimated), so ``u_slots.length_q[8][2]``, read at 49.2 ps,
+       lies about 49.9 ps from sign-off's mean. At the top of the tree the
+       fixed frame fails outright: ``clkbuf_0_clk`` and ``wire15128`` clock
+       all 26,493 sinks, so a swap there changes no figure that sign-off
+       reads but moves every port register in the stage's frame.
+     - The walk stops below the trunk (the cells that are the only load of
+       their input net, from the clock port down), and the means are
+       measured again after each kept clock swap. Made after run r27.
+     - The trim stage's band lines against the ``clocks`` check.
+   * - Z12
+     - low
+     - When the closing ECO has no net to route or restore it saves its
+       database directly, and nothing writes ``route_eco.spef``, which the
+       trim stage reads: from a clean checkout the stage would stop on a
+       missing file, and in an older build folder it would time the new
+       database with the old extraction.
+     - The closing ECO copies route repair's extraction in that case (no
+       wire changed), and its make rule removes the old file first and
+       fails without a new one. Not yet exercised.
+     - A rebuild with nothing to change (not run).
+   * - Z13
+     - low
+     - The specification's trim paragraphs left out the band step and its
+       measure, named data cells where the code takes every cell on the
+       path (registers and gates included), named the cells above the
+       capture where the code walks to the root, gave the slew limit without
+       its exception, and gave a reason for reading the extraction again
+       that cannot arise in a session that estimates no parasitics.
+     - The paragraphs now give the band step, its measure, the cells of
+       each step, the trunk and the slew exception. The extraction is still
+       read again as a check, and run r27's 40 unannotated drivers stayed
+       40.
+     - The specification's Clocking section.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the
@@ -1213,3 +1288,18 @@ single path. It found that the step's split of route repair's useful skew
 kept route repair's behaviour (the split was withdrawn with the step) and
 that the names of inserted cells stay unique. Not checked: r26's route, the
 band at TT and scan shift.
+
+An eleventh review, of the trim stage, added Z8 to Z13. It read the stage's
+logs of run r27 and its attempts before it, rebuilt the port-register set
+from the netlist (1,845, as sign-off counts), recomputed the SS and FF means
+from sign-off's latencies of run r25 (472.6 and 292.0 ps), and ran small
+cases in OpenROAD (two threads) for a gate's flavour swap and a second read
+of the SDC. It found that SS and FF bound TT in r25's figures (every port
+register's offset at TT is at most 0.84 of its larger SS or FF offset, and
+no endpoint has its worst setup or hold at TT), that hold in scan shift is
+within 0.22 ps of functional hold, that the design has no recovery or
+removal check, that the gating checks are among the stage's figures, and
+that the loop cannot cycle. Not checked: the final stage and sign-off of the
+trimmed layout, the exact mean drift, whether a kept clock swap sits above
+the reference register of the port budgets, the ECO revision on the trimmed
+base, DRC of the new flavour neighbours, power and IR drop.

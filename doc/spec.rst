@@ -886,23 +886,44 @@ tenths, and that route was stopped. The stage therefore holds nothing by default
 checks every net.
 
 With no net held, every path is timed on a new route, and run r25 left
-4 setup misses of up to 17.8 ps at SS and one hold miss of 0.02 ps at FF.
-A trim stage on the closing ECO's extracted layout then changes threshold
-flavours only. An LVT cell and its SLVT twin share footprint and pins, so
-no cell moves, no wire changes and the extraction still holds.
+4 setup misses of up to 17.8 ps at SS, one hold miss of 0.02 ps at FF and
+port registers up to 67.6 ps from the mean at SS. A trim stage on the
+closing ECO's extracted layout then changes threshold flavours only. An
+LVT cell and its SLVT twin share footprint and pins, so no cell moves, no
+wire changes and the extraction still holds.
 
-* On each setup miss at SS, the data cells go from LVT to SLVT, the clock
-  cells above the capturing register from SLVT to LVT, so that it captures
-  later, and those above the launching register from LVT to SLVT.
-* On each hold miss at FF, the data cells go from SLVT to LVT.
+The band is measured as sign-off measures it: each register's latency is
+midway between its early and late clock arrival at the corner, the mean is
+taken over every register but the clock gates and macros (by the procedure
+that the SDC's port budgets use), and the registers at the scan ports count
+among the port registers (1,845 of them). The stage takes SS and FF.
 
-A swap stays where it raises its own side's total negative slack and no
-other figure of setup or hold gets worse, except that a worst slack may
-fall while it stays at or above zero. A clock cell must also keep the port
-registers within 45 ps of the mean at SS and FF (or where they were) and
-the slew at its loads within 60 ps at SS. The extraction is read again at
-the end, since a swap on a net with estimated parasitics can leave it
-without any (review Z1), and the stage's figures are taken from that.
+1. Each port register more than 45 ps from the mean gets the clock cells
+   above it swapped, nearest first, to LVT where it is early and to SLVT
+   where it is late. The walk stops below the trunk, the cells that clock
+   every sink, since a swap there moves every register and the mean alike.
+2. On each setup miss at SS, every cell on the path goes from LVT to SLVT
+   (the launching and capturing registers and a gate at a gating check
+   included), the clock cells above the capturing register go from SLVT to
+   LVT, so that it captures later, and those above the launching register
+   from LVT to SLVT.
+3. On each hold miss at FF, every cell on the path goes from SLVT to LVT.
+
+A swap stays where it mends its goal (the total negative slack of its
+side, or the offset of its port register) and no other figure of setup or
+hold gets worse, except that a worst slack may fall while it stays at or
+above zero. The figures come from the failing paths themselves (review
+Z6). A clock cell or gate must also keep every port register below its
+input net within 45 ps of the mean (or where it was) and the slew at its
+loads within 60 ps at SS (or where it was), and the means are measured
+again after each kept clock swap. The extraction is read again at the end
+and the figures are taken once more.
+
+The stage cannot move a late register earlier once every cell above it is
+SLVT. In run r27 ``u_sgl.copy_select_q[1]`` stayed at 52.7 ps, below the
+balance delay cell ``clkdly_35415755`` (``HB4xp67``), which clocks 71
+registers 57 to 99 ps after the mean at SS (review Z8). A shorter delay
+cell there is a task for the closing ECO, which can resize and route.
 
 Reset
 -----

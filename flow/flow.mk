@@ -85,7 +85,7 @@ hash_inputs_route_eco := $(flow_build)/route_repair.odb $(addprefix $(flow_scrip
 	route_eco_route.tcl route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl) $(flow_common)
 $(flow_stamps)/route_eco.hash: $(flow_build)/route_repair.odb
 $(flow_build)/route_eco.odb: $(flow_stamps)/route_eco.hash
-	rm -f $@ $(flow_build)/route_eco_patch.def
+	rm -f $@ $(flow_build)/route_eco.spef $(flow_build)/route_eco_patch.def
 	$(call openroad_run,route_eco)
 	if [ -f $(flow_build)/route_eco_patch.def ]; then \
 		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_eco_patch.def \
@@ -94,7 +94,7 @@ $(flow_build)/route_eco.odb: $(flow_stamps)/route_eco.hash
 		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_eco_held.def \
 			$(flow_build)/route_eco_routed.def $(flow_build)/route_eco_nets.txt $(flow_build)/route_eco.def && \
 		$(call openroad_run,route_eco_load); fi
-	test -f $@
+	test -f $@ -a -f $(flow_build)/route_eco.spef
 
 floorplan: $(flow_build)/floorplan.odb
 

@@ -361,5 +361,7 @@ if {[llength $route] || [llength $restore]} {
     write_guides $build/route_eco_patch.guide
     write_def $build/route_eco_patch.def
 } else {
+    # No wire changed, so route repair's extraction still holds for the trim stage
     save_stage route_eco
+    file copy -force $build/route_repair.spef $build/route_eco.spef
 }

@@ -122,8 +122,7 @@ proc report_band {label} {
 }
 
 # Port registers that a clock cell's swap can move, with their offsets. The swap changes the load on
-# the cell's input net as well, so its siblings count: on run r25's layout a register that a band
-# swap had left at 46.4 ps moved to 52.7 ps through another cell on its net.
+# the cell's input net as well, so its siblings count.
 proc offsets_below {inst} {
     global registers
     set offsets [dict create]
@@ -189,23 +188,46 @@ proc try_swap {inst flavour goal clock} {
     }
     if {!$keep} {
         $inst swapMaster $old
+    } elseif {$clock} {
+        refresh_means
     }
     return $keep
 }
 
-# Clock cells above a register's clock pin, nearest first
+# The means again after a kept clock swap, which moves them by a fraction of a picosecond
+proc refresh_means {} {
+    global clock_name band_means
+    lassign [::clock_arrival::measure $clock_name] - - band_means
+}
+
+# Clock cells above a register's clock pin, nearest first. The walk stops below the trunk, the cells
+# that clock every sink: a swap there moves every register and the mean alike, so it changes no
+# figure that sign-off reads, while the fixed means of the guard would see every register move.
 proc clock_cells_above {inst} {
+    global trunk
     set cells {}
     set iterm [$inst findITerm CLK]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     while {$net ne "NULL"} {
         set driver [skew_driver $net]
-        if {$driver eq "NULL" || ![skew_clock_cell $driver]} break
+        if {$driver eq "NULL" || ![skew_clock_cell $driver] || [dict exists $trunk [$driver getName]]} break
         lappend cells $driver
         set net [[$driver findITerm [expr {[skew_gate $driver] ? "CLK" : "A"}]] getNet]
     }
     return $cells
 }
+
+# Trunk: from the clock port, each cell that is the only load of its input net
+set trunk [dict create]
+set net [[[ord::get_db_block] findBTerm [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]] getNet]
+while {1} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    if {[llength $loads] != 1 || ![skew_clock_cell [lindex $loads 0]]} break
+    set cell [lindex $loads 0]
+    dict set trunk [$cell getName] 1
+    set net [[$cell findITerm [expr {[skew_gate $cell] ? "GCLK" : "Y"}]] getNet]
+}
+puts "trim: trunk [dict keys $trunk]"
 
 # Failing paths: startpoint, endpoint and the data cells between them. The path objects die at the
 # next search, so everything is taken out first.
@@ -284,9 +306,10 @@ for {set pass 1} {$pass <= $trim_passes} {incr pass} {
     set swapped 0
     foreach path [failing_paths max SS] {
         lassign $path start end cells
+        # A gate at a gating check is a clock cell, and takes the clock guards
         foreach name $cells {
             set inst [db_inst $name]
-            if {$inst ne "NULL" && [try_swap $inst SL max 0]} {
+            if {$inst ne "NULL" && [try_swap $inst SL max [skew_clock_cell $inst]]} {
                 dict incr swaps data
                 incr swapped
             }
@@ -305,7 +328,7 @@ for {set pass 1} {$pass <= $trim_passes} {incr pass} {
     foreach path [failing_paths min FF] {
         foreach name [lindex $path 2] {
             set inst [db_inst $name]
-            if {$inst ne "NULL" && [try_swap $inst L min 0]} {
+            if {$inst ne "NULL" && [try_swap $inst L min [skew_clock_cell $inst]]} {
                 dict incr swaps hold
                 incr swapped
             }
