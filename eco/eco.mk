@@ -13,15 +13,31 @@ ECO_THREADS ?= 4
 eco: $(eco_build)/final.gds
 
 # The ECO starts from the base's final database, which the base's sign-off judges and the revision's
-# [frozen] table compares with. Its fill is removed first and laid again after routing.
-hash_inputs_eco := $(flow_build)/final.odb eco/eco.tcl eco/constraints/func.sdc flow/pins/quinault_sqp_eco.pins \
-	$(flow_scripts)/corners.tcl $(flow_common)
+# [frozen] table compares with, and the parasitics of the base's last route. Its fill is removed
+# first and laid again after routing.
+hash_inputs_eco := $(flow_build)/final.odb $(flow_build)/route_eco.spef eco/eco.tcl eco/constraints/func.sdc flow/pins/quinault_sqp_eco.pins \
+	$(addprefix $(flow_scripts)/,route_eco_route.tcl route_eco_load.tcl def_routing.py final.tcl corners.tcl) $(flow_common)
+
+# The changed nets are routed as the closing ECO stage routes its own, from the script's DEF with the
+# unchanged nets' wiring spliced back, but with every other net held as special wiring. A route that
+# holds nothing visits the whole die, about an hour and 48 GB here.
+ECO_ROUTE_THREADS ?= $(ECO_THREADS)
+eco_route_hold := ECO_ROUTE_HOLD=1 ECO_NEIGHBOUR_SQUARE=0
+eco_run = ECO_BASE=$(flow_build)/final.odb ECO_BASE_SPEF=$(flow_build)/route_eco.spef FLOW_BUILD=$(eco_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(2) \
+	openroad -no_init -no_splash -exit -threads $(2) -log $(eco_build)/logs/$(notdir $(basename $(1))).log $(1)
 
 $(flow_stamps)/eco.hash: $(flow_build)/final.odb
 $(eco_build)/final.odb: $(flow_stamps)/eco.hash
 	@mkdir -p $(eco_build)/logs
-	ECO_BASE=$(flow_build)/final.odb FLOW_BUILD=$(eco_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(ECO_THREADS) \
-		openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(eco_build)/logs/eco.log eco/eco.tcl
+	rm -f $@ $(eco_build)/route_eco_patch.def
+	$(call eco_run,eco/eco.tcl,$(ECO_THREADS))
+	$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(eco_build)/route_eco_patch.def \
+		$(eco_build)/route_eco_base.def $(eco_build)/route_eco_restore.txt $(eco_build)/route_eco_held.def
+	$(eco_route_hold) PYTHON_EXE=$(PYTHON_EXE) $(call eco_run,$(flow_scripts)/route_eco_route.tcl,$(ECO_ROUTE_THREADS))
+	$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(eco_build)/route_eco_held.def \
+		$(eco_build)/route_eco_routed.def $(eco_build)/route_eco_nets.txt $(eco_build)/route_eco.def
+	FLOW_SDC=eco/constraints/func.sdc $(call eco_run,$(flow_scripts)/route_eco_load.tcl,$(ECO_THREADS))
+	FLOW_FINAL_FROM=route_eco $(call eco_run,$(flow_scripts)/final.tcl,$(ECO_THREADS))
 
 $(eco_build)/final.def $(eco_build)/final.v: $(eco_build)/final.odb ;
 

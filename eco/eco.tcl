@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow scripts setup.tcl]
 source $flow_dir/scripts/corners.tcl
 set eco_dir [file normalize [file dirname [info script]]]
 set base_odb [file normalize $::env(ECO_BASE)]
+set base_spef [file normalize $::env(ECO_BASE_SPEF)]
 file mkdir $build
 
 # Libraries, SS for setup and FF for hold
@@ -35,7 +36,19 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 # Fill out, routing state kept
+# The incremental route takes the wires off every net whose cells were touched, trial resizes that
+# repair undid included, so the unchanged ones get their wiring back from this DEF.
 remove_fillers
+write_def $build/route_eco_base.def
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
 global_route -start_incremental
 
 # Read-request rows of the revision's pin order
@@ -100,22 +113,40 @@ foreach row $moved {
 }
 
 # Port buffers beside their new pins, on the first sites of the pin's row
+# Hold repair can put a delay cell between a pin and its buffer (rdreq_ready on the base of run r25),
+# so the delay cells up to the buffer move with it.
+proc single_cell {net inst} {
+    set cells [lmap iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE" && [$iterm getInst] ne $inst} { $iterm getInst } else { continue }
+    }]
+    expr {[llength $cells] == 1 ? [lindex $cells 0] : "NULL"}
+}
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set changed {}
 foreach row $moved {
     lassign $row name side layer_name along
-    set net [[$block findBTerm $name] getNet]
-    set buffers [lmap iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getType] eq "CORE"} { $iterm getInst } else { continue }
-    }]
-    if {[llength $buffers] != 1 || ![string match BUF* [[[lindex $buffers 0] getMaster] getName]]} {
+    set term [$block findBTerm $name]
+    set cell [single_cell [$term getNet] NULL]
+    set chain {}
+    while {$cell ne "NULL" && [string match HB* [[$cell getMaster] getName]]} {
+        lappend chain $cell
+        set far [lmap iterm [$cell getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] ne [$term getIoType]} { $iterm getNet } else { continue }
+        }]
+        set cell [expr {[llength $far] == 1 && [lindex $far 0] ne "NULL" ? [single_cell [lindex $far 0] $cell] : "NULL"}]
+    }
+    if {$cell eq "NULL" || ![string match BUF* [[$cell getMaster] getName]]} {
         error "port $name has no single port buffer"
     }
-    set buffer [lindex $buffers 0]
     set y [expr {[$core yMin] + int((round($along * $dbu) - [$core yMin]) / $row_height) * $row_height}]
-    $buffer setLocation [$core xMin] $y
-    lappend changed [$buffer getName]
+    foreach inst [concat $chain [list $cell]] {
+        $inst setLocation [$core xMin] $y
+        lappend changed [$inst getName]
+    }
+    if {[llength $chain]} {
+        puts "Port $name: [llength $chain] delay cells ahead of its buffer [$cell getName] move with it"
+    }
 }
 
 # Cells that repair may change: the port cones of the two interfaces. Every other cell and net is
@@ -161,12 +192,63 @@ foreach net [$block getNets] {
 puts "Repair: [dict size $cone] cells in the port cones, [dict size $ends] registers and gates at their ends,\
     [llength $touched] cells and nets held"
 
-# Repair on placement parasitics
-# The base's global routes no longer reach the moved buffers, so they cannot serve as estimates.
+# Repair on the base's parasitics
+# Placement estimates go first, so that new nets are timed with a wire. The base's extracted
+# parasitics then serve every net but those of the moved pins and cells, whose wires no longer fit
+# them. Repaired on estimates alone, the completion inputs of run r25's base read 81.6 ps short at
+# SS on its extracted wires.
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 estimate_parasitics -placement
+set stale {}
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set stale [string map {\\ {}} [[$iterm getNet] getName]] 1
+        }
+    }
+}
+foreach row $moved {
+    dict set stale [string map {\\ {}} [[[$block findBTerm [lindex $row 0]] getNet] getName]] 1
+}
+set in [open $base_spef]
+set out [open $build/eco_base.spef w]
+set section ""
+set dropped {}
+set skip 0
+while {[gets $in line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+        set fields [split $line " "]
+        switch -- [lindex $fields 0] {
+            *NAME_MAP { set section names }
+            *D_NET {
+                set section nets
+                set skip [dict exists $dropped [lindex $fields 1]]
+            }
+            *END {
+                if {$skip} {
+                    set skip 0
+                    continue
+                }
+            }
+            default {
+                if {$section eq "names" && [dict exists $stale [string map {\\ {}} [lindex $fields 1]]]} {
+                    dict set dropped [lindex $fields 0] 1
+                }
+            }
+        }
+    }
+    if {!$skip} {
+        puts $out $line
+    }
+}
+close $in
+close $out
+puts "Parasitics: [dict size $dropped] of the base's nets left to estimates"
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/eco_base.spef
+}
 
 # Repair sees the two interfaces' paths alone. Every other endpoint is set false for this session,
 # since the base's own misses would otherwise hold the repair on cells that it may not change.
@@ -182,7 +264,9 @@ set_false_path -to $others
 puts "Repair: [dict size $own] endpoints of the interfaces timed, [llength $others] others set false"
 report_slack "before repair"
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
+# Buffer removal merges nets, which the incremental router cannot follow on routes read back from
+# guides (GRT-0703 at the first move on the base of run r25).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -skip_buffer_removal -verbose
 
 # The completion interface keeps its minimum budgets and its wires, so its hold paths are the base's
 # and stay as they are. Delay cells sized on estimates cost far more setup at SS once routed: on
@@ -205,18 +289,31 @@ foreach item $touched {
 }
 
 # Changed cells: moved buffers, and whatever repair added or resized
+# A cell that only changed its threshold flavour keeps its footprint, place and wires.
+set footprint $changed
+set flavours 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
         lappend changed $name
+        lappend footprint $name
+    } elseif {[dict get $before $name] ne $master} {
+        lappend changed $name
+        if {[regsub {_S?L$} [dict get $before $name] {}] eq [regsub {_S?L$} $master {}]} {
+            incr flavours
+        } else {
+            lappend footprint $name
+        }
     }
 }
 set changed [lsort -unique $changed]
-puts "Changed cells: [llength $changed]"
+set footprint [lsort -unique $footprint]
+puts "Changed cells: [llength $changed], [llength $footprint] of them new, moved or resized, $flavours flavour swaps"
 
-# Only the changed cells move in legalization
+# Only new, moved and resized cells move in legalization
 set status {}
-set free [dict create {*}[concat {*}[lmap name $changed { list $name 1 }]]]
+set free [dict create {*}[concat {*}[lmap name $footprint { list $name 1 }]]]
 foreach inst [$block getInsts] {
     if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -229,9 +326,11 @@ foreach inst $status {
 }
 check_placement
 
-# Wires of every net on a changed cell or a moved pin are routed again
+global_connect
+
+# Wires of every net on a new, moved or resized cell or a moved pin are routed again
 set rerouted {}
-foreach name $changed {
+foreach name $footprint {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set rerouted [$net getName] $net }
@@ -241,29 +340,131 @@ foreach row $moved {
     set net [[$block findBTerm [lindex $row 0]] getNet]
     dict set rerouted [$net getName] $net
 }
+
+# So is every net with M1 or M2 wiring over such a cell, or within 0.1 um of it. The route holds
+# all other nets as they are, and such a wire would keep the router from the cell's pins.
+set reach [expr {round(0.1 * $dbu)}]
+set bin [expr {5 * $dbu}]
+set cell_bins [dict create]
+foreach name $footprint {
+    set box [[$block findInst $name] getBBox]
+    set cell [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set x [expr {[lindex $cell 0] / $bin}]} {$x <= [lindex $cell 2] / $bin} {incr x} {
+        for {set y [expr {[lindex $cell 1] / $bin}]} {$y <= [lindex $cell 3] / $bin} {incr y} {
+            dict lappend cell_bins $x,$y $cell
+        }
+    }
+}
+proc cells_near {x1 y1 x2 y2} {
+    global bin cell_bins
+    set cells {}
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+            if {[dict exists $cell_bins $x,$y]} {
+                lappend cells {*}[dict get $cell_bins $x,$y]
+            }
+        }
+    }
+    return $cells
+}
+proc overlaps {cells x1 y1 x2 y2} {
+    foreach cell $cells {
+        lassign $cell left bottom right top
+        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+            return 1
+        }
+    }
+    return 0
+}
+proc low_wire_over {net cells} {
+    set wire [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set path_start 1
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            return 0
+        }
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set path_start 1
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            # the first point of a path starts it and has no shape
+            if {$path_start} {
+                set path_start 0
+                continue
+            }
+            set shape [$wire getShape [$decoder getJunctionId]]
+            if {[[$shape getTechLayer] getName] ni {M1 M2}} continue
+            set box [$shape getBox]
+            if {[overlaps $cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                return 1
+            }
+        } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+            lassign [[$wire getShape [$decoder getJunctionId]] getViaXY] x y
+            if {[overlaps $cells $x $y [expr {$x + 1}] [expr {$y + 1}]]} {
+                return 1
+            }
+        }
+    }
+}
+set crossing 0
+set margin [expr {2 * $dbu}]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+    }
+    if {![llength $xs]} continue
+    set cells [cells_near [expr {max(0, [tcl::mathfunc::min {*}$xs] - $margin)}] [expr {max(0, [tcl::mathfunc::min {*}$ys] - $margin)}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    if {[llength $cells] && [low_wire_over $net $cells]} {
+        dict set rerouted [$net getName] $net
+        incr crossing
+    }
+}
+
 dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "Rerouted nets: [dict size $rerouted]"
+puts "Rerouted nets: [dict size $rerouted], $crossing of them for wiring over a new, moved or resized cell"
 global_route -end_incremental -resistance_aware -congestion_report_file $build/global_route_incremental.rpt
 
-# Detailed routing
-detailed_route_change $build/detail_route_drc.rpt
-save_stage detail_route
-
-# Fill, then the final database, DEF and netlist
-set fill_masters {}
-foreach flavour {L SL} {
-    foreach cell $fill_cells {
-        lappend fill_masters ${cell}_$flavour
+# Nets without wires: the changed ones are routed, and the others get the wiring of the base DEF
+set route {}
+set restore {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set name [$net getName]
+    if {[dict exists $rerouted $name] || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        lappend route $name
+    } else {
+        lappend restore $name
     }
 }
-filler_placement $fill_masters
-check_placement
-global_connect
+puts "ECO route: [llength $route] changed nets to route, [llength $restore] unchanged nets to restore"
+set file [open $build/route_eco_restore.txt w]
+foreach name $restore {
+    puts $file $name
+}
+close $file
 
-save_stage final
-write_def $build/final.def
-write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_L] $build/final.v
+# The changed nets are routed in a session of their own from this DEF, and the final
+# database is read from the spliced result.
+write_guides $build/route_eco_patch.guide
+write_def $build/route_eco_patch.def

@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners route_trim
+# The ECO revision's make rule names its own routed stage
+load_stage_corners [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route_trim"}]
 
 # Fillers in both flavours, since a gap next to an SLVT cell needs an SLVT filler (DPL-0050)
 set fill_masters {}

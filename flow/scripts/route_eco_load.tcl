@@ -20,7 +20,8 @@ read_def $build/route_eco.def
 # The DEF has no routing guides, which the ECO revision's incremental route starts from
 read_guides $build/route_eco_patch.guide
 set ::clock_tree_built 1
-read_sdc $flow_dir/constraints/func.sdc
+# The ECO revision passes its own constraints
+read_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$flow_dir/constraints/func.sdc"}]
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 

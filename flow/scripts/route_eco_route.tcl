@@ -6,6 +6,13 @@ read_def $build/route_eco_held.def
 read_guides $build/route_eco_patch.guide
 set block [ord::get_db_block]
 
+# The ECO revision's make rule sets its own holding
+foreach name {eco_route_hold eco_neighbour_square} {
+    if {[info exists ::env([string toupper $name])]} {
+        set $name $::env([string toupper $name])
+    }
+}
+
 # Patch rectangles of the routed nets
 # The wire decoder gives a patch no rectangle in Tcl, so they are read from the DEF.
 set patch_file $build/route_eco_patches.txt
@@ -79,7 +86,9 @@ foreach net [$block getNets] {
     }
 }
 # With holding off, every routed net stays as it is and the router checks every rule among them.
+# A square of 0 holds every routed net.
 set square [expr {round($eco_neighbour_square * [$block getDbUnitsPerMicron])}]
+set find_neighbours [expr {$eco_route_hold && $square > 0}]
 proc guide_squares {net square} {
     set keys {}
     foreach guide [$net getGuides] {
@@ -93,7 +102,7 @@ proc guide_squares {net square} {
     return $keys
 }
 set near_squares [dict create]
-foreach net [expr {$eco_route_hold ? $open : {}}] {
+foreach net [expr {$find_neighbours ? $open : {}}] {
     foreach key [guide_squares $net $square] {
         dict set near_squares $key 1
     }
@@ -103,7 +112,7 @@ set neighbours {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set near [expr {!$eco_route_hold}]
-    foreach key [expr {$eco_route_hold ? [guide_squares $net $square] : {}}] {
+    foreach key [expr {$find_neighbours ? [guide_squares $net $square] : {}}] {
         if {[dict exists $near_squares $key]} {
             set near 1
             break
