@@ -56,12 +56,13 @@ signoff_outs = $(SIGNOFF_OUT)/full $(eco_signoff_out)
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT) $(checks_dir)
 	rm -f $(checks_dir)/*.rpt $(checks_dir)/*.exit $(addsuffix /report.json,$(signoff_outs))
-	$(MAKE) --no-print-directory eco ECO_THREADS=$(FLOW_THREADS)
-	$(MAKE) --no-print-directory -j3 -k --output-sync=target signoff-base own-checks eco-signoff \
+	$(MAKE) --no-print-directory eco ECO_THREADS=$(FLOW_THREADS); echo $$? > $(checks_dir)/eco.exit
+	$(MAKE) --no-print-directory -j3 -k --output-sync=target signoff-base own-checks \
+		$$(test $$(cat $(checks_dir)/eco.exit) -eq 0 && echo eco-signoff) \
 		FLOW_THREADS=$(CHECK_THREADS); echo $$? > $(checks_dir)/signoff.exit
 	-tail -q -n 1 $(checks_dir)/*.rpt
 	for out in $(signoff_outs); do echo "$$out $$(grep -m1 -o '"verdict": *"[A-Z]*"' $$out/report.json || echo no report)"; done
-	test $$(cat $(checks_dir)/signoff.exit) -eq 0
+	test $$(cat $(checks_dir)/signoff.exit) -eq 0 -a $$(cat $(checks_dir)/eco.exit) -eq 0
 
 signoff-base: $(flow_build)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full

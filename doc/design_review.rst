@@ -18,7 +18,8 @@ route repair, added Y1 to Y4, and the first sign-off run on that stage's
 layout Y5. A tenth review, of a capture step in the closing ECO that was
 withdrawn after its first run (r26), added Z1 to Z5, and that run and the
 whole sign-off run of r25 added Z6 and Z7. An eleventh, of the trim stage
-on the closing ECO, added Z8 to Z13.
+on the closing ECO, added Z8 to Z13, and a twelfth, of the ECO revision's
+route as tried in run r28, added Z14 to Z21.
 
 .. list-table::
    :header-rows: 1
@@ -1119,6 +1120,94 @@ on the closing ECO, added Z8 to Z13.
        read again as a check, and run r27's 40 unannotated drivers stayed
        40.
      - The specification's Clocking section.
+   * - Z14
+     - high
+     - The ECO revision sets the hold of the completion inputs false only
+       after its setup repair, whose threshold swaps turned 344
+       ``HB4xp67_ASAP7_75t_L`` hold buffers on those paths into
+       ``BUFx4_ASAP7_75t_SL`` (counted from the DEF before the edits against
+       the patch DEF). The session's ``after repair: min worst 17.8 ps``
+       leaves these paths out, but the revision's constraints keep a minimum
+       input delay of 0 on ``cpl_*``, so sign-off times their hold. A probe
+       of the legalized DEF read 26.7 ps at FF on the base and -0.5 ps after
+       the ECO; hold at SS was not measured.
+     - Not fixed. Hold buffers on the completion paths should be swapped only
+       under a hold guard, as in the closing ECO, or the completion inputs
+       taken into the capped hold repair, and the session should print
+       their hold at SS and FF after legalization.
+     - The revision's ``slack`` check (not run); a probe at SS (not run).
+   * - Z15
+     - high
+     - The revision routes clock nets again. Any net with M1 or M2 wiring
+       within 0.1 µm of a new, moved or resized cell loses its whole wire,
+       and clock nets are not skipped: in run r28, 59 ``USE CLOCK`` nets
+       without wires, none on a changed cell, drive 199 register and gate
+       clock pins (124 of them ``rob_write_data`` port registers) and 71
+       clock buffers and delay cells. Their new wires are never timed in
+       the session.
+     - Partly. The route now holds no net, so the router checks every rule
+       among them, as in the closing ECO. The cells, sizes and connections
+       of the tree stay; its wires do not, and nothing times them before
+       sign-off (Z18).
+     - The revision's ``clocks`` and ``frozen`` checks (not run).
+   * - Z16
+     - high
+     - The held route cannot converge. Its violations ran 6,142, 3,112,
+       2,691, 2,054 and 1,853 over the first five iterations of 12 to 14
+       minutes each, with M2 and M3 shorts and end-of-line keep-outs against
+       held wiring that the router cannot move (review Y3), and the script
+       sets no iteration limit, so the default 64 iterations would take
+       about 13 hours before the violation check stops ``make eco``.
+     - The revision's route holds no net, the closing ECO's default, which
+       reached 0 violations in 1 h 05 min at 48.8 GB on run r25's base. Not
+       yet run on the revision.
+     - ``make eco`` (not run end to end).
+   * - Z17
+     - medium
+     - A neighbour square of 0 held every routed net, so no route guarded
+       against the M3.S.6 corner-to-corner markers of review Y5, which 95
+       held-route nets left three of in run r24, while the revision routes
+       23 times as many.
+     - Fixed with Z16: with no net held the router checks every rule, and
+       run r25's layout so routed passed ``drc``.
+     - The revision's ``drc`` check (not run).
+   * - Z18
+     - medium
+     - The revision judges its timing before legalization, and nothing after
+       its route repairs timing. The session printed ``after repair: max
+       worst 0.6 ps``; legalization then moved 448 cells (up to 21.9 µm),
+       and a probe of the legalized DEF read -4.1 ps at SS on 5 completion
+       inputs and -0.5 ps of hold at FF (with the base's parasitics on two
+       nets that repair had split, so neither figure is exact).
+     - Not fixed. Both interfaces should be timed at SS and FF after
+       legalization, and the trim stage run on the revision's routed
+       database with the revision's constraints, which needs
+       ``load_stage_corners`` to take the SDC.
+     - The revision's ``slack`` check (not run).
+   * - Z19
+     - medium
+     - ``make signoff`` ran ``$(MAKE) eco`` as a plain line before the base's
+       sign-off and its own scripts, so a failed ECO ended the recipe and the
+       base got no verdict either.
+     - The ECO's exit status is kept; the base's sign-off and scripts run in
+       any case, the revision's sign-off only after a built ECO, and the
+       recipe fails at the end.
+     - ``make -n signoff``; a failing ECO (not run).
+   * - Z20
+     - low
+     - The revision's route settings and the order of its sessions live in
+       ``eco/eco.mk``, which its content hash left out, so a change of them
+       left ``make eco`` up to date on the old database.
+     - The make file is among the hash inputs.
+     - ``make -n eco`` after a change of the settings (not run).
+   * - Z21
+     - low
+     - The specification's ECO revision section said nothing of the route,
+       its timing basis or the completion hold, and its "repairs only their
+       nets and cones" no longer held for the wires of 1,347 other nets.
+     - The section now gives the route, the timing basis, the rerouted
+       clock nets and the open completion hold (Z14, Z15, Z18).
+     - The specification's ECO revision section.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the
@@ -1303,3 +1392,16 @@ that the loop cannot cycle. Not checked: the final stage and sign-off of the
 trimmed layout, the exact mean drift, whether a kept clock swap sits above
 the reference register of the port budgets, the ECO revision on the trimmed
 base, DRC of the new flavour neighbours, power and IR drop.
+
+A twelfth review, of the ECO revision's script and route as tried in run
+r28, added Z14 to Z21. It read the trial's logs and compared the DEF before
+the edits, the patch DEF and the held DEF in small scripts, without an
+OpenROAD session on the design. It recomputed the disturbed share from the
+DEFs (502 of 126,538 cells, 0.40%), found that no changed cell is a clock
+buffer, gate, delay cell or register, that the 161 nets left out of the
+base's extraction are exactly the moved pins' and buffers' nets, that none
+of the 129 restored nets has wiring over a changed cell, and that the base's
+flow is unchanged with the revision's variables unset. Not checked:
+completion hold at SS, how far the rerouted clock nets move the arrivals,
+the revision's band, TT and scan shift, its SLVT share, a route with no net
+held, and everything after the route.

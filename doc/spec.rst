@@ -1364,6 +1364,20 @@ they are, and at most 3% of standard cells are added, resized or moved. Its
 own sign-off configuration reports the disturbed share and the worst slack on
 both tightened budgets.
 
+The script times its repair on the base's extraction, with placement
+estimates for the nets of the moved pins and buffers only: on estimates
+alone it read +0.1 ps where the extracted wires gave -81.6 ps on the
+completion inputs (run r28). Its changed nets are routed as the closing
+ECO's are, from a DEF with the unchanged nets' wiring spliced back, and,
+as there, no net is held, because a held route of run r28's 2,204 nets
+stood at 1,853 violations against held wiring after five iterations. Any
+net with M1 or M2 wiring over a new, moved or resized cell is routed again,
+clock nets among them (59 in run r28), so the clock tree keeps its cells,
+sizes and connections but not every wire (review Z15). The completion
+inputs' hold is set false in the session while its setup repair turns
+their hold buffers into buffers (review Z14), and nothing repairs timing
+after legalization or after the route (review Z18); both stay open.
+
 Verification plan
 -----------------
 

@@ -15,14 +15,15 @@ eco: $(eco_build)/final.gds
 # The ECO starts from the base's final database, which the base's sign-off judges and the revision's
 # [frozen] table compares with, and the parasitics of the base's last route. Its fill is removed
 # first and laid again after routing.
-hash_inputs_eco := $(flow_build)/final.odb $(flow_build)/route_eco.spef eco/eco.tcl eco/constraints/func.sdc flow/pins/quinault_sqp_eco.pins \
+hash_inputs_eco := $(flow_build)/final.odb $(flow_build)/route_eco.spef eco/eco.tcl eco/eco.mk eco/constraints/func.sdc flow/pins/quinault_sqp_eco.pins \
 	$(addprefix $(flow_scripts)/,route_eco_route.tcl route_eco_load.tcl def_routing.py final.tcl corners.tcl) $(flow_common)
 
 # The changed nets are routed as the closing ECO stage routes its own, from the script's DEF with the
-# unchanged nets' wiring spliced back, but with every other net held as special wiring. A route that
-# holds nothing visits the whole die, about an hour and 48 GB here.
+# unchanged nets' wiring spliced back and no net held. The route visits the whole die, about an hour
+# and 48 GB here, but a held route of the 2,204 nets of run r28 stood at 1,853 violations against held
+# wiring after five iterations, which the router cannot move.
 ECO_ROUTE_THREADS ?= $(ECO_THREADS)
-eco_route_hold := ECO_ROUTE_HOLD=1 ECO_NEIGHBOUR_SQUARE=0
+eco_route_hold := ECO_ROUTE_HOLD=0
 eco_run = ECO_BASE=$(flow_build)/final.odb ECO_BASE_SPEF=$(flow_build)/route_eco.spef FLOW_BUILD=$(eco_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(2) \
 	openroad -no_init -no_splash -exit -threads $(2) -log $(eco_build)/logs/$(notdir $(basename $(1))).log $(1)
 
