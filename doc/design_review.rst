@@ -935,6 +935,7 @@ route as tried in run r28, added Z14 to Z21.
        Run r25's held route then stalled at 2 to 9 violations for 25
        iterations; it was stopped by hand with the old script, so the check
        has not yet been seen to stop a run.
+     - The route session's violation check (not yet seen to stop a run).
    * - Y4
      - low
      - The plan said that hold at the delayed group's inputs may fall to

@@ -270,3 +270,34 @@ means the stage that gives the figure was not reached.
      - 0 router violations; sign-off lvs passes, drc not run
      - 126,538 cells besides fill, decap and taps; electrical and grid pass (sign-off)
      - `r25 <r25_closing_eco_with_slew_guard.rst>`_
+   * - r26
+     - r23's route repair; the closing ECO with a capture step and a 3 ps hold margin, by hand (withdrawn)
+     - the stage's first session only; its route stopped after 15 minutes
+     - 0.0 ps after its swaps and -40.6 ps after its last hold repair (the stage's own figures, which review Z6 found unreliable)
+     - -0.175 ns (stage)
+     - -39.6 ps after the swaps, +3.1 ps after the last repair (stage)
+     - not routed
+     - not routed
+     - 237 new or resized cells; change withdrawn
+     - `r26 <r26_capture_skew_in_the_closing_eco.rst>`_
+   * - r27
+     - r25's closing ECO database; trim stage of be2095e, final stage and GDS, by hand
+     - trim (threshold swaps only, no wire change), final, GDS, whole ``signoff run``
+     - +1.5 ps (sign-off, SS)
+     - 0
+     - +0.2 ps at FF (sign-off)
+     - 0 (r25's route)
+     - sign-off routing, drc and lvs pass
+     - 126,538 cells besides fill, decap and taps; every check but clocks (51.9 ps at SS, 1 register) and record passes; own scripts pass
+     - `r27 <r27_trim_after_the_closing_eco.rst>`_
+   * - r28
+     - r25's final database and extraction; ECO revision script of dae9db9, by hand
+     - ECO edits, held route of 2,204 nets, stopped at iteration 4
+     - -4.1 ps on the completion inputs at 550 ps before the route (probe)
+     - n/a
+     - -0.5 ps at FF on one completion input before the route (probe)
+     - 1,853 after iteration 4 (stopped)
+     - not routed
+     - 502 of 126,538 standard cells disturbed (0.40%), from the DEFs
+     - `r28 <r28_eco_revision_on_r25.rst>`_
+

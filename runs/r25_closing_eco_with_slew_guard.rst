@@ -1,5 +1,5 @@
 r25: the closing ECO with its slew guard, and three ways to route it
-===================================================================
+====================================================================
 
 Run r24's delay cells drove up to 13 clock pins each and gave them 149.8 ps
 of slew at SS. This run reran the closing ECO stage on run r23's route

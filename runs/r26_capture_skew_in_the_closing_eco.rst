@@ -1,5 +1,5 @@
 r26: delay at the captures in the closing ECO, withdrawn before its route
-========================================================================
+=========================================================================
 
 Run r25's worst endpoints after the closing ECO were ``u_order.held_q``
 registers. Its sign-off path shows why: ``slot_valid[2]`` is clocked at
