@@ -262,13 +262,13 @@ means the stage that gives the figure was not reached.
      - `r24 <r24_closing_eco.rst>`_
    * - r25
      - r23's route repair; closing ECO edits of a6d1411, route (no net held) and load of c450284, by hand
-     - closing ECO to 0 router violations, final, GDS, ``signoff run --only slack,grid,lvs,electrical``
+     - closing ECO to 0 router violations, final, GDS, ``signoff run --only slack,grid,lvs,electrical``, then a whole ``signoff run`` in the next session
      - -17.8 ps (sign-off, SS)
      - -0.038 ns
      - -0.02 ps at FF, 1 endpoint (sign-off)
      - 0
-     - 0 router violations; sign-off lvs passes, drc not run
-     - 126,538 cells besides fill, decap and taps; electrical and grid pass (sign-off)
+     - 0 router violations; sign-off routing, drc and lvs pass (whole run)
+     - 126,538 cells besides fill, decap and taps; ir, rtl, equiv, gatesim, electrical and grid pass; band 67.6 ps at SS and 50.9 ps at TT (sign-off)
      - `r25 <r25_closing_eco_with_slew_guard.rst>`_
    * - r26
      - r23's route repair; the closing ECO with a capture step and a 3 ps hold margin, by hand (withdrawn)

@@ -39,6 +39,18 @@ graph is not updated until asked. The second gave a register at 46.4 ps
 that was really at 52.7 ps. The guard now reads every register below the
 cell's input net, and the timing is updated before each reading.
 
+The fixes that the stage's review asked for after this run (a gate on a
+failing path takes the clock guards, the walk up the tree stops below the
+trunk ``wire15128`` and ``clkbuf_0_clk``, and the means are measured again
+after each kept clock swap; commit fba270a) were run once as a second trim
+of this run's trimmed database, two threads, 17 min 12 s. It kept setup at
++1.5 ps and hold at +0.2 ps, swapped one more clock cell and read the band
+at 51.4 ps. Its database was not judged by sign-off::
+
+    trim: trunk wire15128 clkbuf_0_clk
+    after the closing ECO: port registers up to 51.9 ps from the mean (u_sgl.copy_select_q\[1\]$_DFF_P_), 1 of 1845 over 50 ps; means SS 473.4 FF 292.3
+    after the trim: port registers up to 51.4 ps from the mean (u_sgl.copy_select_q\[1\]$_DFF_P_), 1 of 1845 over 50 ps; means SS 473.9 FF 292.4
+
 The final stage took 1 min 17 s at eight threads, and the GDS was streamed by
 the flow's commands into build/flow, with r25's final files kept beside.
 

@@ -49,9 +49,9 @@ been made (see the table and runs/r21 to runs/r28).
 | port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): 51.9 ps at SS (1 of 1,845 over, `u_sgl.copy_select_q[1]`, late below an all-SLVT tree), 44.9 ps at TT and 42.1 ps at FF after the trim stage (r27); 67.6, 50.9 and 44.1 ps after the closing ECO (r25), whose own measure read 45.7 ps because it left out the scan-port registers and compared late arrivals (review Z7); 86.5 ps at SS in r21; 304 ps in r11 | r27; r25; r21; r11 |
 | clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 47.2 ps, 0 of 26,472 pins over (r27 and r25); 49.2 ps (r21); 234 ps in r11 | r27; r25; r21; r11 |
 | electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r27, r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r27; r25; r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | sign-off `routing` passes after the closing ECO: no open, no short (r25, whole run; also r21); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r25; r22; r23; r21 |
-| DRC, LVS | clean | sign-off (dev layout): drc passes after the closing ECO with its route that holds no net (90 of 450 windows; 116,827 markers in 18 rules that stock blocks break too, not judged) and lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r25, whole run); drc found 3 M3.S.6 corner-to-corner markers after the held route of r24 (review Y5); 515 markers and 727 shorts in r11 | r25; r24; r11 |
-| static IR drop | within 2% per rail | sign-off (dev layout): passes after the closing ECO with each SRAM at 2 mW (r25, whole run); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r25; r21; r11 |
+| routing | M2 to M7, M8 and M9 supply only, clean | sign-off `routing` passes after the trim stage and after the closing ECO: no open, no short (r27 and r25, whole runs; also r21); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r27; r25; r22; r23; r21 |
+| DRC, LVS | clean | sign-off (dev layout): drc passes after the trim stage (r27) and after the closing ECO with its route that holds no net (90 of 450 windows; 116,827 markers in 18 rules that stock blocks break too, not judged) and lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r25, whole run); drc found 3 M3.S.6 corner-to-corner markers after the held route of r24 (review Y5); 515 markers and 727 shorts in r11 | r27; r25; r24; r11 |
+| static IR drop | within 2% per rail | sign-off (dev layout): passes after the trim stage and after the closing ECO with each SRAM at 2 mW (r27 and r25, whole runs); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r27; r25; r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
 | starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
@@ -61,8 +61,8 @@ been made (see the table and runs/r21 to runs/r28).
 | power | reported | 118.7 mW at TT on the workload (r27 and r25, dev layouts); 113.3 mW in r11, 84.9 mW of it in the macros | r27; r25; r11 |
 | size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database), 126,538 besides fill, decap and taps after the closing ECO (r25) | 3b8094a; r22; r23; r25 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r27, r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r27; r23; r21; r17 |
-| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after the closing ECO (r25 whole run, r24), after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r25; r24; r23; r22; r21 |
-| RTL match | pass | sign-off (dev layout): passes after the closing ECO, with 63 of 82,268 compare points (the ring macros' address inputs among them) resting on 20,000 random cycles (r25, whole run); r24's run reported 33 registers | r25; r24 |
+| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after the trim stage (r27), after the closing ECO (r25 whole run, r24), after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r27; r25; r24; r23; r22; r21 |
+| RTL match | pass | sign-off (dev layout): passes after the trim stage (r27) and after the closing ECO, with 63 of 82,268 compare points (the ring macros' address inputs among them) resting on 20,000 random cycles (r25, whole run); r24's run reported 33 registers | r27; r25; r24 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
