@@ -919,11 +919,31 @@ loads within 60 ps at SS (or where it was), and the means are measured
 again after each kept clock swap. The extraction is read again at the end
 and the figures are taken once more.
 
-The stage cannot move a late register earlier once every cell above it is
-SLVT. In run r27 ``u_sgl.copy_select_q[1]`` stayed at 52.7 ps, below the
-balance delay cell ``clkdly_35415755`` (``HB4xp67``), which clocks 71
-registers 57 to 99 ps after the mean at SS (review Z8). A shorter delay
-cell there is a task for the closing ECO, which can resize and route.
+The trim cannot move a late register earlier once every cell above it is
+SLVT, or an early one later once they are all LVT. In run r27
+``u_sgl.copy_select_q[1]`` stayed 51.9 ps after the mean at SS, below an
+all-SLVT branch with the balance delay cell ``clkdly_35415755``
+(``HB4xp67``) on it (review Z8). A band stage therefore follows the trim
+and may change a clock cell's size, at the cost of a route:
+
+1. Each port register more than 46 ps from the mean has the buffers and
+   delay cells above it tried, nearest first, in every buffer and delay
+   cell of both flavours that is no wider than the cell, so that nothing
+   else moves. The gates and the trunk stay as they are, and the walk ends
+   at a cell that clocks more than 2% of the sinks, since the means stay
+   fixed while the masters are tried.
+2. Of the masters that keep the trim's guards (setup and hold figures,
+   the 45 ps limit for the other port registers below the cell, and the
+   slew at its loads), the one that leaves the group nearest the mean stays,
+   and the means are measured again.
+3. The nets of the changed cells are routed with the closing ECO's route
+   and load sessions, the layout is extracted again, and the trim runs once
+   more on the new extraction.
+
+A smaller buffer can bring its group earlier, because a weak driver
+above it (an ``ICGx1`` gate or a delay cell) then sees less load. With no
+port register over 46 ps the stage leaves the trimmed layout as it is and
+routes nothing.
 
 Reset
 -----

@@ -268,15 +268,13 @@ repair_design
 # guides (GRT-0703 at the first move on the base of run r25).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -skip_buffer_removal -verbose
 
-# The completion interface keeps its minimum budgets and its wires, so its hold paths are the base's
-# and stay as they are. Delay cells sized on estimates cost far more setup at SS once routed: on
-# the database of run r11, hold repair of those paths left 257 completion inputs short by up to
-# 125 ps at 550 ps.
-set_false_path -hold -from [get_ports -filter "direction == input" $completion]
-set_false_path -hold -to [get_ports -filter "direction == output" $completion]
-
-# Hold buffers are capped at 1% of the cells, a third of what the revision may disturb. Reaching the
-# cap (RSZ-0060) keeps the buffers already inserted.
+# Hold of both interfaces is timed and repaired, since their minimum budgets stay the base's and
+# sign-off times them. Setup repair turns hold buffers on the completion paths into buffers of the
+# same width (344 on run r25's base, review Z14), which the completion inputs' setup at 550 ps needs:
+# with the delay cells held, those inputs stayed at -51.2 ps at SS on run r27's base. Hold repair
+# then puts back what hold needs. Its buffers are capped at 1% of the cells, a third of what the
+# revision may disturb, and reaching the cap (RSZ-0060) keeps the buffers already inserted.
+report_slack "after setup repair"
 unset_dont_use [get_lib_cells $hold_delay_cells]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
     puts "hold repair stopped: $message"

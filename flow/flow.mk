@@ -22,6 +22,10 @@ orfs_make := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(orfs_work) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(flow_dont_use)"
 
+# The band stage runs the closing ECO's route and load sessions and the trim again, under logs of its own
+openroad_run_as = FLOW_BUILD=$(flow_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
+	openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(flow_logs)/$(2).log $(flow_scripts)/$(1).tcl
+
 openroad_run = FLOW_BUILD=$(flow_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
 	openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(flow_logs)/$(1).log $(flow_scripts)/$(1).tcl
 
@@ -74,8 +78,8 @@ $(eval $(call flow_stage,cts_repair,$(flow_build)/cts.odb,$(flow_scripts)/corner
 $(eval $(call flow_stage,global_route,$(flow_build)/cts_repair.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,detail_route,$(flow_build)/global_route.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,route_repair,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl))
-$(eval $(call flow_stage,route_trim,$(flow_build)/route_eco.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl))
-$(eval $(call flow_stage,final,$(flow_build)/route_trim.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,route_trim,$(flow_build)/route_eco.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl $(flow_scripts)/band.tcl))
+$(eval $(call flow_stage,final,$(flow_build)/route_band.odb,$(flow_scripts)/corners.tcl))
 
 # Closing ECO on the routed database. Where it changes footprints, the unchanged nets that the
 # incremental route unwired get their wiring back from the DEF written before the ECO, the nets of
@@ -95,6 +99,24 @@ $(flow_build)/route_eco.odb: $(flow_stamps)/route_eco.hash
 			$(flow_build)/route_eco_routed.def $(flow_build)/route_eco_nets.txt $(flow_build)/route_eco.def && \
 		$(call openroad_run,route_eco_load); fi
 	test -f $@ -a -f $(flow_build)/route_eco.spef
+
+# Band stage on the trimmed database. Where it changes a delay cell, the cell's nets are routed as
+# the closing ECO routes its own, the database is extracted and the trim runs on it once more.
+hash_inputs_route_band := $(flow_build)/route_trim.odb $(flow_build)/route_eco.spef $(addprefix $(flow_scripts)/,route_band.tcl \
+	band.tcl route_trim.tcl route_eco_route.tcl route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl) $(flow_common)
+$(flow_stamps)/route_band.hash: $(flow_build)/route_trim.odb
+$(flow_build)/route_band.odb: $(flow_stamps)/route_band.hash
+	rm -f $@ $(flow_build)/route_band.spef $(flow_build)/route_band_patch.def
+	$(call openroad_run,route_band)
+	if [ -f $(flow_build)/route_band_patch.def ]; then \
+		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_band_patch.def \
+			$(flow_build)/route_band_base.def $(flow_build)/route_band_restore.txt $(flow_build)/route_band_held.def && \
+		ROUTE_STAGE=route_band PYTHON_EXE=$(PYTHON_EXE) $(call openroad_run_as,route_eco_route,route_band_route) && \
+		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_band_held.def \
+			$(flow_build)/route_band_routed.def $(flow_build)/route_band_nets.txt $(flow_build)/route_band.def && \
+		ROUTE_STAGE=route_band $(call openroad_run_as,route_eco_load,route_band_load) && \
+		TRIM_FROM=route_band TRIM_TO=route_band $(call openroad_run_as,route_trim,route_band_trim); fi
+	test -f $@ -a -f $(flow_build)/route_band.spef
 
 floorplan: $(flow_build)/floorplan.odb
 

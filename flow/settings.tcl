@@ -120,5 +120,20 @@ set trim_band_limit 45.0
 set trim_passes 4
 set trim_paths 400
 
+# Band stage after the trim
+# A port register more than this from the mean (ps) after the trim has the buffers and delay cells
+# above it tried in the other masters of this list, no wider than the cell, and the best is routed.
+# Sign-off's limit is 50 ps; the route of the changed nets and the trim after it move arrivals by a
+# few ps. The walk up the tree stops at a cell above this share of the clock sinks.
+set band_route_limit 46.0
+set band_group_share 0.02
+set band_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+    BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+    BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL \
+    HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+    BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Filling
 set fill_cells {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

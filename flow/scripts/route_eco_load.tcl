@@ -1,6 +1,8 @@
 # Database of the closing ECO from the spliced DEF, with its parasitics
 
 source [file join [file dirname [info script]] setup.tcl]
+# The band stage routes its change with the same sessions under its own name
+set route_stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "route_eco"}]
 source [file join [file dirname [info script]] corners.tcl]
 define_corners SS FF
 foreach corner {SS FF} {
@@ -16,9 +18,9 @@ foreach corner {SS FF} {
     }
 }
 read_abstracts
-read_def $build/route_eco.def
+read_def $build/${route_stage}.def
 # The DEF has no routing guides, which the ECO revision's incremental route starts from
-read_guides $build/route_eco_patch.guide
+read_guides $build/${route_stage}_patch.guide
 set ::clock_tree_built 1
 # The ECO revision passes its own constraints
 read_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$flow_dir/constraints/func.sdc"}]
@@ -31,13 +33,13 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
-save_stage route_eco
+save_stage $route_stage
 
 # Timing after the ECO
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route_eco.spef
+write_spef $build/${route_stage}.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/route_eco.spef
+    read_spef -corner $corner $build/${route_stage}.spef
 }
 report_slack "after the closing ECO"

@@ -1,9 +1,11 @@
 # Route of the closing ECO, in a session read from its DEF
 
 source [file join [file dirname [info script]] setup.tcl]
+# The band stage routes its change with the same sessions under its own name
+set route_stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "route_eco"}]
 read_abstracts
-read_def $build/route_eco_held.def
-read_guides $build/route_eco_patch.guide
+read_def $build/${route_stage}_held.def
+read_guides $build/${route_stage}_patch.guide
 set block [ord::get_db_block]
 
 # The ECO revision's make rule sets its own holding
@@ -15,8 +17,8 @@ foreach name {eco_route_hold eco_neighbour_square} {
 
 # Patch rectangles of the routed nets
 # The wire decoder gives a patch no rectangle in Tcl, so they are read from the DEF.
-set patch_file $build/route_eco_patches.txt
-puts [exec $::env(PYTHON_EXE) $flow_dir/scripts/def_routing.py patches $build/route_eco_held.def $patch_file]
+set patch_file $build/${route_stage}_patches.txt
+puts [exec $::env(PYTHON_EXE) $flow_dir/scripts/def_routing.py patches $build/${route_stage}_held.def $patch_file]
 set patches [dict create]
 set file [open $patch_file]
 while {[gets $file line] >= 0} {
@@ -128,21 +130,21 @@ foreach net [$block getNets] {
 puts "ECO route: $held nets held, [llength $neighbours] kept as routed nets, [llength $open] to route"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $build/route_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/${route_stage}_drc.rpt -verbose 1
 
 set unrouted [lmap net $open { if {[$net getWire] eq "NULL"} { $net getName } else continue }]
 if {[llength $unrouted]} {
     error "held route left [llength $unrouted] nets without wires, such as [lindex $unrouted 0]"
 }
 # The router returns normally with violations left, and against held wiring it cannot mend them.
-if {[file size $build/route_eco_drc.rpt] > 0} {
-    error "held route left violations, listed in $build/route_eco_drc.rpt"
+if {[file size $build/${route_stage}_drc.rpt] > 0} {
+    error "held route left violations, listed in $build/${route_stage}_drc.rpt"
 }
 
 # The routed and the near nets are spliced back, since the router may have changed either
-set file [open $build/route_eco_nets.txt w]
+set file [open $build/${route_stage}_nets.txt w]
 foreach net [concat $open $neighbours] {
     puts $file [$net getName]
 }
 close $file
-write_def $build/route_eco_routed.def
+write_def $build/${route_stage}_routed.def

@@ -1,0 +1,194 @@
+# Band ECO on the trimmed database: another delay cell above a port register that the trim leaves
+# outside the band, and a route of that cell's nets
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] useful_skew.tcl]
+load_stage_corners route_trim
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/route_eco.spef
+}
+read_sdc $flow_dir/constraints/func.sdc
+source [file join [file dirname [info script]] band.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set registers [trim_port_registers]
+report_figures "after the trim"
+report_band "after the trim"
+
+# Port registers over the stage's limit, which leaves room for the route of the change
+set over {}
+foreach name [dict keys $registers] {
+    if {[port_offset $name] > $band_route_limit} {
+        lappend over $name
+    }
+}
+puts "band: [llength $over] port registers over $band_route_limit ps: $over"
+# Without a change the trimmed database and the closing ECO's extraction are the stage's result.
+proc band_unchanged {} {
+    global build
+    file copy -force $build/route_trim.odb $build/route_band.odb
+    file copy -force $build/route_eco.spef $build/route_band.spef
+    file delete $build/route_band_patch.def
+    exit
+}
+if {![llength $over]} {
+    band_unchanged
+}
+
+# Wiring before the change, for the unchanged nets that the incremental route unwires
+write_def $build/route_band_base.def
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
+
+# Buffers and delay cells above each register, nearest first, but not the gates or the trunk.
+# Threshold swaps cannot move a register whose clock cells are all SLVT already
+# (u_sgl.copy_select_q[1] on run r27, review Z8), or an early one below LVT cells (u_slots.length_q[8][2]
+# there); another size or delay moves the whole group below the cell. Each master of the list no
+# wider than the cell is tried in its place, and the one that leaves the group's port registers
+# nearest the mean stays, under the trim's guards: no setup or hold figure worse but for a worst
+# slack at or above zero, every port register below within the trim's limit or where it was, and
+# the slew at its loads within the limit. The means stay fixed during the trials, so the walk stops
+# at a cell that clocks more than the stage's share of the registers, where the mean would move by
+# more than that share of the shift. A swap drops the parasitics of the cell's two nets (review Z1),
+# so the cell is swapped once and back before the figures are first taken, and every candidate is
+# timed alike: on those two nets without wires, until the route after the stage.
+set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]]
+set all_sinks [llength [skew_sinks_below [$clock_port getNet]]]
+puts "band: $all_sinks clock sinks"
+set changed {}
+foreach name $over {
+    foreach cell [clock_cells_above [$block findInst $name]] {
+        if {[port_offset $name] <= $band_route_limit} break
+        if {[skew_gate $cell] || ![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} continue
+        set output [$cell findITerm Y]
+        if {[llength [skew_sinks_below [$output getNet]]] > $band_group_share * $all_sinks} break
+        set original [$cell getMaster]
+        set width [$original getWidth]
+        $cell swapMaster [$db findMaster [lindex $band_cells 0]]
+        $cell swapMaster $original
+        set before [figures]
+        set offsets_before [offsets_below $cell]
+        if {![dict size $offsets_before]} continue
+        set slew_before [output_slew $cell]
+        set worst_before [tcl::mathfunc::max {*}[dict values $offsets_before]]
+        set best ""
+        set best_worst $worst_before
+        foreach master_name $band_cells {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL" || $master eq $original || [$master getWidth] > $width} continue
+            $cell swapMaster $master
+            set after [figures]
+            set offsets [offsets_below $cell]
+            set worst [tcl::mathfunc::max {*}[dict values $offsets]]
+            set slew [output_slew $cell]
+            set keep [expr {$worst < $best_worst - 0.01 && $slew <= max($slew_before, $eco_band_slew)}]
+            foreach index {0 1 2 3} {
+                set new [lindex $after $index]
+                set was [lindex $before $index]
+                if {$new < $was - 0.01 && !($index in {0 2} && $new >= 0.0)} {
+                    set keep 0
+                }
+            }
+            dict for {below offset} $offsets {
+                if {$offset > max([dict get $offsets_before $below], $trim_band_limit)} {
+                    set keep 0
+                }
+            }
+            puts [format "band: %s as %s: port registers below up to %.1f ps, %s offset %.1f ps, setup %.1f ps, hold %.1f ps, slew %.1f ps%s" \
+                [$cell getName] $master_name $worst $name [dict get $offsets $name] [lindex $after 0] [lindex $after 2] $slew \
+                [expr {$keep ? ", best so far" : ""}]]
+            if {$keep} {
+                set best $master
+                set best_worst $worst
+            }
+            $cell swapMaster $original
+        }
+        if {$best ne ""} {
+            $cell swapMaster $best
+            refresh_means
+            lappend changed $cell
+            puts [format "band: %s from %s to %s, port registers below from %.1f to %.1f ps" [$cell getName] \
+                [$original getName] [$best getName] $worst_before $best_worst]
+        }
+    }
+    puts [format "band: port register %s at %.1f ps from the mean" $name [port_offset $name]]
+}
+report_figures "after the band cells"
+report_band "after the band cells"
+# Trials that were undone leave their nets unwired in the incremental route, but the trimmed
+# database still holds them as they were.
+if {![llength $changed]} {
+    band_unchanged
+}
+
+# Only the changed cells move, and none of them is wider than before
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Nets of the changed cells lose their wires; the unchanged nets that the incremental route unwired
+# get theirs back from the DEF before the change
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_band_congestion.rpt
+set moved [dict create {*}[concat {*}[lmap inst $changed { list [$inst getName] 1 }]]]
+set route {}
+set restore {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set name [$net getName]
+    set net_changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+            set net_changed 1
+        }
+    }
+    if {$net_changed} {
+        lappend route $name
+    } else {
+        lappend restore $name
+    }
+}
+puts "band: [llength $changed] cells changed, $rerouted wires removed, [llength $route] changed nets to route, [llength $restore] unchanged nets to restore"
+set file [open $build/route_band_restore.txt w]
+foreach name $restore {
+    puts $file $name
+}
+close $file
+file delete $build/route_band_patch.def
+write_guides $build/route_band_patch.guide
+write_def $build/route_band_patch.def
