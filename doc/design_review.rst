@@ -19,7 +19,8 @@ layout Y5. A tenth review, of a capture step in the closing ECO that was
 withdrawn after its first run (r26), added Z1 to Z5, and that run and the
 whole sign-off run of r25 added Z6 and Z7. An eleventh, of the trim stage
 on the closing ECO, added Z8 to Z13, and a twelfth, of the ECO revision's
-route as tried in run r28, added Z14 to Z21.
+route as tried in run r28, added Z14 to Z21. A thirteenth, of the band stage
+after the trim and of the ECO revision's hold repair, added Z22 to Z26.
 
 .. list-table::
    :header-rows: 1
@@ -1132,11 +1133,15 @@ route as tried in run r28, added Z14 to Z21.
        input delay of 0 on ``cpl_*``, so sign-off times their hold. A probe
        of the legalized DEF read 26.7 ps at FF on the base and -0.5 ps after
        the ECO; hold at SS was not measured.
-     - Not fixed. Hold buffers on the completion paths should be swapped only
-       under a hold guard, as in the closing ECO, or the completion inputs
-       taken into the capped hold repair, and the session should print
-       their hold at SS and FF after legalization.
-     - The revision's ``slack`` check (not run); a probe at SS (not run).
+     - Hold is no longer set false. Setup repair may still turn the hold
+       buffers into buffers, which the completion inputs' setup needs (with
+       them held the inputs stayed at -51.2 ps at SS on run r27's base), and
+       hold repair then times and repairs both interfaces at SS and FF. On
+       r27's base 170 hold buffers became buffers, repair added 5 delay
+       cells, and the session read setup 0.0 ps and hold +12.8 ps before
+       legalization.
+     - The ECO session on r27's base; the revision's ``slack`` check (not
+       run).
    * - Z15
      - high
      - The revision routes clock nets again. Any net with M1 or M2 wiring
@@ -1209,6 +1214,61 @@ route as tried in run r28, added Z14 to Z21.
      - The section now gives the route, the timing basis, the rerouted
        clock nets and the open completion hold (Z14, Z15, Z18).
      - The specification's ECO revision section.
+   * - Z22
+     - medium
+     - A failed session after the band stage's route leaves a database that
+       make takes as built. The load session writes ``route_band.odb`` before
+       the trim runs on it, so a trim that fails or is stopped leaves the
+       untrimmed layout, newer than its stamp, and the final stage is then
+       built from it. The closing ECO's rule has the same gap between its
+       load session and its extraction.
+     - ``.DELETE_ON_ERROR`` in the flow's make file removes the target of
+       any recipe that fails.
+     - ``make -n`` after a failed recipe (not run).
+   * - Z23
+     - medium
+     - The band stage routes the whole die. With no net held the route
+       session keeps 128,768 nets as routed nets and routes 8, but the router
+       may rewire any of them, so the band and timing figures of the edit
+       session (44.7 ps, +1.5 and +0.2 ps) are not protected, and the
+       specification's "the nets of the changed cells are routed" misstates
+       it. The flow now runs three whole-die routes after the detailed route.
+     - No change to the route, since a held route broke M3.S.6 in run r24
+       (Y5) and stalled in run r28 (Z16). The trim runs again on the new
+       extraction and prints the band, and the specification says that the
+       route is a whole one.
+     - Run r29's trim after the band route and its sign-off run.
+   * - Z24
+     - low
+     - Where the band stage changes nothing it copies the trimmed database,
+       and the copy keeps the source's date, which is older than the stage's
+       stamp, so every later make reran the 18-minute session.
+     - The copies get the current date.
+     - The unchanged path (not run).
+   * - Z25
+     - low
+     - The band stage swapped each cell once and back before its trials to
+       drop the parasitics of its two nets, but a swap keeps the extracted
+       parasitics: ``clkbuf_1_1__f__102038_`` as ``BUFx2_ASAP7_75t_L`` read
+       49.0 ps of slew at its eight clock pins, which needs the 3.63 fF of
+       the extracted leaf wire; without it the slew would read about 26 ps.
+       The trials are therefore timed on the old wires.
+     - The swap and back is removed, the comment says that the trials use
+       the old wires' extraction, and the session reports the annotation
+       before and after the trials. The removed swap changed no figure.
+     - Run r29's edit session (with the swap, same figures as argued).
+   * - Z26
+     - low
+     - The specification and comments misstated the stage. The unit's root
+       gate above ``u_sgl.copy_select_q[1]`` is ``ICGx1_ASAP7_75t_L``, so the
+       branch was not all SLVT (the trim's guards refused that swap); the
+       kept master is the one with the smallest worst offset among the port
+       registers below the cell's input net, not the one nearest the mean;
+       all four changes of run r29 were buffers, none a delay cell; and a
+       register left over the limit was not named.
+     - The specification and comments are corrected, and the log names a
+       register still over the limit.
+     - The specification's Clocking section.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

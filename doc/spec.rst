@@ -919,31 +919,37 @@ loads within 60 ps at SS (or where it was), and the means are measured
 again after each kept clock swap. The extraction is read again at the end
 and the figures are taken once more.
 
-The trim cannot move a late register earlier once every cell above it is
-SLVT, or an early one later once they are all LVT. In run r27
-``u_sgl.copy_select_q[1]`` stayed 51.9 ps after the mean at SS, below an
-all-SLVT branch with the balance delay cell ``clkdly_35415755``
-(``HB4xp67``) on it (review Z8). A band stage therefore follows the trim
-and may change a clock cell's size, at the cost of a route:
+The trim cannot move a register whose clock cells it may not swap further.
+In run r27 ``u_sgl.copy_select_q[1]`` stayed 51.9 ps after the mean at SS
+below SLVT buffers and the unit's root gate, whose swap to SLVT the guards
+refused (review Z8), and ``u_slots.length_q[8][2]`` stood 49.9 ps early
+below LVT buffers. A band stage therefore follows the trim and may change
+the size of a clock buffer or delay cell, at the cost of a route:
 
 1. Each port register more than 46 ps from the mean has the buffers and
    delay cells above it tried, nearest first, in every buffer and delay
    cell of both flavours that is no wider than the cell, so that nothing
    else moves. The gates and the trunk stay as they are, and the walk ends
    at a cell that clocks more than 2% of the sinks, since the means stay
-   fixed while the masters are tried.
+   fixed while the masters are tried. A trial is timed on the extraction
+   of the old wires.
 2. Of the masters that keep the trim's guards (setup and hold figures,
-   the 45 ps limit for the other port registers below the cell, and the
-   slew at its loads), the one that leaves the group nearest the mean stays,
-   and the means are measured again.
-3. The nets of the changed cells are routed with the closing ECO's route
-   and load sessions, the layout is extracted again, and the trim runs once
-   more on the new extraction.
+   the 45 ps limit for the other port registers below the cell's input
+   net, and the slew at its loads), the one that leaves those port
+   registers with the smallest worst offset stays, and the means are
+   measured again.
+3. The closing ECO's route and load sessions then run on the result. With
+   no net held the router visits the whole die, so this costs a full
+   route of about an hour however few nets changed, and any net may be
+   rewired. The layout is extracted again and the trim runs once more on
+   the new extraction, which prints the band again.
 
 A smaller buffer can bring its group earlier, because a weak driver
-above it (an ``ICGx1`` gate or a delay cell) then sees less load. With no
-port register over 46 ps the stage leaves the trimmed layout as it is and
-routes nothing.
+above it (an ``ICGx1`` gate or a delay cell) then sees less load. In run
+r29 three ``BUFx12f`` buffers became ``BUFx6f`` and ``BUFx3`` and one
+became ``BUFx2``. Where no port register is over 46 ps, or no trial keeps
+the guards, the stage leaves the trimmed layout as it is and routes
+nothing; a register still over the limit is then named in the log.
 
 Reset
 -----
@@ -1393,10 +1399,14 @@ as there, no net is held, because a held route of run r28's 2,204 nets
 stood at 1,853 violations against held wiring after five iterations. Any
 net with M1 or M2 wiring over a new, moved or resized cell is routed again,
 clock nets among them (59 in run r28), so the clock tree keeps its cells,
-sizes and connections but not every wire (review Z15). The completion
-inputs' hold is set false in the session while its setup repair turns
-their hold buffers into buffers (review Z14), and nothing repairs timing
-after legalization or after the route (review Z18); both stay open.
+sizes and connections but not every wire (review Z15). Setup repair may turn
+the completion paths' hold buffers into buffers of the same width, which
+their setup at 550 ps needs, and hold repair then times both interfaces and
+puts back the delay that hold needs (review Z14). On run r27's base it
+turned 170 hold buffers into buffers, added 5 delay cells and left setup at
+0.0 ps and hold at +12.8 ps before the route, with 286 cells disturbed
+(0.23%). Nothing repairs timing after legalization or after the route
+(review Z18), which stays open.
 
 Verification plan
 -----------------

@@ -31,6 +31,9 @@ openroad_run = FLOW_BUILD=$(flow_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FL
 
 flow_common := flow/settings.tcl $(flow_scripts)/setup.tcl flow/constraints/func.sdc
 
+# A stage whose later session fails leaves no database that make would take as built
+.DELETE_ON_ERROR:
+
 .PHONY: synth floorplan place route gds ci-flow flow-report FORCE
 FORCE:
 
@@ -100,8 +103,9 @@ $(flow_build)/route_eco.odb: $(flow_stamps)/route_eco.hash
 		$(call openroad_run,route_eco_load); fi
 	test -f $@ -a -f $(flow_build)/route_eco.spef
 
-# Band stage on the trimmed database. Where it changes a delay cell, the cell's nets are routed as
-# the closing ECO routes its own, the database is extracted and the trim runs on it once more.
+# Band stage on the trimmed database. Where it changes a clock cell, the route and load sessions of
+# the closing ECO run as they do there, so the router visits the whole die with no net held, and the
+# trim runs once more on the new extraction.
 hash_inputs_route_band := $(flow_build)/route_trim.odb $(flow_build)/route_eco.spef $(addprefix $(flow_scripts)/,route_band.tcl \
 	band.tcl route_trim.tcl route_eco_route.tcl route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl) $(flow_common)
 $(flow_stamps)/route_band.hash: $(flow_build)/route_trim.odb

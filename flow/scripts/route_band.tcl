@@ -1,5 +1,5 @@
-# Band ECO on the trimmed database: another delay cell above a port register that the trim leaves
-# outside the band, and a route of that cell's nets
+# Band ECO on the trimmed database: another size for a clock buffer or delay cell above a port
+# register that the trim leaves outside the band, and a route
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set registers [trim_port_registers]
 report_figures "after the trim"
 report_band "after the trim"
+report_parasitic_annotation
 
 # Port registers over the stage's limit, which leaves room for the route of the change
 set over {}
@@ -31,6 +32,10 @@ proc band_unchanged {} {
     global build
     file copy -force $build/route_trim.odb $build/route_band.odb
     file copy -force $build/route_eco.spef $build/route_band.spef
+    # A copy keeps its source's date, which make would then take for an old result
+    foreach name {route_band.odb route_band.spef} {
+        file mtime $build/$name [clock seconds]
+    }
     file delete $build/route_band_patch.def
     exit
 }
@@ -57,17 +62,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_route -start_incremental
 
 # Buffers and delay cells above each register, nearest first, but not the gates or the trunk.
-# Threshold swaps cannot move a register whose clock cells are all SLVT already
-# (u_sgl.copy_select_q[1] on run r27, review Z8), or an early one below LVT cells (u_slots.length_q[8][2]
-# there); another size or delay moves the whole group below the cell. Each master of the list no
-# wider than the cell is tried in its place, and the one that leaves the group's port registers
-# nearest the mean stays, under the trim's guards: no setup or hold figure worse but for a worst
-# slack at or above zero, every port register below within the trim's limit or where it was, and
-# the slew at its loads within the limit. The means stay fixed during the trials, so the walk stops
-# at a cell that clocks more than the stage's share of the registers, where the mean would move by
-# more than that share of the shift. A swap drops the parasitics of the cell's two nets (review Z1),
-# so the cell is swapped once and back before the figures are first taken, and every candidate is
-# timed alike: on those two nets without wires, until the route after the stage.
+# The trim cannot move a register whose clock cells it may not swap further: u_sgl.copy_select_q[1]
+# on run r27 stayed late below SLVT buffers and a root gate whose swap its guards refused (review
+# Z8), and u_slots.length_q[8][2] early below LVT ones. Another size moves the whole group below
+# the cell. Each master of the list no wider than the cell is tried in its place, and the one that
+# leaves the port registers below the cell's input net nearest the mean stays, under the trim's
+# guards: no setup or hold figure worse but for a worst slack at or above zero, every port register
+# below within the trim's limit or where it was, and the slew at its loads within the limit. A
+# trial keeps the extraction of the old wires, so the new master is timed on them until the route.
+# The means stay fixed during the trials, so the walk stops at a cell that clocks more than the
+# stage's share of the sinks.
 set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]]
 set all_sinks [llength [skew_sinks_below [$clock_port getNet]]]
 puts "band: $all_sinks clock sinks"
@@ -80,8 +84,6 @@ foreach name $over {
         if {[llength [skew_sinks_below [$output getNet]]] > $band_group_share * $all_sinks} break
         set original [$cell getMaster]
         set width [$original getWidth]
-        $cell swapMaster [$db findMaster [lindex $band_cells 0]]
-        $cell swapMaster $original
         set before [figures]
         set offsets_before [offsets_below $cell]
         if {![dict size $offsets_before]} continue
@@ -127,10 +129,13 @@ foreach name $over {
                 [$original getName] [$best getName] $worst_before $best_worst]
         }
     }
-    puts [format "band: port register %s at %.1f ps from the mean" $name [port_offset $name]]
+    set offset [port_offset $name]
+    puts [format "band: port register %s at %.1f ps from the mean%s" $name $offset \
+        [expr {$offset > $band_route_limit ? ", still over the limit" : ""}]]
 }
 report_figures "after the band cells"
 report_band "after the band cells"
+report_parasitic_annotation
 # Trials that were undone leave their nets unwired in the incremental route, but the trimmed
 # database still holds them as they were.
 if {![llength $changed]} {

@@ -42,4 +42,4 @@ write_spef $build/${route_stage}.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build/${route_stage}.spef
 }
-report_slack "after the closing ECO"
+report_slack "after the route of $route_stage"

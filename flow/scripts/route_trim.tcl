@@ -15,9 +15,9 @@ read_sdc $flow_dir/constraints/func.sdc
 
 source [file join [file dirname [info script]] band.tcl]
 
-report_figures "after the closing ECO"
+report_figures "before the trim of $trim_from"
 set registers [trim_port_registers]
-report_band "after the closing ECO"
+report_band "before the trim of $trim_from"
 
 # Port registers outside the band limit: the clock cells above an early one go to LVT, nearest
 # first, and those above a late one to SLVT
