@@ -300,4 +300,14 @@ means the stage that gives the figure was not reached.
      - not routed
      - 502 of 126,538 standard cells disturbed (0.40%), from the DEFs
      - `r28 <r28_eco_revision_on_r25.rst>`_
+   * - r29
+     - r27's trimmed database; band stage of a2a3cc3 (edits) and 44b81f8 (route, load, trim), final stage and GDS, by hand
+     - band stage (4 clock buffers resized, whole-die route with no net held, extraction, trim), final, GDS, whole ``signoff run --record``
+     - +1.5 ps (sign-off, SS)
+     - 0
+     - +0.2 ps at FF (sign-off)
+     - 0 (band route)
+     - sign-off routing, drc and lvs pass
+     - 126,538 cells besides fill, decap and taps; every check passes, clocks and record failing only on their stale pending rows (band 44.7, 37.8, 35.4 ps); own scripts pass; runs/signoff.csv recorded
+     - `r29 <r29_band_stage_after_the_trim.rst>`_
 

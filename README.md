@@ -9,60 +9,60 @@ registered regions per queue pair. Capsules leave in command order within each q
 doorbell announces every eight work requests or an idle queue pair. The block is one flat level
 in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
-![Routed layout of run r27](doc/images/r27_routed.png)
+![Routed layout of run r29](doc/images/r29_routed.png)
 
-The picture is drawn from the GDS of run r27 (r25's closing ECO after the trim stage, final stage
-by hand) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the south edge,
+The picture is drawn from the GDS of run r29 (r27's trimmed layout after the band stage, final
+stage by hand) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the south edge,
 the region table in the north-west, the ring and context macros on the west, the standard-cell
 density in shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
 ## Targets and results
 
-The latest sign-off figures come from runs r27 and r25, development builds on this machine and not
-clean-checkout sign-off runs, so none of them signs anything off. Both start from run r23's route
-repair database (run r22's detailed route of commit 5107c4d's stages through route repair of
-3fe0244, by hand) and its closing ECO of run r25 (edits of a6d1411, route with no net held and load
-of c450284, by hand). Run r27 took that database through the trim stage of be2095e and the final
-stage by hand, and was judged by a whole `signoff run -j 10` (1.6d); run r25's final database
-without the trim was judged by a whole `signoff run -j 9` as well. Earlier figures name their runs:
-r24 (the closing ECO of a6d1411 with a held route), r23 and r22 (`signoff run --only`), r21 (stages
-to the tree of 4a3a96a, global route of d926934, detailed route of 8b84b79, final stage of
-3d73eef, whole `signoff run`), and the only clean-checkout sign-off run, the first full pass, run
-r11 (commit 1126391 with the content of ad7f218, RTL of the first freeze d3bf934). Figures marked
-"dev" come from the flow's own reports in development builds: runs r16 (3b8094a, 8fe2ece,
-d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on r11's routed database (ECO of f4ee689, views of
-8fd45c7, grid of fb48e0f), r20 to r28. The function figures come from `signoff run --only
-lock,design,bench,mutants,coverage` on the RTL of commit 3b8094a, and again from the runs of r21,
-r24, r25 and r27. Setup is at SS and hold at FF, with 5% derates and the specification's
-uncertainty. The design is **not signed off**: r27's whole run ended SIGNOFF FAIL only on a
-pending row whose check now passes (slack), with `clocks` (one port register 51.9 ps from the mean
-at SS) and `record` open, so the same layout would end SIGNOFF OPEN, and no clean-checkout run has
-been made (see the table and runs/r21 to runs/r28).
+The latest sign-off figures come from run r29, a development build on this machine and not a
+clean-checkout sign-off run, so it signs nothing off. It starts from run r23's route repair
+database (run r22's detailed route of commit 5107c4d's stages through route repair of 3fe0244, by
+hand), its closing ECO of run r25 (edits of a6d1411, route with no net held and load of c450284, by
+hand) and that database's trim of run r27 (be2095e, by hand). Run r29 took r27's trimmed database
+through the band stage (edits of a2a3cc3, route, load and trim of 44b81f8, by hand) and the final
+stage, and was judged by a whole `signoff run -j 10 --record` (1.6d), which renewed
+runs/signoff.csv. Earlier figures name their runs: r27 and r25 (whole `signoff run`), r24 (the
+closing ECO with a held route), r23 and r22 (`signoff run --only`), r21 (whole `signoff run`), and
+the only clean-checkout sign-off run, the first full pass, run r11 (commit 1126391 with the content
+of ad7f218, RTL of the first freeze d3bf934). Figures marked "dev" come from the flow's own reports
+in development builds: runs r16 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on
+r11's routed database (ECO of f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r29. The function
+figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit
+3b8094a, and again from the whole runs. Setup is at SS and hold at FF, with 5% derates and the
+specification's uncertainty. The design is **not signed off**: on r29's layout every check of the
+whole run passed, and the run ended SIGNOFF FAIL only because the `clocks` and `record` rows still
+stood in signoff/pending when it began. Both rows are removed, so the same layout would end SIGNOFF
+PASS, but no run has printed that verdict, and no clean-checkout run of the flow has been made (see
+the table and runs/r21 to runs/r29).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
 | keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): met in both modes at SS, TT and FF after the trim stage, worst +1.5 ps at SS in func (r27); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r27; r25; r23; r22; r11 |
-| hold | no negative slack | sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r27; r25; r11 |
-| port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): 51.9 ps at SS (1 of 1,845 over, `u_sgl.copy_select_q[1]`, late below an all-SLVT tree), 44.9 ps at TT and 42.1 ps at FF after the trim stage (r27); 67.6, 50.9 and 44.1 ps after the closing ECO (r25), whose own measure read 45.7 ps because it left out the scan-port registers and compared late arrivals (review Z7); 86.5 ps at SS in r21; 304 ps in r11 | r27; r25; r21; r11 |
-| clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 47.2 ps, 0 of 26,472 pins over (r27 and r25); 49.2 ps (r21); 234 ps in r11 | r27; r25; r21; r11 |
-| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r27, r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r27; r25; r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | sign-off `routing` passes after the trim stage and after the closing ECO: no open, no short (r27 and r25, whole runs; also r21); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r27; r25; r22; r23; r21 |
-| DRC, LVS | clean | sign-off (dev layout): drc passes after the trim stage (r27) and after the closing ECO with its route that holds no net (90 of 450 windows; 116,827 markers in 18 rules that stock blocks break too, not judged) and lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r25, whole run); drc found 3 M3.S.6 corner-to-corner markers after the held route of r24 (review Y5); 515 markers and 727 shorts in r11 | r27; r25; r24; r11 |
-| static IR drop | within 2% per rail | sign-off (dev layout): passes after the trim stage and after the closing ECO with each SRAM at 2 mW (r27 and r25, whole runs); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r27; r25; r21; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): met in both modes at SS, TT and FF after the band stage, worst +1.5 ps at SS in func (r29, and r27 after the trim stage); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r29; r27; r25; r23; r22; r11 |
+| hold | no negative slack | sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r29 and r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r29; r27; r25; r11 |
+| port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): 44.7 ps at SS, 37.8 ps at TT and 35.4 ps at FF, 0 of 1,845 over, after the band stage resized four clock buffers (r29); 51.9 ps at SS (1 over, `u_sgl.copy_select_q[1]`), 44.9 and 42.1 ps after the trim stage (r27); 67.6, 50.9 and 44.1 ps after the closing ECO (r25), whose own measure read 45.7 ps because it left out the scan-port registers and compared late arrivals (review Z7); 86.5 ps at SS in r21; 304 ps in r11 | r29; r27; r25; r21; r11 |
+| clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 47.2 ps, 0 of 26,472 pins over (r29, r27 and r25); 49.2 ps (r21); 234 ps in r11 | r29; r27; r25; r21; r11 |
+| electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r29, r27, r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r29; r27; r25; r11 |
+| routing | M2 to M7, M8 and M9 supply only, clean | sign-off `routing` passes after the band stage, the trim stage and the closing ECO: no open, no short (r29, r27 and r25, whole runs; also r21); the band stage's route of 8 changed nets with no net held took 57 min at 14 threads, 48.8 GB peak, 0 violations after 2 iterations (r29); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r29; r27; r25; r22; r23; r21 |
+| DRC, LVS | clean | sign-off (dev layout): drc and lvs pass after the band stage (r29) and drc after the trim stage (r27) and after the closing ECO with its route that holds no net (90 of 450 windows; 116,827 markers in 18 rules that stock blocks break too, not judged) and lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r25, whole run); drc found 3 M3.S.6 corner-to-corner markers after the held route of r24 (review Y5); 515 markers and 727 shorts in r11 | r29; r27; r25; r24; r11 |
+| static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD and 1.34% VSS with each SRAM at 2 mW after the band stage (r29), the same after the trim stage (r27), passes after the closing ECO (r25); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r29; r27; r25; r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
 | starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
-| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge, outline 1.3985:1, utilisation 53.36% (own script on r27's final database; also r23 and r21) | r27; r23; r21 |
-| SLVT share | at most 28% of cells | 13.53% of 126,538 standard cells (own script on r27's final database); 13.51% (r23); 9.80% (r11) | r27; r23; r11 |
-| idle power | at most 15% of full load | own script on the final database: 14.07% (5.037 of 35.792 mW of standard-cell power at TT) (r27, dev layout); 14.06% (r23); 18.00% in r11 | r27; r23; r11 |
-| power | reported | 118.7 mW at TT on the workload (r27 and r25, dev layouts); 113.3 mW in r11, 84.9 mW of it in the macros | r27; r25; r11 |
+| pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge, outline 1.3985:1, utilisation 53.36% (own script on r29's final database; also r27, r23 and r21) | r29; r27; r23; r21 |
+| SLVT share | at most 28% of cells | 13.53% of 126,538 standard cells (own script on r29's final database, and r27's); 13.51% (r23); 9.80% (r11) | r29; r27; r23; r11 |
+| idle power | at most 15% of full load | own script on the final database: 14.08% (5.037 of 35.779 mW of standard-cell power at TT) (r29, dev layout); 14.07% (r27); 14.06% (r23); 18.00% in r11 | r29; r27; r23; r11 |
+| power | reported | 118.7 mW at TT on the workload (r29, r27 and r25, dev layouts); 113.3 mW in r11, 84.9 mW of it in the macros | r29; r27; r25; r11 |
 | size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database), 126,538 besides fill, decap and taps after the closing ECO (r25) | 3b8094a; r22; r23; r25 (see runs/r02) |
-| scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r27, r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r27; r23; r21; r17 |
-| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after the trim stage (r27), after the closing ECO (r25 whole run, r24), after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r27; r25; r24; r23; r22; r21 |
-| RTL match | pass | sign-off (dev layout): passes after the trim stage (r27) and after the closing ECO, with 63 of 82,268 compare points (the ring macros' address inputs among them) resting on 20,000 random cycles (r25, whole run); r24's run reported 33 registers | r27; r25; r24 |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r29, r27, r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r29; r27; r23; r21; r17 |
+| equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after the band stage (r29), after the trim stage (r27), after the closing ECO (r25 whole run, r24), after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r29; r27; r25; r24; r23; r22; r21 |
+| RTL match | pass | sign-off (dev layout): passes after the band stage (r29), after the trim stage (r27) and after the closing ECO, with 63 of 82,268 compare points (the ring macros' address inputs among them) resting on 20,000 random cycles (r25, whole run); r24's run reported 33 registers | r29; r27; r25; r24 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
@@ -129,26 +129,32 @@ and its pending row is removed. TT and FF pass the band and the clock-pin slew p
 own scripts pass on r27's final database: floorplan and pin edges, SLVT share 13.53%, four-state
 reset, scan shift through all 16 chains and idle power 14.07%.
 
+Closed in run r29 (development layout, whole sign-off run): a band stage after the trim
+(flow/scripts/route_band.tcl; the specification, section Clocking; review Z22 to Z26) resized four
+clock buffers above the three port registers that the trim left over 46 ps, routed the whole die
+with no net held and trimmed again, and took the band from 51.9 to 44.7 ps at SS (37.8 ps at TT,
+35.4 ps at FF) with setup (+1.5 ps) and hold (+0.2 ps) unchanged. Every check of the whole run
+passed on that layout; `clocks` and `record` failed only on their stale pending rows, which are
+removed, and runs/signoff.csv holds this run's figures. The own scripts pass on r29's final
+database.
+
 Open (each stands in signoff/pending or below):
 - No clean-checkout `make signoff` has been made on the current commit, and the flow does not fit
   the 5 hours that the whole run has to take. In r22 the stages took 4 h 35 min to the detailed
   route at 14 threads (placement 35 min, tree and its repair 48, global route 69, detailed route
   with extraction 123); route repair took about 1 h 31 min (r23), the closing ECO 31 to 49 minutes
   before its route and 1 h 05 min for the route with no net held (r25), the trim stage 38 minutes
-  at four threads (r27), and the sign-off run 1 h 49 min (r27), about 10 hours in all. The router
+  at four threads (r27), the band stage 18 minutes before and 1 h 12 min with its route, extraction
+  and trim (r29), and the sign-off run 1 h 53 min (r29), about 11 h 30 min in all. The router
   visits the whole die in its first two iterations however few nets changed, so each repair round
   that changes a footprint costs nearly a route, and the routed design has about 2.5 times the
   estimated 50,000 cells.
-- Clocks: one port register, `u_sgl.copy_select_q[1]`, lies 51.9 ps after the mean at SS (r27).
-  Every clock cell above it is SLVT, so the trim cannot move it earlier; the balance delay cell
-  `clkdly_35415755` above it clocks 71 registers 57 to 99 ps late at SS (review Z8). A shorter
-  delay cell there is the closing ECO's to make, and that stage's band step still uses its own
-  measure rather than sign-off's (review Z7).
 - The closing ECO's guards read the tool's own worst slack, which is wrong after a swap (review
   Z6), and a swap and its undo can drop a net's estimated parasitics (Z1); its figures after its
   swaps are therefore guides only. A capture-delay step tried there (r26) was withdrawn.
-- `record`: r27 was run without `--record`, and its figures differ from r11's in runs/signoff.csv,
-  which only a clean-checkout sign-off run with `--record` renews.
+- The SIGNOFF PASS verdict itself: r29's run ended SIGNOFF FAIL on two pending rows whose checks
+  passed, since it read the list before they were removed. No run has printed SIGNOFF PASS, and
+  runs/signoff.csv was recorded from a development build, not from a clean checkout.
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because
   every generation compare is within one slot and every compared copy is taken after the reset.
 - The size is about twice the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
@@ -183,7 +189,7 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 |---|---|
 | `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database, and the useful-skew cases on two small gated trees (`make useful-skew-cases`) |
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
-| `make route`, `make gds` | the clock tree, repair, routing, closing ECO, trim and fill stages, then the GDS |
+| `make route`, `make gds` | the clock tree, repair, routing, closing ECO, trim, band and fill stages, then the GDS |
 | `make signoff` | both revisions: the base from a clean checkout to GDS, then its whole `signoff run` in both modes and the project's own scripts, and beside them the ECO revision's GDS, `signoff run` and own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make eco` | the ECO revision as a script on the base's routed database, into build/flow/eco (eco/) |
 | `make handoff` | the hand-off views of both revisions into build/: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, the netlists and the SDC of each mode (doc/integration.rst) |
