@@ -1188,8 +1188,11 @@ after the trim and of the ECO revision's hold repair, added Z22 to Z26.
      - Not fixed. Both interfaces should be timed at SS and FF after
        legalization, and the trim stage run on the revision's routed
        database with the revision's constraints, which needs
-       ``load_stage_corners`` to take the SDC.
-     - The revision's ``slack`` check (not run).
+       ``load_stage_corners`` to take the SDC. Run r30, the first routed
+       revision (on r29's base), missed at SS by 34.3 ps on the completion
+       inputs and 36.6 ps on ``rdreq_ready`` (own budget script on the load
+       session's extraction).
+     - Run r30's own budget check; the revision's ``slack`` check (not run).
    * - Z19
      - medium
      - ``make signoff`` ran ``$(MAKE) eco`` as a plain line before the base's

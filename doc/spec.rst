@@ -1406,7 +1406,9 @@ puts back the delay that hold needs (review Z14). On run r27's base it
 turned 170 hold buffers into buffers, added 5 delay cells and left setup at
 0.0 ps and hold at +12.8 ps before the route, with 286 cells disturbed
 (0.23%). Nothing repairs timing after legalization or after the route
-(review Z18), which stays open.
+(review Z18), which stays open: on run r29's base the routed revision
+missed its budgets at SS by up to 36.6 ps (run r30, a probe on its own
+extraction).
 
 Verification plan
 -----------------

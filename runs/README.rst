@@ -310,4 +310,14 @@ means the stage that gives the figure was not reached.
      - sign-off routing, drc and lvs pass
      - 126,538 cells besides fill, decap and taps; every check passes, clocks and record failing only on their stale pending rows (band 44.7, 37.8, 35.4 ps); own scripts pass; runs/signoff.csv recorded
      - `r29 <r29_band_stage_after_the_trim.rst>`_
+   * - r30
+     - r29's final database and the band stage's extraction; ECO revision script of 44b81f8 and the make rule's sessions, by hand
+     - ECO edits, route with no net held (1,355 nets), load, final, GDS, own checks
+     - -8.2 ps (load session, revision's constraints); budget check -34.3 ps on the completion inputs and -36.6 ps on ``rdreq_ready`` at SS (probe)
+     - -0.070 ns (load session)
+     - -0.0 ps (load session)
+     - 0 after 9 iterations
+     - not judged
+     - 286 of 126,538 standard cells disturbed (0.23%); pins on the west edge's lower third
+     - `r30 <r30_eco_revision_on_r29.rst>`_
 

@@ -66,7 +66,7 @@ the table and runs/r21 to runs/r29).
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
-| ECO revision | moved read-request bus, 550 and 500 ps | dev, on r25's base with the script of dae9db9: 502 of 126,538 standard cells disturbed (0.40%, counted from the DEFs, limit 3%), completion inputs -4.1 ps at SS and -0.5 ps at FF at 550 ps and `rdreq_ready` +63.8 ps at 500 ps before the route (a probe); its held route of 2,204 nets stopped at 1,853 violations, so no routed figure or sign-off exists (r28); tried on r11's database before (r18) | r28; r18 |
+| ECO revision | moved read-request bus, 550 and 500 ps | dev, on r29's base with the script of 44b81f8, routed with no net held (1 h 14 min, 48.7 GB, 0 violations): 286 of 126,538 standard cells disturbed (0.23%, own script), read-request pins on the lower third of the west edge (own floorplan script passes); completion inputs -34.3 ps and `rdreq_ready` -36.6 ps at SS, TT and FF met (own budget script on the load session's extraction, a probe); no sign-off run (r30); r28 on r25's base and r18 on r11's before | r30; r28; r18 |
 
 ## Status
 
@@ -162,18 +162,18 @@ Open (each stands in signoff/pending or below):
 - CI takes about 33 minutes in rehearsal against an aim of 20; global placement stays its
   critical path.
 - The ECO revision: its pin order, script (`make eco`, eco/), sign-off configuration and own checks
-  are committed, and it has not run end to end. On r25's base (r28) the script disturbed 502 of
-  126,538 standard cells (0.40%) and left the completion inputs at -4.1 ps at SS and -0.5 ps of hold
-  at FF before its route (a probe on the base's extraction). Its held route of 2,204 nets stood at
-  1,853 violations after five iterations and was stopped, so its route now holds no net, as the
-  closing ECO's does (about an hour and 48 GB on the base, not yet run on the revision). The
-  completion inputs' hold is set false in the session while its repair turns their hold buffers
-  into buffers (review Z14), 59 clock nets lose their wires for the route (Z15), and nothing times
-  the revision after legalization or its route (Z18). The sign-off command takes the first matching
-  port entry, so the locked 450 and 400 ps entries bind before the revision's 550 and 500 ps ones
-  (read from its code, not tested); the own budget check holds every port to the revision's
-  budgets. `make signoff` runs the revision beside the base, keeps the base's verdict if the
-  revision fails, and CI runs its early check; no release has been made.
+  are committed. Its script now times and repairs the completion inputs' hold (review Z14). On r29's
+  base (r30, by hand) it was routed for the first time, with no net held, and disturbed 286 cells
+  (0.23%). After the route it misses its budgets at SS (completion inputs -34.3 ps, `rdreq_ready`
+  -36.6 ps by the own budget script on the load session's extraction, -8.2 ps by the load session's
+  own figure; the two disagree and the cause is not found), since nothing repairs timing after
+  legalization or the route (Z18); 59 and more clock nets lose their wires for the route (Z15). Its
+  `signoff run` has not been made. The sign-off command takes the first matching port entry, so the
+  locked 450 and 400 ps entries bind before the revision's 550 and 500 ps ones (read from its code,
+  not tested); the own budget check holds every port to the revision's budgets. `make signoff` runs
+  the revision beside the base, keeps the base's verdict if the revision fails, and CI runs its early
+  check; no release has been made, and the base's hand-off views exist only as a trial from r29's
+  development layout.
 - The design is one flat level, so no flat timing across a hierarchy applies.
 
 ## Tools
