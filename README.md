@@ -30,7 +30,7 @@ closing ECO with a held route), r23 and r22 (`signoff run --only`), r21 (whole `
 the only clean-checkout sign-off run, the first full pass, run r11 (commit 1126391 with the content
 of ad7f218, RTL of the first freeze d3bf934). Figures marked "dev" come from the flow's own reports
 in development builds: runs r16 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on
-r11's routed database (ECO of f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r29. The function
+r11's routed database (ECO of f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r30. The function
 figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit
 3b8094a, and again from the whole runs. Setup is at SS and hold at FF, with 5% derates and the
 specification's uncertainty. The design is **not signed off**: on r29's layout every check of the
