@@ -107,8 +107,8 @@ The final database, netlist and GDS were judged by a whole ``signoff run -j
 Every check passed on the layout. ``clocks`` and ``record`` failed only on
 their pending rows. The rows were taken out of the list half an hour into
 the run and the run still flagged them, so it reads the list at its start.
-Both rows are removed. The same layout with the current list would end
-SIGNOFF PASS, but that verdict has not been printed by a run, and the run is
+Both rows are removed. A run of the same layout with the current list is
+expected to end SIGNOFF PASS, but no run has printed that verdict, and the run is
 a development build in any case, so the block is not signed off. The
 recorded figures in runs/signoff.csv now come from this run.
 

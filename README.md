@@ -35,8 +35,8 @@ figures come from `signoff run --only lock,design,bench,mutants,coverage` on the
 3b8094a, and again from the whole runs. Setup is at SS and hold at FF, with 5% derates and the
 specification's uncertainty. The design is **not signed off**: on r29's layout every check of the
 whole run passed, and the run ended SIGNOFF FAIL only because the `clocks` and `record` rows still
-stood in signoff/pending when it began. Both rows are removed, so the same layout would end SIGNOFF
-PASS, but no run has printed that verdict, and no clean-checkout run of the flow has been made (see
+stood in signoff/pending when it began. Both rows are removed, so a run of the same layout is expected
+to end SIGNOFF PASS, but no run has printed that verdict, and no clean-checkout run of the flow has been made (see
 the table and runs/r21 to runs/r29).
 
 | target | specification | measured | source |
