@@ -250,6 +250,10 @@ foreach corner {SS FF} {
     read_spef -corner $corner $build/eco_base.spef
 }
 
+# The constraints are read again on these parasitics, since the port budgets count from the register
+# that the SDC picks at the mean clock arrival, on the timing present when it is read.
+read_sdc $eco_dir/constraints/func.sdc
+
 # Repair sees the two interfaces' paths alone. Every other endpoint is set false for this session,
 # since the base's own misses would otherwise hold the repair on cells that it may not change.
 set own {}

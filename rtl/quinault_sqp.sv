@@ -179,6 +179,7 @@ module quinault_sqp
   logic [TAG_W-1:0]           tag_taken_tag;
   logic                       tag_issue_valid;
   logic [SLOT_W-1:0]          tag_issue_slot;
+  logic                       tag_issue_gen;
   logic [TAG_W-1:0]           tag_issue_tag;
   logic                       tag_issue_first;
   logic                       tag_issue_last;
@@ -410,6 +411,7 @@ module quinault_sqp
     .walk_ready       (walk_ready),
     .tag_issue_valid  (tag_issue_valid),
     .tag_issue_slot   (tag_issue_slot),
+    .tag_issue_gen    (tag_issue_gen),
     .tag_issue_tag    (tag_issue_tag),
     .tag_issue_first  (tag_issue_first),
     .tag_issue_last   (tag_issue_last),
@@ -558,6 +560,7 @@ module quinault_sqp
     .tag_ended        (tag_ended),
     .tag_issue_valid  (tag_issue_valid),
     .tag_issue_slot   (tag_issue_slot),
+    .tag_issue_gen    (tag_issue_gen),
     .tag_issue_tag    (tag_issue_tag),
     .tag_issue_first  (tag_issue_first),
     .tag_issue_last   (tag_issue_last),

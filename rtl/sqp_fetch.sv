@@ -1,6 +1,7 @@
 // Fetch engine: splits elements and host lists into read requests and allocates the tags.
 // One command is served at a time, in the order the walker hands them over, and data
-// requests take a free tag ahead of list requests. Each request ends at the element's end
+// requests take a free tag ahead of list requests, but for the last free tag while a host list
+// waits for its second read. Each request ends at the element's end
 // or four aligned beats past its start, whichever comes first. The tag table records the
 // owner, the first-beat offset, the length and the link to the command's next data tag.
 module sqp_fetch
@@ -55,6 +56,7 @@ module sqp_fetch
 
   output logic                       tag_issue_valid,
   output logic [SLOT_W-1:0]          tag_issue_slot,
+  output logic                       tag_issue_gen,
   output logic [TAG_W-1:0]           tag_issue_tag,
   output logic                       tag_issue_first,
   output logic                       tag_issue_last,
@@ -113,6 +115,7 @@ module sqp_fetch
   logic [8:0]          list_remaining_q;
   logic [SLOT_W-1:0]   list_owner_q;
   logic                list_owner_gen_q;
+  logic                list_partial_q;
 
   // Tag pool and table
   logic [NUM_TAGS-1:0] free_q;
@@ -140,6 +143,7 @@ module sqp_fetch
   logic [4:0]          skid_tag_q;
 
   logic                free_any;
+  logic                free_two;
   logic [TAG_W-1:0]    free_pick;
   logic [NUM_TAGS-1:0] free_select;
   logic [NUM_TAGS-1:0] free_lower;
@@ -220,6 +224,7 @@ module sqp_fetch
   end
 
   assign free_any = |free_q;
+  assign free_two = |(free_q & ~free_select);
   assign push_room = ~skid_valid_q;
   assign allocated = ~free_q;
 
@@ -245,7 +250,10 @@ module sqp_fetch
   assign data_boundary = 9'd256 - {3'd0, data_address_q[5:0]};
   assign data_length = (data_remaining_q < {4'd0, data_boundary}) ? data_remaining_q[8:0] : data_boundary;
   assign data_element_end = data_remaining_q == {4'd0, data_length};
-  assign issue_data = data_active_q & free_any & push_room & ~command_stop;
+  // While a host list waits for its second read, a data request leaves the last free tag to it.
+  // The list frees its first tag only once both reads are in, so a command of NUM_TAGS or more
+  // reads would otherwise take every other tag and wait for that one (interface, Host reads).
+  assign issue_data = data_active_q & free_any & push_room & ~command_stop & (~list_partial_q | free_two);
 
   // Elements go straight into the splitter; those of a stopped command are taken and dropped
   assign elem_match_drop = drop_valid_q & (elem_slot == drop_slot_q) & (elem_gen == drop_gen_q);
@@ -273,6 +281,7 @@ module sqp_fetch
 
   assign tag_issue_valid = issue_data;
   assign tag_issue_slot = command_slot_q;
+  assign tag_issue_gen = command_gen_q;
   assign tag_issue_tag = free_pick;
   assign tag_issue_first = command_first_q;
   assign tag_issue_last = data_element_end & data_last_q;
@@ -392,14 +401,20 @@ module sqp_fetch
 
   assign exception_select = exception_q;
 
-  // List splitter
+  // List splitter; partial once a list's first read is issued and its second is not
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       list_active_q <= 1'b0;
-    end else if (list_take) begin
-      list_active_q <= 1'b1;
-    end else if (issue_list & list_end) begin
-      list_active_q <= 1'b0;
+      list_partial_q <= 1'b0;
+    end else begin
+      if (list_take) begin
+        list_active_q <= 1'b1;
+      end else if (issue_list & list_end) begin
+        list_active_q <= 1'b0;
+      end
+      if (issue_list) begin
+        list_partial_q <= ~list_end;
+      end
     end
   end
 

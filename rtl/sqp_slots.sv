@@ -40,6 +40,7 @@ module sqp_slots
 
   input  logic                      tag_issue_valid,
   input  logic [SLOT_W-1:0]         tag_issue_slot,
+  input  logic                      tag_issue_gen,
   input  logic [TAG_W-1:0]          tag_issue_tag,
   input  logic                      tag_issue_first,
   input  logic                      tag_issue_last,
@@ -208,6 +209,22 @@ module sqp_slots
     end
   end
 
+  // A tag event counts in a slot only for the command that holds it now: the slot must be taken
+  // and of the same generation. An exception command is released while the fetch engine still
+  // issues its reads, and its slot may be taken again by then; those issues, and the ends and
+  // fails of its tags, then belong to no slot. One generation bit tells the two commands apart,
+  // because the release engine streams the exception command until its last row, after its last
+  // read was issued, so no other command is released and the slot is taken at most once meanwhile.
+  logic [NUM_SLOTS-1:0] issue_own;
+  logic [NUM_SLOTS-1:0] end_own;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      issue_own[s] = tag_issue_valid & (int'(tag_issue_slot) == s) & (tag_issue_gen == gen_q[s]) & valid_q[s];
+      end_own[s] = data_end_valid & (int'(data_end_slot) == s) & (data_end_gen == gen_q[s]) & valid_q[s];
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       if (reset || (release_valid && release_select[s])) begin
@@ -233,7 +250,7 @@ module sqp_slots
           ring_q[s] <= walk_ring;
           ready_flag_q[s] <= walk_ready;
         end
-        if (tag_issue_valid && int'(tag_issue_slot) == s) begin
+        if (issue_own[s]) begin
           if (tag_issue_first) begin
             tag_q[s] <= tag_issue_tag;
             offset_q[s] <= tag_issue_offset;
@@ -243,10 +260,8 @@ module sqp_slots
             alloc_done_q[s] <= 1'b1;
           end
         end
-        outstanding_q[s] <= outstanding_q[s] +
-                            OUT_W'(tag_issue_valid && int'(tag_issue_slot) == s) -
-                            OUT_W'(data_end_valid && int'(data_end_slot) == s && data_end_gen == gen_q[s] && valid_q[s]);
-        if (stop_ack_valid && int'(stop_ack_slot) == s && stop_ack_gen == gen_q[s]) begin
+        outstanding_q[s] <= outstanding_q[s] + OUT_W'(issue_own[s]) - OUT_W'(end_own[s]);
+        if (stop_ack_valid && int'(stop_ack_slot) == s && stop_ack_gen == gen_q[s] && valid_q[s]) begin
           stopped_q[s] <= 1'b1;
         end
         if (data_fail_valid && int'(data_fail_slot) == s && data_fail_gen == gen_q[s] && valid_q[s] &&

@@ -19,9 +19,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAM macros have a typical view only, so their delays get twice the margin.
+# The SRAM macros have a typical view only, so their delays get twice the margin, and so do
+# their setup and hold checks. OpenSTA scales checks only by -cell_check, and takes a hold check
+# as early, so the early factor above 1 is what widens it.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

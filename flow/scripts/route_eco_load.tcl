@@ -21,11 +21,7 @@ read_abstracts
 read_def $build/${route_stage}.def
 # The DEF has no routing guides, which the ECO revision's incremental route starts from
 read_guides $build/${route_stage}_patch.guide
-set ::clock_tree_built 1
-# The ECO revision passes its own constraints
-read_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$flow_dir/constraints/func.sdc"}]
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # The DEF keeps the supply nets but not the rules that tie the cells to them, which the final
 # stage's fill needs too.
@@ -42,4 +38,11 @@ write_spef $build/${route_stage}.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build/${route_stage}.spef
 }
+
+# Constraints on the extracted wires
+# The port budgets count from the register that the SDC picks at the mean clock arrival, on the
+# timing present when it is read. The ECO revision passes its own constraints.
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$flow_dir/constraints/func.sdc"}]
+set_propagated_clock [all_clocks]
 report_slack "after the route of $route_stage"
