@@ -61,7 +61,7 @@
       "+test=errors",
       "+test=config",
       "+test=doorbell",
-      "+test=r2",
+      "+test=r2,tags",
       "+test=reset",
       "+test=idle",
       "+test=vectors"

@@ -66,3 +66,31 @@ def-routing-cases:
 .PHONY: scan-order-bad-input
 scan-order-bad-input: $(flow_build)/cts.odb
 	flow/tests/scan_order_bad_input.sh $< $(checks_dir)/scan_order_bad
+
+# The testbench at NUM_TAGS = 24 (Verilator): the tag cases and both random runs must pass
+BENCH24_BUILD ?= build/bench24
+bench24_sources := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	$(sort $(wildcard models/*.v)) tb/sqp_tb_pkg.sv tb/sqp_tb_bench_pkg.sv tb/quinault_sqp_tb.sv
+
+.PHONY: bench-tags24
+bench-tags24:
+	@mkdir -p $(BENCH24_BUILD)
+	rm -rf $(BENCH24_BUILD)/obj $(BENCH24_BUILD)/*.log
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		-Wno-ZERODLY -DSQP_NUM_TAGS=24 --top-module quinault_sqp_tb -j $(FLOW_THREADS) \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(BENCH24_BUILD)/obj -o bench $(bench24_sources) \
+		> $(BENCH24_BUILD)/build.log 2>&1 || { tail -n 20 $(BENCH24_BUILD)/build.log; exit 1; }
+	status=0; \
+	for run in "tags" "random +seed=1" "random +seed=2"; do \
+		log=$(BENCH24_BUILD)/$$(echo $$run | tr -c 'a-z0-9\n' _).log; \
+		$(BENCH24_BUILD)/obj/bench +test=$$run +period_ns=1.0 > $$log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q -e '^ERROR' -e '^%Error' -e 'BENCH FAIL' $$log; then \
+			echo "+test=$$run at 24 tags: BENCH PASS"; \
+		else \
+			grep -e '^ERROR' -e '^%Error' $$log | head -n 10; \
+			echo "+test=$$run at 24 tags: FAIL (exit $$code), see $$log"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status

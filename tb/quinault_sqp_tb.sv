@@ -38,7 +38,15 @@ module quinault_sqp_tb;
   wire [5:0] db_qp;
   wire [3:0] db_count;
 
+  // The tag count is set only in a build with SQP_NUM_TAGS, because the sign-off bench runs the
+  // design with its own parameters
+`ifdef SQP_NUM_TAGS
+  quinault_sqp #(
+    .NUM_TAGS(NUM_TAGS)
+  ) dut (
+`else
   quinault_sqp dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -75,6 +83,7 @@ module quinault_sqp_tb;
 
   real period_ns;
   sqp_bench env;
+  int tests_left;
 
   // Clock and the per-cycle loop
 
@@ -183,22 +192,16 @@ module quinault_sqp_tb;
       if (env.db_sum[q] != env.good_capsules[q])
         env.fail($sformatf("queue pair %0d: doorbells announce %0d of %0d capsules", q, env.db_sum[q],
                            env.good_capsules[q]));
-    if (env.model.data_requests.size() > 0 || env.model.list_requests.size() > 0) begin
-      int left;
-      left = 0;
-      foreach (env.model.data_requests[i])
-        if (!env.model.commands[env.model.data_requests[i].command].fail_issued)
-          left++;
-      foreach (env.model.list_requests[i])
-        if (!env.model.commands[env.model.list_requests[i].command].fail_issued)
-          left++;
-      if (left > 0)
-        env.fail($sformatf("%0d expected read requests never issued", left));
-    end
+    if (env.requests_left() > 0)
+      env.fail($sformatf("%0d expected read requests never issued", env.requests_left()));
     $write("SUMMARY cycles %0d requests %0d lists %0d failed %0d", env.cycle, env.requests_seen, env.lists_seen,
            env.failures_injected);
     $display(" capsules %0d reports %0d responses %0d aborts %0d doorbells %0d", env.capsules_seen, env.reports_seen,
              env.responses_seen, env.aborted_capsules, env.doorbells_seen);
+
+    // A run of several tests gives its verdict after the last
+    if (tests_left > 0)
+      return;
     $display("FIGURE cycles %0d", env.cycle);
     if (env.errors > 0) begin
       $display("%0d errors", env.errors);
@@ -1150,6 +1153,161 @@ module quinault_sqp_tb;
     finish_run();
   endtask
 
+  // Commands of more reads than there are tags, early starts and host lists of two reads
+
+  // Returns just after the edge of the target cycle, so that a beat pushed then is accepted in the next
+  task automatic wait_for_cycle(longint target);
+    while (env.cycle < target) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+    end
+  endtask
+
+  // Wait for every output, and call it a hang once the output has been quiet for the given cycles
+  task automatic wait_drained(string name, int quiet);
+    longint beats;
+    longint since;
+    beats = env.output_beats;
+    since = env.cycle;
+    while (!(env.all_done() && env.tags_idle())) begin
+      @(posedge clk);
+      if (env.output_beats != beats) begin
+        beats = env.output_beats;
+        since = env.cycle;
+      end else if (env.cycle - since >= quiet) begin
+        env.fail($sformatf("%s: hang, nothing on the output for %0d cycles with %0d items outstanding", name, quiet,
+                           env.items_pending()));
+        env.dump_state();
+        break;
+      end
+    end
+  endtask
+
+  // The cases replay fixed cycles, so each command must be accepted in the cycle planned for it
+  task automatic check_accepted(string name, int commands[$], longint planned[$]);
+    foreach (commands[i])
+      if (env.model.commands[commands[i]].accept_cycle != planned[i])
+        env.fail($sformatf("%s: command %0d accepted at cycle %0d instead of %0d, case not reached as planned", name,
+                           commands[i], env.model.commands[commands[i]].accept_cycle, planned[i]));
+  endtask
+
+  task automatic end_tag_case(string name);
+    int left;
+    left = env.items_pending();
+    wait_cycles(2 * env.model.idle_timeout + 40);
+    for (int q = 0; q < 64; q++)
+      if (env.db_sum[q] != env.good_capsules[q])
+        env.fail($sformatf("%s: queue pair %0d doorbells announce %0d of %0d capsules", name, q, env.db_sum[q],
+                           env.good_capsules[q]));
+    if (env.requests_left() > 0)
+      env.fail($sformatf("%s: %0d expected read requests never issued", name, env.requests_left()));
+    $display("%s: %0d of %0d items out, %0d tags", name, env.model.items.size() - left, env.model.items.size(),
+             NUM_TAGS);
+    apply_reset(8);
+    wait_out_of_reset();
+  endtask
+
+  // The 35-read write on queue pair 2 starts early and issues its last reads after its release.
+  // A 300-byte write that arrives just after it has left must still leave.
+  task automatic tags_late_reads();
+    string name;
+    longint base;
+    int commands[$];
+    longint planned[$];
+    name = "tags: write after an early start";
+    env.watchdog_start = env.cycle;
+    env.watchdog_cycles = 40000;
+    for (int q = 1; q <= 3; q++)
+      env.config_qp(q, 1, 4096);
+    wait_drained(name, 2000);
+    env.latency_min = 10;
+    env.latency_max = 10;
+
+    wait_for_cycle(env.cycle + 1);
+    base = env.cycle + 1;
+    commands.push_back(env.send_command(env.unaligned_write(3, 13, 16), 2, env.no_fail()));
+    commands.push_back(env.send_command(env.write_entry(env.buffer(500, 64, 20), 500), 3, env.no_fail()));
+    planned = '{base, base + 1, base + 197, base + 198};
+    wait_for_cycle(base + 196);
+    commands.push_back(env.send_command(env.write_entry(env.buffer(300, 64, 20), 300), 3, env.no_fail()));
+    commands.push_back(env.send_command(env.write_entry(env.buffer(64, 64, 0), 64), 1, env.no_fail()));
+    wait_drained(name, 20000);
+    check_accepted(name, commands, planned);
+    end_tag_case(name);
+  endtask
+
+  // The same early start on queue pair 0 with three short commands behind it, then a 22-read
+  // write alone at host latency 40, which takes the slot of the early start
+  task automatic tags_slot_count();
+    string name;
+    longint base;
+    int commands[$];
+    longint planned[$];
+    name = "tags: 22 reads in the slot of an early start";
+    env.watchdog_start = env.cycle;
+    env.watchdog_cycles = 50000;
+    env.config_qp(0, 1, 4096);
+    env.config_qp(1, 1, 4096);
+    wait_drained(name, 2000);
+    env.latency_min = 4;
+    env.latency_max = 4;
+
+    wait_for_cycle(env.cycle + 1);
+    base = env.cycle + 1;
+    commands.push_back(env.send_command(env.unaligned_write(3, 13, 16), 0, env.no_fail()));
+    commands.push_back(env.send_command(env.unaligned_write(0, 11, 0), 0, env.no_fail()));
+    commands.push_back(env.send_command(env.write_entry(env.buffer(64, 64, 0), 64), 0, env.no_fail()));
+    commands.push_back(env.send_command(env.write_entry(env.buffer(64, 64, 0), 64), 1, env.no_fail()));
+    planned = '{base, base + 1, base + 2, base + 3};
+    wait_drained(name, 20000);
+
+    env.latency_min = 40;
+    env.latency_max = 40;
+    wait_for_cycle(env.cycle + 1);
+    planned.push_back(env.cycle + 1);
+    commands.push_back(env.send_command(env.unaligned_write(0, 11, 0), 0, env.no_fail()));
+    wait_drained(name, 20000);
+    check_accepted(name, commands, planned);
+    end_tag_case(name);
+  endtask
+
+  // A keyed read whose 16-element list sits at byte 16 of a beat, so that it takes two reads,
+  // arrives while the 35-read write on queue pair 0 collects its tags
+  task automatic tags_list_reads();
+    string name;
+    longint base;
+    int commands[$];
+    longint planned[$];
+    longint unsigned addr[$];
+    longint unsigned len[$];
+    name = "tags: two-read list against a 35-read write";
+    env.watchdog_start = env.cycle;
+    env.watchdog_cycles = 40000;
+    env.setup_qp(0, 4096);
+    env.setup_qp(1, 4096);
+    wait_drained(name, 2000);
+    env.latency_min = 8;
+    env.latency_max = 8;
+
+    wait_for_cycle(env.cycle + 1);
+    base = env.cycle + 1;
+    commands.push_back(env.send_command(env.unaligned_write(3, 13, 16), 0, env.no_fail()));
+    planned = '{base, base + 39};
+    env.random_elements(1, 1, 16, 0, addr, len);
+    wait_for_cycle(base + 38);
+    commands.push_back(env.send_command(env.list_entry(8'h02, addr, len, 16), 1, env.no_fail()));
+    wait_drained(name, 20000);
+    check_accepted(name, commands, planned);
+    end_tag_case(name);
+  endtask
+
+  task automatic test_tags();
+    tags_late_reads();
+    tags_slot_count();
+    tags_list_reads();
+    finish_run();
+  endtask
+
   // Resets in mid-traffic and at the minimum length
 
   task automatic reset_traffic(int count, longint stop);
@@ -1445,12 +1603,37 @@ module quinault_sqp_tb;
   // Run selection
 
   task automatic run_test();
-    if (!$value$plusargs("test=%s", env.test_name))
-      env.test_name = "workload";
+    string list;
+    string names[$];
+    int start;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
     if (!$value$plusargs("seed=%d", env.seed))
       env.seed = 1;
     env.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(env.seed) * 64'h2545_F491_4F6C_DD1D);
+
+    // +test=A,B runs A and then B, each from a reset
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
     wait_out_of_reset();
+    foreach (names[n]) begin
+      tests_left = names.size() - 1 - n;
+      if (n > 0) begin
+        apply_reset(8);
+        wait_out_of_reset();
+        env.defaults();
+      end
+      env.test_name = names[n];
+      env.watchdog_start = env.cycle;
+      run_one();
+    end
+  endtask
+
+  task automatic run_one();
     case (env.test_name)
       "workload": test_workload();
       "keyed_latency": test_keyed_latency();
@@ -1460,6 +1643,7 @@ module quinault_sqp_tb;
       "config": test_config();
       "doorbell": test_doorbell();
       "r2": test_r2();
+      "tags": test_tags();
       "reset": test_reset();
       "idle": test_idle();
       "vectors": test_vectors();

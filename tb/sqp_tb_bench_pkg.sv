@@ -25,6 +25,7 @@ package sqp_tb_bench_pkg;
     bit check_idle_low;
     bit check_idle_high;
     longint watchdog_cycles;
+    longint watchdog_start;
     int idle_values[$] = '{128, 40, 9, 300};
     int random_qps[$] = '{0, 1, 7, 33, 62, 63};
     int random_thresholds[$] = '{4096, 1024, 512, 0, 4096, 256};
@@ -52,6 +53,7 @@ package sqp_tb_bench_pkg;
     longint tag_due[NUM_TAGS];
     int tag_fail_beat[NUM_TAGS];
     int tag_command[NUM_TAGS];
+    bit tag_list[NUM_TAGS];
     bit tag_parked[NUM_TAGS];
     longint tag_parked_since[NUM_TAGS];
     int park_limit;
@@ -170,7 +172,6 @@ package sqp_tb_bench_pkg;
       model = new();
       cycle = 0;
       errors = 0;
-      list_aligned = 0;
       window_cpl_beats = 0;
       rst_n = 0;
       cmd_tvalid = 0;
@@ -189,10 +190,7 @@ package sqp_tb_bench_pkg;
       high_cycles = 0;
       ignore_outputs = 1;
       cmd_ready_seen = 0;
-      stale_pending = 0;
-      rdreq_grant = -1;
       cap_loaded = 0;
-      park_limit = 2000;
       trace = $test$plusargs("trace");
       cpl_stalled = 0;
       requests_seen = 0;
@@ -221,6 +219,16 @@ package sqp_tb_bench_pkg;
       window_length = 0;
       latency_max_seen = 0;
       cpl_busy_cycles = 0;
+      watchdog_start = 0;
+      defaults();
+      model.memory_seed = 32'h1234_5678;
+      flush_bench();
+      list_cursor = 64'h0000_7F00_0000_0000;
+      data_cursor = 64'h0000_0000_1000_0000;
+    endfunction
+
+    // Traffic settings that the tests change, as each test of a run finds them
+    function void defaults();
       cmd_gap_pct = 0;
       cap_ready_pct = 100;
       rdreq_ready_pct = 100;
@@ -229,13 +237,13 @@ package sqp_tb_bench_pkg;
       latency_max = 128;
       cpl_shuffle = 0;
       poison = 1;
+      list_aligned = 0;
       check_idle_low = 0;
       check_idle_high = 0;
       watchdog_cycles = 200000;
-      model.memory_seed = 32'h1234_5678;
-      flush_bench();
-      list_cursor = 64'h0000_7F00_0000_0000;
-      data_cursor = 64'h0000_0000_1000_0000;
+      stale_pending = 0;
+      rdreq_grant = -1;
+      park_limit = 2000;
     endfunction
 
     function longint unsigned random64();
@@ -348,6 +356,7 @@ package sqp_tb_bench_pkg;
       tag_fail_beat[tag] = -1;
       tag_parked[tag] = 0;
       tag_command[tag] = r.command;
+      tag_list[tag] = is_list;
       if (r.command >= 0) begin
         fail_plan_t plan;
         plan = model.commands[r.command].plan;
@@ -441,8 +450,11 @@ package sqp_tb_bench_pkg;
         return;
       tag_sent[t]++;
       tag_due[t] = cycle + 1;
-      if (cpl_err || tag_sent[t] == tag_beats[t])
+      if (cpl_err || tag_sent[t] == tag_beats[t]) begin
         tag_busy[t] = 0;
+        if (!cpl_err && !tag_list[t] && tag_command[t] >= 0)
+          model.commands[tag_command[t]].data_done++;
+      end
     endfunction
 
     function void release_parked(int command);
@@ -465,6 +477,18 @@ package sqp_tb_bench_pkg;
         release_parked(model.items[it].command);
       while (items_low_water < model.items.size() && model.items[items_low_water].done)
         items_low_water++;
+    endfunction
+
+    function bit first_beat_matches(int it);
+      logic [511:0] data;
+      logic [63:0] keep;
+      logic last;
+      logic [1:0] user;
+      logic [511:0] mask;
+      model.item_beat(it, 0, data, keep, last, user);
+      for (int i = 0; i < 64; i++)
+        mask[8 * i +: 8] = model.items[it].ignore[i] ? 8'h00 : 8'hFF;
+      return ((cap_tdata ^ data) & mask) == 0 && cap_tuser == user;
     endfunction
 
     function void output_beat();
@@ -515,6 +539,21 @@ package sqp_tb_bench_pkg;
           if (latency > 8)
             fail($sformatf("item %0d of queue pair %0d left %0d cycles after its entry", it, q, latency));
         end
+        if (model.items[it].kind == ITEM_INLINE) begin
+          command_t info;
+          info = model.commands[model.items[it].command];
+          if (info.data_reads < NUM_TAGS && info.data_done < info.data_reads)
+            fail($sformatf("item %0d of queue pair %0d started with %0d of its %0d reads complete, but only a command of %0d or more reads may start before all its data has arrived",
+                           it, q, info.data_done, info.data_reads, NUM_TAGS));
+        end
+        if (!first_beat_matches(it))
+          for (int n = 1; n < model.qp_items[q].size(); n++)
+            if (first_beat_matches(model.qp_items[q][n])) begin
+              fail($sformatf("item %0d (command %0d) of queue pair %0d left ahead of item %0d (command %0d), out of its queue pair's order",
+                             model.qp_items[q][n], model.items[model.qp_items[q][n]].command, q, it,
+                             model.items[it].command));
+              break;
+            end
       end else if (int'(cap_tdest) != int'(model.items[current_item].qp)) begin
         fail($sformatf("beat of queue pair %0d inside an item of queue pair %0d", q, model.items[current_item].qp));
         return;
@@ -635,7 +674,7 @@ package sqp_tb_bench_pkg;
       bit db_fire;
 
       cycle++;
-      if (cycle > watchdog_cycles) begin
+      if (cycle - watchdog_start > watchdog_cycles) begin
         $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
         dump_state();
         $display("BENCH FAIL");
@@ -846,21 +885,25 @@ package sqp_tb_bench_pkg;
       void'(send_config(config_packet(op, r[1:0], 0), qp));
     endfunction
 
-    function longint unsigned place_list(longint unsigned addr[$], longint unsigned len[$], logic [7:0] id[$]);
+    function longint unsigned place_list(longint unsigned addr[$], longint unsigned len[$], logic [7:0] id[$],
+                                         int offset = -1);
       longint unsigned base;
       base = list_cursor + (list_aligned ? 0 : 16 * random_below(12));
+      if (offset >= 0)
+        base = list_cursor + offset;
       list_cursor = (base + 16 * addr.size() + 255) & ~64'hFF;
       foreach (addr[j])
         model.list_mem[base + 16 * j] = {id[j], 24'h0, len[j][31:0], addr[j][63:0]};
       return base;
     endfunction
 
-    function logic [511:0] list_entry(logic [7:0] opcode, longint unsigned addr[$], longint unsigned len[$]);
+    function logic [511:0] list_entry(logic [7:0] opcode, longint unsigned addr[$], longint unsigned len[$],
+                                      int offset = -1);
       logic [7:0] id[$];
       longint unsigned base;
       foreach (addr[j])
         id.push_back(8'h00);
-      base = place_list(addr, len, id);
+      base = place_list(addr, len, id, offset);
       return make_entry(opcode, 2'b01, base, 16 * addr.size(), 8'h30);
     endfunction
 
@@ -873,6 +916,26 @@ package sqp_tb_bench_pkg;
 
     function bit all_done();
       return drive_data.size() == 0 && items_low_water == model.items.size() && current_item < 0;
+    endfunction
+
+    function int items_pending();
+      int left;
+      left = 0;
+      for (int i = items_low_water; i < model.items.size(); i++)
+        left += !model.items[i].done;
+      return left;
+    endfunction
+
+    function int requests_left();
+      int left;
+      left = 0;
+      foreach (model.data_requests[i])
+        if (!model.commands[model.data_requests[i].command].fail_issued)
+          left++;
+      foreach (model.list_requests[i])
+        if (!model.commands[model.list_requests[i].command].fail_issued)
+          left++;
+      return left;
     endfunction
 
     function bit tags_idle();
@@ -1025,6 +1088,17 @@ package sqp_tb_bench_pkg;
       longint unsigned base;
       base = place_list(addr, len, id);
       return make_entry(opcode, 2'b01, base, 16 * addr.size(), 8'h30);
+    endfunction
+
+    // Host-list write of elements at byte 63 of a beat: 450 bytes take three reads, 211 bytes two
+    function logic [511:0] unaligned_write(int long_elements, int short_elements, int list_offset);
+      longint unsigned addr[$];
+      longint unsigned len[$];
+      for (int j = 0; j < long_elements + short_elements; j++) begin
+        len.push_back(j < long_elements ? 450 : 211);
+        addr.push_back(buffer(len[j], 64, 63));
+      end
+      return list_entry(8'h01, addr, len, list_offset);
     endfunction
 
     function void error_case(int qp, logic [511:0] e, int code, fail_plan_t plan);

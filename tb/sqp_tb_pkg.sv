@@ -1,7 +1,12 @@
 // Reference behaviour of quinault_sqp at its ports, used by the scoreboard
 package sqp_tb_pkg;
 
+  // Tag count of the design, 32 unless the build sets SQP_NUM_TAGS
+`ifdef SQP_NUM_TAGS
+  localparam int NUM_TAGS = `SQP_NUM_TAGS;
+`else
   localparam int NUM_TAGS = 32;
+`endif
 
   // output item kinds
   localparam int ITEM_NODATA = 0;
@@ -58,6 +63,8 @@ package sqp_tb_pkg;
     bit measure;
     longint accept_cycle;
     logic [5:0] qp;
+    int data_reads;
+    int data_done;
   } command_t;
 
   typedef struct {
@@ -261,6 +268,8 @@ package sqp_tb_pkg;
       info.measure = 0;
       info.accept_cycle = -1;
       info.qp = qp;
+      info.data_reads = 0;
+      info.data_done = 0;
 
       opcode = entry[7:0];
       direction = opcode[1:0];
@@ -378,6 +387,7 @@ package sqp_tb_pkg;
         foreach (ea[j])
           split_requests(ea[j], el[j], c, 0, piece);
         pieces = piece;
+        info.data_reads = pieces;
         header = entry;
         header[15:14] = 2'b01;
         header[24 * 8 +: 128] = 0;
@@ -482,6 +492,8 @@ package sqp_tb_pkg;
       info.measure = 0;
       info.accept_cycle = -1;
       info.qp = qp;
+      info.data_reads = 0;
+      info.data_done = 0;
 
       op = packet[15:8];
       r = int'(packet[33:32]);
