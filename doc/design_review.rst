@@ -20,7 +20,9 @@ withdrawn after its first run (r26), added Z1 to Z5, and that run and the
 whole sign-off run of r25 added Z6 and Z7. An eleventh, of the trim stage
 on the closing ECO, added Z8 to Z13, and a twelfth, of the ECO revision's
 route as tried in run r28, added Z14 to Z21. A thirteenth, of the band stage
-after the trim and of the ECO revision's hold repair, added Z22 to Z26.
+after the trim and of the ECO revision's hold repair, added Z22 to Z26. A
+report of two RTL defects and two constraint faults on the frozen design
+added Z27 to Z30.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +214,9 @@ after the trim and of the ECO revision's hold repair, added Z22 to Z26.
        good.
      - Counting at last-beat acceptance (S5) leaves C8 out of the count, and
        the idle doorbell announces the seven accepted capsules while C8 is
-       still waiting. The RTL as built rings the idle doorbell only when no
-       capsule of the queue pair is in flight, so the case stays open there.
-     - None yet. ``doorbell`` checks the idle doorbell only with
-       ``cap_tready`` held at 1.
+       still waiting.
+     - ``doorbell``, seven capsules announced by the idle doorbell while the
+       eighth waits with ``cap_tready`` at 0
    * - S8
      - low
      - An early-start capsule whose first element starts at 0x1_0000_0010
@@ -630,8 +631,7 @@ after the trim and of the ECO revision's hold repair, added Z22 to Z26.
        synthesizes to 22,780.7 µm\ :sup:`2` (floorplan log: ``Effective
        utilization: 0.534``). That is 53.36% of the fixed core of 42,694.9 µm\
        :sup:`2`, which leaves 61 µm\ :sup:`2` (0.14 point) before the
-       floorplan check fails and forces a new outline and new pins. Both RTL
-       items still open (M3 and the idle doorbell) would add logic.
+       floorplan check fails and forces a new outline and new pins.
      - The section Floorplan gives 53.36% for the frozen RTL with T2 and the
        61 µm\ :sup:`2` left before the check fails. The outline stays, since
        it must not move for the ECO.
@@ -1272,6 +1272,52 @@ after the trim and of the ECO revision's hold repair, added Z22 to Z26.
      - The specification and comments are corrected, and the log names a
        register still over the limit.
      - The specification's Clocking section.
+   * - Z27
+     - high
+     - An exception command's reads after its release were applied to its
+       freed slot by index. At 32 tags, a 16-element write of 35 reads on
+       queue pair 2 and a 500-byte write on queue pair 3 leave, but a
+       300-byte write on queue pair 3 that takes the old slot never leaves,
+       since the three late issues keep its count above 0. At 24 tags the
+       late issues and a 22-read write's own 21 wrap the count to 0 and the
+       stale allocation-done flag releases it before its data, so a beat
+       carries bytes of another read's reorder rows.
+     - A tag issue, a data end and a stop count in a slot only while the
+       slot is taken and of the same generation (section RTL freeze).
+     - The ``tags`` cases of the ``r2`` run, and ``make bench-tags24`` at
+       24 tags; both fail on the RTL before the change (four errors each).
+   * - Z28
+     - high
+     - A host list of two reads deadlocked against a command of
+       ``NUM_TAGS`` or more reads. With a 35-read write on queue pair 0 and
+       a keyed read on queue pair 1 whose 256-byte list sits at byte 16, the
+       240-byte list read takes tag 0 and the write takes tags 1 to 31. The
+       write waits for a 32nd tag to start early, the list waits for a tag
+       for its 16-byte read, and nothing leaves.
+     - While a list's second read waits, a data request is issued only when
+       two or more tags are free (section Read tags and host lists).
+     - The ``tags`` cases; the last one hangs on the RTL before the change.
+   * - Z29
+     - medium
+     - The macros' setup and hold checks got none of the 10% margin that
+       section Memories gives them. ``-cell_delay`` scales only delay arcs
+       in OpenSTA: into ``fakeram7_128x64`` at TT the setup check at
+       ``we_in`` stayed at 50.0 ps while clock to ``rd_out`` went from 218.0
+       to 239.8 ps.
+     - Both modes add ``-cell_check`` derates of 1.10, late and early; the
+       same case then reads 55.0 ps of setup and of hold.
+     - A one-flop OpenSTA case at TT, before and after; the layout of the
+       next run is timed with it.
+   * - Z30
+     - medium
+     - The ECO session and the closing ECO's load session read the SDC
+       before any parasitics, so ``at_mean_arrival`` picked the port
+       budgets' reference register on unwired timing. In run r30 the load
+       session read -8.2 ps where the own budget script on the same
+       extraction read -34.3 ps on the completion inputs and -36.6 ps on
+       ``rdreq_ready``.
+     - Both sessions read the SDC once the parasitics are in.
+     - The next ECO run's load session against the own budget script.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

@@ -241,7 +241,7 @@ the queue pair.
    * - 1
      - FUSE [1:0], PSDT [7:6]
      - PSDT 00 is PRP (an error for a data command), 01 and 10 are SGL, 11 is
-       reserved (an error).
+       reserved (an error for a data command).
    * - 2-3
      - CID
      - Command identifier, copied into an error report
@@ -281,7 +281,8 @@ layout: bytes 0-7 address, 8-11 length, 12-14 reserved and 15 identifier.
 Each element must have identifier 0x00. Type 2 or 3 is a chained segment, and
 any other identifier is invalid. An element of length 0 is invalid too, and
 this includes the descriptor in the entry. The total length of a command is
-the sum of its element lengths.
+the sum of its element lengths. Reserved bytes (36-38 of SGL1, 12-14 of an
+element) are not checked.
 
 .. admonition:: Chosen behaviour
 
@@ -417,10 +418,10 @@ the code.
      - SGL1 of type 2, or an element of the host list of type 2 or 3
    * - 0x05
      - invalid SGL
-     - PSDT = 11. SGL1 identifier not 0x00, 0x30 or type 2. A host list
-       whose length is 0, over 256 or not a multiple of 16, or whose address
-       is not a multiple of 16. An element whose identifier is not 0x00 (and
-       not type 2 or 3), or whose length is 0.
+     - Data command with PSDT = 11. SGL1 identifier not 0x00, 0x30 or
+       type 2. A host list whose length is 0, over 256 or not a multiple of
+       16, or whose address is not a multiple of 16. An element whose
+       identifier is not 0x00 (and not type 2 or 3), or whose length is 0.
    * - 0x06
      - completion
      - ``cpl_err`` on any read of the command (host list or data)
@@ -502,7 +503,10 @@ Commands are served one at a time in acceptance order, and each gets all its
 tags before the next gets any. Host-list reads are issued in acceptance order
 and may go ahead of the data reads of earlier commands, but a list read takes
 a tag only in a cycle in which no data request is issued. When a freed tag
-could serve either, the data request gets it.
+could serve either, the data request gets it, with one exception. Once the
+first read of a host list that needs two has been issued, a data request is
+issued only while at least two tags are free, so the last free tag goes to
+the list's second read.
 
 Completion beat *k* of a request (*a*, *l*) carries the host bytes from
 floor(*a*/64) 64 + 64 *k* on, 64 of them. A request has
@@ -608,7 +612,7 @@ The payload has the same layout in the packet and in the response.
      - Bit 0 enable
    * -
      - 10-11
-     - Threshold, 0 to 4096 (13 bits, the bits above 12 must be 0)
+     - Threshold, 0 to 4096. A larger value in bytes 10-11 is refused.
    * -
      - 16-17
      - Response only: CID of the queue pair's last error report
@@ -634,6 +638,8 @@ The payload has the same layout in the packet and in the response.
    * - Global
      - 8-9
      - Idle timeout *T*, 1 to 65535
+
+Payload bits that the table does not list are ignored, and 0 in the response.
 
 .. list-table:: Configuration response (one beat, ``cap_tuser`` = 1, ``cap_tlast`` = 1, ``cap_tkeep`` all ones, ``cap_tdest`` = queue pair)
    :header-rows: 1
@@ -734,11 +740,15 @@ doorbell announces a capsule whose last beat has not been accepted, and an
 aborted capsule never enters a count. When the count of a queue pair reaches
 8, the doorbell (queue pair, 8) rings and the count drops by 8.
 
-A queue pair whose count is 1 to 7 rings (queue pair, count) once it has
-released no capsule and had no last beat (or abort beat) accepted for
-between *T* and 2\ *T* cycles. It does so even while a later capsule of the queue pair has
-been released and is still waiting at the output, so a transport that takes
-capsule beats only after their doorbell cannot lock up with the block.
+A queue pair whose count is 1 to 7 falls due for an idle doorbell once it
+has released no capsule and had no last beat (or abort beat) accepted for
+between *T* and 2\ *T* cycles. This also happens while a later capsule of the
+queue pair has been released and is still waiting at the output, so a
+transport that takes capsule beats only after their doorbell cannot lock up
+with the block. The doorbell is rung in a later cycle, which can be much
+later while other doorbells wait at ``db_*``, and its count is taken when it
+is rung. The count can therefore include capsules whose last beat was
+accepted after the queue pair fell due.
 
 A capsule is released when the block commits to sending it, a few cycles
 before its first beat is offered, and every released capsule is sent. A queue
@@ -755,12 +765,25 @@ pair leave in the order in which their counts were taken. Once traffic has
 stopped for 2\ *T* + 16 cycles, the ``db_count`` values of a queue pair add up
 to its work requests.
 
-A testbench may check these bounds on the idle doorbell. It comes no earlier
-than *T* cycles after the last beat of the queue pair's last capsule has been
-accepted. It comes no later than 2\ *T* + 16 cycles after that beat, when
-``db_ready`` is 1, no other capsule of the queue pair is under way and no
-other doorbell is waiting. Each doorbell that leaves ahead of it can add one
-cycle.
+A testbench may check these bounds on the idle doorbell, counted from the
+last beat of the last capsule that had been accepted when the queue pair fell
+due. The doorbell comes no earlier than *T* cycles after that beat. It comes
+no later than 2\ *T* + 16 cycles after that beat, when ``db_ready`` is 1, no
+other capsule of the queue pair is under way and no other doorbell is
+waiting. Each doorbell that leaves ahead of it can add one cycle.
+
+For example, let ``db_ready`` be low with doorbells of two other queue pairs
+waiting, and let queue pair 4 fall due with three capsules. A fourth capsule
+whose last beat is accepted before that doorbell is rung joins it, and
+(4, 4) is offered soon after ``db_ready`` rises, which can be well under *T*
+cycles after the fourth capsule's last beat.
+
+A new *T* applies at once, and a count that is open at the change keeps the
+idle time that it has already counted. Its doorbell then comes no earlier
+than the smaller of the two values of *T* after the beat above, and, under
+the same conditions, no later than 2\ *T* + 16 cycles after the change, *T*
+being the new value. The change is made before the packet's response is
+offered.
 
 Order and resources
 -------------------
@@ -781,7 +804,9 @@ wherever two requests can meet on one address or resource.
        command, after its completion has ended. A failed command's tags are
        freed without a read, each once its own completion has ended, and its
        report may leave before that. When a tag is freed while a data request
-       and a host-list read both wait for one, the data request gets it.
+       and a host-list read both wait for one, the data request gets it,
+       unless it is the last free tag and the list's first read has been
+       issued (section Host reads and completions).
    * - Reorder-buffer rows
      - Every completion beat of an outstanding tag is taken in the cycle it
        arrives and lands in that tag's rows. Completions of different tags
@@ -804,12 +829,13 @@ wherever two requests can meet on one address or resource.
        descriptors in the ring, and a list read may wait for it. Its
        completion never waits.
    * - Context and region memories under configuration
-     - A packet is applied only after all earlier commands have left, and its
-       response leaves before any output of a later command. After the packet
-       is accepted at most one more beat is accepted before ``cmd_tready``
-       falls, and that beat is held until the packet has applied. Every
-       command accepted before the packet sees the old values and each later
-       one the new values.
+     - A packet is applied once every earlier command has been released
+       (section Doorbell), whether or not its beats have been taken at
+       ``cap_*``, and its response leaves before any output of a later
+       command. After the packet is accepted at most one more beat is
+       accepted before ``cmd_tready`` falls, and that beat is held until the
+       packet has applied. Every command accepted before the packet sees the
+       old values and each later one the new values.
    * - Doorbell back-pressure
      - A queue pair held by its doorbell stops releasing capsules. Other queue
        pairs are not stalled by it, except in the cases of the note below.
@@ -824,11 +850,15 @@ wherever two requests can meet on one address or resource.
 
 .. admonition:: Chosen behaviour
 
-   Slots and tags are common to all queue pairs. The commands of a queue pair
-   that is held by its doorbell keep their slots and tags. If the host
-   keeps sending to that queue pair, ``cmd_tready`` and tag allocation wait
-   for everyone once the slots or tags run out. Other queue pairs are
-   independent only while that has not happened.
+   Slots, tags and the descriptor ring are common to all queue pairs. The
+   commands of a queue pair that is held by its doorbell keep their slots and
+   tags, and its keyed host lists keep their room in the ring until they are
+   released. If the host keeps sending to that queue pair, ``cmd_tready`` and
+   tag allocation wait for everyone once the slots, the tags or the ring's
+   room for 16 host lists run out. With the ring full, a host list of any
+   other queue pair waits for room, and every later inline or host-list
+   command waits behind it in acceptance order until the doorbell is taken.
+   Other queue pairs are independent only while none of this has happened.
 
    One command can be enough. A command on a held queue pair that needs more
    read requests than there are tags (a 4 KiB write of 16 unaligned

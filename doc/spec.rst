@@ -34,8 +34,10 @@ one command at a time: the header from its slot, then the reorder rows of its
 tags (or its keyed descriptors from the ring). The byte packer rotates and
 merges those rows into 64-byte beats, which leave on the east edge through a
 small output FIFO. The batcher counts the capsules of each queue pair as their
-last beats are accepted and rings the doorbell, also on the east edge. Configuration packets wait at ingress
-until the block is idle, and their responses take the same output path.
+last beats are accepted and rings the doorbell, also on the east edge.
+Configuration packets wait at ingress until every earlier command has been
+released and the release engine is idle, and their responses take the same
+output path.
 
 ::
 
@@ -118,8 +120,8 @@ synchroniser are instantiated only inside their wrappers.
      - The only modules that instantiate macros
    * - ``sqp_cmd_in``
      - Two-entry input FIFO with a registered ``cmd_tready``, the ingress
-       pipeline, and the hand-over of configuration packets once the block
-       is idle
+       pipeline, and the hand-over of configuration packets once every
+       earlier command has been released and the release engine is idle
    * - ``sqp_cfg``
      - Applies a configuration packet (macros by read-modify-write, flops
        directly) and builds the response beat
@@ -156,9 +158,9 @@ synchroniser are instantiated only inside their wrappers.
      - Output FIFO whose head is the ``cap_*`` register. ``cap_tready`` acts
        on the head in the same cycle.
    * - ``sqp_batcher``
-     - Per-queue-pair counts of capsules in flight, accepted and unannounced,
-       idle ageing, the ``db_*`` register with its skid entry, and the hold of
-       a queue pair's release
+     - Per-queue-pair counts of capsules accepted and unannounced, idle
+       ageing, the ``db_*`` register with its skid entry, and the hold of a
+       queue pair's release
 
 Ingress pipeline
 ~~~~~~~~~~~~~~~~
@@ -216,19 +218,25 @@ come from the list fetcher, also in acceptance order. When a tag is free, a
 data request of the command being served takes it first, and a list read
 takes one only in a cycle in which no data request is issued. Otherwise a
 steady stream of list reads could keep one tag away from the exception
-command, which would then never hold all ``NUM_TAGS`` tags. A request goes
+command, which would then never hold all ``NUM_TAGS`` tags. The one exception
+is a host list that needs two reads and has issued its first. The copy engine
+frees the list's tags only once both reads are in, so while the second waits,
+a data request is issued only when two or more tags are free. Without that, a
+command of ``NUM_TAGS`` or more reads would take every other tag and wait for
+the list's first one, which never comes free (a deadlock found after the RTL
+freeze, section RTL freeze). A request goes
 into the ``rdreq`` register, or into its skid entry when the register is
 occupied and not taken, and the allocator issues only while the skid entry is
 empty.
 
 A tag is outstanding for completions from its ``rdreq`` handshake to the beat
 with ``cpl_last`` or ``cpl_err``. A beat for a tag that has been allocated but
-not yet taken by the host must be dropped as stale. This matters after a
-reset, when the host read engine can still send old beats until its own reset
-has dropped its reads (section Reset). The RTL does not follow this yet.
-``sqp_cpl`` sets a tag's outstanding bit at allocation, so an old beat that
-arrives while the tag waits at ``rdreq_*`` lands in the new read. This is
-counterexample M3 of the models and stays open.
+not yet taken by the host is dropped as stale. This matters after a reset,
+when the host read engine can still send old beats until its own reset has
+dropped its reads (section Reset). ``sqp_cpl`` clears a tag's outstanding bit
+at allocation and sets it from the fetch engine's registered handshake, one
+cycle later. That is still in time for a first beat at *L* = 1, because the
+completion input has a register of its own.
 
 A host-list read reserves one of 16 ring areas of 16 descriptors, and
 descriptor *j* of the list goes to ring entry 16\ *a* + *j* of area *a*. The
@@ -343,7 +351,7 @@ Doorbell batcher
 The batcher sees three events, each through a register of its own: the
 release of a capsule (its header item), the acceptance of the last beat of a
 capsule or abort beat at ``cap_*``, and the handshake of a doorbell. For each
-queue pair it keeps three counts.
+queue pair it keeps two counts.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +359,6 @@ queue pair it keeps three counts.
 
    * - Count
      - Meaning
-   * - In flight
-     - Capsules released whose last beat or abort beat has not been accepted
    * - Accepted
      - Capsules whose last beat has been accepted and that no doorbell has
        announced yet. Aborted capsules never enter it.
@@ -371,18 +377,27 @@ The next batch needs about 72 more cycles, so one queue pair at full rate is
 never held while ``db_ready`` is 1.
 
 A tick counter gives one tick every *T* cycles, *T* being the idle timeout,
-while any accepted count is open. Each queue pair has a two-bit age, which is cleared when the queue pair
-releases a capsule or has a last beat or abort beat accepted, and which each
-tick advances up to 2. A queue pair with
-an accepted count of 1 to 7 and age 2 rings (queue pair, count). With
-``db_ready`` at 1 and no other doorbell waiting, the doorbell is offered
-between *T* + 4 and 2\ *T* + 3 cycles after the last such event.
+while any accepted count is open. The counter is compared with the current
+*T*, so a new *T* applies at once and an open count keeps its age. Each queue
+pair has a two-bit age, which is cleared when the queue pair releases a
+capsule or has a last beat or abort beat accepted, and which each tick
+advances up to 2. A queue pair with an accepted count of 1 to 7 and age 2
+falls due for an idle doorbell.
 
-As built, the idle doorbell also waits until no capsule of the queue pair is
-in flight. The interface document lets it announce the accepted capsules
-while a later capsule still waits at the output, so that a transport that
-takes capsule beats only after their doorbell cannot lock up with the block.
-That term of the RTL departs from the interface and stays open.
+A queue pair that can ring, with a full batch or an idle count, is picked in
+one cycle and rung in a later one (the next, or once the skid entry is
+free), and its count is taken when it is rung. A capsule whose last beat is
+accepted in between joins an idle count. With ``db_ready`` at 1 and no other
+doorbell waiting, the idle doorbell is offered between *T* + 4 and
+2\ *T* + 3 cycles after the last such event before the queue pair fell due.
+
+The batcher keeps no count of capsules in flight, so the idle doorbell does
+not wait for the output. Take three keyed capsules of a queue pair that have
+been accepted, and a fourth that is released while ``cap_tready`` is held at
+0. The fourth's release is the last event, and the doorbell
+(queue pair, 3) follows within the bounds above while the fourth still waits
+at the output. A transport that takes capsule beats only after their
+doorbell therefore cannot lock up with the block.
 
 When several queue pairs can ring, the lowest goes first. The ``db_*``
 register has a skid entry, so a doorbell that was picked earlier can leave
@@ -517,8 +532,10 @@ Host scatter lists
    would. That adds *q* = 4 cycles. With the cycle before a freed slot is
    taken again, slots give 2\ *L* + 28 <= 9\ *S*, so
    *L* <= 2.25\ *N* + 4 = 76. Tags hold about *L* + 5 cycles for the list
-   and *L* + 22 and *L* + 25 for the two data reads, which allows about 79.
-   At *L* = 128 the rate is about 56%.
+   and *L* + 22 and *L* + 25 for the two data reads, within 9\ *N*
+   tag-cycles every nine cycles, so *L* <= (9\ *N* - 52)/3. That allows
+   about 79 with 32 tags, above the slot bound, but only 54 with 24 tags,
+   where the tags limit. At *L* = 128 the rate is about 56%.
 
    Because the stream is loaded exactly to its capacity, the mix settles
    slowly after a start. The first round of slots is released unevenly, and
@@ -588,10 +605,10 @@ release), would allow one every 64 cycles. No run measures this case.
      - 25
      - 65%
    * - Host list, 512 B in two elements
-     - slots and the completion stream
-     - *L* <= 2.25\ *N* + 4
+     - slots and the completion stream, tags at *N* = 24
+     - *L* <= 2.25\ *N* + 4 and *L* <= (9\ *N* - 52)/3
      - 76
-     - 58
+     - 54
      - 56%
    * - Inline and keyed reads alternating
      - slots
@@ -606,11 +623,12 @@ release), would allow one every 64 cycles. No run measures this case.
      - any
      - about 4%
 
-The rates are shares of one output beat per cycle. The host-list figure at
-*N* = 24 is the slot bound alone and has not been measured. The testbench checks each case at the latency in the
-*N* = 32 column. If trial synthesis takes ``NUM_TAGS`` below 32, these
-latencies are restated from the formulas, and the 128-cycle workload stays in
-as a listed miss.
+The rates are shares of one output beat per cycle. The testbench checks each
+case at the latency in the *N* = 32 column, which is 128 for the first case
+only. The other rates in the last column are estimates, and a testbench that
+measures one accepts it within 2.5 points either way. If trial synthesis takes
+``NUM_TAGS`` below 32, these latencies are restated from the formulas, and
+the 128-cycle workload stays in as a listed miss.
 
 Memories
 --------
@@ -675,7 +693,10 @@ for ``fakeram_256x64``, and that one ORs writes, which signoff corrects. The
 are stubs. We keep behavioural models of our own with the LEF's pins. The
 Liberty of the macros is typical only. Signoff derates it by 10%, which gives
 about 240 ps from clock to output and 55 ps of setup and hold, and every
-figure that rests on it is an estimate.
+figure that rests on it is an estimate. The constraints of both modes scale
+the macros' delay arcs (``-cell_delay``) and their setup and hold checks
+(``-cell_check``, late for setup and early for hold, since OpenSTA scales
+only delays by the first).
 
 Clocking
 --------
@@ -974,8 +995,8 @@ before it. The host read engine must be reset with the block, and after a
 reset it must take no request until its own reset has dropped its old reads.
 If it took a request first, an old beat with the same tag would land in the
 new read (counterexample M2 of the models). Old beats that it sends before
-then are stale and are dropped, provided that a tag becomes outstanding only
-at its handshake (section Read tags and host lists).
+then are stale and are dropped, because a tag becomes outstanding only at
+its handshake (section Read tags and host lists).
 
 The minimum assertion is 8 cycles of ``rst_n``, made up as follows.
 
@@ -1311,6 +1332,22 @@ any gate's enable still contains a ready. The frozen RTL is now that of
 and the mutants are caught 30 of 30 and 19 of 20, with the same survivor as
 before (the reset value of a slot's generation bit).
 
+Two more changes answer a report of two defects on that RTL (review rows Z27
+and Z28), and the RTL of commit 0c8e0b1 is the frozen RTL now. An exception
+command is released while the fetch engine still issues its reads, and
+``sqp_slots`` applied those issues to the freed slot by its index alone. They
+raised the slot's count of outstanding tags and set its allocation-done flag,
+and nothing took them off, so the next inline command in the slot never left
+(at 32 tags), or the count wrapped to 0 and the slot was released before its
+data had arrived (at 24 tags). A tag issue, a tag's data end and a stop now
+count in a slot only while the slot is taken and of the same generation. One
+generation bit is enough, because the release engine streams the exception
+command until its last row, which comes after its last read is issued, so
+the slot is taken at most once in the meantime. The second change is the
+host-list reserve of section Read tags and host lists. Before it, a host list
+whose first read had a tag could wait for its second while a command of
+``NUM_TAGS`` or more reads held every other tag, and neither ever left.
+
 Registered decisions
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1461,15 +1498,26 @@ accepted so far. Its runs are these.
      - ``db_ready`` held low across 40 capsules of one queue pair and five of
        another (exactly 16 and 5 must leave), ``db_ready`` at random with
        inline capsules, idle-timeout bounds at several values of *T* with
-       ``cap_tready`` at 1, and waiting doorbells of three queue pairs
-   * - ``r2``
+       ``cap_tready`` at 1, waiting doorbells of three queue pairs, and the
+       idle doorbell of seven capsules while the eighth waits with
+       ``cap_tready`` at 0
+   * - ``r2``, then ``tags``
      - A host-list command followed by 16 entry-descriptor commands on one
        queue pair, with shuffled completions, in four rounds (one with a
-       second queue pair of a keyed list and 16 1 KiB writes)
+       second queue pair of a keyed list and 16 1 KiB writes). Then, after
+       a reset, the cases of review rows Z27 and Z28 at their reported
+       cycles: a 35-read write that starts early followed by writes on its
+       queue pair, one of which takes its old slot; the same with 22-read
+       writes; and a two-read host list against a 35-read write. The
+       scoreboard checks that no capsule of fewer than ``NUM_TAGS`` reads
+       starts before all its reads have completed, and a hang fails after
+       20,000 cycles without output. ``make bench-tags24`` runs ``tags``
+       and both ``random`` seeds with ``NUM_TAGS`` = 24.
    * - ``reset``
      - Resets of 8 and 20 cycles in mid-traffic, a command in the first
-       cycle after each, and stale completions once the traffic after each
-       has drained
+       cycle after each, stale completions once the traffic after each has
+       drained, and stale beats for a tag on offer at ``rdreq_*``, for a
+       write after a reset and then for every tag in turn
    * - ``idle``
      - Queue pairs configured, no commands, for idle power
    * - ``vectors``
@@ -1596,8 +1644,7 @@ written, and the model passes with the choice shown.
      - Stated in
    * - D1
      - A tag is outstanding for completions from its ``rdreq`` handshake,
-       not from its allocation. The RTL sets it at allocation, which is
-       open.
+       not from its allocation.
      - Read tags and host lists, and the interface document
    * - D2
      - After a reset the host read engine takes no request until its own
@@ -1684,8 +1731,8 @@ Each counterexample is a testbench case, with the coverage below.
    * - M3
      - As M2, but the old beat for B arrives after B has been allocated again
        and before the host has taken the request.
-     - None. ``reset`` sends stale beats only while no request is on offer.
-       Open, and the RTL would fail it (D1).
+     - ``reset``, a stale beat for the tag of a write after a reset while
+       the tag waits at ``rdreq_*``, then one for every tag in turn
    * - O1
      - Two commands of queue pair 0 hold both tags and wait for their data.
        Queue pair 1's command heads its queue pair as the allocator's command
@@ -1737,13 +1784,9 @@ The pipeline model leaves out or cuts down the following.
 Open items
 ~~~~~~~~~~
 
-* Counterexample M3 has no covering run, and ``sqp_cpl`` sets a tag
-  outstanding at allocation, the choice that M3 shows to be wrong.
-* The idle doorbell of the RTL waits for capsules in flight, against the
-  interface document, and no run holds ``cap_tready`` low across an idle
-  timeout.
-* No run competes host-list reads with the exception command, and no model
-  property bounds its wait.
+* The ``tags`` cases compete a host list of two reads with a command of 35
+  reads (review row Z28), but no model property bounds the exception
+  command's wait.
 * The pipeline model counts for the doorbell at release, not at last-beat
   acceptance as built, and never combines the doorbell with completion
   errors. It also resolves D6, D10 and D11 differently from the RTL, so the
