@@ -372,7 +372,7 @@ because a capsule of the same queue pair can be counted in that cycle. A queue
 pair is held while its unannounced count stands at 16, which is one full
 doorbell waiting and a second batch released. For 512-byte writes on one
 queue pair, the eighth capsule's last beat is accepted in cycle *a*, the
-count reaches 8 at the end of *a* + 1, and the doorbell is offered in *a* + 3.
+count reaches 8 at the end of *a* + 2, and the doorbell is offered in *a* + 5.
 The next batch needs about 72 more cycles, so one queue pair at full rate is
 never held while ``db_ready`` is 1.
 
@@ -388,8 +388,11 @@ A queue pair that can ring, with a full batch or an idle count, is picked in
 one cycle and rung in a later one (the next, or once the skid entry is
 free), and its count is taken when it is rung. A capsule whose last beat is
 accepted in between joins an idle count. With ``db_ready`` at 1 and no other
-doorbell waiting, the idle doorbell is offered between *T* + 4 and
-2\ *T* + 3 cycles after the last such event before the queue pair fell due.
+doorbell waiting, the idle doorbell is offered between *T* + 6 and
+2\ *T* + 5 cycles after the handshake of the last beat at ``cap_*``, when
+that beat was the queue pair's last such event before it fell due. When the
+last event is a release, the doorbell comes *T* + 5 to 2\ *T* + 4 cycles
+after it.
 
 The batcher keeps no count of capsules in flight, so the idle doorbell does
 not wait for the output. Take three keyed capsules of a queue pair that have
@@ -1445,7 +1448,11 @@ turned 170 hold buffers into buffers, added 5 delay cells and left setup at
 (0.23%). Nothing repairs timing after legalization or after the route
 (review Z18), which stays open: on run r29's base the routed revision
 missed its budgets at SS by up to 36.6 ps (run r30, a probe on its own
-extraction).
+extraction). In that run the repair and load sessions had read the
+constraints before the parasitics (review Z30), so the repair met budgets
+counted from a reference register picked on unwired timing, and the load
+session read -8.2 ps. Both sessions now read the constraints once the
+parasitics are in.
 
 Verification plan
 -----------------
