@@ -1,7 +1,7 @@
 // Fetch engine: splits elements and host lists into read requests and allocates the tags.
 // One command is served at a time, in the order the walker hands them over, and data
-// requests take a free tag ahead of list requests, but for the last free tag while a host list
-// waits for its second read. Each request ends at the element's end
+// requests take a free tag ahead of list requests. A host list of two reads starts only with two
+// tags free and gets the last one for its second read. Each request ends at the element's end
 // or four aligned beats past its start, whichever comes first. The tag table records the
 // owner, the first-beat offset, the length and the link to the command's next data tag.
 module sqp_fetch
@@ -250,9 +250,10 @@ module sqp_fetch
   assign data_boundary = 9'd256 - {3'd0, data_address_q[5:0]};
   assign data_length = (data_remaining_q < {4'd0, data_boundary}) ? data_remaining_q[8:0] : data_boundary;
   assign data_element_end = data_remaining_q == {4'd0, data_length};
-  // While a host list waits for its second read, a data request leaves the last free tag to it.
-  // The list frees its first tag only once both reads are in, so a command of NUM_TAGS or more
-  // reads would otherwise take every other tag and wait for that one (interface, Host reads).
+  // A host list frees its tags only once all its reads are in, so a list of two reads must never
+  // hold the last tag while a command of NUM_TAGS or more reads waits for it. Its first read goes
+  // out only while two tags are free, and while it waits for its second, a data request leaves
+  // the last free tag to it.
   assign issue_data = data_active_q & free_any & push_room & ~command_stop & (~list_partial_q | free_two);
 
   // Elements go straight into the splitter; those of a stopped command are taken and dropped
@@ -266,7 +267,7 @@ module sqp_fetch
   assign list_boundary = 9'd256 - {3'd0, list_cursor_q[5:0]};
   assign list_piece = (list_remaining_q < list_boundary) ? list_remaining_q : list_boundary;
   assign list_end = list_remaining_q == list_piece;
-  assign issue_list = list_active_q & free_any & push_room & ~issue_data;
+  assign issue_list = list_active_q & free_any & push_room & ~issue_data & (list_end | free_two);
   assign list_ready = ~list_active_q | (issue_list & list_end);
   assign list_take = list_valid & list_ready;
 
