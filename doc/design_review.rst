@@ -22,7 +22,7 @@ on the closing ECO, added Z8 to Z13, and a twelfth, of the ECO revision's
 route as tried in run r28, added Z14 to Z21. A thirteenth, of the band stage
 after the trim and of the ECO revision's hold repair, added Z22 to Z26. A
 report of two RTL defects and two constraint faults on the frozen design
-added Z27 to Z30.
+added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
 
 .. list-table::
    :header-rows: 1
@@ -1318,6 +1318,60 @@ added Z27 to Z30.
        ``rdreq_ready``.
      - Both sessions read the SDC once the parasitics are in.
      - The next ECO run's load session against the own budget script.
+   * - Z31
+     - high
+     - The reserve of Z28 guarded only a list's second read, so the list's
+       first read could still take the last tag. With queue pair 1 held by
+       its doorbell behind a keyed 16-element list and a 35-read write on
+       queue pair 0, a two-read list on queue pair 3 arrives as the write's
+       first read is on offer. When the doorbell is taken, the held list's
+       ring reads starve the walker, the write's reads 0 to 30 take tags 0
+       to 30 before its element 14 arrives, and the new list's first read
+       takes tag 31. No request follows (at 24 tags, tag 23).
+     - A list of two reads issues its first read only while two tags are
+       free (commit c7ff23f).
+     - The fourth ``tags`` case, at 32 and at 24 tags; it fails on the RTL
+       of 0c8e0b1.
+   * - Z32
+     - medium
+     - The scoreboard never checked when a capsule starts, so the 24-tag
+       form of Z27 passed: a 22-read write's header was offered two cycles
+       after its last request and before any of its data.
+     - The scoreboard fails a capsule of fewer than ``NUM_TAGS`` reads that
+       starts before all its reads have completed.
+     - The ``tags`` cases at 24 tags.
+   * - Z33
+     - low
+     - At 24 tags the testbench's own model failed ``random`` on seeds 3,
+       55, 143, 259 and 355 of 400 with an unexpected read request. The
+       second read of a failed 256-byte list, issued after a data read, had
+       been dropped from the expected list reads while that data read was
+       matched.
+     - The model skips a failed command's pieces only when a match lies
+       behind them.
+     - ``random``, seeds 1 to 400, at 24 tags.
+   * - Z34
+     - low
+     - The interface's Tags row still gave every freed tag to a data
+       request, against the reserve.
+     - The row names the exception.
+     - The interface document.
+   * - Z35
+     - low
+     - The order between list reads and data reads depends on when tags come
+       free inside the block: in the case of Z31, whether the list's read
+       goes ahead of the write's read 31 turns on whether the write's next
+       element has reached the walker, which no port shows. The pipeline
+       model keeps one read per list, so neither deadlock was modelled.
+     - The interface leaves the order between the two streams free, each
+       keeping its own. The model is not extended, and section What each
+       model leaves out says so.
+     - The testbench matches the two streams apart.
+   * - Z36
+     - low
+     - The specification's RTL freeze section did not record the mend.
+     - It names the changes, their rows and the frozen commit.
+     - The specification.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

@@ -503,10 +503,12 @@ Commands are served one at a time in acceptance order, and each gets all its
 tags before the next gets any. Host-list reads are issued in acceptance order
 and may go ahead of the data reads of earlier commands, but a list read takes
 a tag only in a cycle in which no data request is issued. When a freed tag
-could serve either, the data request gets it, with one exception. Once the
-first read of a host list that needs two has been issued, a data request is
-issued only while at least two tags are free, so the last free tag goes to
-the list's second read.
+could serve either, the data request gets it, with one exception for a host
+list that needs two reads. Its first read is issued only while at least two
+tags are free, and once it has been, a data request is issued only while at
+least two tags are free, so the last free tag goes to the list's second read.
+Tags come free at events inside the block, so the order between list reads
+and data reads is not specified. Each of the two streams keeps its own order.
 
 Completion beat *k* of a request (*a*, *l*) carries the host bytes from
 floor(*a*/64) 64 + 64 *k* on, 64 of them. A request has

@@ -219,12 +219,13 @@ data request of the command being served takes it first, and a list read
 takes one only in a cycle in which no data request is issued. Otherwise a
 steady stream of list reads could keep one tag away from the exception
 command, which would then never hold all ``NUM_TAGS`` tags. The one exception
-is a host list that needs two reads and has issued its first. The copy engine
-frees the list's tags only once both reads are in, so while the second waits,
-a data request is issued only when two or more tags are free. Without that, a
-command of ``NUM_TAGS`` or more reads would take every other tag and wait for
-the list's first one, which never comes free (a deadlock found after the RTL
-freeze, section RTL freeze). A request goes
+is a host list that needs two reads. The copy engine frees the list's tags
+only once both reads are in, so the list's first read is issued only while
+two or more tags are free, and while its second waits, a data request is
+issued only when two or more tags are free. Without both rules, a command of
+``NUM_TAGS`` or more reads would take every other tag and wait for the list's
+first one, which never comes free (review rows Z28 and Z31, section RTL
+freeze). A request goes
 into the ``rdreq`` register, or into its skid entry when the register is
 occupied and not taken, and the allocator issues only while the skid entry is
 empty.
@@ -1229,7 +1230,7 @@ the buffers, because their paths have no setup to give (review row T3).
 The release loop is estimated at about 650 ps: current tag register, 32-to-1
 ``done`` lookup, credit and issue decision, next-row address, and the spread of
 the address to eight macros across about 150 µm. The macro setup (55 ps) and
-the early macro clock (40 ps) leave about 805 ps for it.
+the early macro clock (40 ps) leave about 785 ps for it.
 
 ``cap_tready``, ``rdreq_ready`` and ``db_ready`` act in the same cycle, so
 their paths run from the pin with 450, 400 and 450 ps of input delay. The
@@ -1336,7 +1337,7 @@ and the mutants are caught 30 of 30 and 19 of 20, with the same survivor as
 before (the reset value of a slot's generation bit).
 
 Two more changes answer a report of two defects on that RTL (review rows Z27
-and Z28), and the RTL of commit 0c8e0b1 is the frozen RTL now. An exception
+and Z28, and Z31 from the review of their mend). An exception
 command is released while the fetch engine still issues its reads, and
 ``sqp_slots`` applied those issues to the freed slot by its index alone. They
 raised the slot's count of outstanding tags and set its allocation-done flag,
@@ -1347,9 +1348,10 @@ count in a slot only while the slot is taken and of the same generation. One
 generation bit is enough, because the release engine streams the exception
 command until its last row, which comes after its last read is issued, so
 the slot is taken at most once in the meantime. The second change is the
-host-list reserve of section Read tags and host lists. Before it, a host list
-whose first read had a tag could wait for its second while a command of
-``NUM_TAGS`` or more reads held every other tag, and neither ever left.
+host-list reserve of section Read tags and host lists (commit c7ff23f). Before
+it, a host list whose first read had a tag could wait for its second while a
+command of ``NUM_TAGS`` or more reads held every other tag, and neither ever
+left. The RTL of c7ff23f is the frozen RTL now.
 
 Registered decisions
 ~~~~~~~~~~~~~~~~~~~~
@@ -1777,6 +1779,9 @@ The pipeline model leaves out or cuts down the following.
   last-beat acceptance. The doorbell run has no completion errors, so the
   abort and the count are never checked together.
 * Resets, which are in the message model only.
+* Host lists of two reads. Each list takes one read, so the deadlocks of
+  review rows Z28 and Z31 are outside the model, and the testbench's
+  ``tags`` cases stand for them.
 * No run has every command kind, and each offers a budget of 3 to 5
   commands between idle points, so it covers every interleaving of that many
   commands in flight.
@@ -1791,6 +1796,11 @@ The pipeline model leaves out or cuts down the following.
 Open items
 ~~~~~~~~~~
 
+* Route repair, the closing ECO, the trim and the band stage change clock
+  arrivals after they have read the constraints, so within a session the port
+  budgets keep counting from the reference register picked before the change.
+  Sign-off reads the constraints on the final layout, so those sessions'
+  figures are guides, and no run has measured how far they differ.
 * The ``tags`` cases compete a host list of two reads with a command of 35
   reads (review row Z28), but no model property bounds the exception
   command's wait.
