@@ -1331,7 +1331,8 @@ added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
      - A list of two reads issues its first read only while two tags are
        free (commit c7ff23f).
      - The fourth ``tags`` case, at 32 and at 24 tags; it fails on the RTL
-       of 0c8e0b1.
+       of 0c8e0b1 at release points 20 and 21 (32 tags) and 12 and 13 (24
+       tags).
    * - Z32
      - medium
      - The scoreboard never checked when a capsule starts, so the 24-tag
@@ -1342,11 +1343,11 @@ added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
      - The ``tags`` cases at 24 tags.
    * - Z33
      - low
-     - At 24 tags the testbench's own model failed ``random`` on seeds 3,
-       55, 143, 259 and 355 of 400 with an unexpected read request. The
-       second read of a failed 256-byte list, issued after a data read, had
-       been dropped from the expected list reads while that data read was
-       matched.
+     - At 24 tags the testbench's own model failed ``random`` on seed 143
+       of 400 with an unexpected read request (and on four more seeds in an
+       earlier copy of the testbench). The second read of a failed list,
+       issued after a data read, had been dropped from the expected list
+       reads while that data read was matched.
      - The model skips a failed command's pieces only when a match lies
        behind them.
      - ``random``, seeds 1 to 400, at 24 tags.

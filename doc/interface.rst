@@ -509,6 +509,9 @@ tags are free, and once it has been, a data request is issued only while at
 least two tags are free, so the last free tag goes to the list's second read.
 Tags come free at events inside the block, so the order between list reads
 and data reads is not specified. Each of the two streams keeps its own order.
+Once a completion of a command carries ``cpl_err``, the command's later reads
+stop within a few cycles. Which of them are still issued is not specified,
+and the host completes each one that is, as for any other read.
 
 Completion beat *k* of a request (*a*, *l*) carries the host bytes from
 floor(*a*/64) 64 + 64 *k* on, 64 of them. A request has

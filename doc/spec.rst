@@ -1517,7 +1517,10 @@ accepted so far. Its runs are these.
        a reset, the cases of review rows Z27 and Z28 at their reported
        cycles: a 35-read write that starts early followed by writes on its
        queue pair, one of which takes its old slot; the same with 22-read
-       writes; and a two-read host list against a 35-read write. The
+       writes; a two-read host list against a 35-read write; and the case of
+       review row Z31, a two-read list that arrives as the write's first
+       read is taken, with a held queue pair's doorbell released 8 to 24
+       requests into the write. The
        scoreboard checks that no capsule of fewer than ``NUM_TAGS`` reads
        starts before all its reads have completed, and a hang fails after
        20,000 cycles without output. ``make bench-tags24`` runs ``tags``

@@ -1301,10 +1301,80 @@ module quinault_sqp_tb;
     end_tag_case(name);
   endtask
 
+  // Queue pair 1 is held by its doorbell, with a keyed read behind it whose 16 ring reads starve
+  // the walker once db_ready rises. A keyed read on queue pair 3 with a two-read list arrives as
+  // the 35-read write on queue pair 0 issues its first read. At some points of the write's issue
+  // the rise leaves the write's next element unwalked while the list's first read waits for a
+  // tag, and that read must not take the last free one.
+  task automatic tags_list_first();
+    for (int requests = 8; requests <= 24; requests++)
+      list_first_point(requests);
+  endtask
+
+  task automatic list_first_point(int requests);
+    string name;
+    int write;
+    int commands[$];
+    longint planned[$];
+    longint unsigned addr[$];
+    longint unsigned len[$];
+    longint unsigned first;
+    int start;
+    name = $sformatf("tags: two-read list, db_ready %0d requests into the 35-read write", requests);
+    env.watchdog_start = env.cycle;
+    env.watchdog_cycles = 40000;
+    for (int q = 0; q < 4; q++)
+      env.setup_qp(q, 4096);
+    wait_drained(name, 2000);
+    env.latency_min = 20;
+    env.latency_max = 20;
+
+    // queue pair 1 held with 16 capsules unannounced
+    env.db_ready_pct = 0;
+    for (int i = 0; i < 16; i++)
+      void'(env.send_command(env.make_entry(8'h00, 2'b00, 0, 0, 0), 1, env.no_fail()));
+    while (env.good_capsules[1] < 16)
+      wait_for_cycle(env.cycle + 1);
+    wait_cycles(20);
+
+    // keyed read of 16 elements behind the hold, then the 35-read write
+    for (int j = 0; j < 16; j++) begin
+      len.push_back(4096);
+      addr.push_back(env.region_addr(1, j % 4, 4096));
+    end
+    void'(env.send_command(env.list_entry(8'h02, addr, len, 0), 1, env.no_fail()));
+    write = env.send_command(env.unaligned_write(3, 13, 0), 0, env.no_fail());
+    first = 0;
+    foreach (env.model.data_requests[i])
+      if (env.model.data_requests[i].command == write) begin
+        first = env.model.data_requests[i].addr;
+        break;
+      end
+
+    // the two-read list as the write's first read is taken
+    while (!(env.rdreq_valid && env.rdreq_addr == first))
+      wait_for_cycle(env.cycle + 1);
+    start = env.requests_seen;
+    planned.push_back(env.cycle + 1);
+    addr.delete();
+    len.delete();
+    env.random_elements(3, 1, 16, 0, addr, len);
+    commands.push_back(env.send_command(env.list_entry(8'h02, addr, len, 16), 3, env.no_fail()));
+
+    // doorbell taken at the chosen request
+    while (env.requests_seen < start + requests)
+      wait_for_cycle(env.cycle + 1);
+    env.db_ready_pct = 100;
+    wait_drained(name, 20000);
+    check_accepted(name, commands, planned);
+    end_tag_case(name);
+  endtask
+
   task automatic test_tags();
     tags_late_reads();
     tags_slot_count();
     tags_list_reads();
+    tags_list_first();
     finish_run();
   endtask
 

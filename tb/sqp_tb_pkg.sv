@@ -613,27 +613,25 @@ package sqp_tb_pkg;
       end
     endfunction
 
-    // Match a read request against the next expected one, skipping pieces that a failure made optional
+    // Match a read request against the expected ones of its stream. A failed command's later pieces
+    // are optional, so they are passed over, but only on the way to a match. The list and data
+    // streams have no order between them, and a read of the other stream must leave them in place.
     function bit take_request(bit is_list, longint unsigned addr, int len, output request_t r);
-      while (1) begin
-        request_t head;
-        if (is_list ? list_requests.size() == 0 : data_requests.size() == 0)
-          return 0;
-        head = is_list ? list_requests[0] : data_requests[0];
-        if (head.addr == addr && head.len == len) begin
-          r = head;
-          if (is_list)
-            void'(list_requests.pop_front());
-          else
-            void'(data_requests.pop_front());
+      int count;
+      count = is_list ? list_requests.size() : data_requests.size();
+      for (int i = 0; i < count; i++) begin
+        request_t next;
+        next = is_list ? list_requests[i] : data_requests[i];
+        if (next.addr == addr && next.len == len) begin
+          r = next;
+          for (int j = 0; j <= i; j++)
+            if (is_list)
+              void'(list_requests.pop_front());
+            else
+              void'(data_requests.pop_front());
           return 1;
         end
-        if (commands[head.command].fail_issued && !head.fail) begin
-          if (is_list)
-            void'(list_requests.pop_front());
-          else
-            void'(data_requests.pop_front());
-        end else
+        if (!commands[next.command].fail_issued || next.fail)
           return 0;
       end
       return 0;
