@@ -1351,7 +1351,11 @@ the slot is taken at most once in the meantime. The second change is the
 host-list reserve of section Read tags and host lists (commit c7ff23f). Before
 it, a host list whose first read had a tag could wait for its second while a
 command of ``NUM_TAGS`` or more reads held every other tag, and neither ever
-left. The RTL of c7ff23f is the frozen RTL now.
+left. The RTL of c7ff23f is the frozen RTL now. On it all twelve bench runs
+pass (the ``tags`` cases among them), coverage reads 99.86% of lines and
+99.54% of branches, and the mutants are caught 30 of 30 and 19 of 20, with the
+same survivor. Synthesis gives 107,239 cells, and the floorplan's utilisation
+is 53.39%.
 
 Registered decisions
 ~~~~~~~~~~~~~~~~~~~~

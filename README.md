@@ -18,32 +18,40 @@ density in shades of grey, and the M7 to M9 supply straps. Signal wires are left
 
 ## Targets and results
 
-The latest sign-off figures come from run r29, a development build on this machine and not a
-clean-checkout sign-off run, so it signs nothing off. It starts from run r23's route repair
-database (run r22's detailed route of commit 5107c4d's stages through route repair of 3fe0244, by
-hand), its closing ECO of run r25 (edits of a6d1411, route with no net held and load of c450284, by
-hand) and that database's trim of run r27 (be2095e, by hand). Run r29 took r27's trimmed database
-through the band stage (edits of a2a3cc3, route, load and trim of 44b81f8, by hand) and the final
-stage, and was judged by a whole `signoff run -j 10 --record` (1.6d), which renewed
-runs/signoff.csv. Earlier figures name their runs: r27 and r25 (whole `signoff run`), r24 (the
-closing ECO with a held route), r23 and r22 (`signoff run --only`), r21 (whole `signoff run`), and
-the only clean-checkout sign-off run, the first full pass, run r11 (commit 1126391 with the content
-of ad7f218, RTL of the first freeze d3bf934). Figures marked "dev" come from the flow's own reports
-in development builds: runs r16 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on
-r11's routed database (ECO of f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r30. The function
-figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit
-3b8094a, and again from the whole runs. Setup is at SS and hold at FF, with 5% derates and the
-specification's uncertainty. The design is **not signed off**: on r29's layout every check of the
-whole run passed, and the run ended SIGNOFF FAIL only because the `clocks` and `record` rows still
-stood in signoff/pending when it began. Both rows are removed, so a run of the same layout is expected
-to end SIGNOFF PASS, but no run has printed that verdict, and no clean-checkout run of the flow has been made (see
-the table and runs/r21 to runs/r29).
+The design is **not signed off**, and no layout of its current RTL exists yet. Commits 0c8e0b1
+and c7ff23f changed the frozen RTL to mend two reported defects and a third that their review found
+(section RTL freeze of the specification; review rows Z27, Z28 and Z31), and the constraints now give
+the SRAM macros' setup and hold checks their 10% margin (Z29). Every layout figure in the table
+therefore comes from run r29, which was made on the RTL of 3b8094a with the earlier constraints, and
+describes that layout only. Run r31, the flow from synthesis on c7ff23f's content (`make gds` at 12
+threads on this machine, a development build), gives the new synthesis and floorplan figures; it had
+not reached the route when this commit was made (runs/r31).
+
+Run r29 is a development build on this machine. It starts from run r23's route repair database (run
+r22's detailed route of commit 5107c4d's stages through route repair of 3fe0244, by hand), its
+closing ECO of run r25 (edits of a6d1411, route with no net held and load of c450284, by hand) and
+that database's trim of run r27 (be2095e, by hand). Run r29 took r27's trimmed database through the
+band stage (edits of a2a3cc3, route, load and trim of 44b81f8, by hand) and the final stage, and was
+judged by a whole `signoff run -j 10 --record` (1.6d), which renewed runs/signoff.csv. Every check
+of that run passed on r29's layout, and it ended SIGNOFF FAIL only because the `clocks` and `record`
+rows still stood in signoff/pending when it began. No run has printed SIGNOFF PASS, and no
+clean-checkout run of the flow has been made since the first full pass. Earlier figures name their
+runs: r27 and r25 (whole `signoff run`), r24 (the closing ECO with a held route), r23 and r22
+(`signoff run --only`), r21 (whole `signoff run`), and the only clean-checkout sign-off run, the
+first full pass, run r11 (commit 1126391 with the content of ad7f218, RTL of the first freeze
+d3bf934). Figures marked "dev" come from the flow's own reports in development builds: runs r16
+(3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on r11's routed database (ECO of
+f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r31. The function figures come from `signoff
+run --only lock,design,bench,mutants,coverage` on the RTL of c7ff23f with the testbench of 45ef504
+(run r31's function run). Setup is at SS and hold at FF, with 5% derates and the specification's
+uncertainty.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, 3b8094a |
-| keyed capsule latency | at most 8 cycles | 8 | bench, 3b8094a |
-| throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, 3b8094a |
+| sustained output, 512-byte inline writes at 128 cycles | at least 99.5% | 100.00% | bench, c7ff23f (r31) |
+| keyed capsule latency | at most 8 cycles | 8 | bench, c7ff23f (r31) |
+| throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, c7ff23f (r31) |
+| tag deadlocks and stale slot updates (review Z27, Z28, Z31) | every command leaves, none starts early before its data | the four `tags` cases pass at 32 tags (bench) and at 24 (`make bench-tags24`); each fails on the RTL before its mend | bench, c7ff23f (r31) |
 | core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): met in both modes at SS, TT and FF after the band stage, worst +1.5 ps at SS in func (r29, and r27 after the trim stage); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r29; r27; r25; r23; r22; r11 |
 | hold | no negative slack | sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r29 and r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r29; r27; r25; r11 |
 | port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): 44.7 ps at SS, 37.8 ps at TT and 35.4 ps at FF, 0 of 1,845 over, after the band stage resized four clock buffers (r29); 51.9 ps at SS (1 over, `u_sgl.copy_select_q[1]`), 44.9 and 42.1 ps after the trim stage (r27); 67.6, 50.9 and 44.1 ps after the closing ECO (r25), whose own measure read 45.7 ps because it left out the scan-port registers and compared late arrivals (review Z7); 86.5 ps at SS in r21; 304 ps in r11 | r29; r27; r25; r21; r11 |
@@ -54,17 +62,17 @@ the table and runs/r21 to runs/r29).
 | static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD and 1.34% VSS with each SRAM at 2 mW after the band stage (r29), the same after the trim stage (r27), passes after the closing ECO (r25); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r29; r27; r25; r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
-| starting utilisation | 53% | 53.36% of the fixed core with the synthesis of 3b8094a | r16 |
+| starting utilisation | 53% | 53.39% of the fixed core with the synthesis of c7ff23f (own floorplan script on r31's stitched database); 53.36% with that of 3b8094a | r31; r16 |
 | pin edges | command west, read request and completion south, capsule and doorbell east | 0 of 1,720 ports off their edge, outline 1.3985:1, utilisation 53.36% (own script on r29's final database; also r27, r23 and r21) | r29; r27; r23; r21 |
 | SLVT share | at most 28% of cells | 13.53% of 126,538 standard cells (own script on r29's final database, and r27's); 13.51% (r23); 9.80% (r11) | r29; r27; r23; r11 |
 | idle power | at most 15% of full load | own script on the final database: 14.08% (5.037 of 35.779 mW of standard-cell power at TT) (r29, dev layout); 14.07% (r27); 14.06% (r23); 18.00% in r11 | r29; r27; r23; r11 |
 | power | reported | 118.7 mW at TT on the workload (r29, r27 and r25, dev layouts); 113.3 mW in r11, 84.9 mW of it in the macros | r29; r27; r25; r11 |
-| size | about 50,000 cells (estimate) | 107,251 cells at synthesis (98,114 without buffers and ties), 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database), 126,538 besides fill, decap and taps after the closing ECO (r25) | 3b8094a; r22; r23; r25 (see runs/r02) |
+| size | about 50,000 cells (estimate) | 107,239 cells at synthesis of c7ff23f (98,137 without buffers and ties, r31); 107,251 at synthesis of 3b8094a, 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database), 126,538 besides fill, decap and taps after the closing ECO (r25) | r31; 3b8094a; r22; r23; r25 (see runs/r02) |
 | scan | full scan, 16 chains, every ICG's SE on scan_en | own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r29, r27, r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r29; r27; r23; r21; r17 |
 | equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after the band stage (r29), after the trim stage (r27), after the closing ECO (r25 whole run, r24), after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r29; r27; r25; r24; r23; r22; r21 |
 | RTL match | pass | sign-off (dev layout): passes after the band stage (r29), after the trim stage (r27) and after the closing ECO, with 63 of 82,268 compare points (the ring macros' address inputs among them) resting on 20,000 random cycles (r25, whole run); r24's run reported 33 registers | r29; r27; r25; r24 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (3b8094a); passes again in r21 | 3b8094a; r21 |
-| coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | 3b8094a |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (c7ff23f, r31; also 3b8094a) | r31; 3b8094a |
+| coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches (c7ff23f, r31; also 3b8094a) | r31; 3b8094a |
 | CI | about 20 minutes | 33 min 07 s in a rehearsal of the parallel CI at 4 and 4 threads (r17) | r17 |
 | ECO revision | moved read-request bus, 550 and 500 ps | dev, on r29's base with the script of 44b81f8, routed with no net held (1 h 14 min, 48.7 GB, 0 violations): 286 of 126,538 standard cells disturbed (0.23%, own script), read-request pins on the lower third of the west edge (own floorplan script passes); completion inputs -34.3 ps and `rdreq_ready` -36.6 ps at SS, TT and FF met (own budget script on the load session's extraction, a probe); no sign-off run (r30); r28 on r25's base and r18 on r11's before | r30; r28; r18 |
 
@@ -72,7 +80,7 @@ the table and runs/r21 to runs/r29).
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3, X1 to X7, Y1 to Y5, Z1 to Z26), the Python reference model, the directed cases and the
+  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3, X1 to X7, Y1 to Y5, Z1 to Z36), the Python reference model, the directed cases and the
   Murphi models (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
   twelve-run testbench, every run of which passes. Coverage and mutants pass and CI runs them.
@@ -92,8 +100,29 @@ Closed:
   stitching, and global placement took 21 minutes against 38 with the tie net (r17).
 - The first full pass (run r11), with its figures and failures recorded by class in runs/r11.
 
-RTL freeze is declared at commit 15d42e2 (section RTL freeze of the specification). Two changes
-followed it, each citing its review row: S16 (the freed-slot case) and T2 (commit 3b8094a).
+RTL freeze is declared at commit 15d42e2 (section RTL freeze of the specification). The changes
+that followed it each cite their review rows: S16 (the freed-slot case), T2 (commit 3b8094a), and the
+mend of a report of two defects (0c8e0b1, Z27 and Z28) with the fault that its review found (c7ff23f,
+Z31). The frozen RTL is that of c7ff23f.
+
+Closed since run r30 (function checks and documents; no layout yet):
+- Z27: an exception command's reads after its release no longer count in its freed slot. A tag
+  issue, a data end and a stop count in a slot only while it is taken and of the same generation.
+- Z28 and Z31: a host list of two reads can no longer deadlock against a command of `NUM_TAGS` or
+  more reads, since its first read needs two free tags and its second gets the last one.
+- The testbench's `tags` cases replay the reported inputs and the review's case; each fails on the
+  RTL before its mend (at 32 and at 24 tags) and passes on c7ff23f, and the scoreboard now fails an
+  early start of a command of fewer than `NUM_TAGS` reads. `make bench-tags24` runs them, and both
+  `random` seeds, at 24 tags in CI; 400 random seeds pass at each size (a probe outside CI).
+- Z29: both modes derate the SRAM macros' setup and hold checks by 10% (`-cell_check`), so a macro
+  input is held to 55 ps as the specification says. No layout has been timed with it yet.
+- Z30: the ECO session and the closing ECO's load session read the constraints once the parasitics
+  are in. No ECO run has been made since.
+- The interface document and the specification state the idle doorbell's count and bounds, the
+  ring as a resource a held queue pair can fill, the host-list rate at 24 tags (54), stale beats
+  and the idle doorbell as built, when a configuration packet applies, and the outcome of PSDT 11,
+  large thresholds, unlisted payload bits, reserved SGL bytes and a change of *T*; the doorbell
+  cycle figures of section Doorbell batcher are measured at the ports.
 
 Closed in run r21 (development layout, sign-off command's figures): the detailed route reaches no
 violation (1 h 40 min at 14 threads, 47.8 GB peak on a machine of 47 GB with 40 GB of swap); hold
@@ -139,6 +168,11 @@ removed, and runs/signoff.csv holds this run's figures. The own scripts pass on 
 database.
 
 Open (each stands in signoff/pending or below):
+- A layout of the frozen RTL of c7ff23f with the current constraints: run r31 runs the flow from
+  synthesis; its route, the band stage, sign-off, the own scripts on its final database, the ECO
+  revision on it and the hand-off views are still to come, and until then no timing, layout or
+  power figure of the current design exists. The figures of r29 in the table are of the RTL of
+  3b8094a with the macro checks at the library's 50 ps.
 - No clean-checkout `make signoff` has been made on the current commit, and the flow does not fit
   the 5 hours that the whole run has to take. In r22 the stages took 4 h 35 min to the detailed
   route at 14 threads (placement 35 min, tree and its repair 48, global route 69, detailed route
@@ -161,7 +195,11 @@ Open (each stands in signoff/pending or below):
   stays at 32.
 - CI takes about 33 minutes in rehearsal against an aim of 20; global placement stays its
   critical path.
-- The ECO revision: its pin order, script (`make eco`, eco/), sign-off configuration and own checks
+- The ECO revision: its repair and load sessions read the constraints before the parasitics in
+  run r30 (review Z30), so their budgets counted from a reference register picked on unwired
+  timing, the likely cause of the load session's -8.2 ps against the own budget script's -36.6 ps
+  (no run has confirmed it). Both sessions read them on the parasitics now, and the revision has not
+  run since. Its pin order, script (`make eco`, eco/), sign-off configuration and own checks
   are committed. Its script now times and repairs the completion inputs' hold (review Z14). On r29's
   base (r30, by hand) it was routed for the first time, with no net held, and disturbed 286 cells
   (0.23%). After the route it misses its budgets at SS (completion inputs -34.3 ps, `rdreq_ready`
@@ -187,13 +225,14 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database, and the useful-skew cases on two small gated trees (`make useful-skew-cases`) |
+| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database, the useful-skew cases on two small gated trees (`make useful-skew-cases`) and the testbench at 24 tags (`make bench-tags24`) |
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
 | `make route`, `make gds` | the clock tree, repair, routing, closing ECO, trim, band and fill stages, then the GDS |
 | `make signoff` | both revisions: the base from a clean checkout to GDS, then its whole `signoff run` in both modes and the project's own scripts, and beside them the ECO revision's GDS, `signoff run` and own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make eco` | the ECO revision as a script on the base's routed database, into build/flow/eco (eco/) |
 | `make handoff` | the hand-off views of both revisions into build/: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, the netlists and the SDC of each mode (doc/integration.rst) |
 | `make pin-orders` | regenerates the committed pin orders of both revisions (flow/pins) from the placement rules |
+| `make bench-tags24` | the testbench built with `NUM_TAGS` = 24 (Verilator), running the `tags` cases and both `random` seeds |
 | `make model` | the Murphi models of the read protocol and the ordering pipeline (outside CI) |
 | `make cases` | regenerates the directed cases in tests/cases from the Python reference model |
 
