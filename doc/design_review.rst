@@ -1365,9 +1365,12 @@ added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
        element has reached the walker, which no port shows. The pipeline
        model keeps one read per list, so neither deadlock was modelled.
      - The interface leaves the order between the two streams free, each
-       keeping its own. The model is not extended, and section What each
-       model leaves out says so.
-     - The testbench matches the two streams apart.
+       keeping its own. The pipeline model offers lists of two reads with an
+       element stall, and its fault switch with the old allocation rule
+       gives the deadlock in 7 cycles at 2 tags.
+     - The testbench matches the two streams apart; ``make model`` runs
+       ``ordering_split_lists`` (and its liveness run) and
+       ``ordering_list_reserve_fault``.
    * - Z36
      - low
      - The specification's RTL freeze section did not record the mend.

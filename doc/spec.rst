@@ -1562,10 +1562,13 @@ one owner, that a capsule carries its own data, the order within a queue pair
 and freedom from deadlock.
 
 ``make model`` runs them outside CI. The verifier is compiled with
-``-O2 -mcx16`` and runs with four threads and a limit of 300 s for each run.
-A run of the design passes when no property fails, and a run with a fault
-switch passes only when its counterexample appears. The last full run took
-about 6.5 minutes, and every run passed.
+``-O2 -mcx16`` and runs with four threads (``MODEL_THREADS``) and a limit of
+300 s for each run. A run of the design passes when no property fails, and a
+run with a fault switch passes only when its counterexample appears. The last
+full run used two threads and took about 13 minutes, and every run passed.
+The state counts of the passing runs do not depend on the threads, but the
+times do, and so does the number of states that a fault run explores before
+its counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -1583,7 +1586,7 @@ about 6.5 minutes, and every run passed.
        reset
      - pass, with liveness
      - 1,186,639
-     - 28 s
+     - 38 s
    * - ``messages_free_at_report``
      - 3
      - As above, tags freed when the report leaves
@@ -1608,13 +1611,13 @@ about 6.5 minutes, and every run passed.
        errors, ``cap_tready`` stalls, up to 4 commands between idle points
      - pass, deadlock check
      - 4,199,416
-     - 204 s
+     - 261 s
    * - ``ordering_inline_liveness``
      - 2
      - No data, inline with 1 and 3 tags, completion errors, no stalls
      - pass, with liveness
      - 202,622
-     - 96 s
+     - 35 s
    * - ``ordering_lists``
      - 3
      - Inline with 1 tag, keyed list of 2, inline lists of 1 and 2
@@ -1628,17 +1631,38 @@ about 6.5 minutes, and every run passed.
        to 5 commands
      - pass, deadlock check
      - 881,049
-     - 45 s
+     - 81 s
+   * - ``ordering_split_lists``
+     - 3
+     - Inline with 1, 2 and 3 tags, keyed and inline lists of two reads,
+       completion errors, gaps in the element supply, up to 3 commands
+     - pass, deadlock check
+     - 654,201
+     - 38 s
+   * - ``ordering_split_lists_liveness``
+     - 2
+     - As above, without a command budget
+     - pass, with liveness
+     - 534,984
+     - 152 s
    * - ``ordering_exception_fault``
      - 3
      - Inline with 1 and 2 tags, exception taken without all tags
      - O1, deadlock
-     - < 5,000
+     - < 10,000
      - < 1 s
    * - ``ordering_free_at_report``
      - 2
      - Inline with 1 and 2 tags, completion errors, tags freed at the report
      - O2
+     - < 5,000
+     - < 1 s
+   * - ``ordering_list_reserve_fault``
+     - 2
+     - Inline with 2 tags, keyed list of two reads, gaps in the element
+       supply, up to 2 commands, list reads taking the last free tag and
+       data always first
+     - O3, deadlock
      - < 5,000
      - < 1 s
 
@@ -1759,6 +1783,15 @@ Each counterexample is a testbench case, with the coverage below.
        it, on other queue pairs, hold the tags. With the fault the run would
        stop at its watchdog. The fault has not been injected into the
        RTL.
+   * - O3
+     - A write of two reads takes tag 0 for its first read. Its second read
+       is held back, as when its element is late, so a keyed list's first
+       read of two takes tag 1, the last free one. The write needs a second tag to finish or to start early,
+       and the list needs one for its second read and frees its own only
+       after its copy, so neither moves.
+     - ``tags``, the two-read list against a 35-read write (review row Z28)
+       and the list that arrives as the write's first read is taken (Z31).
+       Both fail on the RTL before their mends.
 
 What each model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1786,19 +1819,27 @@ The pipeline model leaves out or cuts down the following.
   last-beat acceptance. The doorbell run has no completion errors, so the
   abort and the count are never checked together.
 * Resets, which are in the message model only.
-* Host lists of two reads. Each list takes one read, so the deadlocks of
-  review rows Z28 and Z31 are outside the model, and the testbench's
-  ``tags`` cases stand for them.
-* No run has every command kind, and each offers a budget of 3 to 5
-  commands between idle points, so it covers every interleaving of that many
-  commands in flight.
+* Host lists of two reads carry two descriptors, one in each read's row,
+  while the RTL reads a list of up to 16 elements in two reads when it does
+  not fit in four aligned beats. A failed list of two reads is reported once
+  its second read has been issued, while the RTL reports it when the copy
+  engine reaches it. A gap in the element supply can hold back any data read and stands for
+  the walker falling behind without modelling why. The model therefore finds
+  the deadlocks of review rows Z28 and Z31 at two tags, but not the release
+  points at which the RTL reaches them, which the testbench's ``tags`` cases
+  give.
+* No run has every command kind. Each three-slot run of the design offers a
+  budget of 3 to 5 commands between idle points, so it covers every
+  interleaving of that many commands in flight, and the two-slot liveness
+  runs have no budget.
 * Liveness. Its proof took over five minutes at three slots, so the
   three-slot runs use the deadlock check (a state that every input leaves
-  unchanged). Liveness is proved on the inline mix at two slots and on the
-  message model. A first liveness run at two slots that also offered failed
-  commands and ``cap_tready`` stalls did not finish within the limit and was
-  cut down to that mix. No property bounds a wait, so a starvation such as
-  case S6 of the Quinault-SQP design review is not checked.
+  unchanged). Liveness is proved on the inline mix and on the mix of lists of
+  two reads at two slots, and on the message model. A first liveness run at
+  two slots that also offered failed commands and ``cap_tready`` stalls did
+  not finish within the limit and was cut down to the inline mix. No
+  property bounds a wait, so a starvation such as case S6 of the
+  Quinault-SQP design review is not checked.
 
 Open items
 ~~~~~~~~~~

@@ -29,14 +29,18 @@ const
   OFFER_LIST_KEYED_2: true;
   OFFER_LIST_INLINE_1: true;
   OFFER_LIST_INLINE_2: true;
+  OFFER_LIST_KEYED_SPLIT: true;
+  OFFER_LIST_INLINE_SPLIT: true;
   WITH_ERRORS: true;
   WITH_DOORBELL: true;
   WITH_RDREQ_STALL: true;
   WITH_CAP_STALL: true;
+  WITH_ELEMENT_STALL: true;
 
   -- Fault switches, false in the design
   EXCEPTION_WITHOUT_ALL_TAGS: false;
   FREE_AT_REPORT: false;
+  LIST_WITHOUT_RESERVE: false;
 
 type
   Tag: 0..NUM_TAGS-1;
@@ -58,16 +62,24 @@ type
   Announce: 0..2*BATCH;
 
   Kind: enum { KindPlain, KindBad, KindInline, KindListKeyed, KindListInline };
-  ListState: enum { ListWait, ListRead, ListDone };
+  ListState: enum { ListWait, ListHalf, ListRead, ListDone };
 
   -- Command input of one cycle
   Command: enum {
     CmdNone, CmdPlain, CmdBad, CmdInline1, CmdInline2, CmdInline3,
-    CmdListKeyed1, CmdListKeyed2, CmdListInline1, CmdListInline2
+    CmdListKeyed1, CmdListKeyed2, CmdListInline1, CmdListInline2,
+    CmdListKeyedSplit, CmdListInlineSplit
   };
 
   -- Completion input of one cycle: none, or tag 0..NUM_TAGS-1 ending well or with cpl_err
   Completion: 0..2*NUM_TAGS;
+
+  -- Ready inputs of one cycle, 1 for ready. A stall that is switched off leaves only 1, which
+  -- keeps the rule set small.
+  ElementInput: (WITH_ELEMENT_STALL ? 0 : 1)..1;
+  RdreqInput: (WITH_RDREQ_STALL ? 0 : 1)..1;
+  CapInput: (WITH_CAP_STALL ? 0 : 1)..1;
+  DoorbellInput: (WITH_DOORBELL ? 0 : 1)..1;
 
   Slot: record
     valid: boolean;
@@ -75,6 +87,7 @@ type
     kind: Kind;
     pieces: PieceCount;
     descriptors: DescCount;
+    split: boolean;
     list: ListState;
     ring_first: RingIndex;
     walked: boolean;
@@ -142,6 +155,7 @@ type
     valid: boolean;
     slot: SlotIndex;
     tag: Tag;
+    staged: boolean;
     left: DescCount;
   end;
 
@@ -322,6 +336,28 @@ begin
   return n;
 end;
 
+function IsListOf(var o: State; t: Tag; c: SlotIndex): boolean;
+begin
+  return o.tags[t].busy & !o.tags[t].discard & o.tags[t].list & o.tags[t].owner = c;
+end;
+
+function ListReadsIn(var o: State; c: SlotIndex): boolean;
+begin
+  return forall t: Tag do !(IsListOf(o, t, c) & !o.tags[t].done) end;
+end;
+
+function ListTag(var o: State; c: SlotIndex; p: Piece): Tag;
+begin
+  for t: Tag do
+    if IsListOf(o, t, c) then
+      if o.tags[t].piece = p then
+        return t;
+      end;
+    end;
+  end;
+  error "list read missing";
+end;
+
 function IsCapsule(var o: State; c: SlotIndex): boolean;
 begin
   return o.slots[c].kind != KindBad & !o.slots[c].failed;
@@ -339,7 +375,12 @@ begin
     return false;
   end;
   if !IsCapsule(o, c) then
-    -- Error report once its allocation has stopped
+    -- Error report once its allocation has stopped and its list reads have all gone out
+    if o.slots[c].split then
+      if o.slots[c].list = ListHalf then
+        return false;
+      end;
+    end;
     return !(o.alloc.valid & o.alloc.slot = c & !o.alloc.started);
   end;
   switch o.slots[c].kind
@@ -409,6 +450,8 @@ begin
   case CmdListKeyed2: return OFFER_LIST_KEYED_2;
   case CmdListInline1: return OFFER_LIST_INLINE_1;
   case CmdListInline2: return OFFER_LIST_INLINE_2;
+  case CmdListKeyedSplit: return OFFER_LIST_KEYED_SPLIT;
+  case CmdListInlineSplit: return OFFER_LIST_INLINE_SPLIT;
   end;
 end;
 
@@ -450,7 +493,7 @@ end;
 
 -- One clock cycle. Every unit decides from the registered state o and writes s.
 
-procedure Cycle(cmd: Command; cmd_qp: QP; completion: Completion;
+procedure Cycle(cmd: Command; cmd_qp: QP; completion: Completion; element_ready: boolean;
                 rdreq_ready: boolean; cap_ready: boolean; db_choice: boolean);
 var
   o: State;
@@ -468,6 +511,12 @@ var
   new_valid: boolean;
   new_started: boolean;
   new_slot: SlotIndex;
+  free_count: TagCount;
+  list_found: boolean;
+  list_slot: SlotIndex;
+  partial: boolean;
+  issue_data: boolean;
+  issue_list: boolean;
   stop_alloc: boolean;
   rob_busy: boolean;
   ring_busy: boolean;
@@ -551,11 +600,21 @@ begin
         error_now := true;
         c := o.tags[t].owner;
         if o.tags[t].list then
-          -- A failed list read returns its ring room and its tag at once
+          -- A failed list read returns its ring room and its tag at once, and the list's other
+          -- read is freed now or discarded at its completion
           s.slots[c].failed := true;
           for r: RingIndex do
             if o.ring[r].state = RingReserved & o.ring[r].owner = c then
               FreeRingEntry(r);
+            end;
+          end;
+          for u: Tag do
+            if u != t & IsListOf(o, u, c) then
+              if o.tags[u].done then
+                ClearTag(u);
+              else
+                s.tags[u].discard := true;
+              end;
             end;
           end;
           ClearTag(t);
@@ -600,78 +659,104 @@ begin
 
   -- Tag allocator: data tags of the current command first, then list reads
   found := false;
+  free_count := 0;
   for u: Tag do
-    if !found & !o.tags[u].busy then
-      found := true;
-      t := u;
+    if !o.tags[u].busy then
+      if !found then
+        found := true;
+        t := u;
+      end;
+      free_count := free_count + 1;
     end;
   end;
-  if found & o.rdreq_count < RDREQ_DEPTH then
-    if o.alloc.valid then
-      s.tags[t].busy := true;
-      s.tags[t].owner := o.alloc.slot;
-      s.tags[t].started := o.alloc.started;
-      s.tags[t].list := false;
-      s.tags[t].piece := o.alloc.next_piece;
-      s.rdreq[s.rdreq_count] := t;
-      s.rdreq_count := s.rdreq_count + 1;
-      if o.alloc.next_piece = 0 then
-        if !o.alloc.started then
-          s.slots[o.alloc.slot].first_tag := t;
-          s.slots[o.alloc.slot].first_valid := true;
+
+  -- List reads go in acceptance order, each list with its ring room reserved at its first read
+  list_found := false;
+  for i: SlotIndex do
+    if !list_found & i < o.age_count then
+      c := o.age[i];
+      if o.slots[c].kind = KindListKeyed | o.slots[c].kind = KindListInline then
+        if o.slots[c].list = ListWait | o.slots[c].list = ListHalf then
+          list_found := true;
+          list_slot := c;
         end;
-      elsif o.alloc.started then
-        if OwnedByStarted(o, o.alloc.last_tag, o.alloc.slot) then
-          s.tags[o.alloc.last_tag].link := t;
-          s.tags[o.alloc.last_tag].link_valid := true;
-        end;
-      elsif OwnedBySlot(o, o.alloc.last_tag, o.alloc.slot) then
+      end;
+    end;
+  end;
+  partial := list_found & o.slots[list_slot].list = ListHalf;
+
+  -- A split list holds its first tag until its second read is in. Its first read therefore waits
+  -- for two free tags, and while its second waits, data leaves it the last one. Otherwise a
+  -- command of NUM_TAGS or more reads can hold every other tag and wait for the list's.
+  issue_data := found & o.rdreq_count < RDREQ_DEPTH & o.alloc.valid & element_ready
+              & (LIST_WITHOUT_RESERVE | !partial | free_count >= 2);
+  issue_list := found & o.rdreq_count < RDREQ_DEPTH & !issue_data & list_found;
+  if issue_list & !partial then
+    issue_list := RING_SIZE - o.ring_used >= o.slots[list_slot].descriptors
+                & (LIST_WITHOUT_RESERVE | !o.slots[list_slot].split | free_count >= 2);
+  end;
+
+  if issue_data then
+    s.tags[t].busy := true;
+    s.tags[t].owner := o.alloc.slot;
+    s.tags[t].started := o.alloc.started;
+    s.tags[t].list := false;
+    s.tags[t].piece := o.alloc.next_piece;
+    s.rdreq[s.rdreq_count] := t;
+    s.rdreq_count := s.rdreq_count + 1;
+    if o.alloc.next_piece = 0 then
+      if !o.alloc.started then
+        s.slots[o.alloc.slot].first_tag := t;
+        s.slots[o.alloc.slot].first_valid := true;
+      end;
+    elsif o.alloc.started then
+      if OwnedByStarted(o, o.alloc.last_tag, o.alloc.slot) then
         s.tags[o.alloc.last_tag].link := t;
         s.tags[o.alloc.last_tag].link_valid := true;
       end;
-      new_valid := true;
-      new_tag := t;
-      new_started := o.alloc.started;
-      new_slot := o.alloc.slot;
-      s.alloc.last_tag := t;
-      s.alloc.next_piece := o.alloc.next_piece + 1;
-      s.alloc.left := o.alloc.left - 1;
-      if o.alloc.left = 1 then
-        if !o.alloc.started then
-          s.slots[o.alloc.slot].alloc_done := true;
-        end;
-        ClearAllocator();
+    elsif OwnedBySlot(o, o.alloc.last_tag, o.alloc.slot) then
+      s.tags[o.alloc.last_tag].link := t;
+      s.tags[o.alloc.last_tag].link_valid := true;
+    end;
+    new_valid := true;
+    new_tag := t;
+    new_started := o.alloc.started;
+    new_slot := o.alloc.slot;
+    s.alloc.last_tag := t;
+    s.alloc.next_piece := o.alloc.next_piece + 1;
+    s.alloc.left := o.alloc.left - 1;
+    if o.alloc.left = 1 then
+      if !o.alloc.started then
+        s.slots[o.alloc.slot].alloc_done := true;
       end;
+      ClearAllocator();
+    end;
+  end;
+
+  if issue_list then
+    c := list_slot;
+    s.tags[t].busy := true;
+    s.tags[t].owner := c;
+    s.tags[t].started := false;
+    s.tags[t].list := true;
+    s.rdreq[s.rdreq_count] := t;
+    s.rdreq_count := s.rdreq_count + 1;
+    if partial then
+      -- The second read of a list failing in this cycle is discarded too
+      s.tags[t].piece := 1;
+      s.tags[t].discard := s.slots[c].failed;
+      s.slots[c].list := ListRead;
     else
-      -- List reads go in acceptance order, each with its ring room reserved
-      found := false;
-      for i: SlotIndex do
-        if !found & i < o.age_count then
-          c := o.age[i];
-          if (o.slots[c].kind = KindListKeyed | o.slots[c].kind = KindListInline)
-             & o.slots[c].list = ListWait then
-            found := true;
-          end;
+      s.tags[t].piece := 0;
+      s.slots[c].list := o.slots[c].split ? ListHalf : ListRead;
+      s.slots[c].ring_first := (o.ring_head + o.ring_used) % RING_SIZE;
+      for k: RingIndex do
+        if k < o.slots[c].descriptors then
+          s.ring[(o.ring_head + o.ring_used + k) % RING_SIZE].state := RingReserved;
+          s.ring[(o.ring_head + o.ring_used + k) % RING_SIZE].owner := c;
         end;
       end;
-      if found & RING_SIZE - o.ring_used >= o.slots[c].descriptors then
-        s.tags[t].busy := true;
-        s.tags[t].owner := c;
-        s.tags[t].started := false;
-        s.tags[t].list := true;
-        s.tags[t].piece := 0;
-        s.rdreq[s.rdreq_count] := t;
-        s.rdreq_count := s.rdreq_count + 1;
-        s.slots[c].list := ListRead;
-        s.slots[c].ring_first := (o.ring_head + o.ring_used) % RING_SIZE;
-        for k: RingIndex do
-          if k < o.slots[c].descriptors then
-            s.ring[(o.ring_head + o.ring_used + k) % RING_SIZE].state := RingReserved;
-            s.ring[(o.ring_head + o.ring_used + k) % RING_SIZE].owner := c;
-          end;
-        end;
-        s.ring_used := o.ring_used + o.slots[c].descriptors;
-      end;
+      s.ring_used := o.ring_used + o.slots[c].descriptors;
     end;
   end;
 
@@ -876,22 +961,36 @@ begin
   end;
 
   -- Copy engine: list row into staging, then one descriptor a cycle into the ring
+  -- A split list is copied once both its reads are in, a row and a descriptor from each.
   if !o.copy.valid then
     found := false;
     for u: Tag do
       if !found & o.tags[u].busy & o.tags[u].list & o.tags[u].done & !o.tags[u].copying then
-        found := true;
-        t := u;
+        c := o.tags[u].owner;
+        if o.tags[u].piece = 0 & o.slots[c].list = ListRead & ListReadsIn(o, c) then
+          found := true;
+          t := u;
+        end;
       end;
     end;
     if found & !rob_busy then
-      assert o.rows[t].slot = o.tags[t].owner & o.rows[t].list
+      assert o.rows[t].slot = c & o.rows[t].list & o.rows[t].piece = 0
         "list copy reads another command's row";
       s.tags[t].copying := true;
       s.copy.valid := true;
-      s.copy.slot := o.tags[t].owner;
+      s.copy.slot := c;
       s.copy.tag := t;
-      s.copy.left := o.slots[o.tags[t].owner].descriptors;
+      s.copy.staged := true;
+      s.copy.left := o.slots[c].descriptors;
+    end;
+  elsif !o.copy.staged then
+    if !rob_busy then
+      t := ListTag(o, o.copy.slot, 1);
+      assert o.rows[t].slot = o.copy.slot & o.rows[t].list & o.rows[t].piece = 1
+        "list copy reads another command's row";
+      s.tags[t].copying := true;
+      s.copy.tag := t;
+      s.copy.staged := true;
     end;
   elsif !ring_busy then
     c := o.copy.slot;
@@ -902,9 +1001,25 @@ begin
     s.ring[(o.slots[c].ring_first + n) % RING_SIZE].state := RingFilled;
     s.copy.left := o.copy.left - 1;
     if o.copy.left = 1 then
-      ClearTag(o.copy.tag);
+      for u: Tag do
+        if IsListOf(o, u, c) then
+          assert o.tags[u].copying "list tag freed before its row was copied";
+          ClearTag(u);
+        end;
+      end;
       s.slots[c].list := ListDone;
       ClearCopy();
+    elsif o.slots[c].split then
+      -- Next row read in the same cycle when the release engine leaves the port free
+      if rob_busy then
+        s.copy.staged := false;
+      else
+        t := ListTag(o, c, 1);
+        assert o.rows[t].slot = c & o.rows[t].list & o.rows[t].piece = 1
+          "list copy reads another command's row";
+        s.tags[t].copying := true;
+        s.copy.tag := t;
+      end;
     end;
   end;
   RingRetire();
@@ -933,6 +1048,8 @@ begin
     s.slots[c].failed := false;
     s.slots[c].pieces := 0;
     s.slots[c].descriptors := 0;
+    -- A split list has two descriptors, read in two requests
+    s.slots[c].split := cmd = CmdListKeyedSplit | cmd = CmdListInlineSplit;
     switch cmd
     case CmdPlain:
       s.slots[c].kind := KindPlain;
@@ -942,11 +1059,11 @@ begin
     case CmdInline1, CmdInline2, CmdInline3:
       s.slots[c].kind := KindInline;
       s.slots[c].pieces := (cmd = CmdInline1) ? 1 : ((cmd = CmdInline2) ? 2 : 3);
-    case CmdListKeyed1, CmdListKeyed2:
+    case CmdListKeyed1, CmdListKeyed2, CmdListKeyedSplit:
       s.slots[c].kind := KindListKeyed;
       s.slots[c].descriptors := (cmd = CmdListKeyed1) ? 1 : 2;
       s.slots[c].list := ListWait;
-    case CmdListInline1, CmdListInline2:
+    case CmdListInline1, CmdListInline2, CmdListInlineSplit:
       s.slots[c].kind := KindListInline;
       s.slots[c].pieces := (cmd = CmdListInline1) ? 1 : 2;
       s.slots[c].descriptors := s.slots[c].pieces;
@@ -1013,24 +1130,26 @@ end;
 
 -- Inputs of a cycle. Each ready input is offered low only when it matters, and
 -- db_choice means db_ready while a doorbell is waiting and an aged queue pair otherwise.
+-- element_ready low holds back the allocator's next read, as when the walker falls behind.
 
-ruleset cmd: Command; cmd_qp: QP; completion: Completion;
-        rdreq_ready: boolean; cap_ready: boolean; db_choice: boolean do
+ruleset cmd: Command; cmd_qp: QP; completion: Completion; element_ready: ElementInput;
+        rdreq_ready: RdreqInput; cap_ready: CapInput; db_choice: DoorbellInput do
   rule "cycle"
-    (cmd = CmdNone -> cmd_qp = 0)
+    (element_ready = 0 -> s.alloc.valid & s.rdreq_count < RDREQ_DEPTH
+                          & exists u: Tag do !s.tags[u].busy end)
+    & (rdreq_ready = 0 -> s.rdreq_count > 0)
+    & (cap_ready = 0 -> s.out_count > 0)
+    & (cmd = CmdNone -> cmd_qp = 0)
+    & Offered(cmd)
     & (cmd != CmdNone -> (COMMAND_BUDGET = 0 | s.budget > 0)
                          & exists i: SlotIndex do !s.slots[i].valid end)
-    & Offered(cmd)
     & (completion > 0 -> s.tags[(completion - 1) / 2].at_host)
     & (completion > 0 & (completion - 1) % 2 = 1 -> WITH_ERRORS)
-    & (!rdreq_ready -> s.rdreq_count > 0 & WITH_RDREQ_STALL)
-    & (!cap_ready -> s.out_count > 0 & WITH_CAP_STALL)
-    & (!db_choice -> WITH_DOORBELL)
-    & (db_choice | s.db.valid
+    & (db_choice = 1 | s.db.valid
        | exists p: QP do !s.batch[p].pending & s.batch[p].count > 0 & s.batch[p].in_flight = 0 end)
   ==>
   begin
-    Cycle(cmd, cmd_qp, completion, rdreq_ready, cap_ready, db_choice);
+    Cycle(cmd, cmd_qp, completion, element_ready = 1, rdreq_ready = 1, cap_ready = 1, db_choice = 1);
   end;
 end;
 
