@@ -320,4 +320,14 @@ means the stage that gives the figure was not reached.
      - not judged
      - 286 of 126,538 standard cells disturbed (0.23%); pins on the west edge's lower third
      - `r30 <r30_eco_revision_on_r29.rst>`_
+   * - r31
+     - c7ff23f (mend of Z27, Z28, Z31; macro check derate)
+     - detailed route; route repair's route cut off by the session's end (its DRT-1231 second run)
+     - -118.4 ps (detailed route, extracted); -25.8 ps before route repair's route
+     - -5.30 ns (detailed route)
+     - +1.5 ps (detailed route)
+     - 0 at global route
+     - 0 router violations after the detailed route
+     - 124,318 cells after the global-route stage
+     - `r31 <r31_flow_on_the_mended_rtl.rst>`_
 

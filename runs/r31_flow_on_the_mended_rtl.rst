@@ -133,3 +133,35 @@ The picture shows the cells of the detailed-route database coloured by unit
 (flow/scripts/layout_def.tcl and layout_picture.py): ``u_slots`` in blue
 across the middle, ``u_capsule`` in red on the east, the reorder macros on
 the south edge and the region, ring and context macros on the west.
+
+Route repair
+------------
+
+Before its route, the useful skew and resizing of route repair left::
+
+    after useful skew, before the new nets are routed: max worst -25.8 ps, total -247.1 ps
+    after useful skew, before the new nets are routed: min worst -27.8 ps, total -3666.3 ps
+    after the swaps: port registers at SS up to 129.6 ps from the mean of 507.7 ps (u_capsule.count_q\[2\]$_SDFF_PP0_), 73 of 1815 over 50 ps
+    route repair: 1292 nets routed again
+
+On r22's route the same point read -103.3 ps and -32.6 ps of hold. Its
+route of the 1,292 nets went from 4,349 violations to 216 after the first
+iteration, and then stopped in the second on a pin without an access point,
+a trap that the stage handles by removing that net's wires and routing again
+from the stored database::
+
+    [ERROR DRT-1231] Pin u_slots.g_entry\[2\].entry\[403\]$_DFF_P_/D does not have access point
+    detailed route run 1: DRT-1231 on 1 pins, 1 nets routed again
+
+The second run was still routing when the record was written, and the
+session that ran it ended with it, so route repair's database, the closing
+ECO, the trim, the band stage, the final stage, the GDS, the sign-off run and
+the own scripts on the final database are still to come. The database of the
+detailed route and its extraction are kept in the build folder.
+
+Not run
+-------
+
+Sign-off of the layout, the own scripts on a final database, the ECO
+revision on the new base and the hand-off views. No figure of this run is a
+sign-off figure.

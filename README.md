@@ -24,8 +24,12 @@ and c7ff23f changed the frozen RTL to mend two reported defects and a third that
 the SRAM macros' setup and hold checks their 10% margin (Z29). Every layout figure in the table
 therefore comes from run r29, which was made on the RTL of 3b8094a with the earlier constraints, and
 describes that layout only. Run r31, the flow from synthesis on c7ff23f's content (`make gds` at 12
-threads on this machine, a development build), gives the new synthesis and floorplan figures; it had
-not reached the route when this commit was made (runs/r31).
+threads on this machine, from an empty build folder, a development build), gives the new synthesis
+and floorplan figures and reached the detailed route: no router violation after 7 iterations (1 h 08
+min, 47.4 GB), -118.4 ps of setup, -5.30 ns of TNS and +1.5 ps of hold on its extraction (r22 read
+-175.6 ps, -6.9 ns and +1.0 ps at the same point), and -25.8 ps before route repair's route. That
+route was cut off by the end of the session, so the rest of the flow, sign-off and the ECO revision
+on the new base are still to come (runs/r31).
 
 Run r29 is a development build on this machine. It starts from run r23's route repair database (run
 r22's detailed route of commit 5107c4d's stages through route repair of 3fe0244, by hand), its
@@ -52,12 +56,12 @@ uncertainty.
 | keyed capsule latency | at most 8 cycles | 8 | bench, c7ff23f (r31) |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, c7ff23f (r31) |
 | tag deadlocks and stale slot updates (review Z27, Z28, Z31) | every command leaves, none starts early before its data | the four `tags` cases pass at 32 tags (bench) and at 24 (`make bench-tags24`); each fails on the RTL before its mend | bench, c7ff23f (r31) |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | sign-off (dev layout): met in both modes at SS, TT and FF after the band stage, worst +1.5 ps at SS in func (r29, and r27 after the trim stage); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r29; r27; r25; r23; r22; r11 |
-| hold | no negative slack | sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r29 and r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r29; r27; r25; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | current RTL: -118.4 ps on r31's detailed route (flow's STA on its extraction), not yet repaired; earlier RTL, sign-off (dev layout): met in both modes at SS, TT and FF after the band stage, worst +1.5 ps at SS in func (r29, and r27 after the trim stage); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r31; r29; r27; r25; r23; r22; r11 |
+| hold | no negative slack | current RTL: +1.5 ps on r31's detailed route (flow's STA); earlier RTL, sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r29 and r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r31; r29; r27; r25; r11 |
 | port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): 44.7 ps at SS, 37.8 ps at TT and 35.4 ps at FF, 0 of 1,845 over, after the band stage resized four clock buffers (r29); 51.9 ps at SS (1 over, `u_sgl.copy_select_q[1]`), 44.9 and 42.1 ps after the trim stage (r27); 67.6, 50.9 and 44.1 ps after the closing ECO (r25), whose own measure read 45.7 ps because it left out the scan-port registers and compared late arrivals (review Z7); 86.5 ps at SS in r21; 304 ps in r11 | r29; r27; r25; r21; r11 |
 | clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 47.2 ps, 0 of 26,472 pins over (r29, r27 and r25); 49.2 ps (r21); 234 ps in r11 | r29; r27; r25; r21; r11 |
 | electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r29, r27, r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r29; r27; r25; r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | sign-off `routing` passes after the band stage, the trim stage and the closing ECO: no open, no short (r29, r27 and r25, whole runs; also r21); the band stage's route of 8 changed nets with no net held took 57 min at 14 threads, 48.8 GB peak, 0 violations after 2 iterations (r29); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r29; r27; r25; r22; r23; r21 |
+| routing | M2 to M7, M8 and M9 supply only, clean | current RTL: r31's detailed route ends with 0 violations after 7 iterations (1 h 08 min at 12 threads, 47.4 GB peak); earlier RTL: sign-off `routing` passes after the band stage, the trim stage and the closing ECO: no open, no short (r29, r27 and r25, whole runs; also r21); the band stage's route of 8 changed nets with no net held took 57 min at 14 threads, 48.8 GB peak, 0 violations after 2 iterations (r29); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r31; r29; r27; r25; r22; r23; r21 |
 | DRC, LVS | clean | sign-off (dev layout): drc and lvs pass after the band stage (r29) and drc after the trim stage (r27) and after the closing ECO with its route that holds no net (90 of 450 windows; 116,827 markers in 18 rules that stock blocks break too, not judged) and lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r25, whole run); drc found 3 M3.S.6 corner-to-corner markers after the held route of r24 (review Y5); 515 markers and 727 shorts in r11 | r29; r27; r25; r24; r11 |
 | static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD and 1.34% VSS with each SRAM at 2 mW after the band stage (r29), the same after the trim stage (r27), passes after the closing ECO (r25); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r29; r27; r25; r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
@@ -105,7 +109,7 @@ that followed it each cite their review rows: S16 (the freed-slot case), T2 (com
 mend of a report of two defects (0c8e0b1, Z27 and Z28) with the fault that its review found (c7ff23f,
 Z31). The frozen RTL is that of c7ff23f.
 
-Closed since run r30 (function checks and documents; no layout yet):
+Closed since run r30 (function checks, models and documents; r31's layout has reached the detailed route only):
 - Z27: an exception command's reads after its release no longer count in its freed slot. A tag
   issue, a data end and a stop count in a slot only while it is taken and of the same generation.
 - Z28 and Z31: a host list of two reads can no longer deadlock against a command of `NUM_TAGS` or
@@ -114,8 +118,12 @@ Closed since run r30 (function checks and documents; no layout yet):
   RTL before its mend (at 32 and at 24 tags) and passes on c7ff23f, and the scoreboard now fails an
   early start of a command of fewer than `NUM_TAGS` reads. `make bench-tags24` runs them, and both
   `random` seeds, at 24 tags in CI; 400 random seeds pass at each size (a probe outside CI).
+- Z35: the pipeline model offers host lists of two reads with an element stall; it passes with the
+  mended rule, and its fault switch with the old rule gives the deadlock (`make model`, 13 runs, about
+  13 minutes at two threads).
 - Z29: both modes derate the SRAM macros' setup and hold checks by 10% (`-cell_check`), so a macro
-  input is held to 55 ps as the specification says. No layout has been timed with it yet.
+  input is held to 55 ps as the specification says. Run r31 is timed with it; no layout timed with
+  it has reached sign-off.
 - Z30: the ECO session and the closing ECO's load session read the constraints once the parasitics
   are in. No ECO run has been made since.
 - The interface document and the specification state the idle doorbell's count and bounds, the
@@ -168,11 +176,15 @@ removed, and runs/signoff.csv holds this run's figures. The own scripts pass on 
 database.
 
 Open (each stands in signoff/pending or below):
-- A layout of the frozen RTL of c7ff23f with the current constraints: run r31 runs the flow from
-  synthesis; its route, the band stage, sign-off, the own scripts on its final database, the ECO
-  revision on it and the hand-off views are still to come, and until then no timing, layout or
-  power figure of the current design exists. The figures of r29 in the table are of the RTL of
-  3b8094a with the macro checks at the library's 50 ps.
+- A layout of the frozen RTL of c7ff23f with the current constraints: run r31 reached the
+  detailed route (no violation, -118.4 ps of setup on its extraction); route repair, the closing
+  ECO, the trim and band stages, the final stage and GDS, sign-off, the own scripts on its final
+  database, the ECO revision on it and the hand-off views are still to come, and until then no
+  sign-off, power or final layout figure of the current design exists. The figures of r29 in the
+  table are of the RTL of 3b8094a with the macro checks at the library's 50 ps. The flow took
+  2 h 53 min from synthesis to the detailed route at 12 threads in r31, and the stages after it took
+  about 5 h 20 min in r23 to r29, so with sign-off (about 2 h) it needs more than one working
+  session of this machine.
 - No clean-checkout `make signoff` has been made on the current commit, and the flow does not fit
   the 5 hours that the whole run has to take. In r22 the stages took 4 h 35 min to the detailed
   route at 14 threads (placement 35 min, tree and its repair 48, global route 69, detailed route
