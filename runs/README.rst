@@ -322,12 +322,12 @@ means the stage that gives the figure was not reached.
      - `r30 <r30_eco_revision_on_r29.rst>`_
    * - r31
      - c7ff23f (mend of Z27, Z28, Z31; macro check derate)
-     - detailed route; route repair's route cut off by the session's end (its DRT-1231 second run)
-     - -118.4 ps (detailed route, extracted); -25.8 ps before route repair's route
-     - -5.30 ns (detailed route)
-     - +1.5 ps (detailed route)
+     - route repair, whose route stalled at 193 violations after a DRT-1231 rerun; stopped as the closing ECO began
+     - -118.4 ps (detailed route, extracted); -73.6 ps after route repair
+     - -5.30 ns (detailed route); -0.54 ns after route repair
+     - +1.5 ps (detailed route); -9.5 ps after route repair
      - 0 at global route
-     - 0 router violations after the detailed route
+     - 0 after the detailed route; 193 router markers after route repair
      - 124,318 cells after the global-route stage
      - `r31 <r31_flow_on_the_mended_rtl.rst>`_
 

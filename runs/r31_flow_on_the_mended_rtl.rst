@@ -153,11 +153,42 @@ from the stored database::
     [ERROR DRT-1231] Pin u_slots.g_entry\[2\].entry\[403\]$_DFF_P_/D does not have access point
     detailed route run 1: DRT-1231 on 1 pins, 1 nets routed again
 
-The second run was still routing when the record was written, and the
-session that ran it ended with it, so route repair's database, the closing
-ECO, the trim, the band stage, the final stage, the GDS, the sign-off run and
-the own scripts on the final database are still to come. The database of the
-detailed route and its extraction are kept in the build folder.
+The second run did not converge. Violations by iteration: 4,540, 408, 275,
+194, then 193 in every iteration from the fifth to the 64th, and the stage
+saved its database with them (route repair took 1 h 19 min in all)::
+
+    [INFO DRT-0199]   Number of violations = 193.
+    after route repair: max worst -73.6 ps, total -536.5 ps
+    after route repair: min worst -9.5 ps, total -96.1 ps
+
+.. list-table:: Router markers left by route repair
+   :header-rows: 1
+
+   * - Type
+     - Count
+   * - Lef58EolKeepOut
+     - 66
+   * - Short
+     - 62
+   * - Metal Spacing
+     - 27
+   * - Lef58CutSpacingTable
+     - 19
+   * - Lef58SpacingEndOfLine
+     - 16
+   * - Cut Short
+     - 3
+
+Most markers lie near the south edge among the reorder macros' pins (x
+about 150 to 230 µm, y under 20 µm), 23 of them name a supply net, and
+several nets of the useful-skew cells (``skew_*``) and a split leaf of a
+slot's entry gate recur among them. The cause has not been found. The stage
+saved a database that the closing ECO's route, which stops on any router
+violation, cannot be expected to accept, so the make was stopped as the
+closing ECO began. Route repair has to end with no violation before the
+flow goes on. The database of the detailed route and its extraction, and
+route repair's database with its marker report, are kept in the build
+folder.
 
 Not run
 -------
