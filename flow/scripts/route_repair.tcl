@@ -100,6 +100,13 @@ puts "route repair: $rerouted nets routed again"
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_repair_congestion.rpt
 
 detailed_route_change $build/route_repair_drc.rpt
+
+# The router returns normally with violations left, and the closing ECO's route, which stops on any,
+# would only meet them there (193 in run r31). The database is kept under another name to study.
+if {[file size $build/route_repair_drc.rpt] > 0} {
+    write_db $build/route_repair_failed.odb
+    error "route repair left router violations, listed in $build/route_repair_drc.rpt"
+}
 check_placement
 global_connect
 
