@@ -182,7 +182,13 @@ saved its database with them (route repair took 1 h 19 min in all)::
 Most markers lie near the south edge among the reorder macros' pins (x
 about 150 to 230 µm, y under 20 µm), 23 of them name a supply net, and
 several nets of the useful-skew cells (``skew_*``) and a split leaf of a
-slot's entry gate recur among them. The cause has not been found. The stage
+slot's entry gate recur among them. The stage inserted 557 useful-skew
+cells and then 245 hold buffers, since the skew had left -27.8 ps of hold.
+Within 0.3 µm of the markers lie 241 ``HB4xp67`` delay cells, 205 scan flops
+(``rob_write_data`` and ``u_sgl.staging_q`` among them, beside the reorder
+and ring macros' pins) and 186 ``BUFx2``, a count of neighbours taken from
+route repair's database. That points at delay cells packed beside the
+macros' pins, but the cause has not been shown. The stage
 saved a database that the closing ECO's route, which stops on any router
 violation, cannot be expected to accept, so the make was stopped as the
 closing ECO began. Route repair has to end with no violation before the
