@@ -128,6 +128,8 @@ Closed since run r30 (function checks, models and documents; r31's layout has re
   it has reached sign-off.
 - Z30: the ECO session and the closing ECO's load session read the constraints once the parasitics
   are in. No ECO run has been made since.
+- Route repair now stops when its route leaves router violations, and keeps its database as
+  route_repair_failed.odb, rather than handing them to the closing ECO (r31's route left 193).
 - The interface document and the specification state the idle doorbell's count and bounds, the
   ring as a resource a held queue pair can fill, the host-list rate at 24 tags (54), stale beats
   and the idle doorbell as built, when a configuration packet applies, and the outcome of PSDT 11,
