@@ -96,9 +96,21 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "route repair: $rerouted nets routed again"
+puts "route repair: $rerouted nets changed"
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_repair_congestion.rpt
 
+# Every net is routed again from its guides
+# With the unchanged nets' wires kept, the router never left its normal iterations for its guide and
+# stubborn tile passes, and stalled at 193 violations for 60 iterations in run r31. The route then
+# starts from the guides alone, as in the detailed-route stage, at the cost of about 40 minutes more.
+set unwired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
+puts "route repair: wires of $unwired more nets removed"
 detailed_route_change $build/route_repair_drc.rpt
 
 # The router returns normally with violations left, and the closing ECO's route, which stops on any,
