@@ -236,7 +236,8 @@ proc failing_paths {side corner} {
         set cells {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin is_clock]} continue
+            # is_clock crashed OpenSTA (signal 11) on the input port cap_tready, so ports are skipped first
+            if {[get_property $pin is_port] || [get_property $pin is_clock]} continue
             set cell [get_cells -quiet -of_objects $pin]
             if {$cell ne ""} {
                 lappend cells [get_full_name $cell]

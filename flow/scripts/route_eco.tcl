@@ -171,7 +171,8 @@ proc failing_cells {filter} {
     foreach path [find_timing_paths -path_delay max -corner SS -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin is_clock]} continue
+            # is_clock crashed OpenSTA (signal 11) on the input port cap_tready, so ports are skipped first
+            if {[get_property $pin is_port] || [get_property $pin is_clock]} continue
             set cell [get_cells -quiet -of_objects $pin]
             if {$cell eq ""} continue
             set inst [sta::sta_to_db_inst $cell]
