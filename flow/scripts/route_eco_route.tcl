@@ -130,7 +130,9 @@ foreach net [$block getNets] {
 puts "ECO route: $held nets held, [llength $neighbours] kept as routed nets, [llength $open] to route"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $build/${route_stage}_drc.rpt -verbose 1
+# A pin without access point (DRT-1231) on a net that the change did not touch stopped this route in
+# run r32; the shared procedure takes that net's wires off and routes again.
+detailed_route_change $build/${route_stage}_drc.rpt
 
 set unrouted [lmap net $open { if {[$net getWire] eq "NULL"} { $net getName } else continue }]
 if {[llength $unrouted]} {
