@@ -129,12 +129,23 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $held nets held, [llength $neighbours] kept as routed nets, [llength $open] to route"
 
+# With holding off, every net is routed again from its guides
+# Kept as routed, the other nets' wires kept the router out of its guide and stubborn tile passes.
+# Run r32's route of 297 changed nets stalled at 249 violations for 60 iterations that way, as route
+# repair's route had in run r31.
+if {!$eco_route_hold} {
+    foreach net $neighbours {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO route: wires of [llength $neighbours] kept nets removed"
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 # A pin without access point (DRT-1231) on a net that the change did not touch stopped this route in
 # run r32; the shared procedure takes that net's wires off and routes again.
 detailed_route_change $build/${route_stage}_drc.rpt
 
-set unrouted [lmap net $open { if {[$net getWire] eq "NULL"} { $net getName } else continue }]
+set unrouted [lmap net [concat $open $neighbours] { if {[$net getWire] eq "NULL"} { $net getName } else continue }]
 if {[llength $unrouted]} {
     error "held route left [llength $unrouted] nets without wires, such as [lindex $unrouted 0]"
 }
