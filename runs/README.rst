@@ -331,3 +331,13 @@ means the stage that gives the figure was not reached.
      - 124,318 cells after the global-route stage
      - `r31 <r31_flow_on_the_mended_rtl.rst>`_
 
+   * - r32
+     - c7ff23f; flow of 82e8906, b8a4693, b9099dc on r31's stages
+     - route repair routed from guides; closing ECO edits, whose route stalled at 249 violations
+     - -68.9 ps after route repair (extracted); 0.0 ps after the closing ECO's edits, before its route
+     - -0.62 ns after route repair
+     - -7.0 ps after route repair; +0.3 ps after the closing ECO's edits
+     - -
+     - 0 after route repair; 249 router markers in the closing ECO's route
+     - 151 cells new or resized by the closing ECO
+     - `r32 <r32_route_repair_from_guides.rst>`_

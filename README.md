@@ -29,9 +29,14 @@ and floorplan figures and reached the detailed route: no router violation after 
 min, 47.4 GB), -118.4 ps of setup, -5.30 ns of TNS and +1.5 ps of hold on its extraction (r22 read
 -175.6 ps, -6.9 ns and +1.0 ps at the same point). Route repair then read -73.6 ps and -9.5 ps of
 hold, but its route, run again after a pin without an access point (DRT-1231), stalled at 193
-router violations for 60 iterations, so the flow was stopped as the closing ECO began. The cause of
-the stall, the rest of the flow, sign-off and the ECO revision on the new base are still to come
-(runs/r31).
+router violations for 60 iterations, so the flow was stopped as the closing ECO began (runs/r31).
+Run r32 continued that build folder: route repair now routes every net from its guides (82e8906)
+and ended with no violation after 7 iterations (1 h 12 min), -68.9 ps of setup, -0.62 ns of TNS and
+-7.0 ps of hold on its extraction. The closing ECO's edits met setup and hold before their route
+(0.0 ps and +0.3 ps on estimates), but its route of 297 nets among kept wires stalled the same way at
+249 violations. Its route session now routes the whole die from the guides as well (05be6c7), which
+has not run yet. The rest of the flow, sign-off and the ECO revision on the new base are still to
+come (runs/r32).
 
 Run r29 is a development build on this machine. It starts from run r23's route repair database (run
 r22's detailed route of commit 5107c4d's stages through route repair of 3fe0244, by hand), its
@@ -58,12 +63,12 @@ uncertainty.
 | keyed capsule latency | at most 8 cycles | 8 | bench, c7ff23f (r31) |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, c7ff23f (r31) |
 | tag deadlocks and stale slot updates (review Z27, Z28, Z31) | every command leaves, none starts early before its data | the four `tags` cases pass at 32 tags (bench) and at 24 (`make bench-tags24`); each fails on the RTL before its mend | bench, c7ff23f (r31) |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | current RTL: -118.4 ps on r31's detailed route and -73.6 ps after its route repair, whose route left 193 router violations (flow's STA on their extractions); earlier RTL, sign-off (dev layout): met in both modes at SS, TT and FF after the band stage, worst +1.5 ps at SS in func (r29, and r27 after the trim stage); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r31; r29; r27; r25; r23; r22; r11 |
-| hold | no negative slack | current RTL: +1.5 ps on r31's detailed route and -9.5 ps after route repair (flow's STA); earlier RTL, sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r29 and r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r31; r29; r27; r25; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | current RTL: -68.9 ps after r32's route repair, routed clean (flow's STA on its extraction); -118.4 ps on r31's detailed route; earlier RTL, sign-off (dev layout): met in both modes at SS, TT and FF after the band stage, worst +1.5 ps at SS in func (r29, and r27 after the trim stage); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r32; r31; r29; r27; r25; r23; r22; r11 |
+| hold | no negative slack | current RTL: -7.0 ps after r32's route repair and +1.5 ps on r31's detailed route (flow's STA); earlier RTL, sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r29 and r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r32; r31; r29; r27; r25; r11 |
 | port registers | within 50 ps of the mean clock arrival at every corner | sign-off (dev layout): 44.7 ps at SS, 37.8 ps at TT and 35.4 ps at FF, 0 of 1,845 over, after the band stage resized four clock buffers (r29); 51.9 ps at SS (1 over, `u_sgl.copy_select_q[1]`), 44.9 and 42.1 ps after the trim stage (r27); 67.6, 50.9 and 44.1 ps after the closing ECO (r25), whose own measure read 45.7 ps because it left out the scan-port registers and compared late arrivals (review Z7); 86.5 ps at SS in r21; 304 ps in r11 | r29; r27; r25; r21; r11 |
 | clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 47.2 ps, 0 of 26,472 pins over (r29, r27 and r25); 49.2 ps (r21); 234 ps in r11 | r29; r27; r25; r21; r11 |
 | electrical | Liberty's limits | sign-off (dev layout): passes at every corner in both modes (r29, r27, r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r29; r27; r25; r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | current RTL: r31's detailed route ends with 0 violations after 7 iterations (1 h 08 min at 12 threads, 47.4 GB peak), route repair's route stalls at 193 (r31); earlier RTL: sign-off `routing` passes after the band stage, the trim stage and the closing ECO: no open, no short (r29, r27 and r25, whole runs; also r21); the band stage's route of 8 changed nets with no net held took 57 min at 14 threads, 48.8 GB peak, 0 violations after 2 iterations (r29); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r31; r29; r27; r25; r22; r23; r21 |
+| routing | M2 to M7, M8 and M9 supply only, clean | current RTL: r31's detailed route ends with 0 violations after 7 iterations (1 h 08 min at 12 threads, 47.4 GB peak), route repair's route from guides ends with 0 after 7 iterations (1 h 12 min, 47.8 GB peak, r32), where with the other wires kept it stalled at 193 (r31), and the closing ECO's route among kept wires stalled at 249 (r32); earlier RTL: sign-off `routing` passes after the band stage, the trim stage and the closing ECO: no open, no short (r29, r27 and r25, whole runs; also r21); the band stage's route of 8 changed nets with no net held took 57 min at 14 threads, 48.8 GB peak, 0 violations after 2 iterations (r29); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r32; r31; r29; r27; r25; r22; r23; r21 |
 | DRC, LVS | clean | sign-off (dev layout): drc and lvs pass after the band stage (r29) and drc after the trim stage (r27) and after the closing ECO with its route that holds no net (90 of 450 windows; 116,827 markers in 18 rules that stock blocks break too, not judged) and lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r25, whole run); drc found 3 M3.S.6 corner-to-corner markers after the held route of r24 (review Y5); 515 markers and 727 shorts in r11 | r29; r27; r25; r24; r11 |
 | static IR drop | within 2% per rail | sign-off (dev layout): 1.20% VDD and 1.34% VSS with each SRAM at 2 mW after the band stage (r29), the same after the trim stage (r27), passes after the closing ECO (r25); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r29; r27; r25; r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
@@ -130,6 +135,10 @@ Closed since run r30 (function checks, models and documents; r31's layout has re
   are in. No ECO run has been made since.
 - Route repair now stops when its route leaves router violations, and keeps its database as
   route_repair_failed.odb, rather than handing them to the closing ECO (r31's route left 193).
+- Route repair routes every net from its guides after its repair and ends clean (r32, 82e8906).
+  The closing ECO and the trim skip port pins before asking whether a pin is a clock, which crashed
+  OpenSTA on `cap_tready` (b8a4693), and the closing ECO's route handles a pin without an access
+  point as route repair does (b9099dc).
 - The interface document and the specification state the idle doorbell's count and bounds, the
   ring as a resource a held queue pair can fill, the host-list rate at 24 tags (54), stale beats
   and the idle doorbell as built, when a configuration packet applies, and the outcome of PSDT 11,
@@ -181,10 +190,13 @@ database.
 
 Open (each stands in signoff/pending or below):
 - A layout of the frozen RTL of c7ff23f with the current constraints: run r31 reached the
-  detailed route (no violation, -118.4 ps of setup on its extraction), but route repair's route
-  stalled at 193 router violations (66 end-of-line keep-out, 62 shorts, mostly among the reorder
-  macros' pins on the south edge), whose cause is not yet found; a clean route repair, the closing
-  ECO, the trim and band stages, the final stage and GDS, sign-off, the own scripts on its final
+  detailed route (no violation, -118.4 ps of setup on its extraction), and run r32's route repair,
+  routed from its guides, ended clean at -68.9 ps and -7.0 ps of hold. Routes among kept wires
+  stalled twice above the point where the router turns to its guide and stubborn tile passes (193
+  violations in r31's route repair, 249 in r32's closing ECO, mostly by the reorder macros on the
+  south edge), so both stages now route the whole die from the guides, at about 40 minutes more a
+  route; the closing ECO's route from guides (05be6c7) has not run. The closing ECO's route, the
+  trim and band stages, the final stage and GDS, sign-off, the own scripts on its final
   database, the ECO revision on it and the hand-off views are still to come, and until then no
   sign-off, power or final layout figure of the current design exists. The figures of r29 in the
   table are of the RTL of 3b8094a with the macro checks at the library's 50 ps. The flow took
