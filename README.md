@@ -52,7 +52,7 @@ runs: r27 and r25 (whole `signoff run`), r24 (the closing ECO with a held route)
 first full pass, run r11 (commit 1126391 with the content of ad7f218, RTL of the first freeze
 d3bf934). Figures marked "dev" come from the flow's own reports in development builds: runs r16
 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on r11's routed database (ECO of
-f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r31. The function figures come from `signoff
+f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r32 (r32 with the flow of 82e8906 to b9099dc). The function figures come from `signoff
 run --only lock,design,bench,mutants,coverage` on the RTL of c7ff23f with the testbench of 45ef504
 (run r31's function run). Setup is at SS and hold at FF, with 5% derates and the specification's
 uncertainty.
