@@ -135,6 +135,28 @@ foreach name $over {
 }
 report_figures "after the band cells"
 report_band "after the band cells"
+
+# Hold on the closing ECO's extraction, with the flow's hold margin. The closing ECO repairs hold
+# with no margin, on placement estimates for the nets that it changes, and its route from the
+# guides moved hold at FF to -9.6 ps on 13 endpoints (run r33; the worst at the completion inputs,
+# behind the closing ECO's own delay cells). Here every unchanged net has its extraction, and the
+# margin leaves room for the route that follows, which takes every net again from its guides. The
+# new cells move and are routed with the band's cells.
+if {[sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
+    set names_before [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 0.1 -verbose
+    set_dont_use [get_lib_cells $hold_delay_cells]
+    set hold_cells 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $names_before [$inst getName]]} {
+            lappend changed $inst
+            incr hold_cells
+        }
+    }
+    puts "band: $hold_cells hold cells"
+    report_figures "after hold repair"
+}
 report_parasitic_annotation
 # Trials that were undone leave their nets unwired in the incremental route, but the trimmed
 # database still holds them as they were.
