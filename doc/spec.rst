@@ -963,7 +963,16 @@ the size of a clock buffer or delay cell, at the cost of a route:
    net, and the slew at its loads), the one that leaves those port
    registers with the smallest worst offset stays, and the means are
    measured again.
-3. The closing ECO's route and load sessions then run on the result. With
+3. Where hold at FF is below the flow's 12 ps hold margin on the closing
+   ECO's extraction, timing repair adds delay cells up to that margin
+   (at most 0.1% of the cells), and they move and are routed with the
+   band's cells. The closing ECO repairs hold with no margin on placement
+   estimates for the nets that it changes, and its route from the guides
+   moved hold at FF to -9.6 ps in run r33, which the trim's swaps to LVT
+   did not mend. The repair runs only once some port register is over
+   46 ps: with none over, the stage leaves the trimmed layout as it is,
+   hold misses included (a known gap of the flow of 4e6f00b).
+4. The closing ECO's route and load sessions then run on the result. With
    no net held the router visits the whole die, so this costs a full
    route of about an hour however few nets changed, and any net may be
    rewired. The layout is extracted again and the trim runs once more on
