@@ -72,7 +72,7 @@ has room.
 Band stage
 ----------
 
-The second start of the band stage (4e6f00b) resized 11 clock buffers and
+The second start of the band stage (4e6f00b) resized 10 clock buffers and
 one clock delay cell above the 30 port registers over 46 ps, which left none
 over 50 ps on the old extraction, and then repaired hold (22 minutes in
 all)::
