@@ -112,3 +112,61 @@ The load session's extraction read::
 So the margin kept hold positive through the route (+7.7 ps, from +12.0
 before it), while setup moved by 10 ps the other way, which the trim that
 follows is there to take back.
+
+Trim after the band stage
+-------------------------
+
+The trim on the band stage's extraction (25 minutes) swapped eight cells
+and met setup and hold on the flow's own timing::
+
+    before the trim of route_band: setup worst -8.3 ps, total -33.1 ps; hold worst 7.7 ps, total 0.0 ps
+    trim: 2 clock cells for the band, 6 data cells to SLVT, 2 clock cells for setup, 0 hold cells to LVT
+    after the trim: setup worst 0.2 ps, total 0.0 ps; hold worst 4.7 ps, total 0.0 ps
+    after the trim: port registers up to 46.2 ps from the mean (u_batcher.age_q\[16\]\[1\]$_SDFF_PN0_), 0 of 1846 over 50 ps; means SS 474.1 FF 292.4
+
+The final stage and the GDS followed; make ended at 19:33, 4 h 38 min
+after it began at the closing ECO, with the band stage's first start
+stopped in between.
+
+.. image:: ../doc/images/r33_routed.png
+   :alt: Routed layout of run r33, from its GDS
+
+The picture is drawn from the GDS by flow/scripts/routed_picture.py.
+
+Sign-off, in part
+-----------------
+
+There was no time left in the working session for a whole ``signoff
+run`` (about 2 hours). ``signoff run --only slack,electrical,lvs -j 8``
+(1.6d, 10 minutes) judged the final database, netlist and GDS::
+
+    PASS  lvs          7 of 7 items passed, 377 s
+    FAIL  electrical   9 of 13 items passed, 557 s
+            fail slew/func/SS: 21 pins over; worst _125802_/A2 0.3521 ns (at most 0.32), u_cmd_in.hold_data_q[326]$_DFF_P_/D 0.352 ns (at most 0.32)
+            fail slew/func/FF: 20 pins over; worst _141475_/A 0.3334 ns (at most 0.32), _141466_/A 0.3334 ns (at most 0.32)
+            fail slew/scan_shift/SS: (as func)
+            fail slew/scan_shift/FF: (as func)
+    FAIL  slack        35 of 36 items passed, 559 s
+            fail setup/func/SS: -0.001485 ns (at least 0), cap_tready to cap_tdata[40]$_DFF_P_/D; 3 of 55350 endpoints miss, by 0.001802 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.001485 hold_slack_ns=0.005491
+
+Hold passes at every corner in both modes (+12.3 ps at SS, +12.8 ps at TT,
++5.5 ps at FF); setup at TT and FF passes (+128.8 and +193.9 ps). The
+sign-off setup at SS, -1.5 ps on three endpoints from the capsule output's
+ready, differs from the trim's own +0.2 ps by 1.7 ps; sign-off extracts the
+layout itself. The slew misses sit on two nets of placement buffers: the
+net of ``place9930`` (BUFx3, two loads, 352 ps at SS) and that of
+``place9897`` (BUFx8, 88 loads, 323 ps at SS and 333 ps at FF; 319.6 ps at
+TT, under the limit). Run r29's layout of the earlier RTL passed
+``electrical``; why these nets are slower in this layout was not looked
+into. Both checks are listed in the pending list with these figures.
+
+``signoff run --only drc,ir,routing -j 6`` (1.6d) ran beside it::
+
+    PASS  ir           2 of 2 items passed, 1098 s
+
+Own scripts on the final database (run by hand with the commands of the
+own-check rules, floorplan and SLVT share at two threads)::
+
+    PASS floorplan_final: quinault_sqp, utilisation 53.39%, outline 1.3985:1, 0 of 1720 ports off their edge
+    PASS slvt_share: 13.10% SLVT of 126471 standard cells, limit 28%
