@@ -170,3 +170,34 @@ own-check rules, floorplan and SLVT share at two threads)::
 
     PASS floorplan_final: quinault_sqp, utilisation 53.39%, outline 1.3985:1, 0 of 1720 ports off their edge
     PASS slvt_share: 13.10% SLVT of 126471 standard cells, limit 28%
+
+The rest of that run::
+
+    PASS  drc          3 of 3 items passed, 1658 s
+            note: the deck ran on 90 of the die's 450 windows; --seed draws others
+            note: 115311 markers lie in 16 rules that stock blocks break too, and are not judged
+    FAIL  routing      4 of 6 items passed, 1697 s
+            fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: VDD and _083412_ at 50.224 123.405 um
+            fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: VDD and _083412_ at 50.224 123.405 um
+    figures: wire_length_um=1.2549e+06
+
+The band stage's router ended with no violation, yet sign-off's routing
+check finds one M4 marker between a supply wire and a signal net; it is
+listed in the pending list. The own scan-shift and reset scripts ran too
+(``make own-checks`` at four threads)::
+
+    PASS scan_shift: 16 of 16 chains shift correctly, longest 1655 flops
+    PASS reset_x: all 8 control outputs known in each of 500 cycles
+
+The scan build took 27 minutes and its simulation 6. The idle-power
+script was stopped in its build at the end of the working session, so it
+has no figure for this layout.
+
+Not run
+-------
+
+A whole ``signoff run`` (the checks other than slack, electrical, lvs,
+drc, ir and routing were not run on this layout: equiv, gatesim, rtl,
+clocks, sdc, power and the rest), the idle-power script, a repair of the
+slew, setup and routing misses, the ECO revision on this base and the
+hand-off views. No figure of this run is a whole sign-off run's figure.
