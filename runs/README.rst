@@ -346,7 +346,7 @@ means the stage that gives the figure was not reached.
      - c7ff23f; flow of 374000a and 4e6f00b on r32's stages
      - closing ECO routed from guides, trim, band stage with hold repair, final stage and GDS
      - -2.8 ps after the closing ECO's route; -8.3 ps after the band stage's route; +0.2 ps after its trim (extracted); -1.5 ps at sign-off (partial run)
-     - 0.0 ns after the band stage's trim; sign-off (partial run): -1.5 ps at SS on 3 endpoints
+     - 0.0 ns after the band stage's trim; sign-off (partial run): -1.8 ps at SS over 3 endpoints
      - -9.6 ps after the closing ECO's route; +7.7 ps after the band stage's route; +4.7 ps after its trim; +5.5 ps at sign-off (partial run)
      - -
      - 0 router markers after the closing ECO's and the band stage's routes; sign-off (partial run): drc passes, routing finds 1 M4 marker
