@@ -13,9 +13,9 @@ ECO_THREADS ?= 4
 eco: $(eco_build)/final.gds
 
 # The ECO starts from the base's final database, which the base's sign-off judges and the revision's
-# [frozen] table compares with, and the parasitics of the base's last route (the band stage's). Its fill is removed
+# [frozen] table compares with, and the parasitics of the base's last route (the fix stage's). Its fill is removed
 # first and laid again after routing.
-hash_inputs_eco := $(flow_build)/final.odb $(flow_build)/route_band.spef eco/eco.tcl eco/eco.mk eco/constraints/func.sdc flow/pins/quinault_sqp_eco.pins \
+hash_inputs_eco := $(flow_build)/final.odb $(flow_build)/route_fix.spef eco/eco.tcl eco/eco.mk eco/constraints/func.sdc flow/pins/quinault_sqp_eco.pins \
 	$(addprefix $(flow_scripts)/,route_eco_route.tcl route_eco_load.tcl def_routing.py final.tcl corners.tcl) $(flow_common)
 
 # The changed nets are routed as the closing ECO stage routes its own, from the script's DEF with the
@@ -24,7 +24,7 @@ hash_inputs_eco := $(flow_build)/final.odb $(flow_build)/route_band.spef eco/eco
 # wiring after five iterations, which the router cannot move.
 ECO_ROUTE_THREADS ?= $(ECO_THREADS)
 eco_route_hold := ECO_ROUTE_HOLD=0
-eco_run = ECO_BASE=$(flow_build)/final.odb ECO_BASE_SPEF=$(flow_build)/route_band.spef FLOW_BUILD=$(eco_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(2) \
+eco_run = ECO_BASE=$(flow_build)/final.odb ECO_BASE_SPEF=$(flow_build)/route_fix.spef FLOW_BUILD=$(eco_build) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(2) \
 	openroad -no_init -no_splash -exit -threads $(2) -log $(eco_build)/logs/$(notdir $(basename $(1))).log $(1)
 
 $(flow_stamps)/eco.hash: $(flow_build)/final.odb

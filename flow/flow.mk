@@ -82,7 +82,7 @@ $(eval $(call flow_stage,global_route,$(flow_build)/cts_repair.odb,$(flow_script
 $(eval $(call flow_stage,detail_route,$(flow_build)/global_route.odb,$(flow_scripts)/corners.tcl))
 $(eval $(call flow_stage,route_repair,$(flow_build)/detail_route.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl))
 $(eval $(call flow_stage,route_trim,$(flow_build)/route_eco.odb,$(flow_scripts)/corners.tcl $(flow_scripts)/useful_skew.tcl $(flow_scripts)/band.tcl))
-$(eval $(call flow_stage,final,$(flow_build)/route_band.odb,$(flow_scripts)/corners.tcl))
+$(eval $(call flow_stage,final,$(flow_build)/route_fix.odb,$(flow_scripts)/corners.tcl))
 
 # Closing ECO on the routed database. Where it changes footprints, the unchanged nets that the
 # incremental route unwired get their wiring back from the DEF written before the ECO, the nets of
@@ -121,6 +121,26 @@ $(flow_build)/route_band.odb: $(flow_stamps)/route_band.hash
 		ROUTE_STAGE=route_band $(call openroad_run_as,route_eco_load,route_band_load) && \
 		TRIM_FROM=route_band TRIM_TO=route_band $(call openroad_run_as,route_trim,route_band_trim); fi
 	test -f $@ -a -f $(flow_build)/route_band.spef
+
+# Fix stage on the band stage's database: slew and hold repair and the nets of flow/route_fix_nets.txt
+# routed again, with the nets far from them held, then threshold swaps to setup and hold margins for
+# sign-off's extraction on the new extraction.
+hash_inputs_route_fix := $(flow_build)/route_band.odb $(flow_build)/route_band.spef flow/route_fix_nets.txt \
+	$(addprefix $(flow_scripts)/,route_fix.tcl fix.tcl route_fix_trim.tcl band.tcl route_eco_route.tcl \
+	route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl) $(flow_common)
+$(flow_stamps)/route_fix.hash: $(flow_build)/route_band.odb
+$(flow_build)/route_fix.odb: $(flow_stamps)/route_fix.hash
+	rm -f $@ $(flow_build)/route_fix.spef $(flow_build)/route_fix_patch.def
+	$(call openroad_run,route_fix)
+	if [ -f $(flow_build)/route_fix_patch.def ]; then \
+		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_fix_patch.def \
+			$(flow_build)/route_fix_base.def $(flow_build)/route_fix_restore.txt $(flow_build)/route_fix_held.def && \
+		ROUTE_STAGE=route_fix ECO_ROUTE_HOLD=1 PYTHON_EXE=$(PYTHON_EXE) $(call openroad_run_as,route_eco_route,route_fix_route) && \
+		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_fix_held.def \
+			$(flow_build)/route_fix_routed.def $(flow_build)/route_fix_nets.txt $(flow_build)/route_fix.def && \
+		ROUTE_STAGE=route_fix $(call openroad_run_as,route_eco_load,route_fix_load); fi
+	$(call openroad_run,route_fix_trim)
+	test -f $@ -a -f $(flow_build)/route_fix.spef
 
 floorplan: $(flow_build)/floorplan.odb
 

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 # The ECO revision's make rule names its own routed stage
-load_stage_corners [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route_band"}]
+load_stage_corners [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route_fix"}]
 
 # Fillers in both flavours, since a gap next to an SLVT cell needs an SLVT filler (DPL-0050)
 set fill_masters {}
