@@ -23,6 +23,8 @@ route as tried in run r28, added Z14 to Z21. A thirteenth, of the band stage
 after the trim and of the ECO revision's hold repair, added Z22 to Z26. A
 report of two RTL defects and two constraint faults on the frozen design
 added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
+A fifteenth, of the fix stage after the band stage as tried in run r34,
+added Z37 to Z45.
 
 .. list-table::
    :header-rows: 1
@@ -1375,6 +1377,89 @@ added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
      - low
      - The specification's RTL freeze section did not record the mend.
      - It names the changes, their rows and the frozen commit.
+     - The specification.
+   * - Z37
+     - high
+     - The fix stage's held route does not work at this size. In run r34
+       the 95 changed nets kept 35,678 near nets as routed nets (92,983
+       held), and iteration 0 stood at 5,441 violations at 70% of the die
+       with 44.6 GB in use, as the held routes of r25 and r28 had.
+     - The fix stage routes with no net held, as the band stage does.
+     - Run r34's first route session, stopped.
+   * - Z38
+     - medium
+     - Routing the listed net again does not by itself keep the M4 marker
+       away. ``_083412_`` keeps its guides, and with no net held the same
+       router that left r33's patch next to the VDD via routes all 128,661
+       nets again, so a like marker on this net or another passes the
+       stage and shows only at sign-off.
+     - No change in the flow. Sign-off's ``routing`` check judges the
+       result, and a new marker is listed in ``flow/route_fix_nets.txt``
+       and in the pending list.
+     - Run r34's sign-off.
+   * - Z39
+     - medium
+     - The buffer trials time the driver's half of each net without a
+       wire: after a swap of the new buffer that net loses its estimate
+       (``fix_11``: 11.9 ps of slew on the trial against 67.6 ps once
+       estimated again). Hold read -0.4 ps before the hold repair, which
+       then added nothing and read +6.4 ps after its own parasitic update.
+     - No change. The route's extraction and the swaps after it decide
+       the figures, and the stage reports the slew misses on it.
+     - A probe of r33's band layout reproduced r34's logged slews for 46
+       of the 47 buffers.
+   * - Z40
+     - medium
+     - A buffer is placed at the midpoint between driver and loads, which
+       can fall inside a macro or its halo (``fix_33`` in
+       ``u_region.g_macro[0]``, ``fix_3939`` in a ring macro, ``fix_1717``
+       between two reorder-buffer macros). Detailed placement then moves it
+       up to 20.6 um, and its slew is not checked again before the route.
+     - No change. The slew after the route's extraction is reported by the
+       stage and judged by sign-off's ``electrical`` check.
+     - Run r34's edit session (maximum displacement 20.6 um).
+   * - Z41
+     - low
+     - The stage never fails on a target it misses. The trim session
+       prints the setup and hold figures and the nets still over 320 ps,
+       then saves, and the final stage follows.
+     - No change. Sign-off judges the layout, as after every other stage.
+     - Read only.
+   * - Z42
+     - low
+     - The fix stage's hash does not cover ``flow/flow.mk``, which holds its
+       route setting and session order, so an edit there keeps an existing
+       result. The other stages share the gap.
+     - Listed. After the edit of r34 the route and the sessions after it
+       were run again by hand from the edit session's output.
+     - Read only.
+   * - Z43
+     - low
+     - The slew query lowers the design's limit and sets it back to
+       320 ps, which puts a limit on ports and macro inputs that had none
+       for the rest of the session, so the stage's count of nets over
+       320 ps can include them.
+     - Listed. The count is a guide in the log; sign-off reads the
+       libraries' limits.
+     - The libraries and the functional constraints, read.
+   * - Z44
+     - high
+     - The first version of the slew repair stopped on a net whose name
+       holds brackets (``u_cmd_in.tail_data_q[511]``), because it looked the
+       net up by the name that the timing report prints. The session log
+       stops before the error, which only the make output shows.
+     - The net is taken from the pin's database object.
+     - Run r34's second edit session.
+   * - Z45
+     - low
+     - The specification had no section on the fix stage, its margins live
+       in its own script rather than the flow's settings, and the edit
+       script builds a list of cells that it never reads.
+     - The specification's Clocking section gives the stage and its
+       margins. The settings stay in the stage's script, since every stage
+       hashes the shared settings file and a move would rerun the flow
+       from synthesis; the unused list stays until the script next changes
+       for another reason.
      - The specification.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core

@@ -985,6 +985,41 @@ became ``BUFx2``. Where no port register is over 46 ps, or no trial keeps
 the guards, the stage leaves the trimmed layout as it is and routes
 nothing; a register still over the limit is then named in the log.
 
+The band stage's trim meets setup and hold on the flow's own extraction,
+but sign-off extracts the layout again. On run r33's layout sign-off read
+setup at SS 1.7 ps below the flow's figure on the worst path (-1.5 against
++0.2 ps) and found 21 load pins over the 320 ps slew limit, which no stage
+after the route had checked, and one M4 marker between a patch of the
+router and a VDD via, which the router had not reported. A fix stage
+therefore follows the band stage:
+
+1. Every net with a load pin (or its driver) over 85% of the slew limit
+   (272 ps) at SS or FF gets a buffer halfway between its driver and the
+   centre of its loads, which takes every load. The smallest of
+   ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f`` (LVT) that brings both
+   nets under 272 ps stays. The new nets are timed on placement
+   estimates and the others on the band stage's extraction. A stronger
+   driver is not tried, because the tool's buffer insertion stops with
+   EST-0104 once a cell on extracted nets has been swapped, and the worst
+   net of r33 (115 um from a ``BUFx3``) met the target only as a
+   ``BUFx24``.
+2. A faster slew can take hold below zero, so where hold at FF is then
+   under 2 ps, timing repair adds delay cells up to 4 ps (at most 0.1% of
+   the cells).
+3. The nets listed in ``flow/route_fix_nets.txt`` lose their wires. The
+   list holds the nets that sign-off's routing check marked, with the run
+   that found each.
+4. The new cells are legalised with every other cell fixed, and the route
+   and load sessions of the band stage run, from the guides with no net
+   held, so every net is routed again and a marker such as r33's can
+   reappear on any net (review Z38). A held route was tried in run r34:
+   the 95 nets to route kept 35,678 near nets as routed nets and stood at
+   5,441 violations at 70% of its first iteration with 44.6 GB in use, so
+   it was stopped (review Z37).
+5. On the new extraction the trim's threshold swaps run to a margin of
+   6 ps of setup and 2 ps of hold instead of zero, under the trim's
+   guards, and the stage reports the nets still over 320 ps and 272 ps.
+
 Reset
 -----
 
@@ -1853,8 +1888,8 @@ The pipeline model leaves out or cuts down the following.
 Open items
 ~~~~~~~~~~
 
-* Route repair, the closing ECO, the trim and the band stage change clock
-  arrivals after they have read the constraints, so within a session the port
+* Route repair, the closing ECO, the trim, the band stage and the fix stage
+  change clock arrivals after they have read the constraints, so within a session the port
   budgets keep counting from the reference register picked before the change.
   Sign-off reads the constraints on the final layout, so those sessions'
   figures are guides, and no run has measured how far they differ.

@@ -123,8 +123,9 @@ $(flow_build)/route_band.odb: $(flow_stamps)/route_band.hash
 	test -f $@ -a -f $(flow_build)/route_band.spef
 
 # Fix stage on the band stage's database: slew and hold repair and the nets of flow/route_fix_nets.txt
-# routed again, with the nets far from them held, then threshold swaps to setup and hold margins for
-# sign-off's extraction on the new extraction.
+# routed again, then threshold swaps to setup and hold margins for sign-off's extraction on the new
+# extraction. The route holds no net, as the band stage's: held, the 95 changed nets of run r34 kept
+# 35,678 near nets as routed nets and the session took 45 GB before its first iteration.
 hash_inputs_route_fix := $(flow_build)/route_band.odb $(flow_build)/route_band.spef flow/route_fix_nets.txt \
 	$(addprefix $(flow_scripts)/,route_fix.tcl fix.tcl route_fix_trim.tcl band.tcl route_eco_route.tcl \
 	route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl) $(flow_common)
@@ -135,7 +136,7 @@ $(flow_build)/route_fix.odb: $(flow_stamps)/route_fix.hash
 	if [ -f $(flow_build)/route_fix_patch.def ]; then \
 		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_fix_patch.def \
 			$(flow_build)/route_fix_base.def $(flow_build)/route_fix_restore.txt $(flow_build)/route_fix_held.def && \
-		ROUTE_STAGE=route_fix ECO_ROUTE_HOLD=1 PYTHON_EXE=$(PYTHON_EXE) $(call openroad_run_as,route_eco_route,route_fix_route) && \
+		ROUTE_STAGE=route_fix PYTHON_EXE=$(PYTHON_EXE) $(call openroad_run_as,route_eco_route,route_fix_route) && \
 		$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(flow_build)/route_fix_held.def \
 			$(flow_build)/route_fix_routed.def $(flow_build)/route_fix_nets.txt $(flow_build)/route_fix.def && \
 		ROUTE_STAGE=route_fix $(call openroad_run_as,route_eco_load,route_fix_load); fi

@@ -102,7 +102,7 @@ uncertainty.
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst) and the review table (doc/design_review.rst,
-  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3, X1 to X7, Y1 to Y5, Z1 to Z36), the Python reference model, the directed cases and the
+  R1 to R8, S1 to S16, T1 to T6, U1 to U6, V1 to V4, W1 to W3, X1 to X7, Y1 to Y5, Z1 to Z45), the Python reference model, the directed cases and the
   Murphi models (`make model` passes; each fault version gives its counterexample).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, and the
   twelve-run testbench, every run of which passes. Coverage and mutants pass and CI runs them.
