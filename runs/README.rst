@@ -352,3 +352,14 @@ means the stage that gives the figure was not reached.
      - 0 router markers after the closing ECO's and the band stage's routes; sign-off (partial run): drc passes, routing finds 1 M4 marker
      - 151 cells by the closing ECO, 397 by the band stage (386 delay cells)
      - `r33 <r33_closing_eco_from_guides.rst>`_
+
+   * - r34
+     - c7ff23f; fix stage of 65eba24 and a57644e on r33's stages
+     - fix stage: 47 slew buffers, whole-die route from guides, threshold swaps to margins; final stage and GDS
+     - -4.9 ps after the fix stage's route; +6.3 ps after its swaps (extracted); +6.3 ps at sign-off (partial run)
+     - 0.0 ns at sign-off (partial run)
+     - +7.0 ps after the route; +7.1 ps after the swaps; +7.2 ps at sign-off (partial run)
+     - -
+     - 0 router markers after the fix stage's route; sign-off (partial run): routing and drc pass
+     - 47 buffers by the fix stage, 15 threshold swaps
+     - `r34 <r34_fix_stage.rst>`_

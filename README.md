@@ -9,23 +9,23 @@ registered regions per queue pair. Capsules leave in command order within each q
 doorbell announces every eight work requests or an idle queue pair. The block is one flat level
 in ASAP7 at 1.0 GHz with 13 SRAM macros, and the NIC carries two instances.
 
-![Routed layout of run r33](doc/images/r33_routed.png)
+![Routed layout of run r34](doc/images/r34_routed.png)
 
-The picture is drawn from the GDS of run r33 (the current RTL of c7ff23f after the band stage and
+The picture is drawn from the GDS of run r34 (the current RTL of c7ff23f after the fix stage and
 the final stage, a development build) by flow/scripts/routed_picture.py: the eight reorder-buffer macros along the south edge,
 the region table in the north-west, the ring and context macros on the west, the standard-cell
 density in shades of grey, and the M7 to M9 supply straps. Signal wires are left out.
 
 ## Targets and results
 
-The design is **not signed off**, and the layout of its current RTL (run r33, a development build)
+The design is **not signed off**, and the layout of its current RTL (run r34, a development build)
 has not been judged by a whole `signoff run`. Commits 0c8e0b1
 and c7ff23f changed the frozen RTL to mend two reported defects and a third that their review found
 (section RTL freeze of the specification; review rows Z27, Z28 and Z31), and the constraints now give
 the SRAM macros' setup and hold checks their 10% margin (Z29). The table's layout figures
-marked "current RTL" come from runs r31 to r33 on c7ff23f; every sign-off figure of the layout
+marked "current RTL" come from runs r31 to r34 on c7ff23f; every sign-off figure of the layout
 comes from run r29, which was made on the RTL of 3b8094a with the earlier constraints, and
-describes that layout only, unless a row names r33's partial sign-off runs. Run r31, the flow from synthesis on c7ff23f's content (`make gds` at 12
+describes that layout only, unless a row names the partial sign-off runs of r33 or r34. Run r31, the flow from synthesis on c7ff23f's content (`make gds` at 12
 threads on this machine, from an empty build folder, a development build), gives the new synthesis
 and floorplan figures and reached the detailed route: no router violation after 7 iterations (1 h 08
 min, 47.4 GB), -118.4 ps of setup, -5.30 ns of TNS and +1.5 ps of hold on its extraction (r22 read
@@ -45,9 +45,15 @@ route (4e6f00b): it resized the clock buffers above the port registers over 46 p
 before its route. Its route from the guides ended clean (1 h 15 min, 47.4 GB) at -8.3 ps and +7.7 ps, and its trim
 ended at +0.2 ps of setup, +4.7 ps of hold and port registers within 46.2 ps of the mean, 0 of 1,846
 over 50 ps (the flow's own figures on its extraction, runs/r33). The final stage and GDS followed.
-No whole `signoff run` has judged this layout; runs of `signoff run --only` found setup at SS 1.5 ps
+No whole `signoff run` has judged that layout; runs of `signoff run --only` found setup at SS 1.5 ps
 short on three endpoints, 21 slew misses and one M4 routing marker, with `lvs`, `drc`, `ir` and hold
-at every corner passing.
+at every corner passing. Run r34 continued the same build folder with a new fix stage after the band
+stage (65eba24, a57644e): it buffered the 47 nets with loads over 272 ps, routed the whole die from the
+guides with no net held (52 min, 47.5 GB, no violation) and swapped thresholds to 6 ps of setup and
+2 ps of hold on the new extraction (+6.3 ps and +7.1 ps, port registers within 43.5 ps, the flow's own
+figures, runs/r34). Sign-off in part on r34's layout (`signoff run --only`) passes `slack` (setup +6.3
+ps at SS, hold +7.2 ps at FF), `routing`, `lvs` and `ir`, and `electrical` has one pin left over the
+slew limit (339 ps at SS) on a net that the fix stage's single buffer cannot serve.
 
 Run r29 is a development build on this machine. It starts from run r23's route repair database (run
 r22's detailed route of commit 5107c4d's stages through route repair of 3fe0244, by hand), its
@@ -63,7 +69,7 @@ runs: r27 and r25 (whole `signoff run`), r24 (the closing ECO with a held route)
 first full pass, run r11 (commit 1126391 with the content of ad7f218, RTL of the first freeze
 d3bf934). Figures marked "dev" come from the flow's own reports in development builds: runs r16
 (3b8094a, 8fe2ece, d3c7489, 9b3f95f), r17 (35a8659), r18 and r19 on r11's routed database (ECO of
-f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r33 (r32 with the flow of 82e8906 to b9099dc, r33 with that of 374000a and 4e6f00b). The function figures come from `signoff
+f4ee689, views of 8fd45c7, grid of fb48e0f), r20 to r34 (r32 with the flow of 82e8906 to b9099dc, r33 with that of 374000a and 4e6f00b, r34 with the fix stage of 65eba24 and a57644e). The function figures come from `signoff
 run --only lock,design,bench,mutants,coverage` on the RTL of c7ff23f with the testbench of 45ef504
 (run r31's function run). Setup is at SS and hold at FF, with 5% derates and the specification's
 uncertainty.
@@ -74,23 +80,23 @@ uncertainty.
 | keyed capsule latency | at most 8 cycles | 8 | bench, c7ff23f (r31) |
 | throughput cases of the review (rates run) | full rate at the derived latency | all met | bench, c7ff23f (r31) |
 | tag deadlocks and stale slot updates (review Z27, Z28, Z31) | every command leaves, none starts early before its data | the four `tags` cases pass at 32 tags (bench) and at 24 (`make bench-tags24`); each fails on the RTL before its mend | bench, c7ff23f (r31) |
-| core clock at SS | 1.0 GHz, no negative slack at sign-off | current RTL: sign-off's `slack` (r33, partial run, dev layout): -1.5 ps in func at SS on 3 of 55,350 endpoints from `cap_tready`, TT +128.8 ps and FF +193.9 ps, scan shift met; the flow's trim read +0.2 ps on its own extraction; -68.9 ps after r32's route repair; -118.4 ps on r31's detailed route; earlier RTL, sign-off (dev layout): met in both modes at SS, TT and FF after the band stage, worst +1.5 ps at SS in func (r29, and r27 after the trim stage); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r33; r32; r31; r29; r27; r25; r23; r22; r11 |
-| hold | no negative slack | current RTL: sign-off's `slack` (r33, partial run): met at every corner in both modes, worst +5.5 ps at FF (+12.3 at SS, +12.8 at TT); +4.7 ps after r33's band stage and trim (flow's STA), -9.6 ps after r33's closing ECO before the band stage's hold repair, -7.0 ps after r32's route repair and +1.5 ps on r31's detailed route (flow's STA); earlier RTL, sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r29 and r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r33; r32; r31; r29; r27; r25; r11 |
-| port registers | within 50 ps of the mean clock arrival at every corner | current RTL: 46.2 ps, 0 of 1,846 over 50 ps, after r33's band stage and trim (flow's own measure at SS and FF; no sign-off run yet); earlier RTL, sign-off (dev layout): 44.7 ps at SS, 37.8 ps at TT and 35.4 ps at FF, 0 of 1,845 over, after the band stage resized four clock buffers (r29); 51.9 ps at SS (1 over, `u_sgl.copy_select_q[1]`), 44.9 and 42.1 ps after the trim stage (r27); 67.6, 50.9 and 44.1 ps after the closing ECO (r25), whose own measure read 45.7 ps because it left out the scan-port registers and compared late arrivals (review Z7); 86.5 ps at SS in r21; 304 ps in r11 | r33; r29; r27; r25; r21; r11 |
+| core clock at SS | 1.0 GHz, no negative slack at sign-off | current RTL: sign-off's `slack` (r34, partial run, dev layout): met in both modes at SS, TT and FF, worst +6.3 ps at SS in func (`u_batcher.taken_count_q[1]` to `u_order.held_q[4]`), TT +129.8 ps, FF +191.4 ps; the fix stage's swaps read +6.3 ps on the flow's extraction, -4.9 ps after its route; r33 (partial run): -1.5 ps in func at SS on 3 of 55,350 endpoints from `cap_tready`, TT +128.8 ps and FF +193.9 ps, scan shift met; the flow's trim read +0.2 ps on its own extraction; -68.9 ps after r32's route repair; -118.4 ps on r31's detailed route; earlier RTL, sign-off (dev layout): met in both modes at SS, TT and FF after the band stage, worst +1.5 ps at SS in func (r29, and r27 after the trim stage); -17.8 ps, 4 endpoints, after the closing ECO (r25); -137.2 ps after route repair (r23); -175.6 ps on the detailed route (r22); -536.5 ps in the first pass (r11) | r34; r33; r32; r31; r29; r27; r25; r23; r22; r11 |
+| hold | no negative slack | current RTL: sign-off's `slack` (r34, partial run): met at every corner in both modes, worst +7.2 ps at FF (+15.4 at SS, +12.6 at TT); +7.1 ps after the fix stage (flow's STA); r33 (partial run): met at every corner in both modes, worst +5.5 ps at FF (+12.3 at SS, +12.8 at TT); +4.7 ps after r33's band stage and trim (flow's STA), -9.6 ps after r33's closing ECO before the band stage's hold repair, -7.0 ps after r32's route repair and +1.5 ps on r31's detailed route (flow's STA); earlier RTL, sign-off (dev layout): met at every corner in both modes, worst +0.2 ps at FF (r29 and r27); -0.02 ps at FF on one endpoint after the closing ECO (r25); first pass -313 ps at FF (r11) | r34; r33; r32; r31; r29; r27; r25; r11 |
+| port registers | within 50 ps of the mean clock arrival at every corner | current RTL: 43.5 ps, 0 of 1,846 over 50 ps, after r34's fix stage (flow's own measure at SS and FF; sign-off's `clocks` not run); 46.2 ps, 0 of 1,846 over 50 ps, after r33's band stage and trim (flow's own measure at SS and FF; no sign-off run yet); earlier RTL, sign-off (dev layout): 44.7 ps at SS, 37.8 ps at TT and 35.4 ps at FF, 0 of 1,845 over, after the band stage resized four clock buffers (r29); 51.9 ps at SS (1 over, `u_sgl.copy_select_q[1]`), 44.9 and 42.1 ps after the trim stage (r27); 67.6, 50.9 and 44.1 ps after the closing ECO (r25), whose own measure read 45.7 ps because it left out the scan-port registers and compared late arrivals (review Z7); 86.5 ps at SS in r21; 304 ps in r11 | r34; r33; r29; r27; r25; r21; r11 |
 | clock-pin slew | at most 60 ps at TT | sign-off (dev layout): 47.2 ps, 0 of 26,472 pins over (r29, r27 and r25); 49.2 ps (r21); 234 ps in r11 | r29; r27; r25; r21; r11 |
-| electrical | Liberty's limits | current RTL, sign-off (r33, partial run, dev layout): fails on slew, 21 pins over 320 ps at SS (worst 352 ps, the loads of `place9930`) and 20 at FF (333 ps, the 88 loads of `place9897`) in both modes, capacitance passes; earlier RTL: sign-off (dev layout): passes at every corner in both modes (r29, r27, r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r33; r29; r27; r25; r11 |
-| routing | M2 to M7, M8 and M9 supply only, clean | current RTL: sign-off `routing` fails on one M4 spacing and end-of-line marker between VDD and `_083412_` (r33, partial run, dev layout); the closing ECO's route from guides ends with 0 violations after 7 iterations (1 h 04 min, 47.1 GB) and the band stage's after 10 (1 h 15 min, 47.4 GB) (r33); r31's detailed route ends with 0 violations after 7 iterations (1 h 08 min at 12 threads, 47.4 GB peak), route repair's route from guides ends with 0 after 7 iterations (1 h 12 min, 47.8 GB peak, r32), where with the other wires kept it stalled at 193 (r31), and the closing ECO's route among kept wires stalled at 249 (r32); earlier RTL: sign-off `routing` passes after the band stage, the trim stage and the closing ECO: no open, no short (r29, r27 and r25, whole runs; also r21); the band stage's route of 8 changed nets with no net held took 57 min at 14 threads, 48.8 GB peak, 0 violations after 2 iterations (r29); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r33; r32; r31; r29; r27; r25; r22; r23; r21 |
-| DRC, LVS | clean | current RTL: lvs passes (r33, partial run: 0 of 128,751 nets open, 0 shorts); drc passes (90 of 450 windows; 115,311 markers in 16 rules that stock blocks break too, not judged) (r33, partial run); earlier RTL: sign-off (dev layout): drc and lvs pass after the band stage (r29) and drc after the trim stage (r27) and after the closing ECO with its route that holds no net (90 of 450 windows; 116,827 markers in 18 rules that stock blocks break too, not judged) and lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r25, whole run); drc found 3 M3.S.6 corner-to-corner markers after the held route of r24 (review Y5); 515 markers and 727 shorts in r11 | r33; r29; r27; r25; r24; r11 |
-| static IR drop | within 2% per rail | current RTL: `ir` passes (r33, partial run, dev layout); earlier RTL: sign-off (dev layout): 1.20% VDD and 1.34% VSS with each SRAM at 2 mW after the band stage (r29), the same after the trim stage (r27), passes after the closing ECO (r25); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r33; r29; r27; r25; r21; r11 |
+| electrical | Liberty's limits | current RTL, sign-off (r34, partial run, dev layout): fails on slew at SS only, 1 pin over 320 ps in both modes (the `SE` pin of clock gate `_182944_`, 339.2 ps; 305.3 ps at TT, 294.4 ps at FF), at the far end of a net of 55 loads over 108 um behind the fix stage's buffer `fix_88`; capacitance passes; r33 (partial run): fails on slew, 21 pins over 320 ps at SS (worst 352 ps, the loads of `place9930`) and 20 at FF (333 ps, the 88 loads of `place9897`) in both modes, capacitance passes; earlier RTL: sign-off (dev layout): passes at every corner in both modes (r29, r27, r25, r24, r23 and r22); 1,012 slew misses at SS in r21, 3,237 in r11 | r34; r33; r29; r27; r25; r11 |
+| routing | M2 to M7, M8 and M9 supply only, clean | current RTL: sign-off `routing` passes after the fix stage (r34, partial run, dev layout), whose route from the guides with no net held ends with 0 violations (52 min at 12 threads, 47.5 GB); r33: sign-off `routing` fails on one M4 spacing and end-of-line marker between VDD and `_083412_` (r33, partial run, dev layout); the closing ECO's route from guides ends with 0 violations after 7 iterations (1 h 04 min, 47.1 GB) and the band stage's after 10 (1 h 15 min, 47.4 GB) (r33); r31's detailed route ends with 0 violations after 7 iterations (1 h 08 min at 12 threads, 47.4 GB peak), route repair's route from guides ends with 0 after 7 iterations (1 h 12 min, 47.8 GB peak, r32), where with the other wires kept it stalled at 193 (r31), and the closing ECO's route among kept wires stalled at 249 (r32); earlier RTL: sign-off `routing` passes after the band stage, the trim stage and the closing ECO: no open, no short (r29, r27 and r25, whole runs; also r21); the band stage's route of 8 changed nets with no net held took 57 min at 14 threads, 48.8 GB peak, 0 violations after 2 iterations (r29); the detailed route ended with 0 violations after 8 iterations, 1 h 51 min at 14 threads, 47.8 GB peak (r22); route repair's route after it also ended with 0 (1 h 00 min, 47.8 GB peak, r23), and the closing ECO's route with no net held (1 h 05 min, 48.8 GB peak, r25) | r34; r33; r32; r31; r29; r27; r25; r22; r23; r21 |
+| DRC, LVS | clean | current RTL: lvs passes (r34, partial run: 0 of 128,798 nets open, 0 shorts), drc passes (r34, partial run: 90 of 450 windows; 115,440 markers in 16 rules that stock blocks break too, not judged); lvs passes (r33, partial run: 0 of 128,751 nets open, 0 shorts); drc passes (90 of 450 windows; 115,311 markers in 16 rules that stock blocks break too, not judged) (r33, partial run); earlier RTL: sign-off (dev layout): drc and lvs pass after the band stage (r29) and drc after the trim stage (r27) and after the closing ECO with its route that holds no net (90 of 450 windows; 116,827 markers in 18 rules that stock blocks break too, not judged) and lvs passes (metal and vias traced to the cells' pins; the kit has no LVS deck) (r25, whole run); drc found 3 M3.S.6 corner-to-corner markers after the held route of r24 (review Y5); 515 markers and 727 shorts in r11 | r34; r33; r29; r27; r25; r24; r11 |
+| static IR drop | within 2% per rail | current RTL: `ir` passes, 1.20% VDD and 1.39% VSS (r34, partial run, dev layout), and passes on r33; earlier RTL: sign-off (dev layout): 1.20% VDD and 1.34% VSS with each SRAM at 2 mW after the band stage (r29), the same after the trim stage (r27), passes after the closing ECO (r25); 1.20% VDD, 1.33% VSS (r21); 2.17% and 3.02% in r11 | r34; r33; r29; r27; r25; r21; r11 |
 | I/O budgets (base) | 400, 450, 400, 450 ps | set by interface in the SDC; sdc, constrained and exceptions pass | r11; sdc also r17 |
 | outline | rectangle 1.4:1, long sides north and south; die at most 44,000 um2 | fixed at 246.942 x 176.580 um (1.3985:1), 43,605 um2 | r16, r17 |
 | starting utilisation | 53% | 53.39% of the fixed core with the synthesis of c7ff23f (own floorplan script on r31's stitched database); 53.36% with that of 3b8094a | r31; r16 |
-| pin edges | command west, read request and completion south, capsule and doorbell east | current RTL: 0 of 1,720 ports off their edge, outline 1.3985:1, utilisation 53.39% (own script on r33's final database); earlier RTL: 0 of 1,720 ports off their edge, outline 1.3985:1, utilisation 53.36% (own script on r29's final database; also r27, r23 and r21) | r33; r29; r27; r23; r21 |
-| SLVT share | at most 28% of cells | current RTL: 13.10% of 126,471 standard cells (own script on r33's final database); earlier RTL: 13.53% of 126,538 standard cells (own script on r29's final database, and r27's); 13.51% (r23); 9.80% (r11) | r33; r29; r27; r23; r11 |
-| idle power | at most 15% of full load | own script on the final database: 14.08% (5.037 of 35.779 mW of standard-cell power at TT) (r29, dev layout); 14.07% (r27); 14.06% (r23); 18.00% in r11 | r29; r27; r23; r11 |
+| pin edges | command west, read request and completion south, capsule and doorbell east | current RTL: 0 of 1,720 ports off their edge, outline 1.3985:1, utilisation 53.39% (own script on the final databases of r34 and r33); earlier RTL: 0 of 1,720 ports off their edge, outline 1.3985:1, utilisation 53.36% (own script on r29's final database; also r27, r23 and r21) | r34; r33; r29; r27; r23; r21 |
+| SLVT share | at most 28% of cells | current RTL: 13.10% of 126,518 standard cells (own script on r34's final database); 13.10% of 126,471 (r33); earlier RTL: 13.53% of 126,538 standard cells (own script on r29's final database, and r27's); 13.51% (r23); 9.80% (r11) | r34; r33; r29; r27; r23; r11 |
+| idle power | at most 15% of full load | current RTL: 14.34% (5.144 of 35.880 mW of standard-cell power at TT; own script on r34's final database, dev layout); earlier RTL: own script on the final database: 14.08% (5.037 of 35.779 mW of standard-cell power at TT) (r29, dev layout); 14.07% (r27); 14.06% (r23); 18.00% in r11 | r34; r29; r27; r23; r11 |
 | power | reported | 118.7 mW at TT on the workload (r29, r27 and r25, dev layouts); 113.3 mW in r11, 84.9 mW of it in the macros | r29; r27; r25; r11 |
 | size | about 50,000 cells (estimate) | 107,239 cells at synthesis of c7ff23f (98,137 without buffers and ties, r31); 107,251 at synthesis of 3b8094a, 125,394 standard cells after the detailed route (r22), 126,517 after route repair (r23's final database), 126,538 besides fill, decap and taps after the closing ECO (r25) | r31; 3b8094a; r22; r23; r25 (see runs/r02) |
-| scan | full scan, 16 chains, every ICG's SE on scan_en | current RTL: all 16 chains shift correctly, longest 1,655 flops (own script on r33's final netlist); earlier RTL: own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r29, r27, r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r33; r29; r27; r23; r21; r17 |
+| scan | full scan, 16 chains, every ICG's SE on scan_en | current RTL: all 16 chains shift correctly, longest 1,655 flops (own script on the final netlists of r34 and r33); earlier RTL: own script on the final netlist: all 16 chains shift correctly, longest 1,655 flops (r29, r27, r23 and r21, dev layouts); SE of all 615 gates on scan_en (r17) | r34; r33; r29; r27; r23; r21; r17 |
 | equivalence, gate-level simulation | pass | sign-off (dev layout): equiv passes, and all twelve bench runs pass on the final netlist, after the band stage (r29), after the trim stage (r27), after the closing ECO (r25 whole run, r24), after route repair (r23) and before it (r22); both failed in r21 from the scan order fault fixed since | r29; r27; r25; r24; r23; r22; r21 |
 | RTL match | pass | sign-off (dev layout): passes after the band stage (r29), after the trim stage (r27) and after the closing ECO, with 63 of 82,268 compare points (the ring macros' address inputs among them) resting on 20,000 random cycles (r25, whole run); r24's run reported 33 registers | r29; r27; r25; r24 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (c7ff23f, r31; also 3b8094a) | r31; 3b8094a |
@@ -205,29 +211,39 @@ margin before its route (4e6f00b), since the closing ECO's route had moved hold 
 after the band stage's route and trim setup is +0.2 ps, hold +4.7 ps and the port registers within
 46.2 ps of the mean.
 
+Closed in run r34 (development layout of the current RTL, sign-off command's figures from
+`signoff run --only`): a fix stage after the band stage (flow/scripts/route_fix.tcl; the
+specification, section Clocking; review Z37 to Z45) buffers the nets with loads over 85% of the
+slew limit, routes the whole die from the guides and swaps thresholds to 6 ps of setup and 2 ps
+of hold. `slack` now passes in both modes at SS, TT and FF (setup +6.3 ps, hold +7.2 ps), and
+`routing` passes (r33's M4 marker is gone), so both pending rows are removed; `lvs` and `ir`
+still pass. The own floorplan, SLVT, scan-shift, reset and idle-power scripts pass on r34's final database and netlist (idle 14.34% of full load).
+
 Open (each stands in signoff/pending or below):
-- Sign-off of the layout of the frozen RTL of c7ff23f with the current constraints. Run r33
+- Sign-off of the layout of the frozen RTL of c7ff23f with the current constraints. Run r34
   finished it in a development build (r31's stages through the detailed route, r32's route repair,
-  and r33's closing ECO, trim, band stage, final stage and GDS): the flow's own figures on its last
-  extraction meet setup (+0.2 ps), hold (+4.7 ps) and the port-register band (46.2 ps, 0 of 1,846
-  over 50 ps), and every route ended with no router violation. Its sign-off is partial (`signoff run --only`, runs/r33):
-  `slack` misses setup at SS by 1.5 ps on three endpoints from `cap_tready`, `electrical` finds 21
-  pins over the 320 ps slew limit on two nets of placement buffers, and `lvs`, `drc` and `ir` pass, and `routing` finds one M4 spacing marker
-  between VDD and a signal net that the router did not report; the three misses are in
-  signoff/pending. The own scan-shift, reset, floorplan and SLVT scripts pass on it; the idle-power
-  script was stopped before it ended.
-  A repair of these on the routed database and a whole `signoff run` are next. The ECO
-  revision on this base, the hand-off views and the idle-power, power and whole sign-off figures of
-  the current design are still to come; the figures of r29 in the table are of the RTL of
-  3b8094a with the macro checks at the library's 50 ps. The band stage's hold repair runs only
-  where some port register is over its limit (the specification, section Clocking).
+  r33's closing ECO, trim and band stage, and r34's fix stage, final stage and GDS). Its sign-off is
+  partial (`signoff run --only slack,electrical,lvs` and `drc,ir,routing`, runs/r34): `electrical`
+  finds one pin over the 320 ps slew limit at SS, the `SE` pin of the clock gate `_182944_` at 339 ps,
+  at the far end of a net of 55 loads over 108 um that the fix stage gave one buffer at the loads'
+  centre (`fix_88`); the stage does not yet split a wide net's loads among several buffers. That
+  miss is in signoff/pending. The checks other than slack, electrical, lvs, drc, ir and routing
+  have not run on this layout. The ECO
+  revision on this base, the hand-off views and the power figures of the current design are still
+  to come; the figures of r29 in the table are of the RTL of 3b8094a with the macro checks at the
+  library's 50 ps. The band stage's hold repair runs only where some port register is over its
+  limit (the specification, section Clocking). The fix stage's weaknesses stand in review rows Z38
+  to Z43: a marker like r33's can reappear on any net of its whole-die route, its buffer trials time
+  the driver's half of a net without a wire, a buffer can be placed inside a macro and moved by up
+  to 20 um unchecked, it does not fail on a target it misses, and its hash leaves out the make file.
 - No clean-checkout `make signoff` has been made on the current commit, and the flow does not fit
   the 5 hours that the whole run has to take. In r22 the stages took 4 h 35 min to the detailed
   route at 14 threads (placement 35 min, tree and its repair 48, global route 69, detailed route
   with extraction 123); route repair took about 1 h 31 min (r23), the closing ECO 31 to 49 minutes
   before its route and 1 h 05 min for the route with no net held (r25), the trim stage 38 minutes
   at four threads (r27), the band stage 18 minutes before and 1 h 12 min with its route, extraction
-  and trim (r29), and the sign-off run 1 h 53 min (r29), about 11 h 30 min in all. The router
+  and trim (r29), the fix stage 12 minutes before and 1 h 28 min with its route, extraction and
+  swaps at 12 threads (r34), and the sign-off run 1 h 53 min (r29), about 13 h in all. The router
   visits the whole die in its first two iterations however few nets changed, so each repair round
   that changes a footprint costs nearly a route, and the routed design has about 2.5 times the
   estimated 50,000 cells.
