@@ -123,85 +123,312 @@ proc net_load_slew {net} {
     return $worst
 }
 
-# Slew at the loads of each net over the target: a buffer halfway between the driver and the loads'
-# centre takes every load, in the smallest master that brings both nets under the target, or else
-# in the one with the lowest slew. The buffer's own nets are timed on placement estimates. A
+# Loads of a net over the slew target are split into groups that one buffer each serves: no load
+# lies further than fix_group_radius (um, Manhattan) from its group's centre, and no group holds
+# more than fix_group_loads loads. Run r34 put one buffer at the centre of each net's loads; fix_88
+# there served 55 loads spread over 108 um, which the flow's estimate read at 206 ps and the routed
+# extraction at 339 ps, since the resistance of the far wire dominates. At 30 um from the centre the
+# wire adds some 40 ps of Elmore delay on M2 at 24 loads.
+set fix_group_radius 30.0
+set fix_group_loads 24
+# Nets still over the target after a pass (the driver's side of a split net) get another pass
+set fix_slew_passes 8
+# A buffer stands at least this far (um) outside a macro's halo
+set fix_macro_clearance 1.0
+
+# Centre of a list of points {x y ...}
+proc group_centre {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set count [llength $points]
+    list [expr {$sx / $count}] [expr {$sy / $count}]
+}
+
+# Largest Manhattan distance from a group's centre to its points
+proc group_radius {points} {
+    lassign [group_centre $points] cx cy
+    set radius 0.0
+    foreach point $points {
+        set radius [expr {max($radius, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+    }
+    return $radius
+}
+
+# k groups of points {x y item} (um) by k-means. The first centre is the point farthest from the
+# driver at (fx, fy), each further one the point farthest from the centres chosen, and ties go to
+# the earlier point, so that the grouping repeats exactly. Empty groups are dropped.
+proc kmeans_groups {points k fx fy} {
+    set centres {}
+    set far_index 0
+    set far -1.0
+    set index 0
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $fx) + abs([lindex $point 1] - $fy)}]
+        if {$distance > $far} {
+            set far $distance
+            set far_index $index
+        }
+        incr index
+    }
+    lappend centres [lrange [lindex $points $far_index] 0 1]
+    while {[llength $centres] < $k} {
+        set far -1.0
+        set far_index 0
+        set index 0
+        foreach point $points {
+            set nearest 1e30
+            foreach centre $centres {
+                set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]))}]
+            }
+            if {$nearest > $far} {
+                set far $nearest
+                set far_index $index
+            }
+            incr index
+        }
+        lappend centres [lrange [lindex $points $far_index] 0 1]
+    }
+    set previous ""
+    for {set iteration 0} {$iteration < 100} {incr iteration} {
+        set assignment {}
+        foreach point $points {
+            set nearest 1e30
+            set choice 0
+            set index 0
+            foreach centre $centres {
+                set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set choice $index
+                }
+                incr index
+            }
+            lappend assignment $choice
+        }
+        set groups [lrepeat [llength $centres] {}]
+        foreach point $points choice $assignment {
+            lset groups $choice [concat [lindex $groups $choice] [list $point]]
+        }
+        if {$assignment eq $previous} break
+        set previous $assignment
+        set centres [lmap group $groups centre $centres {
+            expr {[llength $group] ? [group_centre $group] : $centre}
+        }]
+    }
+    lmap group $groups { if {![llength $group]} continue; set group }
+}
+
+# The fewest groups of the loads that keep within the radius and the count
+proc split_loads {points fx fy} {
+    global fix_group_radius fix_group_loads
+    set count [llength $points]
+    for {set k 1} {$k <= $count} {incr k} {
+        set groups [kmeans_groups $points $k $fx $fy]
+        set fits 1
+        foreach group $groups {
+            if {[llength $group] > $fix_group_loads || [group_radius $group] > $fix_group_radius} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits} {
+            return $groups
+        }
+    }
+    return [lmap point $points { list $point }]
+}
+
+# Largest Manhattan distance from a point to a group's points
+proc group_reach {points x y} {
+    set reach 0.0
+    foreach point $points {
+        set reach [expr {max($reach, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    return $reach
+}
+
+# Where a group's buffer stands: from the group's centre toward the driver at (dx, dy), halfway at
+# most, and only so far that no load lies further than fix_group_radius from the buffer. A lone far
+# load so gets a repeater at that distance, and the driver's side, if still over the target, gets
+# another in the next pass.
+proc buffer_point {points dx dy} {
+    global fix_group_radius
+    lassign [group_centre $points] cx cy
+    set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
+    if {$distance <= 0.0} {
+        return [list $cx $cy]
+    }
+    set step [expr {min($distance / 2.0, max(0.0, $fix_group_radius - [group_radius $points]))}]
+    list [expr {$cx + ($dx - $cx) * $step / $distance}] [expr {$cy + ($dy - $cy) * $step / $distance}]
+}
+
+# Macros with their halos, as boxes in um, widened so that a buffer whose centre lies outside stays
+# clear of the halo by the clearance in any of the masters that the repair tries
+proc macro_keepouts {} {
+    global macro_halo fix_macro_clearance fix_buffer_cells
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set width 0.0
+    set height 0.0
+    foreach name $fix_buffer_cells {
+        set master [[ord::get_db] findMaster $name]
+        set width [expr {max($width, [$master getWidth] / $dbu)}]
+        set height [expr {max($height, [$master getHeight] / $dbu)}]
+    }
+    set margin_x [expr {$macro_halo + $fix_macro_clearance + $width}]
+    set margin_y [expr {$macro_halo + $fix_macro_clearance + $height}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] / $dbu - $margin_x}] [expr {[$box yMin] / $dbu - $margin_y}] \
+                [expr {[$box xMax] / $dbu + $margin_x}] [expr {[$box yMax] / $dbu + $margin_y}]]
+        }
+    }
+    return $boxes
+}
+
+# A point moved out of any macro's keep-out to the nearest edge; macros abut only across channels
+# wider than a cell, so a few rounds settle it
+proc outside_macros {x y keepouts} {
+    for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        foreach box $keepouts {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+                lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+                set moved 1
+            }
+        }
+        if {!$moved} break
+    }
+    list $x $y
+}
+
+# Centre of a cell in um
+proc inst_centre {inst} {
+    set dbu [expr {2.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / $dbu}] [expr {([$box yMin] + [$box yMax]) / $dbu}]
+}
+
+# Parasitics of a database net estimated again from placement, since a new or swapped buffer leaves
+# its nets without them (review Z39)
+proc estimate_net {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+}
+
+# Slew at the loads of each net over the target: the loads are split into groups (split_loads), and
+# each group gets a buffer between its centre and the driver (buffer_point). A point in a macro
+# moves out of it before the buffer is timed. Each buffer takes the smallest master that brings both of its nets under the
+# target, or else the one with the lowest slew; the new nets are timed on placement estimates. A
 # stronger driver is not tried: after a swap of a cell on extracted nets, OpenROAD's buffer
-# insertion stopped on EST-0104 (inconsistent parasitics state) on run r33's band layout, and a
-# BUFx3 at one end of a 115 um net there met the target only as a BUFx24. Timing is not looked at
-# here, since a faster slew can take hold below zero (run r34), and hold repair follows. Returns the
-# new cells.
+# insertion stopped on EST-0104 (inconsistent parasitics state) on run r33's band layout. Nets still
+# over the target, such as the driver's side of a wide net, get further passes. Timing is not looked
+# at here, since a faster slew can take hold below zero (run r34), and hold repair follows. Returns
+# the new cells.
 set fix_buffers 0
 proc repair_slew {} {
-    global fix_slew_share fix_buffer_cells
+    global fix_slew_share fix_buffer_cells fix_slew_passes
     set block [ord::get_db_block]
     set db [ord::get_db]
     set target [expr {320.0 * $fix_slew_share}]
+    set keepouts [macro_keepouts]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set changed {}
-    set nets [slew_violations $target]
-    puts [format "fix: %d nets with loads over %.0f ps" [dict size $nets] $target]
-    dict for {net_name loads} $nets {
-        set net [$block findNet $net_name]
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+    for {set pass 1} {$pass <= $fix_slew_passes} {incr pass} {
+        set nets [slew_violations $target]
+        puts [format "fix: pass %d: %d nets with loads over %.0f ps" $pass [dict size $nets] $target]
+        set buffered 0
+        dict for {net_name loads} $nets {
+            set net [$block findNet $net_name]
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            set before_slew [net_load_slew $net]
+            # A buffer on an earlier net may have mended this one
+            if {$before_slew <= $target} {
+                puts [format "fix: %s now at %.1f ps" $net_name $before_slew]
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK"} {
+                puts [format "fix: %s is a clock net, %.1f ps left" $net_name $before_slew]
+                continue
+            }
+            if {$driver eq "NULL"} {
+                puts [format "fix: %s has no cell driver, %.1f ps left" $net_name $before_slew]
+                continue
+            }
+            lassign [inst_centre [$driver getInst]] dx dy
+            set points {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend points [concat [inst_centre [$iterm getInst]] \
+                        [list [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]]
+                }
+            }
+            if {![llength $points]} {
+                puts [format "fix: %s drives only ports, %.1f ps left" $net_name $before_slew]
+                continue
+            }
+            set groups [split_loads $points $dx $dy]
+            set buffers {}
+            foreach group $groups {
+                lassign [buffer_point $group $dx $dy] cx cy
+                lassign [outside_macros $cx $cy $keepouts] x y
+                set load_pins [lmap point $group { lindex $point 2 }]
+                incr ::fix_buffers
+                # The location that the command takes is the cell's lower left corner
+                set master [$db findMaster [lindex $fix_buffer_cells 0]]
+                set origin [list [expr {$x - [$master getWidth] / 2.0 / $dbu}] [expr {$y - [$master getHeight] / 2.0 / $dbu}]]
+                insert_buffer -buffer_cell [lindex $fix_buffer_cells 0] -net [get_nets -of_objects [lindex $load_pins 0]] \
+                    -load_pins $load_pins -location $origin -buffer_name fix_$::fix_buffers \
+                    -net_name fix_${::fix_buffers}_net
+                # The command may add a suffix to the names, so the cell is found by its load
+                set out_net [$block findNet [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getName]]
+                lappend buffers [list [skew_driver $out_net] $out_net $x $y [llength $group] [group_reach $group $x $y]]
+            }
+            estimate_net $net
+            foreach buffer $buffers {
+                estimate_net [lindex $buffer 1]
+            }
+            foreach buffer $buffers {
+                lassign $buffer buffer_inst out_net x y count radius
+                set best ""
+                set best_slew 1e6
+                foreach master_name $fix_buffer_cells {
+                    $buffer_inst swapMaster [$db findMaster $master_name]
+                    estimate_net $net
+                    estimate_net $out_net
+                    set slew [net_load_slew $out_net]
+                    if {$slew < $best_slew} {
+                        set best $master_name
+                        set best_slew $slew
+                    }
+                    if {$slew <= $target} break
+                }
+                $buffer_inst swapMaster [$db findMaster $best]
+                estimate_net $net
+                estimate_net $out_net
+                lappend changed $buffer_inst
+                incr buffered
+                puts [format "fix: %s (%s) at (%.1f, %.1f) um on %s, %d of %d loads within %.1f um of it, loads from %.1f to %.1f ps, driver's side %.1f ps" \
+                    [$buffer_inst getName] $best $x $y $net_name $count [llength $points] $radius $before_slew $best_slew \
+                    [net_load_slew $net]]
             }
         }
-        set before_slew [net_load_slew $net]
-        # A buffer on an earlier net may have mended this one
-        if {$before_slew <= $target} {
-            puts [format "fix: %s now at %.1f ps" $net_name $before_slew]
-            continue
-        }
-        if {[$net getSigType] eq "CLOCK"} {
-            puts [format "fix: %s is a clock net, %.1f ps left" $net_name $before_slew]
-            continue
-        }
-        if {$driver eq "NULL"} {
-            puts [format "fix: %s has no cell driver, %.1f ps left" $net_name $before_slew]
-            continue
-        }
-        lassign [[$driver getInst] getLocation] dx dy
-        set sx 0
-        set sy 0
-        set load_pins {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                incr sx $x
-                incr sy $y
-                lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-        set count [llength $load_pins]
-        if {!$count} {
-            puts [format "fix: %s drives only ports, %.1f ps left" $net_name $before_slew]
-            continue
-        }
-        set x [expr {($dx + $sx / double($count)) / 2000.0}]
-        set y [expr {($dy + $sy / double($count)) / 2000.0}]
-        incr ::fix_buffers
-        insert_buffer -buffer_cell [lindex $fix_buffer_cells 0] -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
-            -location [list $x $y] -buffer_name fix_$::fix_buffers -net_name fix_${::fix_buffers}_net
-        # The command may add a suffix to the names, so the cell is found by its load
-        set buffer [$block findNet [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getName]]
-        set buffer_inst [skew_driver $buffer]
-        set best ""
-        set best_slew 1e6
-        foreach master_name $fix_buffer_cells {
-            $buffer_inst swapMaster [$db findMaster $master_name]
-            set slew [expr {max([net_load_slew $net], [net_load_slew $buffer])}]
-            if {$slew < $best_slew} {
-                set best $master_name
-                set best_slew $slew
-            }
-            if {$slew <= $target} break
-        }
-        $buffer_inst swapMaster [$db findMaster $best]
-        lappend changed $buffer_inst
-        puts [format "fix: %s (%s) at (%.1f, %.1f) um on %s, loads from %.1f to %.1f ps" [$buffer_inst getName] \
-            $best $x $y $net_name $before_slew $best_slew]
+        if {!$buffered} break
     }
     return $changed
 }
