@@ -24,7 +24,9 @@ after the trim and of the ECO revision's hold repair, added Z22 to Z26. A
 report of two RTL defects and two constraint faults on the frozen design
 added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
 A fifteenth, of the fix stage after the band stage as tried in run r34,
-added Z37 to Z45.
+added Z37 to Z45, and a sixteenth, of that stage's grouped slew repair,
+added Z46 to Z54. Its cases were small placed designs run outside the
+project.
 
 .. list-table::
    :header-rows: 1
@@ -1461,6 +1463,90 @@ added Z37 to Z45.
        from synthesis; the unused list stays until the script next changes
        for another reason.
      - The specification.
+   * - Z46
+     - high
+     - A reorder-buffer macro stands on the core's south edge, so its
+       keep-out reaches 2.2 um below the die. A buffer point in it moved
+       to that edge, and the buffer insertion stopped the session with
+       RSZ-0086 (a negative location). On the north edge a buffer landed
+       outside the core and legalisation moved it 19.8 um.
+     - A buffer's centre is kept inside the core, shrunk by the largest
+       buffer, and the stage stops with the point in its message where no
+       place is left.
+     - Review cases of a macro on the south and on the north edge.
+   * - Z47
+     - medium
+     - The reorder-buffer pairs stand 4 um apart, so their keep-outs
+       overlap. A group centre in that gap was pushed from one keep-out
+       into the other until the rounds ran out, and two buffers overlapped
+       their macros by 0.19 um, as in Z40.
+     - The point is the nearest one outside every keep-out among the
+       projections onto every edge and corner. After legalisation the
+       stage prints each buffer's move and stops on a buffer that lies on
+       a halo, which was seen to fail on a buffer set onto one.
+     - Review case of the reorder-buffer row.
+   * - Z48
+     - medium
+     - Later passes buffered loads that were not over the target. A net
+       over the target only at an output port 188 um away got eight
+       buffers stacked in front of three near flops and still read
+       330 ps, and a flop whose output feeds its own input got three
+       buffers on that input.
+     - Only the loads over the target are grouped, or every load where the
+       driver's own pin is over. Loads within 10 um of the driver stay on
+       it unless no other load is over, and a net over the target only at
+       ports is left and logged.
+     - Review cases of a port load and of a feedback flop.
+   * - Z49
+     - medium
+     - Each pass put a buffer level in front of every load, so the wide
+       case's flops sat seven buffers deep, and with the case scaled by
+       1.2 the last pass ended at 413 ps with nothing printed. The repair
+       does not look at timing, and a net such as the reorder buffer's
+       read address in the release loop can gain levels.
+     - Buffers of earlier passes are grouped within the radius under
+       repeaters placed halfway toward the driver and within 60 um of
+       them, and nets still over the target after the last pass are
+       printed. The timing of the added levels is left to the hold repair,
+       the swaps after the route and sign-off.
+     - Review case of the wide net at two scales.
+   * - Z50
+     - medium
+     - Load positions were cell centres, so a buffer placed 30 um from a
+       macro's centre stood 44 um from its address pin, and the move out of
+       the keep-outs added up to 50 um unchecked.
+     - Pin positions are used, and the distance is checked after the move,
+       with shorter steps tried and more groups where it fails.
+     - Review cases of a macro pin and of macros 4 um apart.
+   * - Z51
+     - medium
+     - The first slew-repair case passed with the parasitic refresh
+       removed and with the group size limit opened, and its macro net no
+       longer reached the keep-out.
+     - The case is withdrawn (Z54). The stage's own report after
+       legalisation judges the real design.
+     - Review mutants of the stage script.
+   * - Z52
+     - low
+     - Loads at one position (pins of one cell) fell into one group per
+       load, since k-means cannot separate them.
+     - A group over 24 loads is cut into groups of 24.
+     - Review case of 30 loads at one point.
+   * - Z53
+     - low
+     - The stage's comment said a master must bring both of its nets
+       under the target, and the specification said every net over it gets
+       groups, where ports and clock nets are skipped.
+     - Both corrected.
+     - Read only.
+   * - Z54
+     - low
+     - The slew-repair case was a test of a build script on a reduced
+       design, which the requirements put out of scope. The useful-skew
+       and DEF-routing cases are of the same kind.
+     - The slew-repair case is withdrawn. The other two stay listed, and
+       open.
+     - The requirements' scope.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

@@ -994,27 +994,28 @@ router and a VDD via, which the router had not reported. A fix stage
 therefore follows the band stage:
 
 1. Every net with a load pin (or its driver) over 85% of the slew limit
-   (272 ps) at SS or FF has its loads split into groups that one buffer
-   each serves: no load lies more than 30 um (Manhattan) from its group's
-   centre and no group holds more than 24 loads, with the fewest groups
-   that k-means finds within those limits. Each group's buffer stands
-   between the group's centre and the driver, halfway at most and only so
-   far that no load lies more than 30 um from the buffer, and outside any
-   macro's halo. In run r34 one buffer at the centre of all loads served
-   55 loads spread over 108 um, which the flow's estimate read at 206 ps
-   and sign-off at 339 ps, since the far wire's resistance dominates.
-   The smallest of ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f`` (LVT)
-   that brings its loads under 272 ps stays. The new nets and the
-   driver's side are estimated again from placement after each trial
-   (review Z39), and the others keep the band stage's extraction. Nets
-   still over 272 ps, such as a driver's side that now reaches several
-   buffers far apart, get further passes, up to eight. A stronger driver
-   is not tried, because the tool's buffer insertion stops with EST-0104
-   once a cell on extracted nets has been swapped, and the worst net of
-   r33 (115 um from a ``BUFx3``) met the target only as a ``BUFx24``. The
-   project's slew-repair case (a flop net over 180 by 50 um and a net
-   across a macro) checks the radius, the halo and the target on
-   estimates, and fails with the radius opened.
+   (272 ps) at SS or FF has the loads over that target (all of them
+   where the driver's own pin is over) split into groups that one buffer
+   each serves. Loads within 10 um of the driver stay on it unless no
+   other load is over. A group holds at most 24 loads, and its buffer
+   stands between the group's centre and the driver, halfway at most and
+   only so far that no load lies more than 30 um (Manhattan, to the pin)
+   from it, clear of the core's edge and of every macro's halo. The
+   fewest groups that k-means finds within those limits are taken. In
+   run r34 one buffer at the centre of all loads served 55 loads spread
+   over 108 um, which the flow's estimate read at 206 ps and sign-off at
+   339 ps, since the far wire's resistance dominates. The smallest of
+   ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f`` (LVT) that brings its
+   loads under 272 ps stays. The new nets and the driver's side are
+   estimated again from placement after each trial (review Z39), and the
+   others keep the band stage's extraction. A driver's side still over
+   272 ps gets further passes, up to eight, in which the buffers of
+   earlier passes are gathered in the same way under repeaters placed
+   halfway toward the driver and within 60 um of them. A net over the
+   target only at an output port is left and logged, and so is every net
+   still over after the last pass. After legalisation the stage prints
+   how far each buffer moved and how far its loads lie, and stops if a
+   buffer lies on a macro's halo.
 2. A faster slew can take hold below zero, so where hold at FF is then
    under 2 ps, timing repair adds delay cells up to 4 ps (at most 0.1% of
    the cells).

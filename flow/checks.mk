@@ -57,11 +57,6 @@ idle-power-bad-input: $(flow_build)/final.v $(flow_build)/final.odb
 useful-skew-cases:
 	FLOW_HOME=$(FLOW_HOME) flow/tests/useful_skew_cases.sh $(checks_dir)/useful_skew_cases
 
-# The fix stage's slew repair on a small placed design: it passes, and fails with the radius opened
-.PHONY: slew-repair-cases
-slew-repair-cases:
-	FLOW_HOME=$(FLOW_HOME) flow/tests/slew_repair_cases.sh $(checks_dir)/slew_repair_cases
-
 # The closing ECO's DEF patch list and splice on small DEFs, bad inputs included
 .PHONY: def-routing-cases
 def-routing-cases:

@@ -123,20 +123,21 @@ proc net_load_slew {net} {
     return $worst
 }
 
-# Loads of a net over the slew target are split into groups that one buffer each serves: no load
-# lies further than fix_group_radius (um, Manhattan) from its group's centre, and no group holds
-# more than fix_group_loads loads. Run r34 put one buffer at the centre of each net's loads; fix_88
-# there served 55 loads spread over 108 um, which the flow's estimate read at 206 ps and the routed
-# extraction at 339 ps, since the resistance of the far wire dominates. At 30 um from the centre the
-# wire adds some 40 ps of Elmore delay on M2 at 24 loads.
+# Loads of a net over the slew target are split into groups that one buffer each serves, with no
+# load further than fix_group_radius (um, Manhattan) from the buffer and at most fix_group_loads
+# loads a group. Run r34 put one buffer at the centre of each net's loads. Its fix_88 served 55
+# loads spread over 108 um, which the flow's estimate read at 206 ps and the routed extraction at
+# 339 ps, because the resistance of the far wire dominates. At 30 um the wire adds some 40 ps of
+# Elmore delay on M2 at 24 loads.
 set fix_group_radius 30.0
 set fix_group_loads 24
-# Nets still over the target after a pass (the driver's side of a split net) get another pass
 set fix_slew_passes 8
-# A buffer stands at least this far (um) outside a macro's halo
+# A buffer's cell stays this far (um) outside a macro's halo
 set fix_macro_clearance 1.0
 
-# Centre of a list of points {x y ...}
+# Buffers of this stage, with the centre each was inserted at
+set fix_buffer_points [dict create]
+
 proc group_centre {points} {
     set sx 0.0
     set sy 0.0
@@ -148,14 +149,34 @@ proc group_centre {points} {
     list [expr {$sx / $count}] [expr {$sy / $count}]
 }
 
-# Largest Manhattan distance from a group's centre to its points
-proc group_radius {points} {
-    lassign [group_centre $points] cx cy
-    set radius 0.0
+proc group_reach {points x y} {
+    set reach 0.0
     foreach point $points {
-        set radius [expr {max($radius, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+        set reach [expr {max($reach, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
     }
-    return $radius
+    return $reach
+}
+
+proc group_radius {points} {
+    group_reach $points {*}[group_centre $points]
+}
+
+# Pin position in um
+proc iterm_point {iterm} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$x / $dbu}] [expr {$y / $dbu}]
+}
+
+proc inst_centre {inst} {
+    set dbu [expr {2.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / $dbu}] [expr {([$box yMin] + [$box yMax]) / $dbu}]
 }
 
 # k groups of points {x y item} (um) by k-means. The first centre is the point farthest from the
@@ -219,55 +240,24 @@ proc kmeans_groups {points k fx fy} {
             expr {[llength $group] ? [group_centre $group] : $centre}
         }]
     }
-    lmap group $groups { if {![llength $group]} continue; set group }
-}
-
-# The fewest groups of the loads that keep within the radius and the count
-proc split_loads {points fx fy} {
-    global fix_group_radius fix_group_loads
-    set count [llength $points]
-    for {set k 1} {$k <= $count} {incr k} {
-        set groups [kmeans_groups $points $k $fx $fy]
-        set fits 1
-        foreach group $groups {
-            if {[llength $group] > $fix_group_loads || [group_radius $group] > $fix_group_radius} {
-                set fits 0
-                break
-            }
+    # Loads at one spot (the pins of one cell) can outnumber the groups that k-means separates
+    set result {}
+    foreach group $groups {
+        set group [lsort -real -index 0 [lsort -real -index 1 $group]]
+        while {[llength $group] > $::fix_group_loads} {
+            lappend result [lrange $group 0 [expr {$::fix_group_loads - 1}]]
+            set group [lrange $group $::fix_group_loads end]
         }
-        if {$fits} {
-            return $groups
+        if {[llength $group]} {
+            lappend result $group
         }
     }
-    return [lmap point $points { list $point }]
+    return $result
 }
 
-# Largest Manhattan distance from a point to a group's points
-proc group_reach {points x y} {
-    set reach 0.0
-    foreach point $points {
-        set reach [expr {max($reach, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
-    }
-    return $reach
-}
-
-# Where a group's buffer stands: from the group's centre toward the driver at (dx, dy), halfway at
-# most, and only so far that no load lies further than fix_group_radius from the buffer. A lone far
-# load so gets a repeater at that distance, and the driver's side, if still over the target, gets
-# another in the next pass.
-proc buffer_point {points dx dy} {
-    global fix_group_radius
-    lassign [group_centre $points] cx cy
-    set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
-    if {$distance <= 0.0} {
-        return [list $cx $cy]
-    }
-    set step [expr {min($distance / 2.0, max(0.0, $fix_group_radius - [group_radius $points]))}]
-    list [expr {$cx + ($dx - $cx) * $step / $distance}] [expr {$cy + ($dy - $cy) * $step / $distance}]
-}
-
-# Macros with their halos, as boxes in um, widened so that a buffer whose centre lies outside stays
-# clear of the halo by the clearance in any of the masters that the repair tries
+# Macros with their halos as boxes in um, widened by the clearance and the largest buffer, so that a
+# buffer centred outside every box stays clear of the halos in any master that the repair tries.
+# The box that a buffer's centre must keep to is the core, shrunk likewise.
 proc macro_keepouts {} {
     global macro_halo fix_macro_clearance fix_buffer_cells
     set block [ord::get_db_block]
@@ -289,33 +279,114 @@ proc macro_keepouts {} {
                 [expr {[$box xMax] / $dbu + $margin_x}] [expr {[$box yMax] / $dbu + $margin_y}]]
         }
     }
-    return $boxes
+    set core [$block getCoreArea]
+    set inside [list [expr {[$core xMin] / $dbu + $width}] [expr {[$core yMin] / $dbu + $height}] \
+        [expr {[$core xMax] / $dbu - $width}] [expr {[$core yMax] / $dbu - $height}]]
+    list $boxes $inside
 }
 
-# A point moved out of any macro's keep-out to the nearest edge; macros abut only across channels
-# wider than a cell, so a few rounds settle it
+proc in_keepout {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The nearest point to (x, y) inside the core box and outside every macro box. Keep-outs of macros
+# a few um apart overlap, so the candidates are the projections onto every box's edges and corners.
 proc outside_macros {x y keepouts} {
-    for {set round 0} {$round < 4} {incr round} {
-        set moved 0
-        foreach box $keepouts {
-            lassign $box x0 y0 x1 y1
-            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-                set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-                lassign [lindex [lsort -real -index 0 $moves] 0] - x y
-                set moved 1
+    lassign $keepouts boxes inside
+    lassign $inside cx0 cy0 cx1 cy1
+    set x [expr {min(max($x, $cx0), $cx1)}]
+    set y [expr {min(max($y, $cy0), $cy1)}]
+    if {![in_keepout $x $y $boxes]} {
+        return [list $x $y]
+    }
+    set best ""
+    set best_distance 1e30
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1] \
+            [list $x0 $y0] [list $x0 $y1] [list $x1 $y0] [list $x1 $y1]] {
+            lassign $candidate px py
+            if {$px < $cx0 || $px > $cx1 || $py < $cy0 || $py > $cy1 || [in_keepout $px $py $boxes]} continue
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
             }
         }
-        if {!$moved} break
     }
-    list $x $y
+    if {$best eq ""} {
+        error [format "fix: no place for a buffer outside the macros near (%.1f, %.1f) um" $x $y]
+    }
+    return $best
 }
 
-# Centre of a cell in um
-proc inst_centre {inst} {
-    set dbu [expr {2.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / $dbu}] [expr {([$box yMin] + [$box yMax]) / $dbu}]
+# Where a group's buffer stands. Loads that are cells step from their centre toward the driver at
+# (dx, dy), halfway at most and only so far that every load stays within the radius, a shorter step
+# being tried where the move out of the macros takes a load beyond it. Loads that are this stage's
+# buffers get a repeater on the driver's side, halfway at most and within twice the radius of them,
+# since a long wire reads faster on estimates than routed.
+proc buffer_point {points dx dy keepouts} {
+    global fix_group_radius
+    lassign [group_centre $points] cx cy
+    set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
+    set cells [group_cells $points]
+    if {![llength $cells]} {
+        set step [expr {min($distance / 2.0, max(0.0, 2.0 * $fix_group_radius - [group_radius $points]))}]
+        if {$distance > 0.0} {
+            set cx [expr {$cx + ($dx - $cx) * $step / $distance}]
+            set cy [expr {$cy + ($dy - $cy) * $step / $distance}]
+        }
+        return [outside_macros $cx $cy $keepouts]
+    }
+    set step [expr {min($distance / 2.0, max(0.0, $fix_group_radius - [group_radius $points]))}]
+    foreach share {1.0 0.5 0.25 0.0} {
+        set x $cx
+        set y $cy
+        if {$distance > 0.0} {
+            set x [expr {$cx + ($dx - $cx) * $step * $share / $distance}]
+            set y [expr {$cy + ($dy - $cy) * $step * $share / $distance}]
+        }
+        set point [outside_macros $x $y $keepouts]
+        if {[group_reach $cells {*}$point] <= $fix_group_radius} break
+    }
+    return $point
+}
+
+# Loads of a group that are cells rather than this stage's buffers
+proc group_cells {points} {
+    global fix_buffer_points
+    lmap load $points { if {[dict exists $fix_buffer_points [lindex $load 3]]} continue; set load }
+}
+
+# The fewest groups whose buffers keep every load that is a cell within the radius, after the move
+# out of the macros, and whose repeaters gather buffers within the radius of their centre. Where none
+# does, each load takes a buffer of its own.
+proc split_loads {points dx dy keepouts} {
+    global fix_group_radius
+    set count [llength $points]
+    for {set k 1} {$k <= $count} {incr k} {
+        set groups [kmeans_groups $points $k $dx $dy]
+        set placed {}
+        foreach group $groups {
+            set point [buffer_point $group $dx $dy $keepouts]
+            set cells [group_cells $group]
+            if {[llength $cells] ? [group_reach $cells {*}$point] > $fix_group_radius : [group_radius $group] > $fix_group_radius} {
+                set placed ""
+                break
+            }
+            lappend placed [list $group $point]
+        }
+        if {$placed ne ""} {
+            return $placed
+        }
+    }
+    lmap point $points { list [list $point] [buffer_point [list $point] $dx $dy $keepouts] }
 }
 
 # Parasitics of a database net estimated again from placement, since a new or swapped buffer leaves
@@ -326,29 +397,28 @@ proc estimate_net {net} {
     }
 }
 
-# Slew at the loads of each net over the target: the loads are split into groups (split_loads), and
-# each group gets a buffer between its centre and the driver (buffer_point). A point in a macro
-# moves out of it before the buffer is timed. Each buffer takes the smallest master that brings both of its nets under the
-# target, or else the one with the lowest slew; the new nets are timed on placement estimates. A
-# stronger driver is not tried: after a swap of a cell on extracted nets, OpenROAD's buffer
-# insertion stopped on EST-0104 (inconsistent parasitics state) on run r33's band layout. Nets still
-# over the target, such as the driver's side of a wide net, get further passes. Timing is not looked
-# at here, since a faster slew can take hold below zero (run r34), and hold repair follows. Returns
-# the new cells.
+# Slew over the target: the loads over it, or all where the driver's own pin is over, are split into
+# groups (split_loads), those near the driver only where no other is over, and each group gets a
+# buffer (buffer_point). Each buffer takes the
+# smallest master that brings its loads under the target, or else the one with the lowest slew
+# there, on placement estimates. A stronger driver is not tried, because after a swap of a cell on
+# extracted nets OpenROAD's buffer insertion stopped on EST-0104 on run r33's band layout. The
+# driver's side of a wide net gets later passes. Timing is not looked at, since a faster slew can
+# take hold below zero (run r34) and hold repair follows. Returns the new cells.
 set fix_buffers 0
 proc repair_slew {} {
-    global fix_slew_share fix_buffer_cells fix_slew_passes
+    global fix_slew_share fix_buffer_cells fix_slew_passes fix_buffer_points fix_group_radius
     set block [ord::get_db_block]
     set db [ord::get_db]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set target [expr {320.0 * $fix_slew_share}]
     set keepouts [macro_keepouts]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set changed {}
     for {set pass 1} {$pass <= $fix_slew_passes} {incr pass} {
         set nets [slew_violations $target]
         puts [format "fix: pass %d: %d nets with loads over %.0f ps" $pass [dict size $nets] $target]
         set buffered 0
-        dict for {net_name loads} $nets {
+        dict for {net_name pins} $nets {
             set net [$block findNet $net_name]
             set driver NULL
             foreach iterm [$net getITerms] {
@@ -357,7 +427,6 @@ proc repair_slew {} {
                 }
             }
             set before_slew [net_load_slew $net]
-            # A buffer on an earlier net may have mended this one
             if {$before_slew <= $target} {
                 puts [format "fix: %s now at %.1f ps" $net_name $before_slew]
                 continue
@@ -370,24 +439,38 @@ proc repair_slew {} {
                 puts [format "fix: %s has no cell driver, %.1f ps left" $net_name $before_slew]
                 continue
             }
-            lassign [inst_centre [$driver getInst]] dx dy
+            set over [dict create]
+            foreach pin $pins {
+                dict set over [get_full_name [sta::find_pin [lindex $pin 0]]] 1
+            }
+            set driver_over [dict exists $over [get_full_name [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]]]
+            # Loads near the driver stay on it while far ones are buffered, since its own slew then falls
+            lassign [iterm_point $driver] dx dy
+            set near {}
             set points {}
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend points [concat [inst_centre [$iterm getInst]] \
-                        [list [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]]
+                if {![$iterm isInputSignal]} continue
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {!$driver_over && ![dict exists $over [get_full_name $pin]]} continue
+                set point [concat [iterm_point $iterm] [list $pin [[$iterm getInst] getName]]]
+                if {abs([lindex $point 0] - $dx) + abs([lindex $point 1] - $dy) > $fix_group_radius / 3.0} {
+                    lappend points $point
+                } else {
+                    lappend near $point
                 }
             }
             if {![llength $points]} {
-                puts [format "fix: %s drives only ports, %.1f ps left" $net_name $before_slew]
+                set points $near
+            }
+            if {![llength $points]} {
+                puts [format "fix: %s is over the target only at ports, %.1f ps left" $net_name $before_slew]
                 continue
             }
-            set groups [split_loads $points $dx $dy]
             set buffers {}
-            foreach group $groups {
-                lassign [buffer_point $group $dx $dy] cx cy
-                lassign [outside_macros $cx $cy $keepouts] x y
-                set load_pins [lmap point $group { lindex $point 2 }]
+            foreach placed [split_loads $points $dx $dy $keepouts] {
+                lassign $placed group point
+                lassign $point x y
+                set load_pins [lmap load $group { lindex $load 2 }]
                 incr ::fix_buffers
                 # The location that the command takes is the cell's lower left corner
                 set master [$db findMaster [lindex $fix_buffer_cells 0]]
@@ -397,14 +480,16 @@ proc repair_slew {} {
                     -net_name fix_${::fix_buffers}_net
                 # The command may add a suffix to the names, so the cell is found by its load
                 set out_net [$block findNet [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getName]]
-                lappend buffers [list [skew_driver $out_net] $out_net $x $y [llength $group] [group_reach $group $x $y]]
+                set buffer_inst [skew_driver $out_net]
+                dict set fix_buffer_points [$buffer_inst getName] $point
+                lappend buffers [list $buffer_inst $out_net $x $y [llength $group] [group_reach $group $x $y]]
             }
             estimate_net $net
             foreach buffer $buffers {
                 estimate_net [lindex $buffer 1]
             }
             foreach buffer $buffers {
-                lassign $buffer buffer_inst out_net x y count radius
+                lassign $buffer buffer_inst out_net x y count reach
                 set best ""
                 set best_slew 1e6
                 foreach master_name $fix_buffer_cells {
@@ -424,13 +509,69 @@ proc repair_slew {} {
                 lappend changed $buffer_inst
                 incr buffered
                 puts [format "fix: %s (%s) at (%.1f, %.1f) um on %s, %d of %d loads within %.1f um of it, loads from %.1f to %.1f ps, driver's side %.1f ps" \
-                    [$buffer_inst getName] $best $x $y $net_name $count [llength $points] $radius $before_slew $best_slew \
+                    [$buffer_inst getName] $best $x $y $net_name $count [llength $points] $reach $before_slew $best_slew \
                     [net_load_slew $net]]
             }
         }
         if {!$buffered} break
     }
+    set left [slew_violations $target]
+    dict for {net_name pins} $left {
+        puts [format "fix: %s still has %d pins over %.0f ps after the slew repair" $net_name [llength $pins] $target]
+    }
     return $changed
+}
+
+# Buffers of the slew repair after legalisation: how far each moved and how far its loads lie. A
+# cell on a macro's halo stops the stage.
+proc check_buffers {} {
+    global fix_buffer_points fix_group_radius macro_halo
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set halos {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend halos [list [$inst getName] [expr {[$box xMin] / $dbu - $macro_halo}] [expr {[$box yMin] / $dbu - $macro_halo}] \
+                [expr {[$box xMax] / $dbu + $macro_halo}] [expr {[$box yMax] / $dbu + $macro_halo}]]
+        }
+    }
+    set moved_most 0.0
+    set reach_most 0.0
+    set far 0
+    dict for {name point} $fix_buffer_points {
+        set inst [$block findInst $name]
+        lassign [inst_centre $inst] x y
+        set moved [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        set moved_most [expr {max($moved_most, $moved)}]
+        set points {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $fix_buffer_points [[$load getInst] getName]]} {
+                        lappend points [iterm_point $load]
+                    }
+                }
+            }
+        }
+        if {[llength $points]} {
+            set reach [group_reach $points $x $y]
+            set reach_most [expr {max($reach_most, $reach)}]
+            if {$reach > $fix_group_radius + 1.0} {
+                puts [format "fix: %s moved %.1f um and reaches a load %.1f um away" $name $moved $reach]
+                incr far
+            }
+        }
+        set box [$inst getBBox]
+        foreach halo $halos {
+            lassign $halo macro x0 y0 x1 y1
+            if {[$box xMax] / $dbu > $x0 && [$box xMin] / $dbu < $x1 && [$box yMax] / $dbu > $y0 && [$box yMin] / $dbu < $y1} {
+                error "fix: $name lies on the halo of $macro"
+            }
+        }
+    }
+    puts [format "fix: %d buffers, moved up to %.1f um by legalisation, loads up to %.1f um away, %d over %.0f um" \
+        [dict size $fix_buffer_points] $moved_most $reach_most $far $fix_group_radius]
 }
 
 # The trim's guarded swap with the figures before the swap kept from the last kept one, since an

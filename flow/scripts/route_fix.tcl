@@ -98,6 +98,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+check_buffers
 global_connect
 
 # Nets of the changed cells and the listed nets lose their wires
