@@ -26,7 +26,7 @@ added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
 A fifteenth, of the fix stage after the band stage as tried in run r34,
 added Z37 to Z45, and a sixteenth, of that stage's grouped slew repair,
 added Z46 to Z54. Its cases were small placed designs run outside the
-project.
+project. A probe of the stage on the placed database added Z55.
 
 .. list-table::
    :header-rows: 1
@@ -1547,6 +1547,17 @@ project.
      - The slew-repair case is withdrawn. The other two stay listed, and
        open.
      - The requirements' scope.
+   * - Z55
+     - medium
+     - On run r35's placed database with the target lowered to 192 ps, a
+       net whose driver is slow with any load (``_007046_``, 215 ps at a
+       single buffer 0.2 um away) got one more buffer in each of the eight
+       passes, stacked at the driver.
+     - A net whose worst slew fell by less than 5% since its last buffers
+       is left and logged. The same probe then added 356 buffers at
+       192 ps and 30 at the stage's 272 ps, moved by at most 1.1 um in
+       legalisation, with no load over 30.8 um from its buffer.
+     - Probe of the stage's repair on r35's placed database.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

@@ -1012,8 +1012,9 @@ therefore follows the band stage:
    272 ps gets further passes, up to eight, in which the buffers of
    earlier passes are gathered in the same way under repeaters placed
    halfway toward the driver and within 60 um of them. A net over the
-   target only at an output port is left and logged, and so is every net
-   still over after the last pass. After legalisation the stage prints
+   target only at an output port is left and logged, and so is a net
+   whose worst slew fell by less than 5% after its last buffers (a driver
+   slow with any load) and every net still over after the last pass. After legalisation the stage prints
    how far each buffer moved and how far its loads lie, and stops if a
    buffer lies on a macro's halo.
 2. A faster slew can take hold below zero, so where hold at FF is then

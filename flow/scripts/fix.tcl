@@ -414,6 +414,7 @@ proc repair_slew {} {
     set target [expr {320.0 * $fix_slew_share}]
     set keepouts [macro_keepouts]
     set changed {}
+    set tried [dict create]
     for {set pass 1} {$pass <= $fix_slew_passes} {incr pass} {
         set nets [slew_violations $target]
         puts [format "fix: pass %d: %d nets with loads over %.0f ps" $pass [dict size $nets] $target]
@@ -439,6 +440,13 @@ proc repair_slew {} {
                 puts [format "fix: %s has no cell driver, %.1f ps left" $net_name $before_slew]
                 continue
             }
+            # A driver that is slow with any load, from its own input or its size, gains nothing from
+            # more buffers
+            if {[dict exists $tried $net_name] && $before_slew > 0.95 * [dict get $tried $net_name]} {
+                puts [format "fix: %s gained too little from its last buffers, %.1f ps left" $net_name $before_slew]
+                continue
+            }
+            dict set tried $net_name $before_slew
             set over [dict create]
             foreach pin $pins {
                 dict set over [get_full_name [sta::find_pin [lindex $pin 0]]] 1
