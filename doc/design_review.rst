@@ -1189,13 +1189,13 @@ project. A probe of the stage on the placed database added Z55.
        and a probe of the legalized DEF read -4.1 ps at SS on 5 completion
        inputs and -0.5 ps of hold at FF (with the base's parasitics on two
        nets that repair had split, so neither figure is exact).
-     - Not fixed. Both interfaces should be timed at SS and FF after
-       legalization, and the trim stage run on the revision's routed
-       database with the revision's constraints, which needs
-       ``load_stage_corners`` to take the SDC. Run r30, the first routed
-       revision (on r29's base), missed at SS by 34.3 ps on the completion
-       inputs and 36.6 ps on ``rdreq_ready`` (own budget script on the load
-       session's extraction).
+     - In part. After its load session the revision runs the fix stage's
+       threshold swaps on its own extraction with its own constraints, to
+       6 ps of setup and 2 ps of hold. Timing between legalization and the
+       route is still not judged, and the swaps alone may not recover the
+       misses of run r30, the first routed revision (on r29's base), at SS
+       by 34.3 ps on the completion inputs and 36.6 ps on ``rdreq_ready``
+       (own budget script on the load session's extraction).
      - Run r30's own budget check; the revision's ``slack`` check (not run).
    * - Z19
      - medium

@@ -1509,14 +1509,18 @@ their setup at 550 ps needs, and hold repair then times both interfaces and
 puts back the delay that hold needs (review Z14). On run r27's base it
 turned 170 hold buffers into buffers, added 5 delay cells and left setup at
 0.0 ps and hold at +12.8 ps before the route, with 286 cells disturbed
-(0.23%). Nothing repairs timing after legalization or after the route
-(review Z18), which stays open: on run r29's base the routed revision
-missed its budgets at SS by up to 36.6 ps (run r30, a probe on its own
-extraction). In that run the repair and load sessions had read the
-constraints before the parasitics (review Z30), so the repair met budgets
-counted from a reference register picked on unwired timing, and the load
-session read -8.2 ps. Both sessions now read the constraints once the
-parasitics are in.
+(0.23%). On run r29's base the routed revision missed its budgets at SS
+by up to 36.6 ps (run r30, a probe on its own extraction), since nothing
+repaired timing after legalization or after the route (review Z18). In
+that run the repair and load sessions had also read the constraints
+before the parasitics (review Z30), so the repair met budgets counted from
+a reference register picked on unwired timing, and the load session read
+-8.2 ps. Both sessions now read the constraints once the parasitics are
+in, and after the load session the fix stage's threshold swaps run on the
+revision's extraction with its constraints, to 6 ps of setup and 2 ps of
+hold. A swap keeps every wire and counts as a disturbed cell. Timing
+between legalization and the route is still not judged, and what the
+swaps cannot recover stays a miss.
 
 Verification plan
 -----------------

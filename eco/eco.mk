@@ -16,8 +16,12 @@ eco: $(eco_build)/final.gds
 # [frozen] table compares with, and the parasitics of the base's last route (the fix stage's). Its fill is removed
 # first and laid again after routing.
 hash_inputs_eco := $(flow_build)/final.odb $(flow_build)/route_fix.spef eco/eco.tcl eco/eco.mk eco/constraints/func.sdc flow/pins/quinault_sqp_eco.pins \
-	$(addprefix $(flow_scripts)/,route_eco_route.tcl route_eco_load.tcl def_routing.py final.tcl corners.tcl) $(flow_common)
+	$(addprefix $(flow_scripts)/,route_eco_route.tcl route_eco_load.tcl route_fix_trim.tcl fix.tcl band.tcl useful_skew.tcl \
+	def_routing.py final.tcl corners.tcl) $(flow_common)
 
+# After the route and its extraction, the fix stage's threshold swaps take setup and hold to its
+# margins with the revision's constraints, since the route moves every net (run r30 read -34.3 ps at
+# the completion inputs with nothing after it, review Z18). A swap keeps every wire.
 # The changed nets are routed as the closing ECO stage routes its own, from the script's DEF with the
 # unchanged nets' wiring spliced back and no net held. The route visits the whole die, about an hour
 # and 48 GB here, but a held route of the 2,204 nets of run r28 stood at 1,853 violations against held
@@ -38,6 +42,7 @@ $(eco_build)/final.odb: $(flow_stamps)/eco.hash
 	$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(eco_build)/route_eco_held.def \
 		$(eco_build)/route_eco_routed.def $(eco_build)/route_eco_nets.txt $(eco_build)/route_eco.def
 	FLOW_SDC=eco/constraints/func.sdc $(call eco_run,$(flow_scripts)/route_eco_load.tcl,$(ECO_THREADS))
+	TRIM_FROM=route_eco FLOW_SDC=eco/constraints/func.sdc $(call eco_run,$(flow_scripts)/route_fix_trim.tcl,$(ECO_THREADS))
 	FLOW_FINAL_FROM=route_eco $(call eco_run,$(flow_scripts)/final.tcl,$(ECO_THREADS))
 
 $(eco_build)/final.def $(eco_build)/final.v: $(eco_build)/final.odb ;

@@ -4,31 +4,34 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
-load_stage_corners route_fix
+# The ECO revision trims its own routed database with its own constraints
+set trim_from [expr {[info exists ::env(TRIM_FROM)] ? $::env(TRIM_FROM) : "route_fix"}]
+set trim_sdc [expr {[info exists ::env(FLOW_SDC)] ? [file normalize $::env(FLOW_SDC)] : "$flow_dir/constraints/func.sdc"}]
+load_stage_corners $trim_from
 set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/route_fix.spef
+    read_spef -corner $corner $build/$trim_from.spef
 }
-read_sdc $flow_dir/constraints/func.sdc
+read_sdc $trim_sdc
 source [file join [file dirname [info script]] band.tcl]
 source [file join [file dirname [info script]] fix.tcl]
 
 set registers [trim_port_registers]
 report_parasitic_annotation
-report_figures "after the fix stage's route"
-report_band "after the fix stage's route"
+report_figures "after the route of $trim_from"
+report_band "after the route of $trim_from"
 margin_swaps "after the route"
 
 # A swap can leave the nets of its cell without parasitics (review Z1), so the extraction is read
 # again before the last figures
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/route_fix.spef
+    read_spef -corner $corner $build/$trim_from.spef
 }
 report_parasitic_annotation
-report_figures "after the fix stage"
-report_band "after the fix stage"
+report_figures "after the swaps on $trim_from"
+report_band "after the swaps on $trim_from"
 set nets [slew_violations 320.0]
-puts [format "fix: %d nets with loads over 320 ps after the fix stage" [dict size $nets]]
+puts [format "fix: %d nets with loads over 320 ps after the swaps on %s" [dict size $nets] $trim_from]
 set nets [slew_violations [expr {320.0 * $fix_slew_share}]]
-puts [format "fix: %d nets with loads over %.0f ps after the fix stage" [dict size $nets] [expr {320.0 * $fix_slew_share}]]
-save_stage route_fix
+puts [format "fix: %d nets with loads over %.0f ps after the swaps on %s" [dict size $nets] [expr {320.0 * $fix_slew_share}] $trim_from]
+save_stage $trim_from
