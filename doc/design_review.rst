@@ -26,7 +26,9 @@ added Z27 to Z30, and a fourteenth review, of their mend, added Z31 to Z36.
 A fifteenth, of the fix stage after the band stage as tried in run r34,
 added Z37 to Z45, and a sixteenth, of that stage's grouped slew repair,
 added Z46 to Z54. Its cases were small placed designs run outside the
-project. A probe of the stage on the placed database added Z55.
+project. A probe of the stage on the placed database added Z55, and a
+seventeenth review, of the ECO revision's swaps after its route, added Z56
+to Z61.
 
 .. list-table::
    :header-rows: 1
@@ -1196,7 +1198,8 @@ project. A probe of the stage on the placed database added Z55.
        misses of run r30, the first routed revision (on r29's base), at SS
        by 34.3 ps on the completion inputs and 36.6 ps on ``rdreq_ready``
        (own budget script on the load session's extraction).
-     - Run r30's own budget check; the revision's ``slack`` check (not run).
+     - The next routed revision's own budget check and ``slack`` check
+       (neither has run since the swaps were added).
    * - Z19
      - medium
      - ``make signoff`` ran ``$(MAKE) eco`` as a plain line before the base's
@@ -1558,6 +1561,53 @@ project. A probe of the stage on the placed database added Z55.
        192 ps and 30 at the stage's 272 ps, moved by at most 1.1 um in
        legalisation, with no load over 30.8 um from its buffer.
      - Probe of the stage's repair on r35's placed database.
+   * - Z56
+     - high
+     - The revision's swaps took the base stage's clock-cell swaps along.
+       Sign-off's frozen check compares each clock buffer's and gate's
+       library cell, and the revision's exceptions cover only the
+       ``rdreq_*`` pins, so one kept clock swap (run r34 kept five on the
+       base) fails ``frozen``.
+     - In the revision's session every cell that drives a clock net is
+       left as it is, and the clock-cell loop is skipped.
+     - Sign-off's frozen comparison on two small netlists, one with a
+       clock buffer swapped; the revision's next ``signoff run``.
+   * - Z57
+     - medium
+     - The swaps reach any path below the margins on the whole die, not
+       only the two interfaces' cones that the specification said the
+       revision repairs.
+     - Kept, because the revision's route rewires every net, and the
+       specification now says so. Each swap counts as a disturbed cell
+       against the 3% limit.
+     - Read only.
+   * - Z58
+     - low
+     - The revision's SLVT share and idle power were never measured,
+       though the swaps move both and the base's idle power stands at
+       14.34% against 15%.
+     - The revision's own checks run the SLVT and idle-power scripts on
+       its final database and netlist.
+     - The revision's next ``make eco-checks``.
+   * - Z59
+     - low
+     - The pending row of the revision's slack, review row Z18 and the
+       specification still said that nothing repairs timing after the
+       route.
+     - All three now describe the swaps and say that they have not run.
+     - Read only.
+   * - Z60
+     - low
+     - Row Z55 cited run r35, which had no record.
+     - Run r35 has a record and a row in the runs table.
+     - The runs table.
+   * - Z61
+     - low
+     - A net over the target only at an output port was marked as buffered
+       before the port test, so a later pass logged it as having gained too
+       little from buffers it never got.
+     - A net is marked only once it has buffers.
+     - Read only.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

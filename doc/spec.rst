@@ -1518,9 +1518,14 @@ a reference register picked on unwired timing, and the load session read
 -8.2 ps. Both sessions now read the constraints once the parasitics are
 in, and after the load session the fix stage's threshold swaps run on the
 revision's extraction with its constraints, to 6 ps of setup and 2 ps of
-hold. A swap keeps every wire and counts as a disturbed cell. Timing
-between legalization and the route is still not judged, and what the
-swaps cannot recover stays a miss.
+hold. They reach any data cell on a path below those margins, inside the
+two interfaces' cones or not, because the route rewires the whole die,
+and they leave every cell that drives a clock net as it is, since the
+revision's frozen table compares each clock cell's master. A swap keeps
+every wire and counts as a disturbed cell. Timing between legalization and
+the route is still not judged, and what the swaps cannot recover stays a
+miss. The revision's own checks also measure its SLVT share and idle
+power, which the swaps move.
 
 Verification plan
 -----------------

@@ -21,7 +21,9 @@ hash_inputs_eco := $(flow_build)/final.odb $(flow_build)/route_fix.spef eco/eco.
 
 # After the route and its extraction, the fix stage's threshold swaps take setup and hold to its
 # margins with the revision's constraints, since the route moves every net (run r30 read -34.3 ps at
-# the completion inputs with nothing after it, review Z18). A swap keeps every wire.
+# the completion inputs with nothing after it, review Z18). A swap keeps every wire. The swaps reach
+# any data cell on a path below the margins, because the route rewires the whole die, and leave
+# every cell that drives a clock net as it is, since the frozen table compares their masters.
 # The changed nets are routed as the closing ECO stage routes its own, from the script's DEF with the
 # unchanged nets' wiring spliced back and no net held. The route visits the whole die, about an hour
 # and 48 GB here, but a held route of the 2,204 nets of run r28 stood at 1,853 violations against held
@@ -42,7 +44,7 @@ $(eco_build)/final.odb: $(flow_stamps)/eco.hash
 	$(PYTHON_EXE) $(flow_scripts)/def_routing.py splice $(eco_build)/route_eco_held.def \
 		$(eco_build)/route_eco_routed.def $(eco_build)/route_eco_nets.txt $(eco_build)/route_eco.def
 	FLOW_SDC=eco/constraints/func.sdc $(call eco_run,$(flow_scripts)/route_eco_load.tcl,$(ECO_THREADS))
-	TRIM_FROM=route_eco FLOW_SDC=eco/constraints/func.sdc $(call eco_run,$(flow_scripts)/route_fix_trim.tcl,$(ECO_THREADS))
+	TRIM_FROM=route_eco TRIM_CLOCK_CELLS=0 FLOW_SDC=eco/constraints/func.sdc $(call eco_run,$(flow_scripts)/route_fix_trim.tcl,$(ECO_THREADS))
 	FLOW_FINAL_FROM=route_eco $(call eco_run,$(flow_scripts)/final.tcl,$(ECO_THREADS))
 
 $(eco_build)/final.def $(eco_build)/final.v: $(eco_build)/final.odb ;
@@ -73,8 +75,19 @@ eco-signoff: $(eco_build)/final.gds
 	tail -q -n 1 $(checks_dir)/eco_*.rpt
 	test $$(cat $(checks_dir)/eco_signoff.exit) -eq 0 -a $$(cat $(checks_dir)/eco_checks.exit) -eq 0
 
-# Disturbed share, the tightened budgets at each corner, and the moved pins
-eco-checks: eco-disturbed $(addprefix eco-budgets-,$(eco_corners)) check-floorplan-eco
+# Disturbed share, the tightened budgets at each corner, the moved pins, the SLVT share and idle power
+eco-checks: eco-disturbed $(addprefix eco-budgets-,$(eco_corners)) check-floorplan-eco eco-slvt eco-idle-power
+
+.PHONY: eco-slvt eco-idle-power
+eco-slvt: $(eco_build)/final.odb
+	@mkdir -p $(checks_dir)
+	CHECK_DESIGN=$< CHECK_REPORT=$(checks_dir)/eco_slvt_share.rpt \
+		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/checks/slvt_share.tcl
+
+eco-idle-power: $(eco_build)/final.v $(eco_build)/final.odb
+	@mkdir -p $(checks_dir)
+	python3 flow/checks/idle_power.py --netlist $< --odb $(eco_build)/final.odb \
+		--report $(checks_dir)/eco_idle_power.rpt --build $(checks_dir)/eco_idle_power --threads $(FLOW_THREADS)
 
 eco-disturbed: $(eco_build)/final.odb
 	@mkdir -p $(checks_dir)

@@ -446,7 +446,6 @@ proc repair_slew {} {
                 puts [format "fix: %s gained too little from its last buffers, %.1f ps left" $net_name $before_slew]
                 continue
             }
-            dict set tried $net_name $before_slew
             set over [dict create]
             foreach pin $pins {
                 dict set over [get_full_name [sta::find_pin [lindex $pin 0]]] 1
@@ -474,6 +473,7 @@ proc repair_slew {} {
                 puts [format "fix: %s is over the target only at ports, %.1f ps left" $net_name $before_slew]
                 continue
             }
+            dict set tried $net_name $before_slew
             set buffers {}
             foreach placed [split_loads $points $dx $dy $keepouts] {
                 lassign $placed group point
@@ -632,11 +632,24 @@ proc try_master {inst master goal clock} {
     return $keep
 }
 
+# The ECO revision's clock tree is frozen down to each cell's master, so its swaps leave every cell
+# that drives a clock net alone
+set fix_swap_clock 1
+# OpenSTA's is_clock reads false on the tree's output pins here, so the database's net type is used
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Threshold swaps to the margins, as the trim makes them to zero: data cells on setup paths to
 # SLVT, the clock cells above the capture to LVT and above the launch to SLVT; data cells on hold
 # paths to LVT. A swap keeps every wire.
 proc margin_swaps {label} {
-    global trim_passes fix_figures
+    global trim_passes fix_figures fix_swap_clock
     set fix_figures ""
     set swaps [dict create data 0 clock 0 hold 0]
     for {set pass 1} {$pass <= $trim_passes} {incr pass} {
@@ -645,11 +658,13 @@ proc margin_swaps {label} {
             lassign $path start end cells
             foreach name $cells {
                 set inst [db_inst $name]
-                if {$inst ne "NULL" && [try_swap $inst SL max [skew_clock_cell $inst]]} {
+                if {$inst eq "NULL" || (!$fix_swap_clock && [drives_clock $inst])} continue
+                if {[try_swap $inst SL max [skew_clock_cell $inst]]} {
                     dict incr swaps data
                     incr swapped
                 }
             }
+            if {!$fix_swap_clock} continue
             foreach {name flavour} [list $end L $start SL] {
                 set inst [db_inst $name]
                 if {$inst eq "NULL"} continue
@@ -664,7 +679,8 @@ proc margin_swaps {label} {
         foreach path [failing_paths min FF] {
             foreach name [lindex $path 2] {
                 set inst [db_inst $name]
-                if {$inst ne "NULL" && [try_swap $inst L min [skew_clock_cell $inst]]} {
+                if {$inst eq "NULL" || (!$fix_swap_clock && [drives_clock $inst])} continue
+                if {[try_swap $inst L min [skew_clock_cell $inst]]} {
                     dict incr swaps hold
                     incr swapped
                 }

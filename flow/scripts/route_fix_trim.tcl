@@ -16,6 +16,19 @@ read_sdc $trim_sdc
 source [file join [file dirname [info script]] band.tcl]
 source [file join [file dirname [info script]] fix.tcl]
 
+if {[info exists ::env(TRIM_CLOCK_CELLS)]} {
+    set fix_swap_clock $::env(TRIM_CLOCK_CELLS)
+}
+# Clock cells are known by their nets' type, which a database read from DEF must still carry
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clock_nets
+    }
+}
+if {!$fix_swap_clock && !$clock_nets} {
+    error "no net of $trim_from is typed as a clock, so its clock cells cannot be kept"
+}
 set registers [trim_port_registers]
 report_parasitic_annotation
 report_figures "after the route of $trim_from"
