@@ -363,3 +363,14 @@ means the stage that gives the figure was not reached.
      - 0 router markers after the fix stage's route; sign-off (partial run): routing and drc pass
      - 47 buffers by the fix stage, 15 threshold swaps
      - `r34 <r34_fix_stage.rst>`_
+
+   * - r35
+     - c7ff23f; flow of 9522478 from an empty build folder
+     - in progress (see the record)
+     - -141.4 ps after tree repair, as r31
+     - -34.1 ns after tree repair, as r31
+     - -30.4 ps after tree repair, as r31
+     - -
+     - -
+     - 107,239 cells at synthesis, as r31
+     - `r35 <r35_clean_build_with_grouped_slew_repair.rst>`_
