@@ -969,9 +969,10 @@ the size of a clock buffer or delay cell, at the cost of a route:
    band's cells. The closing ECO repairs hold with no margin on placement
    estimates for the nets that it changes, and its route from the guides
    moved hold at FF to -9.6 ps in run r33, which the trim's swaps to LVT
-   did not mend. The repair runs only once some port register is over
-   46 ps: with none over, the stage leaves the trimmed layout as it is,
-   hold misses included (a known gap of the flow of 4e6f00b).
+   did not mend. The repair runs whether or not a port register is over
+   46 ps. When each stage routes on its own (below), it runs only once
+   some port register is over, and with none over the stage leaves the
+   trimmed layout as it is, hold misses included.
 4. The closing ECO's route and load sessions then run on the result. With
    no net held the router visits the whole die, so this costs a full
    route of about an hour however few nets changed, and any net may be
@@ -1033,6 +1034,21 @@ therefore follows the band stage:
 5. On the new extraction the trim's threshold swaps run to a margin of
    6 ps of setup and 2 ps of hold instead of zero, under the trim's
    guards, and the stage reports the nets still over 320 ps and 272 ps.
+
+Each route of the whole die from its guides took 45 minutes to an hour at
+12 threads, and with one after route repair, the closing ECO, the band
+stage and the fix stage, the flow took about 11 hours, longer than a
+working session. So the route repair, the closing ECO and the band stage
+now end after their incremental global route. Each saves its database with
+the nets that it changed unwired, keeping their new guides, and passes on
+the extraction that it read, so that every stage up to the fix stage times
+the detailed route's extraction, with placement estimates for the nets that
+have changed since. The fix stage routes those nets with its own, so the
+die is routed once after the detailed route. The closing ECO then times on
+estimates the hold buffers and useful-skew cells of route repair, which a
+route had wired before, and the band stage's hold repair to 12 ps leaves
+room for the one route. ``FLOW_ROUTE_EACH_STAGE=1`` on make's command line
+restores a route in each stage, as in runs r31 to r34.
 
 Reset
 -----

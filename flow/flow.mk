@@ -37,11 +37,21 @@ flow_common := flow/settings.tcl $(flow_scripts)/setup.tcl flow/constraints/func
 .PHONY: synth floorplan place route gds ci-flow flow-report FORCE
 FORCE:
 
+# Post-route stages
+# The route repair, the closing ECO, the trim and the band stage edit on the detailed route's
+# extraction and leave their changed nets unwired, and the fix stage routes the whole die once.
+# FLOW_ROUTE_EACH_STAGE=1 makes each of them route the whole die again, as in runs r31 to r34 (the
+# flow of commit 308e25f); the stages read it from their environment, and it joins their hashes.
+FLOW_ROUTE_EACH_STAGE ?= 0
+route_mode_tag := $(if $(filter 1,$(FLOW_ROUTE_EACH_STAGE)), route each stage)
+$(foreach stage,route_repair route_eco route_trim route_band route_fix,$(eval route_mode_tag_$(stage) := $(route_mode_tag)))
+export FLOW_ROUTE_EACH_STAGE
+
 # Content hashes
 # A stamp is rewritten only when the hash of its inputs changes, so make sees a new date exactly then.
 $(flow_stamps)/%.hash: FORCE
 	@mkdir -p $(flow_stamps) $(flow_logs)
-	@{ echo "$(hash_inputs_$*)"; cat $(hash_inputs_$*); } | sha256sum > $@.new
+	@{ echo "$(hash_inputs_$*)$(route_mode_tag_$*)"; cat $(hash_inputs_$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # Synthesis

@@ -366,10 +366,10 @@ means the stage that gives the figure was not reached.
 
    * - r35
      - c7ff23f; flow of 9522478 from an empty build folder
-     - in progress (see the record)
-     - -141.4 ps after tree repair, as r31
-     - -34.1 ns after tree repair, as r31
-     - -30.4 ps after tree repair, as r31
+     - global route; detailed route stopped by the end of the session
+     - -80.6 ps after the global-route stage's repair, as r31
+     - -1.17 ns after the global-route stage's repair, as r31
+     - +5.5 ps after the global-route stage's repair, as r31
      - -
      - -
      - 107,239 cells at synthesis, as r31

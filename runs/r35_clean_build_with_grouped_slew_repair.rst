@@ -39,7 +39,13 @@ in 19 s, moved by at most 1.1 um. The nets left over the target were clock
 nets, which the placed database has not yet buffered, and drivers slow
 with any load.
 
-Not run
--------
+Where it stopped
+----------------
 
-This record is written while the run goes on, and says how far it got.
+The global-route stage repeated r31's figures as well (-109.4 ps at SS
+before its repair, -80.6 ps and -1165.8 ps of total after it, hold +5.5
+ps), and its database was written 2 h 22 min after the start. The detailed
+route was still running when the session ended, and the build folder was
+lost with the machine, so nothing after the global route was recorded and
+the fix stage has not run on a layout. Run r36 starts again with one route
+after the detailed route.

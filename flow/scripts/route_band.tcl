@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
 load_stage_corners route_trim
 set_propagated_clock [all_clocks]
+# Placement estimates are set first, so that the nets that earlier stages changed and left to the
+# fix stage's route are timed with a wire. The nets that the SPEF annotates keep its figures.
+estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build/route_eco.spef
 }
@@ -39,12 +42,15 @@ proc band_unchanged {} {
     file delete $build/route_band_patch.def
     exit
 }
-if {![llength $over]} {
+# Left to the fix stage's route, the stage goes on to its hold repair.
+if {![llength $over] && [route_each_stage]} {
     band_unchanged
 }
 
 # Wiring before the change, for the unchanged nets that the incremental route unwires
-write_def $build/route_band_base.def
+if {[route_each_stage]} {
+    write_def $build/route_band_base.def
+}
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
@@ -192,6 +198,10 @@ foreach inst $changed {
     }
 }
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_band_congestion.rpt
+if {![route_each_stage]} {
+    defer_route route_band route_eco
+    exit
+}
 set moved [dict create {*}[concat {*}[lmap inst $changed { list [$inst getName] 1 }]]]
 set route {}
 set restore {}

@@ -23,7 +23,9 @@ skew_report_band "after route repair" $registers
 # undone included, so the unchanged ones get their wiring back from this DEF.
 set db [ord::get_db]
 set block [ord::get_db_block]
-write_def $build/route_eco_base.def
+if {[route_each_stage]} {
+    write_def $build/route_eco_base.def
+}
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
@@ -328,6 +330,10 @@ foreach inst $footprint {
 }
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_eco_congestion.rpt
 report_slack "after the closing ECO, before its route"
+if {![route_each_stage]} {
+    defer_route route_eco route_repair
+    exit
+}
 
 # Nets without wires: the changed ones are routed, and the others get the wiring of the base DEF
 set moved [dict create {*}[concat {*}[lmap inst $footprint { list [$inst getName] 1 }]]]

@@ -27,6 +27,15 @@ report_parasitic_annotation
 
 # Connectivity and wiring before the fix
 write_def $build/route_fix_base.def
+# Nets that earlier stages changed and left to this route have no wires, in the DEF either, so they
+# are routed with the fix stage's own.
+set unwired_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set unwired_before [$net getName] 1
+    }
+}
+puts "fix: [dict size $unwired_before] nets without wires from earlier stages"
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
@@ -75,7 +84,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-if {![llength $changed] && ![llength $listed]} {
+if {![llength $changed] && ![llength $listed] && ![dict size $unwired_before]} {
     # Without a wire to change, the band stage's database and extraction go to the swaps
     save_stage route_fix
     file copy -force $build/route_band.spef $build/route_fix.spef
@@ -130,7 +139,7 @@ set restore {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set name [$net getName]
-    set net_changed [expr {[dict exists $forced $name] || ![dict exists $pins_before $name]
+    set net_changed [expr {[dict exists $forced $name] || [dict exists $unwired_before $name] || ![dict exists $pins_before $name]
         || [dict get $pins_before $name] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
         if {[dict exists $moved [[$iterm getInst] getName]]} {

@@ -98,6 +98,10 @@ foreach net [$block getNets] {
 }
 puts "route repair: $rerouted nets changed"
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/route_repair_congestion.rpt
+if {![route_each_stage]} {
+    defer_route route_repair detail_route
+    exit
+}
 
 # Every net is routed again from its guides
 # With the unchanged nets' wires kept, the router never left its normal iterations for its guide and

@@ -8,6 +8,9 @@ set trim_from [expr {[info exists ::env(TRIM_FROM)] ? $::env(TRIM_FROM) : "route
 set trim_to [expr {[info exists ::env(TRIM_TO)] ? $::env(TRIM_TO) : "route_trim"}]
 load_stage_corners $trim_from
 set_propagated_clock [all_clocks]
+# Placement estimates are set first, so that the nets that earlier stages changed and left to the
+# fix stage's route are timed with a wire. The nets that the SPEF annotates keep its figures.
+estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build/$trim_from.spef
 }

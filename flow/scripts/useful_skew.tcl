@@ -443,3 +443,33 @@ proc skew_advance {} {
     puts "useful skew: $swapped tree delay cells swapped for earlier launches"
     skew_report_band "after the swaps" $registers
 }
+
+# One route after the post-route edits
+# The route repair, the closing ECO, the trim and the band stage edit the detailed route on its
+# extraction and leave the nets that they change with their new guides and no wires. The fix stage
+# then routes the whole die once from its guides, and its extraction times the swaps to the
+# margins. Each of those stages routed the whole die from its guides on its own in runs r31 to r34,
+# some 45 minutes to an hour each. FLOW_ROUTE_EACH_STAGE=1 on make's command line brings that back.
+proc route_each_stage {} {
+    expr {[info exists ::env(FLOW_ROUTE_EACH_STAGE)] && $::env(FLOW_ROUTE_EACH_STAGE) eq "1"}
+}
+
+# A stage that leaves its route to the fix stage saves its database, and its extraction is the one
+# that it read, under its own name, with nets that it changed timed by placement estimates after it.
+proc defer_route {stage spef_from} {
+    global build
+    check_placement
+    global_connect
+    save_stage $stage
+    file copy -force $build/$spef_from.spef $build/$stage.spef
+    # A copy keeps its source's date, which make would then take for an old result
+    file mtime $build/$stage.spef [clock seconds]
+    file delete $build/${stage}_patch.def
+    set unwired 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unwired
+        }
+    }
+    puts "$stage: route left to the fix stage, $unwired nets without wires; extraction of $spef_from kept"
+}
