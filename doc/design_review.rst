@@ -28,7 +28,10 @@ added Z37 to Z45, and a sixteenth, of that stage's grouped slew repair,
 added Z46 to Z54. Its cases were small placed designs run outside the
 project. A probe of the stage on the placed database added Z55, and a
 seventeenth review, of the ECO revision's swaps after its route, added Z56
-to Z61.
+to Z61. An eighteenth, of the single route after the post-route stages,
+added Z62 to Z66. It read the changed scripts and traced which nets each
+stage leaves unwired and which guides they keep, without an OpenROAD session
+on the design.
 
 .. list-table::
    :header-rows: 1
@@ -1607,6 +1610,51 @@ to Z61.
        before the port test, so a later pass logged it as having gained too
        little from buffers it never got.
      - A net is marked only once it has buffers.
+     - Read only.
+   * - Z62
+     - medium
+     - With the route left to the fix stage, each later stage read the
+       detailed route's extraction again. A net whose loads moved to a new
+       cell (a useful-skew cell at port registers, a hold buffer) keeps its
+       name, so it was timed on its old wire to pins it no longer has, and
+       the new cell's input had no wire at all. The trim and band stages
+       steer those port registers to a few ps.
+     - Every net without wires is estimated again from placement after each
+       read of the extraction (106,824 nets in 18 s on the stitched
+       database of run r36).
+     - Run r36's stage logs print the count of such nets.
+   * - Z63
+     - medium
+     - The band stage's hold repair to 12 ps and the fix stage's to 4 ps
+       now time every net changed since the detailed route on estimates,
+       the closing ECO's delay cells included. In run r33 the route behind
+       those cells took hold at FF to -9.6 ps, which swaps to LVT did not
+       mend, and after the one route only the fix stage's swaps act.
+     - None yet: the band stage's margin is meant to leave room for the
+       route. Open until a layout of the single route shows its hold.
+     - Run r36's hold at FF after the fix stage's swaps.
+   * - Z64
+     - low
+     - The closing ECO and the band stage start an incremental global route
+       on a database in which some nets have guides but no wires, which no
+       earlier run did, and the one route starts from guides made in three
+       stages. Whether either stops or fails to converge was not found
+       without running the tools.
+     - None: the stages' logs of run r36 are the first test.
+     - Run r36.
+   * - Z65
+     - low
+     - The trim reads the extraction again after its swaps to restore the
+       nets that a swap leaves without parasitics (Z1), but a net with only
+       an estimate is not in it and stayed unannotated.
+     - The estimates are set before that read and the nets without wires
+       estimated after it.
+     - Read only.
+   * - Z66
+     - low
+     - The make file's note said that the trim leaves its changed nets
+       unwired, but it swaps flavours only.
+     - Corrected.
      - Read only.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core

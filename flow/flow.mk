@@ -38,8 +38,8 @@ flow_common := flow/settings.tcl $(flow_scripts)/setup.tcl flow/constraints/func
 FORCE:
 
 # Post-route stages
-# The route repair, the closing ECO, the trim and the band stage edit on the detailed route's
-# extraction and leave their changed nets unwired, and the fix stage routes the whole die once.
+# Route repair, the closing ECO and the band stage edit on the detailed route's extraction and leave
+# their changed nets unwired, the trim swaps flavours only, and the fix stage routes the whole die once.
 # FLOW_ROUTE_EACH_STAGE=1 makes each of them route the whole die again, as in runs r31 to r34 (the
 # flow of commit 308e25f); the stages read it from their environment, and it joins their hashes.
 FLOW_ROUTE_EACH_STAGE ?= 0

@@ -12,6 +12,7 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build/route_eco.spef
 }
+estimate_unwired
 read_sdc $flow_dir/constraints/func.sdc
 source [file join [file dirname [info script]] band.tcl]
 
@@ -145,9 +146,9 @@ report_band "after the band cells"
 # Hold on the closing ECO's extraction, with the flow's hold margin. The closing ECO repairs hold
 # with no margin, on placement estimates for the nets that it changes, and its route from the
 # guides moved hold at FF to -9.6 ps on 13 endpoints (run r33; the worst at the completion inputs,
-# behind the closing ECO's own delay cells). Here every unchanged net has its extraction, and the
-# margin leaves room for the route that follows, which takes every net again from its guides. The
-# new cells move and are routed with the band's cells.
+# behind the closing ECO's own delay cells). Here every net that no stage has changed since the
+# last route has its extraction, and the margin leaves room for the route that follows, which takes
+# every net again from its guides. The new cells move and are routed with the band's cells.
 if {[sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
     set names_before [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
     unset_dont_use [get_lib_cells $hold_delay_cells]

@@ -13,6 +13,7 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build/route_repair.spef
 }
+estimate_unwired
 read_sdc $flow_dir/constraints/func.sdc
 report_slack "after route repair"
 set registers [skew_port_registers]

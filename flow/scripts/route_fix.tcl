@@ -14,6 +14,7 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build/route_band.spef
 }
+estimate_unwired
 read_sdc $flow_dir/constraints/func.sdc
 source [file join [file dirname [info script]] band.tcl]
 source [file join [file dirname [info script]] fix.tcl]

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build/$trim_from.spef
 }
+estimate_unwired
 read_sdc $flow_dir/constraints/func.sdc
 
 source [file join [file dirname [info script]] band.tcl]
@@ -92,6 +93,7 @@ report_parasitic_annotation
 foreach corner {SS FF} {
     read_spef -corner $corner $build/$trim_from.spef
 }
+estimate_unwired
 report_parasitic_annotation
 report_figures "after the trim"
 report_band "after the trim"

@@ -473,3 +473,17 @@ proc defer_route {stage spef_from} {
     }
     puts "$stage: route left to the fix stage, $unwired nets without wires; extraction of $spef_from kept"
 }
+
+# The extraction passed on still holds the old wire of a net whose loads moved to a new cell, and
+# leaves out the new cell's input, so every net without wires is estimated again from placement
+# after each read of it. The estimates must be set up first (estimate_parasitics -placement).
+proc estimate_unwired {} {
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            est::estimate_parasitic_net [sta::find_net [$net getName]]
+            incr nets
+        }
+    }
+    puts "$nets nets without wires timed on placement estimates"
+}
