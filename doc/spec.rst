@@ -1046,8 +1046,9 @@ the detailed route's extraction, with placement estimates for the nets that
 have changed since. The fix stage routes those nets with its own, so the
 die is routed once after the detailed route. The closing ECO then times on
 estimates the hold buffers and useful-skew cells of route repair, which a
-route had wired before, and the band stage's hold repair to 12 ps leaves
-room for the one route. ``FLOW_ROUTE_EACH_STAGE=1`` on make's command line
+route had wired before. The band stage's hold repair to 12 ps, and the fix
+stage's, which then takes the same margin wherever hold at FF is under it,
+leave room for the one route. ``FLOW_ROUTE_EACH_STAGE=1`` on make's command line
 restores a route in each stage, as in runs r31 to r34.
 
 Reset

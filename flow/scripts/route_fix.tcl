@@ -53,11 +53,15 @@ set changed [repair_slew]
 report_figures "after the slew repair"
 
 # Hold with delay cells, where the faster slews left it below the margin
+# Where no stage has routed since the detailed route, the nets changed since then are timed on
+# estimates, so hold takes the band stage's margin of 12 ps to leave room for the route.
+set repair_below [expr {[route_each_stage] ? 0.0 : $hold_margin}]
+set repair_margin [expr {[route_each_stage] ? $fix_hold_repair_margin : $hold_margin}]
 lassign [figures] - - hold
-if {$hold < 0.0} {
+if {$hold < $repair_below} {
     set names_before [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
     unset_dont_use [get_lib_cells $hold_delay_cells]
-    repair_timing -hold -hold_margin $fix_hold_repair_margin -max_buffer_percent 0.1 -verbose
+    repair_timing -hold -hold_margin $repair_margin -max_buffer_percent 0.1 -verbose
     set_dont_use [get_lib_cells $hold_delay_cells]
     set hold_cells 0
     foreach inst [$block getInsts] {
