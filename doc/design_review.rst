@@ -1630,8 +1630,9 @@ on the design.
        the closing ECO's delay cells included. In run r33 the route behind
        those cells took hold at FF to -9.6 ps, which swaps to LVT did not
        mend, and after the one route only the fix stage's swaps act.
-     - None yet: the band stage's margin is meant to leave room for the
-       route. Open until a layout of the single route shows its hold.
+     - The fix stage's hold repair takes the band stage's 12 ps margin too
+       when no stage has routed since the detailed route. Open until a
+       layout of the single route shows its hold.
      - Run r36's hold at FF after the fix stage's swaps.
    * - Z64
      - low
