@@ -29,7 +29,7 @@ added Z46 to Z54. Its cases were small placed designs run outside the
 project. A probe of the stage on the placed database added Z55, and a
 seventeenth review, of the ECO revision's swaps after its route, added Z56
 to Z61. An eighteenth, of the single route after the post-route stages,
-added Z62 to Z66. It read the changed scripts and traced which nets each
+added Z62 to Z66, and run r36 itself Z67 and Z68. The review read the changed scripts and traced which nets each
 stage leaves unwired and which guides they keep, without an OpenROAD session
 on the design.
 
@@ -1657,6 +1657,27 @@ on the design.
        unwired, but it swaps flavours only.
      - Corrected.
      - Read only.
+   * - Z67
+     - medium
+     - With the route left to the fix stage, the closing ECO's last figures
+       on run r36 (setup +0.1 ps, hold -15.0 ps) and the trim's first on the
+       same database and extraction (setup -39.7 ps, total -124.8 ps, hold
+       -7.8 ps) disagree. The probable cause is Z1, the swaps taking the
+       parasitics off their nets, which the trim restores by reading the
+       extraction again. So the closing ECO chose its swaps on figures that
+       no later stage confirmed.
+     - None yet. The trim's figures are the ones that the later stages act
+       on.
+     - Open.
+   * - Z68
+     - medium
+     - On run r36 the trim's hold pass ran for over an hour on the closing
+       ECO's hold misses, each swap timed on the whole design, with the band
+       stage's hold repair by delay cells still to come on the same
+       estimates.
+     - With the route left to the fix stage, the trim leaves hold to the
+       band stage's repair.
+     - Run r36's second trim.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

@@ -1048,7 +1048,9 @@ die is routed once after the detailed route. The closing ECO then times on
 estimates the hold buffers and useful-skew cells of route repair, which a
 route had wired before. The band stage's hold repair to 12 ps, and the fix
 stage's, which then takes the same margin wherever hold at FF is under it,
-leave room for the one route. ``FLOW_ROUTE_EACH_STAGE=1`` on make's command line
+leave room for the one route. The trim then leaves hold misses to the band
+stage's repair, since swaps path by path, each timed on the whole design,
+took over an hour where delay cells take minutes. ``FLOW_ROUTE_EACH_STAGE=1`` on make's command line
 restores a route in each stage, as in runs r31 to r34.
 
 Reset

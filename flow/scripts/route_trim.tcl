@@ -72,7 +72,10 @@ for {set pass 1} {$pass <= $trim_passes} {incr pass} {
             }
         }
     }
-    foreach path [failing_paths min FF] {
+    # With the route left to the fix stage, the band stage repairs hold with delay cells on the same
+    # estimates next, far sooner than swaps path by path: in run r36 this pass ran for over an hour
+    # on the closing ECO's 15 ps of hold misses.
+    foreach path [expr {[route_each_stage] ? [failing_paths min FF] : {}}] {
         foreach name [lindex $path 2] {
             set inst [db_inst $name]
             if {$inst ne "NULL" && [try_swap $inst L min [skew_clock_cell $inst]]} {

@@ -62,7 +62,7 @@ runs/, one file each, with the table in runs/README.rst.
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst), the review table (doc/design_review.rst,
-  R1 to Z54), the Python reference model, the directed cases and the Murphi models (`make model`).
+  R1 to Z66), the Python reference model, the directed cases and the Murphi models (`make model`).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, frozen at
   c7ff23f (section RTL freeze of the specification), with the mends of review rows Z27, Z28 and
   Z31. The twelve-run testbench passes, and so do coverage and mutants.
@@ -71,6 +71,8 @@ Closed:
 - The flow as make stages, each rerun when the content of its inputs changes: synthesis, floorplan,
   scan swap, taps, power grid, placement, scan stitch, repair, clock tree and its repair, global
   route, detailed route, route repair, closing ECO, trim, band stage, fix stage, final stage and GDS.
+  Since 13730e6 the die is routed once more after the detailed route, in the fix stage, instead of
+  in each post-route stage (`FLOW_ROUTE_EACH_STAGE=1` gives the flow of runs r31 to r34).
 - On r34's layout of the current RTL: `slack`, `routing`, `drc`, `lvs` and `ir` pass, and so do
   the own floorplan, pin-edge, SLVT, scan-shift, reset and idle-power scripts.
 
