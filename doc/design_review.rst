@@ -1641,8 +1641,11 @@ on the design.
        earlier run did, and the one route starts from guides made in three
        stages. Whether either stops or fails to converge was not found
        without running the tools.
-     - None: the stages' logs of run r36 are the first test.
-     - Run r36.
+     - None needed for the first part. On run r36 the closing ECO started
+       and ended its incremental route with 2,971 nets unwired, and a probe
+       did so on the global-route database, whose nets all lack wires. The
+       one route has not yet run.
+     - Run r36's closing ECO; the one route stays open.
    * - Z65
      - low
      - The trim reads the extraction again after its swaps to restore the

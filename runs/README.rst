@@ -374,3 +374,14 @@ means the stage that gives the figure was not reached.
      - -
      - 107,239 cells at synthesis, as r31
      - `r35 <r35_clean_build_with_grouped_slew_repair.rst>`_
+
+   * - r36
+     - c7ff23f; flow of 3fa7072 and 5595d25 from an empty build folder, one route after the detailed route
+     - trim of the closing ECO, stopped by the end of the session
+     - -118.4 ps after the detailed route, as r31; -39.7 ps before the trim and -13.4 ps after its first pass, on placement estimates for changed nets
+     - -5.30 ns after the detailed route; -0.05 ns after the trim's first pass (estimates)
+     - +1.5 ps after the detailed route; -7.8 ps before the trim (estimates)
+     - -
+     - 0 router violations after the detailed route
+     - 107,239 cells at synthesis, as r31
+     - `r36 <r36_one_route_after_detailed_route.rst>`_

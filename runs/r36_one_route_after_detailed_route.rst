@@ -72,7 +72,34 @@ takes up. With a route of its own, route repair read -68.9 ps and -7.0 ps
 of hold on its extraction in run r32, so the estimates read setup about
 30 ps better than a route would.
 
+The trim
+--------
+
+The trim read the closing ECO's database and the passed-on extraction with
+3,602 nets on placement estimates, and saw other figures than the closing
+ECO's last ones (review Z67)::
+
+    before the trim of route_eco:  setup worst -39.7 ps, total -124.8 ps
+                                   hold worst -7.8 ps, total -20.8 ps
+                                   port registers up to 88.1 ps, 6 over 50 ps
+    after the band swaps:          port registers up to 75.1 ps, 4 over 50 ps
+    trim pass 1, 26 swapped:       setup worst -13.4 ps, total -49.2 ps
+                                   hold worst -7.8 ps, total -76.9 ps
+
+Its first start then ran on for over an hour without another line, in
+path searches for the hold pass's trials. It was stopped at 19:17, the
+trim was changed to leave hold to the band stage's delay cells when the
+route is left to the fix stage (review Z68), and make went on from the
+trim with the earlier stages' results kept. The second start repeated the
+band swaps in 15 minutes, and its first setup pass swapped 23 cells in 52
+minutes, to the same setup figures (-13.4 ps, total -49.2 ps; hold -7.8 ps,
+total -79.4 ps). The run was stopped at 20:25 in the trim's second pass for
+the end of the session.
+
 Not run
 -------
 
-This record is written while the run goes on, and says how far it got.
+The rest of the trim, the band stage, the fix stage with its one route,
+the final stage, the GDS and every sign-off check. The build folder stays
+on this machine, and a later session that finds it can go on from the
+trim with ``make gds FLOW_THREADS=12``.

@@ -81,16 +81,21 @@ Open (each failing check stands in signoff/pending):
   108 um. The fix stage now splits such a net's loads among buffers within 30 um of their loads
   (8113758, 8d9420f; review Z46 to Z54), but has not yet run on a layout.
 - A whole `signoff run` of the current RTL's layout, with equivalence, the gate-level testbench
-  and the RTL match on its final netlist. r34's build folder was lost with its machine, and run
-  r35 rebuilds the flow from an empty build folder (runs/r35).
-- A clean-checkout `make signoff` has never fitted a working session. The stages take about 11 h at
-  12 threads (placement 35 min, clock tree and repair 35 min, global route 40 min, detailed route
-  1 h 10 min, route repair 1 h 37 min, closing ECO 1 h 36 min, trim 45 min, band stage 2 h 10 min,
-  fix stage 1 h 40 min), and the sign-off run about 2 h. Each stage that changes a cell reroutes
-  the whole die from its guides, since a route with near nets held did not converge at this size.
+  and the RTL match on its final netlist. r34's build folder was lost with its machine, run r35
+  stopped in its detailed route when its session ended, and run r36 (runs/r36) rebuilt the flow
+  from an empty build folder with one route after the detailed route and was stopped in its trim
+  when its session ended. Its figures up to the closing ECO are in its record.
+- A clean-checkout `make signoff` does not fit a working session. In run r36 at 12 threads the
+  stages from synthesis to the detailed route took 2 h 46 min (the detailed route and its
+  extraction 1 h 13 min), route repair and the closing ECO without routes 15 and 8 min, and the
+  trim's band and setup swaps over 20 min, each swap timed on the whole design. The fix stage's
+  route takes about as long as the detailed route, and the sign-off run took about 2 h on run r29.
+- The single route is new and has not yet finished on a layout. The closing ECO's last figures
+  disagree with the trim's on the same estimates (review Z67), and whether the band and fix
+  stages' hold margin of 12 ps covers the one route is open (Z63, Z64).
 - The ECO revision on the current base, its sign-off and the hand-off views. Its only figures are
-  r30's on the earlier RTL, which missed both budgets (above); nothing repairs its timing after
-  legalisation or the route (Z18).
+  r30's on the earlier RTL, which missed both budgets (above). It now runs threshold swaps to
+  margins after its route (f95738f, 9522478; review Z18 in part), which have not run.
 - Listed weaknesses of the fix stage: a routing marker can reappear on any net of its whole-die
   route (Z38), it does not fail on a target it misses (Z41), its hash leaves out the make file
   (Z42), its slew query leaves a design limit set (Z43), and its buffering does not look at timing
