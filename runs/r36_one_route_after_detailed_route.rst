@@ -72,6 +72,13 @@ takes up. With a route of its own, route repair read -68.9 ps and -7.0 ps
 of hold on its extraction in run r32, so the estimates read setup about
 30 ps better than a route would.
 
+.. image:: ../doc/images/r36_closing_eco.png
+   :alt: Cells of run r36's closing ECO database, coloured by unit
+
+The picture shows the cells of the closing ECO's database coloured by unit
+(flow/scripts/layout_def.tcl and layout_picture.py), the last database of
+the run. It has no finished route, so no routed picture was drawn.
+
 The trim
 --------
 
