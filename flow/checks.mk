@@ -57,6 +57,12 @@ idle-power-bad-input: $(flow_build)/final.v $(flow_build)/final.odb
 useful-skew-cases:
 	FLOW_HOME=$(FLOW_HOME) flow/tests/useful_skew_cases.sh $(checks_dir)/useful_skew_cases
 
+# Parasitics state after master swaps on a small routed design, and the order of swaps,
+# stage_parasitics and repair in the post-route stage scripts, bad inputs included
+.PHONY: parasitics-state-cases
+parasitics-state-cases:
+	FLOW_HOME=$(FLOW_HOME) flow/tests/parasitics_state_cases.sh $(checks_dir)/parasitics_state_cases
+
 # The closing ECO's DEF patch list and splice on small DEFs, bad inputs included
 .PHONY: def-routing-cases
 def-routing-cases:

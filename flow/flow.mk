@@ -99,7 +99,7 @@ $(eval $(call flow_stage,final,$(flow_build)/route_fix.odb,$(flow_scripts)/corne
 # the changed cells are routed in a session of their own from that DEF with every other net held,
 # and their wiring is spliced in. The stage's database is then read from the spliced DEF.
 hash_inputs_route_eco := $(flow_build)/route_repair.odb $(addprefix $(flow_scripts)/,route_eco.tcl \
-	route_eco_route.tcl route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl) $(flow_common)
+	route_eco_route.tcl route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl parasitics.tcl) $(flow_common)
 $(flow_stamps)/route_eco.hash: $(flow_build)/route_repair.odb
 $(flow_build)/route_eco.odb: $(flow_stamps)/route_eco.hash
 	rm -f $@ $(flow_build)/route_eco.spef $(flow_build)/route_eco_patch.def
@@ -117,7 +117,8 @@ $(flow_build)/route_eco.odb: $(flow_stamps)/route_eco.hash
 # the closing ECO run as they do there, so the router visits the whole die with no net held, and the
 # trim runs once more on the new extraction.
 hash_inputs_route_band := $(flow_build)/route_trim.odb $(flow_build)/route_eco.spef $(addprefix $(flow_scripts)/,route_band.tcl \
-	band.tcl route_trim.tcl route_eco_route.tcl route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl) $(flow_common)
+	band.tcl route_trim.tcl route_eco_route.tcl route_eco_load.tcl def_routing.py corners.tcl useful_skew.tcl \
+	parasitics.tcl) $(flow_common)
 $(flow_stamps)/route_band.hash: $(flow_build)/route_trim.odb
 $(flow_build)/route_band.odb: $(flow_stamps)/route_band.hash
 	rm -f $@ $(flow_build)/route_band.spef $(flow_build)/route_band_patch.def

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 load_stage_corners route_trim
 set_propagated_clock [all_clocks]
 # Placement estimates are set first, so that the nets that earlier stages changed and left to the
@@ -76,13 +77,16 @@ global_route -start_incremental
 # leaves the port registers below the cell's input net nearest the mean stays, under the trim's
 # guards: no setup or hold figure worse but for a worst slack at or above zero, every port register
 # below within the trim's limit or where it was, and the slew at its loads within the limit. A
-# trial keeps the extraction of the old wires, so the new master is timed on them until the route.
+# trial's swap can leave the cell's output net without parasitics, and so timed with no wire
+# during the trials; after them the stage's parasitics are set again (stage_parasitics), and the
+# figures that follow and the hold repair time the kept masters on the old wires' extraction.
 # The means stay fixed during the trials, so the walk stops at a cell that clocks more than the
 # stage's share of the sinks.
 set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]]
 set all_sinks [llength [skew_sinks_below [$clock_port getNet]]]
 puts "band: $all_sinks clock sinks"
 set changed {}
+set trials 0
 foreach name $over {
     foreach cell [clock_cells_above [$block findInst $name]] {
         if {[port_offset $name] <= $band_route_limit} break
@@ -102,6 +106,7 @@ foreach name $over {
             set master [$db findMaster $master_name]
             if {$master eq "NULL" || $master eq $original || [$master getWidth] > $width} continue
             $cell swapMaster $master
+            incr trials
             set after [figures]
             set offsets [offsets_below $cell]
             set worst [tcl::mathfunc::max {*}[dict values $offsets]]
@@ -139,6 +144,10 @@ foreach name $over {
     set offset [port_offset $name]
     puts [format "band: port register %s at %.1f ps from the mean%s" $name $offset \
         [expr {$offset > $band_route_limit ? ", still over the limit" : ""}]]
+}
+# Without this, the hold repair below stops on EST-0104 after any trial (parasitics.tcl)
+if {$trials} {
+    stage_parasitics $build/route_eco.spef
 }
 report_figures "after the band cells"
 report_band "after the band cells"

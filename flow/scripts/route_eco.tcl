@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 load_stage_corners route_repair
 set_propagated_clock [all_clocks]
 
@@ -154,6 +155,11 @@ dict for {net names} [band_groups $registers $mean_late $mean_early 1] {
         set above [[$driver findITerm [expr {[skew_gate $driver] ? "CLK" : "A"}]] getNet]
     }
 }
+# The hold repair below stops on EST-0104 after a swap above unless a delay cell was inserted
+# before it, and a swap can leave its cell's output net without parasitics (parasitics.tcl), so
+# the stage's parasitics are set again: each net that the SPEF annotates takes its figures, a net
+# split by a delay cell with its old wire, and the delay cells' output nets a placement estimate.
+stage_parasitics $build/route_repair.spef
 report_slack "after the clock delay cells"
 if {[sta::worst_slack_cmd min] < 0.0} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
