@@ -21,7 +21,7 @@ CI_FLOW_THREADS ?= 8
 CI_CHECK_THREADS ?= 7
 
 ci:
-	$(MAKE) --no-print-directory -j3 -k --output-sync=target function ci-flow early eco-early useful-skew-cases parasitics-state-cases def-routing-cases bench-tags24 \
+	$(MAKE) --no-print-directory -j3 -k --output-sync=target function ci-flow early eco-early useful-skew-cases parasitics-state-cases def-routing-cases bench-tags24 bench-region-faults \
 		FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_THREADS=$(CI_CHECK_THREADS)
 
 # Lock, design, bench, mutants and coverage on the RTL

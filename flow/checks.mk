@@ -100,3 +100,11 @@ bench-tags24:
 		fi; \
 	done; \
 	exit $$status
+
+# The testbench against two one-bit slips of the region compare's row fields, which show only for
+# a region across a 4 GiB boundary: the vectors and both random runs must pass on rtl/ and fail on
+# each slip (flow/tests/bench_region_faults.sh)
+BENCH_FAULT_BUILD ?= build/bench_region_faults
+.PHONY: bench-region-faults
+bench-region-faults:
+	flow/tests/bench_region_faults.sh $(BENCH_FAULT_BUILD) $(FLOW_THREADS) $(bench24_sources)

@@ -383,6 +383,7 @@ module quinault_sqp_tb;
     env.latency_min = 8;
     env.latency_max = 250;
     env.cpl_shuffle = 1;
+    env.cross_pct = 50;
     foreach (env.random_qps[i])
       env.setup_qp(env.random_qps[i], env.random_thresholds[i]);
     env.config_qp(20, 0, 4096);

@@ -38,6 +38,12 @@ package sqp_tb_bench_pkg;
     longint unsigned list_cursor;
     longint unsigned data_cursor;
 
+    // regions that setup_qp placed across a 4 GiB boundary
+    int cross_pct;
+    bit region_crossing[64][4];
+    longint unsigned region_start[64][4];
+    longint unsigned region_size[64][4];
+
     // command driver
     logic [511:0] drive_data[$];
     logic [5:0] drive_dest[$];
@@ -244,6 +250,9 @@ package sqp_tb_bench_pkg;
       stale_pending = 0;
       rdreq_grant = -1;
       park_limit = 2000;
+      cross_pct = 0;
+      foreach (region_crossing[q, r])
+        region_crossing[q][r] = 0;
     endfunction
 
     function longint unsigned random64();
@@ -951,16 +960,88 @@ package sqp_tb_bench_pkg;
 
     function void setup_qp(int qp, int threshold);
       config_qp(qp, 1, threshold);
-      for (int r = 0; r < 4; r++)
-        config_region(qp, r, region_base_of(qp, r), 64'h1000_0000, 32'hA000_0000 | (qp << 8) | r, 1);
+      for (int r = 0; r < 4; r++) begin
+        region_crossing[qp][r] = 0;
+        region_start[qp][r] = region_base_of(qp, r);
+        region_size[qp][r] = 64'h1000_0000;
+        if (cross_pct > 0)
+          place_crossing(qp, r);
+        config_region(qp, r, region_start[qp][r], region_size[qp][r], 32'hA000_0000 | (qp << 8) | r, 1);
+      end
     endfunction
 
     function longint unsigned region_base_of(int qp, int r);
       return 64'h0000_0100_0000_0000 + (longint'(qp) << 32) + (longint'(r) << 28);
     endfunction
 
-    function longint unsigned region_addr(int qp, int r, longint unsigned len);
-      return region_base_of(qp, r) + (random64() % (64'h1000_0000 - len + 1));
+    // Each queue pair and region gets its own boundary, two high words apart, so crossing
+    // regions never overlap. The base's low word is random and the length odd: above the
+    // boundary the address's low word is below the base's, and the row bit next to the base's
+    // high word (length bit 0) is 1.
+    function void place_crossing(int qp, int r);
+      bit crosses;
+      longint unsigned below;
+      longint unsigned above;
+      longint unsigned boundary;
+      crosses = chance(cross_pct);
+      below = 64'h10_0000 + random64() % 64'hBFF0_0000;
+      above = 64'h10_0000 + random64() % 64'h2FF0_0000;
+      boundary = (64'h201 + 2 * (4 * longint'(qp) + r)) << 32;
+      if (crosses) begin
+        region_crossing[qp][r] = 1;
+        region_start[qp][r] = boundary - below;
+        region_size[qp][r] = (below + above) | 1;
+      end
+    endfunction
+
+    // One draw for either layout, so that runs with no crossing region keep their stimulus
+    function longint unsigned region_addr(int qp, int r, longint unsigned len, bit edge_miss = 0);
+      longint unsigned pick;
+      pick = random64();
+      if (region_crossing[qp][r])
+        return crossing_addr(qp, r, len, pick, edge_miss);
+      return region_base_of(qp, r) + (pick % (64'h1000_0000 - len + 1));
+    endfunction
+
+    // Above or below the boundary, across it, or at an edge. With edge_miss the buffer may
+    // also start one byte below the base or end one byte past the limit.
+    function longint unsigned crossing_addr(int qp, int r, longint unsigned len, longint unsigned pick,
+                                            bit edge_miss);
+      longint unsigned start;
+      longint unsigned boundary;
+      longint unsigned last;
+      longint unsigned offset;
+      start = region_start[qp][r];
+      boundary = {start[63:32] + 32'd1, 32'h0};
+      if (len > region_size[qp][r])
+        return start;
+      last = start + region_size[qp][r] - len;
+      offset = pick[47:0];
+      case (pick[63:58]) inside
+        [0:23]:
+          if (last >= boundary)
+            return boundary + offset % (last - boundary + 1);
+        [24:47]:
+          if (len <= boundary - start)
+            return start + offset % (boundary - len - start + 1);
+        [48:51]:
+          return last;
+        [52:55]:
+          return start;
+        [56:59]:
+          if (last >= boundary)
+            return boundary;
+        60:
+          if (edge_miss)
+            return last + 1;
+        61:
+          if (edge_miss)
+            return start - 1;
+        default:
+          if (len > 1 && last >= boundary && len <= boundary - start)
+            return boundary - 1 - offset % (len - 1);
+      endcase
+      return start + offset % (last - start + 1);
     endfunction
 
     function void random_elements(int qp, bit keyed, int count, int budget, ref longint unsigned addr[$],
@@ -1032,7 +1113,7 @@ package sqp_tb_bench_pkg;
         is_read = chance(50);
         length = is_read ? l : l + threshold;
         r = random_below(4);
-        a = region_addr(qp, r, length);
+        a = region_addr(qp, r, length, 1);
         e = make_entry(is_read ? 8'h02 : 8'h01, 2'b01, a, length, 8'h00);
       end else if (kind < 72) begin
         random_elements(qp, 1, random_range(2, 16), 0, addr, len);

@@ -273,6 +273,53 @@ def corners(c):
     c.send(c.list_command(0x01, elements, 16), 6)
 
 
+# Regions whose base low word plus an odd length passes a 4 GiB boundary. Above the boundary
+# the address high word is the base's plus one and the low word is below the base's, so the
+# match takes the borrow path of the range compare.
+def region_crossing(c):
+    qp = 8
+    wide = 0x0000_0208_FF3A_5C31, 0x0100_0C4B, 0x5A08_0C4B
+    cover = 0x0000_0209_0000_0000, 0x0001_0000, 0x5A08_0001
+    low = 0x0000_0000_FFFF_8A07, 0x0000_F1F3, 0x5A08_F1F3
+    top = 0x7FFF_FFFF_F6E1_93D5, 0x1E1D_6C2B, 0x5A08_7FFF
+    c.config_qp(qp, 1, 0)
+    for r, (base, size, key) in enumerate((wide, cover, low, top)):
+        c.config_region(qp, r, base, size, key)
+
+    # buffers above the boundary, at its edges and across it
+    base, size, _ = wide
+    above = (base | 0xFFFF_FFFF) + 1
+    limit = base + size
+    c.send(c.read(above + 0x2_0000, 0x4000), qp)
+    c.send(c.write(limit - 0x300, 0x300), qp)
+    c.send(c.write(above, 1), qp)
+    c.send(c.read(above - 1, 2), qp)
+    c.send(c.read(base, above - base + 0x1000), qp)
+    c.send(c.read(above + 0x100, 0x200), qp)
+    c.send(c.read(limit - 0x300, 0x301), qp)
+    c.send(c.read(base - 1, 0x40), qp)
+    c.send(c.write(limit, 1), qp)
+
+    base, size, _ = low
+    c.send(c.read(base, size), qp)
+    c.send(c.read(0x1_0000_0010, base + size - 0x1_0000_0010), qp)
+    c.send(c.read(0x1_0000_0010, base + size - 0x1_0000_000F), qp)
+    c.send(c.read(base - 0x10, 0x20), qp)
+
+    base, size, _ = top
+    c.send(c.write(0x8000_0000_1234_0000, 0x4000), qp)
+    c.send(c.read(base + size - 0x10, 0x10), qp)
+    c.send(c.read(base + size - 1, 2), qp)
+
+    # host lists, all elements inside, then one past the limit
+    base, size, _ = wide
+    c.send(c.list_command(0x02, [(above + 0x2000, 0x800, 0), (base + 0x40, 0x100, 0),
+                                 (0x1_0000_0000, 0x7BFA, 0), (0x8000_0000_0000_0040, 0x1000, 0),
+                                 (above + 0x30_0000, 0x1_0000, 0)]), qp)
+    c.send(c.list_command(0x01, [(above + 0x10_0000, 0x3000, 0), (limit - 0x1000, 0x1000, 0)]), qp)
+    c.send(c.list_command(0x02, [(above + 0x10_0000, 0x100, 0), (limit - 0x10, 0x11, 0)]), qp)
+
+
 def mixed_order(c):
     for qp in (0, 33, 63):
         c.setup_qp(qp, 1024)
@@ -307,6 +354,7 @@ CASES = [
     ('configuration operations', config_operations),
     ('corner cases', corners),
     ('order across queue pairs', mixed_order),
+    ('regions across a 4 GiB boundary', region_crossing),
 ]
 
 
