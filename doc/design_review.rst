@@ -31,7 +31,8 @@ seventeenth review, of the ECO revision's swaps after its route, added Z56
 to Z61. An eighteenth, of the single route after the post-route stages,
 added Z62 to Z66, and run r36 itself Z67 and Z68. The review read the changed scripts and traced which nets each
 stage leaves unwired and which guides they keep, without an OpenROAD session
-on the design.
+on the design. A report of a stop of ``make signoff`` in the band stage and
+of a region fault that the testbench missed added Z69 and Z70.
 
 .. list-table::
    :header-rows: 1
@@ -1669,9 +1670,12 @@ on the design.
        parasitics off their nets, which the trim restores by reading the
        extraction again. So the closing ECO chose its swaps on figures that
        no later stage confirmed.
-     - None yet. The trim's figures are the ones that the later stages act
-       on.
-     - Open.
+     - The closing ECO's hold repair now follows a fresh read of the
+       extraction (Z69); its setup swaps after that repair still choose on
+       figures without one. The trim's figures are the ones that the later
+       stages act on.
+     - Open. On run r37 the same two readings are setup +0.1 ps, hold
+       -15.0 ps, against setup -39.7 ps, total -124.6 ps, hold -13.4 ps.
    * - Z68
      - medium
      - On run r36 the trim's hold pass ran for over an hour on the closing
@@ -1681,6 +1685,54 @@ on the design.
      - With the route left to the fix stage, the trim leaves hold to the
        band stage's repair.
      - Run r36's second trim.
+   * - Z69
+     - high
+     - From a clean checkout, ``make signoff`` stopped in the band stage
+       with EST-0104, "inconsistent parasitics state", at its hold repair.
+       Since the single route that repair runs in every build, after the
+       band trials swap clock-cell masters on parasitics set by placement
+       estimates and the passed-on SPEF. On a small routed design,
+       OpenROAD's ``repair_timing`` and ``insert_buffer`` stop on EST-0104
+       after any such swap, undone or not, unless ``insert_buffer`` ran
+       earlier in the session. The closing ECO's SLVT swaps precede its
+       hold repair too, and it ran only because its delay cells were
+       inserted first. No test ran the post-route stages' order of swaps
+       and repair.
+     - Both stages set their parasitics again (``stage_parasitics``:
+       placement estimates, the SPEF at both corners, estimates for nets
+       without wires) after their swaps and before the hold repair. The fix
+       stage's swaps size buffers that ``insert_buffer`` placed first, an
+       order that OpenROAD accepts, and the ECO revision edits before it
+       sets its parasitics. The flow test ``parasitics-state-cases`` runs
+       six orders on a routed 60-flop chain, the band stage's order without
+       the call (EST-0104) included, and reads the post-route scripts for a
+       ``repair_timing`` after a ``swapMaster`` without the call; it fails
+       on the band stage's script before the mend and on an empty
+       ``stage_parasitics``.
+     - CI; on the design, run r37's closing ECO repaired hold after the
+       call (122 delay cells, 189 endpoints). The band stage's repair has
+       not yet run after it. The test runs the procedure on a small design,
+       not the stages themselves, whose order it reads as text only.
+   * - Z70
+     - medium
+     - A one-bit slip of the region compare's base high-word field (the
+       field taken one bit up, so that the length's bit 0 becomes its top
+       bit) passed every test, in ``high_greater`` and in
+       ``high_equal_less``. It shows at the ports only for a region whose
+       base low word plus an odd length passes a 4 GiB boundary, with an
+       access above the boundary, and every case placed regions on 256 MiB
+       steps with 256 MiB lengths.
+     - Directed case 13 places four regions across or at 4 GiB boundaries
+       (one across 2\ :sup:`63`) with odd lengths, with buffers above,
+       below and across each boundary, at both edges and one byte past
+       them, and host lists. The random runs place half their regions
+       across a boundary of their own with an odd length and draw buffers
+       there. ``make bench-region-faults`` builds the testbench on two
+       copies of the RTL with the slips, and the vectors run and both
+       random runs must fail on each and pass on the RTL.
+     - CI. On the earlier testbench all three runs pass with either slip;
+       the same slips of the low word, the high word's equality compare,
+       the limit and the key fields were caught before and are caught now.
 
 The review also recomputed the macro area (7,125 µm\ :sup:`2`) and the core
 at 53%, the macro rows against the edges, the pins per edge including the

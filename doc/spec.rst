@@ -1581,7 +1581,10 @@ accepted so far. Its runs are these.
      - Mixed traffic on several queue pairs (inline writes, inline and keyed
        host lists, keyed commands, commands without data, entry errors,
        completion errors, configuration reads), with back-pressure on every
-       ready (``db_ready`` too) and out-of-order completions
+       ready (``db_ready`` too) and out-of-order completions. Half the
+       regions lie across a 4 GiB boundary with an odd length, and keyed
+       buffers fall above, below and across that boundary, at the region's
+       edges and one byte past them
    * - ``errors``
      - Every error code in table order, element checks, completion errors on
        list and data reads with the failed command's other pieces held past
@@ -1624,7 +1627,10 @@ accepted so far. Its runs are these.
      - Queue pairs configured, no commands, for idle power
    * - ``vectors``
      - Fixed cases with all beats given, among them the examples of the
-       interface document
+       interface document and regions across 4 GiB boundaries (case 13,
+       review row Z70). ``make bench-region-faults`` requires this run and
+       both ``random`` seeds to fail on two one-bit slips of the region
+       compare
 
 The signoff command checks the testbench on the RTL and the netlists,
 coverage (90% of lines and branches from RTL freeze), mutants, and the rest of

@@ -53,7 +53,7 @@ runs/, one file each, with the table in runs/README.rst.
 | size | about 50,000 cells (estimate) | 107,239 cells at synthesis (98,137 without buffers and ties), 126,518 standard cells routed | r31; r34 |
 | scan | full scan, 16 chains, every clock gate's SE on `scan_en` | all 16 chains shift, longest 1,655 flops | r34, own script |
 | equivalence, gate-level simulation, RTL match | pass | not run on the current RTL (earlier RTL: all pass, r29) | r29 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | r31 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (r31); two one-bit slips of the region compare's high-word field outside that set, which passed every test, fail the vectors and both random runs since case 13 and the random runs' regions across 4 GiB boundaries (`make bench-region-faults`, review Z70) | r31; CI |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | r31 |
 | CI | about 20 minutes | 28 min 19 s (the landing of a8355b6) | CI |
 | ECO revision | read-request bus moved to the west edge's lower third, 550 and 500 ps budgets | not run on the current RTL (earlier RTL, r30 on r29's base: completion inputs -34.3 ps and `rdreq_ready` -36.6 ps at SS by the own budget script, no sign-off) | r30 |
@@ -62,7 +62,7 @@ runs/, one file each, with the table in runs/README.rst.
 
 Closed:
 - The specification (doc/spec.rst, doc/interface.rst), the review table (doc/design_review.rst,
-  R1 to Z66), the Python reference model, the directed cases and the Murphi models (`make model`).
+  R1 to Z70), the Python reference model, the directed cases and the Murphi models (`make model`).
 - The RTL of every unit with the 13 macros at mission size and `NUM_TAGS` = 32, frozen at
   c7ff23f (section RTL freeze of the specification), with the mends of review rows Z27, Z28 and
   Z31. The twelve-run testbench passes, and so do coverage and mutants.
@@ -75,6 +75,15 @@ Closed:
   in each post-route stage (`FLOW_ROUTE_EACH_STAGE=1` gives the flow of runs r31 to r34).
 - On r34's layout of the current RTL: `slack`, `routing`, `drc`, `lvs` and `ir` pass, and so do
   the own floorplan, pin-edge, SLVT, scan-shift, reset and idle-power scripts.
+- The stop of a clean-checkout `make signoff` in the band stage on EST-0104 (review Z69): the band
+  stage and the closing ECO set their parasitics again between their master swaps and their hold
+  repair. `make parasitics-state-cases` runs the orders of swaps and repair on a small routed
+  design, EST-0104 on the order without the mend included, and reads the post-route scripts for
+  a repair after a swap without it. It does not run the stages themselves: the band stage runs
+  only on the routed design, about three hours into a clean build, which CI cannot hold.
+- The region compare's high-word slips that passed every test (review Z70): directed case 13 and
+  the random runs place regions across 4 GiB boundaries with odd lengths, and
+  `make bench-region-faults` requires the testbench to fail on both slips.
 
 Open (each failing check stands in signoff/pending):
 - `electrical` on r34's layout: one slew miss behind a fix-stage buffer that served 55 loads over
@@ -117,7 +126,7 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database, the useful-skew cases on two small gated trees (`make useful-skew-cases`), the DEF patch cases (`make def-routing-cases`) and the testbench at 24 tags (`make bench-tags24`) |
+| `make ci` | the landing checks and the README's test command: lock, design, bench, mutant and coverage sign-off checks, the flow through global placement and scan stitching with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` of both revisions on the stitched database, the useful-skew cases on two small gated trees (`make useful-skew-cases`), the parasitics state cases on a small routed design (`make parasitics-state-cases`), the DEF patch cases (`make def-routing-cases`), the testbench at 24 tags (`make bench-tags24`) and the testbench against the region compare's slips (`make bench-region-faults`) |
 | `make place` | the flow through detailed placement, then `make flow-report` for placed timing at SS and FF |
 | `make route`, `make gds` | the clock tree, repair, routing, route repair, closing ECO, trim, band, fix and final stages, then the GDS |
 | `make signoff` | both revisions: the base from a clean checkout to GDS, then its whole `signoff run` in both modes and the project's own scripts, and beside them the ECO revision's GDS, `signoff run` and own scripts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
@@ -125,6 +134,8 @@ Verilator 5, Python 3, KLayout's Python module (for the layout picture) and, out
 | `make handoff` | the hand-off views of both revisions into build/: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, the netlists and the SDC of each mode (doc/integration.rst) |
 | `make pin-orders` | regenerates the committed pin orders of both revisions (flow/pins) from the placement rules |
 | `make bench-tags24` | the testbench built with `NUM_TAGS` = 24 (Verilator), running the `tags` cases and both `random` seeds |
+| `make parasitics-state-cases` | a 60-flop chain routed and extracted, six orders of master swaps, buffer insertion, `stage_parasitics` and hold repair, and a text check of the post-route stage scripts |
+| `make bench-region-faults` | the testbench on the RTL and on two copies with one-bit slips of the region compare, running the vectors and both `random` seeds |
 | `make model` | the Murphi models of the read protocol and the ordering pipeline (outside CI) |
 | `make cases` | regenerates the directed cases in tests/cases from the Python reference model |
 
