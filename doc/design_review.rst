@@ -1710,9 +1710,10 @@ of a region fault that the testbench missed added Z69 and Z70.
        on the band stage's script before the mend and on an empty
        ``stage_parasitics``.
      - CI; on the design, run r37's closing ECO repaired hold after the
-       call (122 delay cells, 189 endpoints). The band stage's repair has
-       not yet run after it. The test runs the procedure on a small design,
-       not the stages themselves, whose order it reads as text only.
+       call (122 delay cells, 189 endpoints), and its band stage did too,
+       with no EST-0104 (521 endpoints, 127 delay cells, hold +12.0 ps on
+       estimates). The test runs the procedure on a small design, not the
+       stages themselves, whose order it reads as text only.
    * - Z70
      - medium
      - A one-bit slip of the region compare's base high-word field (the

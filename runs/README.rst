@@ -385,3 +385,13 @@ means the stage that gives the figure was not reached.
      - 0 router violations after the detailed route
      - 107,239 cells at synthesis, as r31
      - `r36 <r36_one_route_after_detailed_route.rst>`_
+   * - r37
+     - c7ff23f; flow of 8a27912 on r36's build folder, parasitics set again before the band stage's hold repair
+     - fix stage's detailed route, stopped by the end of the session
+     - -28.7 ps after the band stage, -40.2 ps as the fix stage read it (estimates)
+     - -0.45 ns after the band stage (estimates)
+     - +12.0 ps after the band stage's and the fix stage's hold repair (estimates)
+     - -
+     - 48,023 router violations after the fix stage's first iteration
+     - 107,239 cells at synthesis, as r31
+     - `r37 <r37_band_stage_after_the_parasitics_mend.rst>`_

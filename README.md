@@ -93,7 +93,9 @@ Open (each failing check stands in signoff/pending):
   and the RTL match on its final netlist. r34's build folder was lost with its machine, run r35
   stopped in its detailed route when its session ended, and run r36 (runs/r36) rebuilt the flow
   from an empty build folder with one route after the detailed route and was stopped in its trim
-  when its session ended. Its figures up to the closing ECO are in its record.
+  when its session ended. Run r37 (runs/r37) went on from r36's build folder with the parasitics
+  mend: its band stage passed its hold repair, and it stopped in the fix stage's detailed route
+  when its session ended, with setup at -28.7 ps after the band stage on estimates.
 - A clean-checkout `make signoff` does not fit a working session. In run r36 at 12 threads the
   stages from synthesis to the detailed route took 2 h 46 min (the detailed route and its
   extraction 1 h 13 min), route repair and the closing ECO without routes 15 and 8 min, and the
