@@ -1634,7 +1634,9 @@ of a region fault that the testbench missed added Z69 and Z70.
      - The fix stage's hold repair takes the band stage's 12 ps margin too
        when no stage has routed since the detailed route. Open until a
        layout of the single route shows its hold.
-     - Run r36's hold at FF after the fix stage's swaps.
+     - Run r38's one route left hold at FF at +2.8 ps on its extraction
+       before the fix stage's swaps, 9.2 ps below the 12 ps margin; hold
+       after the swaps and at sign-off has not been measured.
    * - Z64
      - low
      - The closing ECO and the band stage start an incremental global route
@@ -1646,7 +1648,8 @@ of a region fault that the testbench missed added Z69 and Z70.
        and ended its incremental route with 2,971 nets unwired, and a probe
        did so on the global-route database, whose nets all lack wires. The
        one route has not yet run.
-     - Run r36's closing ECO; the one route stays open.
+     - Run r36's closing ECO; run r38's one route, from guides made in
+       three stages, converged to no violation in eight iterations.
    * - Z65
      - low
      - The trim reads the extraction again after its swaps to restore the

@@ -395,3 +395,13 @@ means the stage that gives the figure was not reached.
      - 48,023 router violations after the fix stage's first iteration
      - 107,239 cells at synthesis, as r31
      - `r37 <r37_band_stage_after_the_parasitics_mend.rst>`_
+   * - r38
+     - c7ff23f; make signoff from an empty build folder on the checkout of 2df5a63
+     - fix stage's threshold swaps after its route; final stage, GDS and sign-off not reached
+     - -63.0 ps after the fix stage's route, on its extraction
+     - -0.85 ns after the fix stage's route
+     - +2.8 ps after the fix stage's route
+     - -
+     - 0 router violations after the fix stage's route
+     - 107,252 cells at synthesis with the 13 macros
+     - `r38 <r38_make_signoff_from_an_empty_build.rst>`_

@@ -26,8 +26,10 @@ lvs, drc, ir, routing) and the project's own scripts. Function figures come from
 `signoff run --only lock,design,bench,mutants,coverage` on the RTL of c7ff23f. Where a check has
 not run on the current RTL's layout, the row gives the last figure of the earlier RTL (commit
 3b8094a, run r29, whose whole `signoff run` passed every check) and says so. Setup is at SS and
-hold at FF, with 5% derates and the specification's uncertainty. The runs are recorded in
-runs/, one file each, with the table in runs/README.rst.
+hold at FF, with 5% derates and the specification's uncertainty. Run r38, `make signoff` from
+an empty build folder on the checkout of 2df5a63, had routed the die and was in the fix stage's
+threshold swaps, at -63.0 ps of setup, when this table was written; no row below comes from it.
+The runs are recorded in runs/, one file each, with the table in runs/README.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,7 +57,7 @@ runs/, one file each, with the table in runs/README.rst.
 | equivalence, gate-level simulation, RTL match | pass | not run on the current RTL (earlier RTL: all pass, r29) | r29 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (r31); two one-bit slips of the region compare's high-word field outside that set, which passed every test, fail the vectors and both random runs since case 13 and the random runs' regions across 4 GiB boundaries (`make bench-region-faults`, review Z70) | r31; CI |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.54% of branches | r31 |
-| CI | about 20 minutes | 28 min 19 s (the landing of a8355b6) | CI |
+| CI | about 20 minutes | 24 min 39 s (the landing of 2df5a63) | CI |
 | ECO revision | read-request bus moved to the west edge's lower third, 550 and 500 ps budgets | not run on the current RTL (earlier RTL, r30 on r29's base: completion inputs -34.3 ps and `rdreq_ready` -36.6 ps at SS by the own budget script, no sign-off) | r30 |
 
 ## Status
@@ -90,20 +92,23 @@ Open (each failing check stands in signoff/pending):
   108 um. The fix stage now splits such a net's loads among buffers within 30 um of their loads
   (8113758, 8d9420f; review Z46 to Z54), but has not yet run on a layout.
 - A whole `signoff run` of the current RTL's layout, with equivalence, the gate-level testbench
-  and the RTL match on its final netlist. r34's build folder was lost with its machine, run r35
-  stopped in its detailed route when its session ended, and run r36 (runs/r36) rebuilt the flow
-  from an empty build folder with one route after the detailed route and was stopped in its trim
-  when its session ended. Run r37 (runs/r37) went on from r36's build folder with the parasitics
-  mend: its band stage passed its hold repair, and it stopped in the fix stage's detailed route
-  when its session ended, with setup at -28.7 ps after the band stage on estimates.
-- A clean-checkout `make signoff` does not fit a working session. In run r36 at 12 threads the
-  stages from synthesis to the detailed route took 2 h 46 min (the detailed route and its
-  extraction 1 h 13 min), route repair and the closing ECO without routes 15 and 8 min, and the
-  trim's band and setup swaps over 20 min, each swap timed on the whole design. The fix stage's
-  route takes about as long as the detailed route, and the sign-off run took about 2 h on run r29.
-- The single route is new and has not yet finished on a layout. The closing ECO's last figures
-  disagree with the trim's on the same estimates (review Z67), and whether the band and fix
-  stages' hold margin of 12 ps covers the one route is open (Z63, Z64).
+  and the RTL match on its final netlist. The last finished layout of the current RTL is r34's
+  (c7ff23f, judged only in part, above); the last whose whole `signoff run` passed is r29's, of
+  3b8094a, which still has the defects of review Z27, Z28 and Z31. Run r38 (runs/r38) is
+  `make signoff` from an empty build folder on the checkout of 2df5a63: it passed the band stage's
+  hold repair (Z69) and routed the die once more in the fix stage to no router violation, and
+  was in the fix stage's threshold swaps when its record was written, with the final stage, the
+  GDS, the ECO revision and every sign-off check still to run.
+- Setup after the one route: on r38's extraction of the fix stage's route, setup at SS is
+  -63.0 ps (total -846.5 ps) and hold at FF +2.8 ps, against -40.2 ps that the placement estimates
+  of the changed nets gave before the route, and +6.3 ps at sign-off on r34, whose stages each
+  routed the die (`FLOW_ROUTE_EACH_STAGE=1`). Whether the fix stage's threshold swaps recover it
+  is open; the closing ECO's figures disagree with the trim's on the same estimates (review Z67).
+- A clean-checkout `make signoff` does not fit a working session. In run r38 at 12 threads the
+  stages from synthesis to the detailed route took 2 h 17 min (the detailed route 59 min), route
+  repair and the closing ECO 24 min, the trim 1 h 32 min (each swap timed on the whole design),
+  the band stage 19 min and the fix stage to its extraction 1 h 13 min (its route 1 h 4 min). The
+  sign-off run took about 2 h on run r29, and the ECO revision routes the whole die again.
 - The ECO revision on the current base, its sign-off and the hand-off views. Its only figures are
   r30's on the earlier RTL, which missed both budgets (above). It now runs threshold swaps to
   margins after its route (f95738f, 9522478; review Z18 in part), which have not run.
@@ -114,7 +119,7 @@ Open (each failing check stands in signoff/pending):
 - One mutant survives, the inverted generation reset of slot 4. No port can show it, because every
   generation compare is within one slot and every compared copy is taken after the reset.
 - The size is about 2.5 times the estimate of 50,000 cells; runs/r02 explains why `NUM_TAGS`
-  stays at 32. CI takes 28 minutes against an aim of 20.
+  stays at 32. CI takes about 25 minutes against an aim of 20.
 - The design is one flat level, so no flat timing across a hierarchy applies.
 
 ## Tools
