@@ -100,10 +100,19 @@ The routed database and its extraction before the threshold swaps were
 copied within the build folder (keep/route_fix_routed.odb and .spef), since
 make deletes the stage's database if its last session is stopped.
 
-Not run when this record was written
-------------------------------------
+Where it stopped
+----------------
 
-The fix stage's threshold swaps (``route_fix_trim``) were running from
-12:11, and the final stage, the GDS, the ECO revision and every sign-off
-check were still to come. No layout picture of this run exists yet, since
-no GDS was written.
+The fix stage's threshold swaps (``route_fix_trim``) ran from 12:11 and
+were stopped at 12:24, before they printed a figure, to end the session;
+make then deleted the stage's database. The final stage, the GDS, the ECO
+revision and every sign-off check did not run. A later run can go on from
+the copy in keep/.
+
+.. image:: ../doc/images/r38_fix_route.png
+   :alt: Cells of run r38's fix stage database after its route, coloured by unit
+
+The picture shows the cells of the fix stage's routed database before its
+swaps (keep/route_fix_routed.odb), coloured by unit, drawn by
+flow/scripts/layout_def.tcl and layout_picture.py. No GDS was written, so
+no routed picture with wires exists for this run.

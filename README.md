@@ -27,8 +27,8 @@ lvs, drc, ir, routing) and the project's own scripts. Function figures come from
 not run on the current RTL's layout, the row gives the last figure of the earlier RTL (commit
 3b8094a, run r29, whose whole `signoff run` passed every check) and says so. Setup is at SS and
 hold at FF, with 5% derates and the specification's uncertainty. Run r38, `make signoff` from
-an empty build folder on the checkout of 2df5a63, had routed the die and was in the fix stage's
-threshold swaps, at -63.0 ps of setup, when this table was written; no row below comes from it.
+an empty build folder on the checkout of 2df5a63, routed the die and was stopped in the fix
+stage's threshold swaps, at -63.0 ps of setup, before any sign-off check; no row below comes from it.
 The runs are recorded in runs/, one file each, with the table in runs/README.rst.
 
 | target | specification | measured | run |
@@ -97,8 +97,8 @@ Open (each failing check stands in signoff/pending):
   3b8094a, which still has the defects of review Z27, Z28 and Z31. Run r38 (runs/r38) is
   `make signoff` from an empty build folder on the checkout of 2df5a63: it passed the band stage's
   hold repair (Z69) and routed the die once more in the fix stage to no router violation, and
-  was in the fix stage's threshold swaps when its record was written, with the final stage, the
-  GDS, the ECO revision and every sign-off check still to run.
+  was stopped in the fix stage's threshold swaps at the end of its session, so the final stage,
+  the GDS, the ECO revision and every sign-off check did not run.
 - Setup after the one route: on r38's extraction of the fix stage's route, setup at SS is
   -63.0 ps (total -846.5 ps) and hold at FF +2.8 ps, against -40.2 ps that the placement estimates
   of the changed nets gave before the route, and +6.3 ps at sign-off on r34, whose stages each
